@@ -1,0 +1,278 @@
+HAKONE-HOG block specification
+==============================
+
+HAKONE-HOG scores a VGA image pyramid for pedestrian and cyclist templates at
+30 frames per second. The gradient block upstream sends 8x8-pixel cell
+histograms at octave levels only. This block builds the two intermediate scales
+of every octave, normalizes 2x2-cell blocks and scores every 48x96-pixel window
+against two linear templates. It is hardened as one flat block, ``hog``, in
+IHP SG13G2 with seven ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs. The compute
+clock ``clk`` runs at 120 MHz, so a frame has 4,000,000 cycles.
+
+The ports, registers, record format and reset behaviour are specified in the
+interface document (doc/interface.rst). This document gives the function
+bit-exactly, the data flow through the units, the schedule and the physical
+plan. The Python reference model (``model/hog_model.py``) implements the
+function and is the arbiter of every result.
+
+Pyramid geometry
+----------------
+
+An octave arrives as a raster of cells, one cell per beat, rows top to bottom
+and cells left to right. Octave ``o`` (0, 1 or 2) is ``80 >> o`` cells wide and
+``60 >> o`` cells high. Every octave is scored at three scales ``s``: the
+octave itself (s = 0) and the intermediate scales at 2^(-1/3) (s = 1) and
+2^(-2/3) (s = 2). A scale's grid is the octave's grid times its factor,
+rounded down:
+
+======  =========  =========  =========
+Octave  Scale 0    Scale 1    Scale 2
+======  =========  =========  =========
+0       80 x 60    63 x 47    50 x 37
+1       40 x 30    31 x 23    25 x 18
+2       20 x 15    15 x 11    12 x 9
+======  =========  =========  =========
+
+A window is 6 x 12 cells and moves by one cell. A scale of width W and height H
+has (W - 5) x (H - 11) windows. Scales lower than 12 rows (scales 1 and 2 of
+octave 2) have no windows and are never stored. A VGA frame has 8,110 windows:
+
+======  =============================  ================
+Octave  Windows (scale 0, 1, 2)        Groups of five
+======  =============================  ================
+0       3,675 + 2,088 + 1,170          735 + 432 + 234
+1       665 + 312 + 140                133 + 72 + 28
+2       60                             12
+======  =============================  ================
+
+Resampling
+----------
+
+Intermediate scales are built from the octave's cells, channel by channel (a
+cell has eight channels, its orientation bins). Cell ``(x, y)`` of scale
+``s`` samples the octave at the Q12 coordinates ``u = x * STEP_s`` and
+``v = y * STEP_s``, with ``STEP_1 = 5161`` and ``STEP_2 = 6502`` (2^(1/3) and
+2^(2/3) rounded to Q12). The integer parts ``x0 = u >> 12`` and
+``y0 = v >> 12`` select the four source cells, and the fractions are cut to
+8 bits, ``fx = (u >> 4) & 255`` and ``fy = (v >> 4) & 255``. With ``a``,
+``b``, ``c``, ``d`` the channel values at ``(x0, y0)``, ``(x0 + 1, y0)``,
+``(x0, y0 + 1)`` and ``(x0 + 1, y0 + 1)``:
+
+.. code-block:: text
+
+   top = a * (256 - fx) + b * fx
+   bot = c * (256 - fx) + d * fx
+   v   = top * (256 - fy) + bot * fy           (unsigned, 24 bits)
+   g   = v * GAIN_s                            (GAIN_s unsigned Q2.14)
+   out = min(255, (g + 2^29) >> 30)
+
+The gain is the power-law correction of the feature magnitudes between scales,
+programmed per scale. The result rounds half up and saturates to 8 bits. The
+four source cells always lie inside the octave, because the scale sizes are
+rounded down (for example scale 1 of octave 0 reads at most column 79 and
+row 58).
+
+Block normalization
+-------------------
+
+A block is 2 x 2 cells. Its 32 features are taken in the order top left, top
+right, bottom left, bottom right, each cell's eight bins in bin order, so
+feature ``i = cell * 8 + bin``. With ``f_i`` the 8-bit inputs:
+
+.. code-block:: text
+
+   S  = 1 + sum(f_i^2)                          (1 to 2,080,801, 21 bits)
+   p  = the even shift in 0..20 that puts M = S << p into [2^20, 2^22)
+   y0 = SEED[M >> 16]                           (index 16 to 63)
+   q  = (y0 * y0) >> 15
+   t  = (M * q) >> 22
+   r  = 3 * 2^15 - t
+   y1 = (y0 * r) >> 16                          (17 bits, about 2^15 / sqrt(M / 2^22))
+   out_i = min(255, (((f_i * y1) << (p / 2)) + 2^17) >> 18)
+
+``SEED[k] = floor(2^15 / sqrt((k + 0.5) / 64) + 0.5)`` for ``k`` = 16 to 63
+(a 48-entry table of 16-bit values, 64,536 down to 32,897). ``y1`` is one
+Newton step on the seed. The output is ``256 * f_i / sqrt(S)``, rounded half up
+and saturated to 8 bits. The constant 1 in ``S`` keeps an all-zero block
+defined.
+
+Scoring
+-------
+
+A window at cell ``(x, y)`` of a scale holds 5 x 11 blocks; block ``(bx, by)``
+has its top left cell at ``(x + bx, y + by)``. Feature index ``k`` runs block
+row by block row, ``k = ((by * 5 + bx) * 32) + i``, so a window has 1,760
+features. For each of the two templates ``t``:
+
+.. code-block:: text
+
+   acc_t = BIAS_t + sum over k of feature_k * W_t[k]      (28-bit two's complement, wrapping)
+   detection when acc_t >= THRESH_t                       (signed 28-bit compare)
+
+Weights are signed 8-bit. They are stored four features to a 64-bit word:
+word ``k >> 2`` holds template 0's weight of feature ``k`` in bits
+``8 * (k & 3) + 7 .. 8 * (k & 3)`` and template 1's in the same bits plus 32.
+Words 0 to 439 are used. With ``|BIAS_t|`` below 2^26 the sum never wraps,
+since ``|sum| <= 1,760 * 255 * 128 < 2^26``.
+
+Order of work and of records
+----------------------------
+
+Octaves are processed in the order they arrive. Within an octave every window
+row ``(s, wy)`` is one item, and items are taken in increasing order of the
+highest octave row that they need, ``R``, ties in increasing scale:
+
+.. code-block:: text
+
+   R(0, wy) = wy + 11
+   R(s, wy) = (((wy + 11) * STEP_s) >> 12) + 1        for s = 1, 2
+
+Within an item, windows are scored in groups of ``NUM_COLUMNS`` horizontally
+adjacent windows, ``x0 = 0, N, 2N, ...`` with ``N = NUM_COLUMNS``. A group's
+last windows may lie beyond the row, and those columns are idle. At the end of
+a group the records of its detections leave in the order column 0 template 0,
+column 0 template 1, column 1 template 0, and so on. The record stream is
+therefore fully determined by the input and the programmed state, and the
+testbench compares it in order.
+
+Input rules
+-----------
+
+The input accepts a beat on ``hist_valid`` and ``hist_ready``. It is enabled
+when ``CTRL.ENABLE`` is set and the engine is not draining (interface
+document). After enabling, and after every clear, it discards beats until one
+carries ``hist_frame_first``.
+
+- A beat with ``hist_frame_first`` starts a frame. The frame takes the value of
+  the frame counter, which then advances by one (8 bits, wrapping; reset to 0
+  by ``rst_n`` only). The beat's ``hist_octave`` starts a new octave.
+- A beat whose ``hist_octave`` differs from the current octave starts a new
+  octave of the same frame.
+- Beats with ``hist_octave`` = 3 are dropped whole and set ``OCTAVE_BAD``.
+- Within an octave of width ``W0`` and height ``H0``, a beat is stored as the
+  next cell of the current row while the row has fewer than ``W0`` cells, and
+  dropped otherwise (``ROW_LONG``). ``hist_row_last`` ends the row. A row that
+  ends with fewer than ``W0`` cells is padded with zero cells (``ROW_SHORT``).
+- Once ``H0`` rows are complete, further beats of that octave are dropped
+  (``ROWS_EXTRA``) until ``hist_octave`` changes or ``hist_frame_first``
+  arrives.
+- An octave that ends early, by a change of ``hist_octave`` or a
+  ``hist_frame_first`` before its last row is complete, is padded with zero
+  cells to full height (``OCTAVE_SHORT``), and then the beat that ended it
+  starts the next octave. Windows over the padded rows are scored like any
+  other.
+
+Padding runs at one cell per cycle while ``hist_ready`` is low. Every octave
+therefore reaches the rings at full size, so every ring row that is written is
+later released, and the rings cannot deadlock on a malformed stream.
+
+Data flow
+---------
+
+======================  ==============================================================
+Unit                    Function
+======================  ==============================================================
+``hog_input``           skid buffer, sideband decode, the input rules above, writes
+                        octave cells into the scale-0 ring, pushes each octave's
+                        label and frame into the octave queue
+``hog_feature_plane``   six banks, one pair per scale (even and odd ring slots); ring
+                        occupancy, the octave queue, and arbitration of the banks;
+                        read data registered at each macro, then bank select
+``hog_resampler``       builds scale 1 and scale 2 rows from the scale-0 ring
+``hog_normalizer``      two lanes, each normalizing one block and writing it into the
+                        operand register file at one feature per cycle in entry order;
+                        ``hog_rsqrt`` holds the seed table and the Newton step
+``hog_operand_rf``      (N + 1) slots of 32 entries of 8 bits, N read ports with
+                        independent addresses, two write ports, one clock gate per
+                        entry
+``hog_column``          one window each, two templates, 28-bit accumulators
+``hog_weight_mem``      the seventh SRAM; one 64-bit word every four cycles,
+                        broadcast to every column
+``hog_sequencer``       item order, window groups, block dispatch, step control,
+                        ring release
+``hog_detect``          threshold results to records and the output FIFO
+``hog_ahb_slave``       AHB-Lite slave on ``hclk``; forwards each access to ``clk``
+``hog_regs``            programmed state and status on ``clk``, engine control
+``hog_sram_512x64``,    wrappers of the SRAM macro, ``sg13g2_slgcp_1``, the two-flop
+``hog_clock_gate``,     synchronizer and the reset synchronizer
+``hog_sync``,
+``hog_reset_sync``
+======================  ==============================================================
+
+Rings
+~~~~~
+
+Each scale has a ring of 12 cell rows in its bank pair. Rows of a scale are
+written in sequence, across octaves and frames, and row number ``n`` of the
+sequence goes to ring slot ``n mod 12``, bank ``2s + (slot mod 2)``, word
+``(slot >> 1) * 80 + x``. Six slots of 80 words fill 480 of a bank's 512
+words. A ring row is released by the sequencer, and for scale 0 also by the
+resampler, in sequence order. The input and the resampler write a row only into
+a free slot, so ``hist_ready`` falls while the scale-0 ring is full.
+
+The sequencer releases rows as follows. In an item ``(s, wy)`` that is not the
+last window row of its scale in the octave, row ``wy`` is released once the
+last group of the item has fetched its block row 0. In the last window row, row
+``wy + by`` is released once the last group has fetched block row ``by``
+(``by`` = 0 to 9), and rows ``wy + 10`` and ``wy + 11`` after block row 10.
+Every stored row of an octave is thus released once the last block that reads
+it has been fetched, including at the end of an octave, so that the next
+octave and the next frame can follow at once. The resampler releases scale-0
+row ``y`` once the next rows of both intermediate scales no longer read it.
+
+An item is started only when its ring holds its 12 rows. The item order above
+guarantees progress: an item's rows depend only on releases by items that come
+earlier.
+
+Scoring schedule
+~~~~~~~~~~~~~~~~
+
+The columns score the windows ``x0`` to ``x0 + N - 1`` of one item in lockstep.
+A block row has five steps of 32 cycles; in step ``bx`` every column reads its
+block ``(x0 + c + bx, y0 + by)`` feature by feature, and the weight pair of
+feature ``k`` is broadcast to all columns in the same cycle.
+
+Blocks are fetched and normalized in the order in which they are first read.
+Within block row ``by`` of a group, block ``j`` (0 to N + 3) is the block at
+``x0 + j``; blocks 0 to N - 1 are first read in step 0 and block ``j >= N`` in
+step ``j - N + 1``. Counting blocks ``q`` continuously over block rows, groups
+and items, block ``q`` is written into slot ``q mod (N + 1)``. The rules are:
+
+- A write port writes a block's 32 entries in entry order on consecutive
+  cycles.
+- Block ``q`` may start its write once the step in which its slot's previous
+  block (``q - N - 1``) is last read has begun. A write of entry ``i`` at or
+  after that step's read of entry ``i`` is then behind the read.
+- A step may begin only when every block that it reads started its write at
+  least one cycle before, so each read of entry ``i`` follows its write.
+- Writes start in block order; at most two writes (one per port) take place in
+  a cycle, and never to the same entry.
+
+Within a block row each step needs one new block, which one lane delivers in
+32 cycles. At a block-row change all N blocks change. The new row's blocks can
+only be written behind the last reads of the old row, so the two lanes deliver
+the new row's first N blocks over the last two steps of the old row and the
+first step of the new one, and each change costs one or two stall cycles.
+Blocks beyond the scale's last block column (read only by idle columns) are
+written as zero without fetching.
+
+Control and reset
+~~~~~~~~~~~~~~~~~
+
+All programmed state is on ``clk``. The AHB slave on ``hclk`` forwards each
+access by a four-phase request and acknowledge handshake through
+``hog_sync``; the address and data hold registers have no reset. Each reset is
+synchronized into the other domain on both edges and applied there as a
+synchronous reset of that domain's end of the handshake. The behaviour seen at
+the ports is in the interface document.
+
+Throughput
+----------
+
+At 1,760 cycles a group, a frame of 1,646 groups takes 2.90 million cycles of
+the 4.0 million. Stalls of one or two cycles at each of the 11 block-row
+changes of a group add at most 36,000 cycles, and the first rows of each
+octave about 1,000 each. The sustained workload of the testbench measures
+``frame_cycles``, from a frame's first input beat to its last record, against
+the limit of 4,000,000, and ``window_cycles`` over the full groups of an
+octave-0 row (352 to 357 with five columns).
