@@ -190,7 +190,7 @@ def split_bins(data):
 
 
 def assemble(beats):
-    """Apply the input rules; return the octaves, whether the last is still open, status and frame counter."""
+    """Return the octaves as stored, whether the last one is still open, the status bits and the frame counter."""
     octaves = []
     current = None
     synced = False
@@ -241,7 +241,7 @@ def assemble(beats):
 # ENGINE
 
 def score_octave(octave_state, rows_ready, gains, weights):
-    """Window sums of every item of one octave whose rows are all present, in processing order."""
+    """Return the window sums of every item whose rows are present, in processing order."""
     scales = {}
     for scale in range(3):
         if SCALE_HEIGHT[octave_state.octave][scale] < WIN_H:
@@ -259,7 +259,7 @@ def score_octave(octave_state, rows_ready, gains, weights):
 
 
 def run(beats, gains, biases, thresholds, weight_words, num_columns=NUM_COLUMNS):
-    """Score a beat stream; return the records, the sticky status bits and the frame counter."""
+    """Return the records of a beat stream in order, the sticky status bits and the frame counter."""
     weights = unpack_weights(weight_words)
     bias = [to_signed(b) for b in biases]
     threshold = [to_signed(t) for t in thresholds]
