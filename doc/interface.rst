@@ -96,8 +96,8 @@ Offset  Name        Type Reset      Fields
                                     ``0x1000 + 8w``, template 1 at ``0x1000 + 8w + 4``
 ======= =========== ==== ========== ======================================================
 
-Unused bits read 0 and are ignored on write. With the reset thresholds no
-window is detected.
+Unused bits read 0 and are ignored on write. With the reset thresholds and
+``|BIAS_t|`` below 2^26 no window is detected.
 
 ERROR responses
 ~~~~~~~~~~~~~~~
@@ -137,7 +137,7 @@ Resets
 counter, rings, records in the FIFO and the ``clk`` end of the AHB handshake.
 It is asserted asynchronously and released two ``clk`` cycles after the pin
 rises. ``hresetn`` resets the AHB slave and the ``hclk`` end of the handshake;
-the ``SoC`` releases it synchronously to ``hclk``. Each reset is also
+the SoC releases it synchronously to ``hclk``. Each reset is also
 synchronized into the other clock domain, on both edges, and there clears that
 domain's end of the handshake.
 

@@ -87,11 +87,11 @@ feature ``i = cell * 8 + bin``. With ``f_i`` the 8-bit inputs:
    q  = (y0 * y0) >> 15
    t  = (M * q) >> 22
    r  = 3 * 2^15 - t
-   y1 = (y0 * r) >> 16                          (17 bits, about 2^15 / sqrt(M / 2^22))
+   y1 = (y0 * r) >> 16                          (16 bits, about 2^15 / sqrt(M / 2^22))
    out_i = min(255, (((f_i * y1) << (p / 2)) + 2^17) >> 18)
 
 ``SEED[k] = floor(2^15 / sqrt((k + 0.5) / 64) + 0.5)`` for ``k`` = 16 to 63
-(a 48-entry table of 16-bit values, 64,536 down to 32,897). ``y1`` is one
+(a 48-entry table of 16-bit values, 64,535 down to 32,897). ``y1`` is one
 Newton step on the seed. The output is ``256 * f_i / sqrt(S)``, rounded half up
 and saturated to 8 bits. The constant 1 in ``S`` keeps an all-zero block
 defined.
@@ -148,7 +148,9 @@ carries ``hist_frame_first``.
   by ``rst_n`` only). The beat's ``hist_octave`` starts a new octave.
 - A beat whose ``hist_octave`` differs from the current octave starts a new
   octave of the same frame.
-- Beats with ``hist_octave`` = 3 are dropped whole and set ``OCTAVE_BAD``.
+- Beats with ``hist_octave`` = 3 are dropped whole and set ``OCTAVE_BAD``,
+  also while the input waits for a frame start. Such a beat never starts a
+  frame or an octave and never ends a row.
 - Within an octave of width ``W0`` and height ``H0``, a beat is stored as the
   next cell of the current row while the row has fewer than ``W0`` cells, and
   dropped otherwise (``ROW_LONG``). ``hist_row_last`` ends the row. A row that
@@ -160,7 +162,9 @@ carries ``hist_frame_first``.
   ``hist_frame_first`` before its last row is complete, is padded with zero
   cells to full height (``OCTAVE_SHORT``), and then the beat that ended it
   starts the next octave. Windows over the padded rows are scored like any
-  other.
+  other. A last row that holds all its cells but has not seen
+  ``hist_row_last`` counts as incomplete. An octave that ends inside a row sets
+  ``OCTAVE_SHORT`` only.
 
 Padding runs at one cell per cycle while ``hist_ready`` is low. Every octave
 therefore reaches the rings at full size, so every ring row that is written is

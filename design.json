@@ -1,0 +1,45 @@
+{
+  "top": "hog",
+  "files": [
+    "rtl/hog_pkg.sv",
+    "rtl/hog_sram_512x64.sv",
+    "rtl/hog_clock_gate.sv",
+    "rtl/hog_sync.sv",
+    "rtl/hog_reset_sync.sv",
+    "rtl/hog_input.sv",
+    "rtl/hog_feature_plane.sv",
+    "rtl/hog_resampler.sv",
+    "rtl/hog_rsqrt.sv",
+    "rtl/hog_normalizer.sv",
+    "rtl/hog_operand_rf.sv",
+    "rtl/hog_column.sv",
+    "rtl/hog_weight_mem.sv",
+    "rtl/hog_sequencer.sv",
+    "rtl/hog_detect.sv",
+    "rtl/hog_ahb_slave.sv",
+    "rtl/hog_regs.sv",
+    "rtl/hog.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "hclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "hog_tb",
+    "files": ["tb/hog_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/hog_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/hog_func.sdc"]},
+  "goal": {"figure": "bench_frame_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. A second round of cases
+(R2) came later. Each row gives the failing case, its severity, the fix or the
+reason for none, and the test or run that covers it. Bench runs are the
+``+test=`` runs of the top-level testbench (tb/hog_tb.sv).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 6 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - Refill at a block-row change: three blocks in one step through two write
+       ports stall every change by about 16 cycles (3.19 M cycles a frame), and
+       writing two features of one block a cycle overwrites entries before
+       they are read.
+     - high
+     - Blocks go to slot ``q mod (N + 1)``; each port writes one block in
+       entry order; a write starts once its slot's old block is in its last
+       read step, and a step starts once its blocks started writing. Two
+       normalizer lanes. One or two stall cycles per change.
+     - Cycle model ``model/refill_model.py``; RTL assertions in the register
+       file (write ports, entry order, stall bound) active in every bench run;
+       ``window_cycles`` in run ``workload``.
+   * - DR-2
+     - A goal of 360 cycles per window fails on ordinary frames, because rows
+       of 58 and 26 windows leave part-filled groups.
+     - high
+     - The goal is ``frame_cycles`` of one full frame, at most 4,000,000.
+     - Run ``workload`` prints ``frame_cycles`` and ``window_cycles``.
+   * - DR-3
+     - Seven or eight columns starve on two write ports, and four columns fit
+       the frame only with almost no stalls.
+     - medium
+     - ``NUM_COLUMNS`` is held to 4 to 6 and set from the first cell count.
+     - Cell counts at the first synthesis (runs/); run ``workload`` at the
+       chosen count.
+   * - DR-4
+     - One-sided reset of a toggle handshake makes the ``clk`` side take a
+       stale request for a new one and write cleared hold registers.
+     - high
+     - Four-phase handshake; all programmed state on ``clk``; each reset
+       synchronized into the other domain and applied there synchronously;
+       hold registers without reset.
+     - Runs ``reset_fabric`` (every offset 0 to 12 after a write's address
+       phase, odd and even access counts) and ``reset_core``.
+   * - DR-5
+     - An AHB slave behind a reset synchronizer answers the first transfers
+       after ``hresetn`` while its flops are still in reset.
+     - high
+     - ``hresetn`` drives the slave directly; the ERROR window after
+       ``rst_n`` is specified (6 ``hclk`` cycles).
+     - Run ``reset_fabric`` (access in the first cycle after release) and
+       ``reset_core`` (reads in each of the first six cycles).
+   * - DR-6
+     - The engine scores with half-loaded weights after reset, and a reset in
+       mid-frame shifts positions until the next frame.
+     - medium
+     - ``CTRL.ENABLE`` resets to 0; after enable the input discards beats
+       until ``hist_frame_first``; parameter writes while BUSY end with ERROR.
+     - Run ``enable``; four-state run ``scripts/xcheck``.
+   * - DR-7
+     - Rows of the wrong length overwrite ring rows, and an octave that ends
+       early leaves rows waiting for window rows that never come.
+     - medium
+     - Long rows are cut, short rows padded, and an octave that ends early is
+       padded with zero cells to full height, so the rings always see whole
+       octaves and every row is released. This replaces skipping the
+       windows, which needed a second release path. Sticky status bits.
+     - Run ``rows`` (cases ``rows_bad``, ``oct1_short``).
+   * - DR-8
+     - Ungated port registers bring the register file's clock-gate share
+       below 95%.
+     - medium
+     - Port registers are gated by their port's enable; the share is taken
+       over every flop of ``hog_operand_rf``.
+     - Gate-share script on the synthesized netlist.
+   * - DR-9
+     - Releasing a ring only after a whole window row idles the columns at
+       octave starts and scale-2 tails.
+     - low
+     - Rows are released after the last block row that reads them.
+     - Run ``workload`` (``frame_cycles``).
+   * - DR-10
+     - The locked ``cells = 60000`` lets the size check pass at 90,000
+       cells.
+     - medium
+     - No change: the value is a ceiling; size is steered by
+       ``NUM_COLUMNS`` and reported against 30,000.
+     - Cell count in runs/ at every synthesis.
+   * - DR-11
+     - Scale 2's write data and addresses had no route in the floorplan.
+     - low
+     - Added to the floorplan's east strip and central channel.
+     - Congestion map of the first placed run.
+   * - R2-1
+     - An octave's last window row freed all its rows after block row 0,
+       while later block rows still read them; intermediate scales of
+       octave 2 (11 and 9 rows) were never freed and hung the next frame.
+     - high
+     - Rows are freed after the last block row that reads them, also in an
+       octave's last window row; scales lower than 12 rows are not stored.
+     - Run ``backpressure`` (cases ``oct2_pair`` and ``oct2_oct1`` back to
+       back).
+   * - R2-2
+     - Clearing ENABLE withdrew an offered record and let weight writes meet
+       the running group.
+     - high
+     - Clearing ENABLE drains: input stops, the group finishes, its records
+       leave normally, then the rings are emptied; BUSY until done, and
+       parameter writes end with ERROR while BUSY.
+     - Run ``enable``.
+   * - R2-3
+     - Each reset asserted asynchronously into the other domain's running
+       handshake flops.
+     - high
+     - Each reset is synchronized on both edges into the other domain and
+       applied there as a synchronous reset; minimum reset length 100 ns.
+     - Runs ``reset_core``, ``reset_fabric``, ``reset_both``; crossing check
+       of sign-off.
+   * - R2-4
+     - Records of consecutive frames could not be told apart.
+     - medium
+     - An 8-bit frame number in bits 63:56 of every record.
+     - Runs ``backpressure`` (two frames) and ``workload``.
+   * - R2-5
+     - An octave with too many rows had no defined outcome and could hang the
+       rings.
+     - medium
+     - Rows beyond the octave's height are dropped until ``hist_octave``
+       changes or ``hist_frame_first`` arrives; sticky ``ROWS_EXTRA``.
+     - Run ``rows`` (case ``rows_bad``).
