@@ -1,0 +1,362 @@
+// Histogram input: skid buffer, frame and octave rules, and scale-0 ring writes.
+module hog_input (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        ctl_run,
+  input  logic        ctl_clear,
+
+  // HISTOGRAM STREAM
+  input  logic        hist_valid,
+  output logic        hist_ready,
+  input  logic [63:0] hist_data,
+  input  logic [1:0]  hist_octave,
+  input  logic        hist_row_last,
+  input  logic        hist_frame_first,
+
+  // SCALE-0 RING
+  output logic        in_wr_valid,
+  input  logic        in_wr_ready,
+  output logic        in_wr_bank,
+  output logic [8:0]  in_wr_addr,
+  output logic [63:0] in_wr_data,
+  input  logic        ring_free,
+  output logic        in_row_start,
+  output logic        in_row_done,
+
+  // OCTAVE QUEUE
+  output logic        oct_push,
+  output logic [1:0]  oct_push_octave,
+  output logic [7:0]  oct_push_frame,
+  input  logic        oct_space,
+
+  // STATUS
+  output logic        st_row_long,
+  output logic        st_row_short,
+  output logic        st_octave_short,
+  output logic        st_rows_extra,
+  output logic        st_octave_bad,
+  output logic [7:0]  st_frame
+);
+
+  import hog_pkg::*;
+
+  function automatic logic [6:0] octave_width(input logic [1:0] octave);
+    case (octave)
+      2'd0: return 7'(scale_width(0, 0));
+      2'd1: return 7'(scale_width(1, 0));
+      default: return 7'(scale_width(2, 0));
+    endcase
+  endfunction
+
+  function automatic logic [5:0] octave_height(input logic [1:0] octave);
+    case (octave)
+      2'd0: return 6'(scale_height(0, 0));
+      2'd1: return 6'(scale_height(1, 0));
+      default: return 6'(scale_height(2, 0));
+    endcase
+  endfunction
+
+  // SKID BUFFER
+  typedef struct packed {
+    logic [63:0] data;
+    logic [1:0]  octave;
+    logic        row_last;
+    logic        frame_first;
+  } beat_t;
+
+  beat_t head_q;
+  beat_t spare_q;
+  beat_t incoming;
+  logic  head_valid_q;
+  logic  spare_valid_q;
+  logic  ready_q;
+  logic  take;
+  logic  pop;
+  logic  spare_valid_next;
+
+  assign incoming = '{data: hist_data, octave: hist_octave, row_last: hist_row_last,
+                      frame_first: hist_frame_first};
+  assign hist_ready = ready_q & ctl_run;
+  assign take = hist_valid & hist_ready;
+
+  always_comb begin
+    if (pop) begin
+      spare_valid_next = spare_valid_q & take;
+    end else begin
+      spare_valid_next = spare_valid_q | (take & head_valid_q);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid_q <= 1'b0;
+      spare_valid_q <= 1'b0;
+      ready_q <= 1'b0;
+    end else if (ctl_clear) begin
+      head_valid_q <= 1'b0;
+      spare_valid_q <= 1'b0;
+      ready_q <= 1'b1;
+    end else begin
+      if (pop) begin
+        head_valid_q <= spare_valid_q | take;
+      end else if (take) begin
+        head_valid_q <= 1'b1;
+      end
+      spare_valid_q <= spare_valid_next;
+      ready_q <= ~spare_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head_q <= spare_valid_q ? spare_q : incoming;
+      spare_q <= incoming;
+    end else if (take && !head_valid_q) begin
+      head_q <= incoming;
+    end else if (take) begin
+      spare_q <= incoming;
+    end
+  end
+
+  // OCTAVE AND ROW STATE
+  typedef enum logic [1:0] {
+    M_BEATS,                           // cells come from the stream
+    M_PAD_ROW,                         // zero cells to the end of a short row
+    M_PAD_OCTAVE                       // zero cells to the end of an octave that ended early
+  } mode_t;
+
+  mode_t       mode_q;
+  logic        synced_q;               // a frame start has been seen since enable or clear
+  logic [1:0]  octave_q;
+  logic [7:0]  octave_frame_q;
+  logic [7:0]  frame_count_q;
+  logic [6:0]  x_q;                    // cells written in the row, width once the row is full
+  logic [5:0]  y_q;                    // rows of the octave written in full
+  logic [3:0]  slot_q;
+  logic [8:0]  slot_base_q;
+  logic [6:0]  width;
+  logic [5:0]  height;
+  logic [6:0]  start_width;
+  logic        octave_complete;
+
+  assign width = octave_width(octave_q);
+  assign height = octave_height(octave_q);
+  assign start_width = octave_width(head_q.octave);
+  assign octave_complete = (y_q == height);
+  assign st_frame = frame_count_q;
+
+  // WRITE REGISTER
+  logic        wr_valid_q;
+  logic        wr_last_q;
+  logic        advance;
+
+  assign advance = ctl_run & (~wr_valid_q | in_wr_ready);
+  assign in_wr_valid = wr_valid_q;
+
+  // BEAT DECISION
+  logic       store;
+  logic       store_zero;
+  logic       start_octave;
+  logic       new_octave;
+  logic [6:0] store_x;
+  logic [6:0] store_width;
+  logic       store_last;
+  logic       event_long;
+  logic       event_short;
+  logic       event_octave_short;
+  logic       event_extra;
+  logic       event_bad;
+  mode_t      mode_next;
+  logic [6:0] x_next;
+
+  assign new_octave = ~synced_q | head_q.frame_first | (head_q.octave != octave_q);
+  assign store_x = start_octave ? 7'd0 : x_q;
+  assign store_width = start_octave ? start_width : width;
+  assign store_last = (store_x + 7'd1 == store_width);
+
+  always_comb begin
+    store = 1'b0;
+    store_zero = 1'b0;
+    start_octave = 1'b0;
+    pop = 1'b0;
+    event_long = 1'b0;
+    event_short = 1'b0;
+    event_octave_short = 1'b0;
+    event_extra = 1'b0;
+    event_bad = 1'b0;
+    mode_next = mode_q;
+    x_next = x_q;
+
+    case (mode_q)
+      M_PAD_ROW: begin
+        if (advance) begin
+          store = 1'b1;
+          store_zero = 1'b1;
+        end
+      end
+
+      M_PAD_OCTAVE: begin
+        if (advance) begin
+          if (x_q == width) begin
+            x_next = 7'd0;
+          end else if (x_q != 7'd0 || ring_free) begin
+            store = 1'b1;
+            store_zero = 1'b1;
+          end
+        end
+      end
+
+      default: begin
+        if (head_valid_q && advance) begin
+          if (!synced_q && !head_q.frame_first) begin
+            pop = 1'b1;
+          end else if (head_q.octave == 2'd3) begin
+            pop = 1'b1;
+            event_bad = 1'b1;
+          end else if (new_octave) begin
+            if (synced_q && !octave_complete) begin
+              // the beat waits in the buffer until the padding is done
+              mode_next = M_PAD_OCTAVE;
+              event_octave_short = 1'b1;
+            end else if (oct_space && ring_free) begin
+              start_octave = 1'b1;
+              store = 1'b1;
+              pop = 1'b1;
+            end
+          end else if (x_q == width) begin
+            pop = 1'b1;
+            event_long = 1'b1;
+            if (head_q.row_last) begin
+              x_next = 7'd0;
+            end
+          end else if (x_q == 7'd0 && octave_complete) begin
+            pop = 1'b1;
+            event_extra = 1'b1;
+          end else if (x_q != 7'd0 || ring_free) begin
+            store = 1'b1;
+            pop = 1'b1;
+          end
+        end
+      end
+    endcase
+
+    if (store) begin
+      case (mode_q)
+        M_PAD_ROW: begin
+          x_next = store_last ? 7'd0 : store_x + 7'd1;
+          if (store_last) begin
+            mode_next = M_BEATS;
+          end
+        end
+
+        M_PAD_OCTAVE: begin
+          x_next = store_last ? 7'd0 : store_x + 7'd1;
+          if (store_last && y_q + 6'd1 == height) begin
+            mode_next = M_BEATS;
+          end
+        end
+
+        default: begin
+          if (store_last) begin
+            x_next = head_q.row_last ? 7'd0 : store_width;
+          end else begin
+            x_next = store_x + 7'd1;
+            if (head_q.row_last) begin
+              mode_next = M_PAD_ROW;
+              event_short = 1'b1;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  assign in_row_start = store & (store_x == 7'd0);
+  assign oct_push = start_octave;
+  assign oct_push_octave = head_q.octave;
+  assign oct_push_frame = head_q.frame_first ? frame_count_q : octave_frame_q;
+
+  // STATE UPDATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_q <= M_BEATS;
+      synced_q <= 1'b0;
+      octave_q <= 2'd0;
+      octave_frame_q <= 8'd0;
+      frame_count_q <= 8'd0;
+      x_q <= 7'd0;
+      y_q <= 6'd0;
+      slot_q <= 4'd0;
+      slot_base_q <= 9'd0;
+      wr_valid_q <= 1'b0;
+      wr_last_q <= 1'b0;
+      in_row_done <= 1'b0;
+    end else if (ctl_clear) begin
+      mode_q <= M_BEATS;
+      synced_q <= 1'b0;
+      x_q <= 7'd0;
+      y_q <= 6'd0;
+      slot_q <= 4'd0;
+      slot_base_q <= 9'd0;
+      wr_valid_q <= 1'b0;
+      in_row_done <= 1'b0;
+    end else begin
+      mode_q <= mode_next;
+      x_q <= x_next;
+      in_row_done <= wr_valid_q & wr_last_q & in_wr_ready;
+
+      if (start_octave) begin
+        synced_q <= 1'b1;
+        octave_q <= head_q.octave;
+        y_q <= 6'd0;
+        if (head_q.frame_first) begin
+          octave_frame_q <= frame_count_q;
+          frame_count_q <= frame_count_q + 8'd1;
+        end
+      end
+
+      if (store && store_last) begin
+        y_q <= (start_octave ? 6'd0 : y_q) + 6'd1;
+        slot_q <= (slot_q == 4'(RING_ROWS - 1)) ? 4'd0 : slot_q + 4'd1;
+        if (slot_q == 4'(RING_ROWS - 1)) begin
+          slot_base_q <= 9'd0;
+        end else if (slot_q[0]) begin
+          slot_base_q <= slot_base_q + 9'(ROW_WORDS);
+        end
+      end
+
+      if (store) begin
+        wr_valid_q <= 1'b1;
+        wr_last_q <= store_last;
+      end else if (in_wr_ready) begin
+        wr_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store) begin
+      in_wr_bank <= slot_q[0];
+      in_wr_addr <= slot_base_q + 9'(store_x);
+      in_wr_data <= store_zero ? 64'd0 : head_q.data;
+    end
+  end
+
+  // STATUS EVENTS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      st_row_long <= 1'b0;
+      st_row_short <= 1'b0;
+      st_octave_short <= 1'b0;
+      st_rows_extra <= 1'b0;
+      st_octave_bad <= 1'b0;
+    end else begin
+      st_row_long <= event_long;
+      st_row_short <= event_short;
+      st_octave_short <= event_octave_short;
+      st_rows_extra <= event_extra;
+      st_octave_bad <= event_bad;
+    end
+  end
+
+endmodule

@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# Builds and runs the front-end and control unit tests with Verilator.
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=${FRONT_BUILD:-$root/build/front}
+mkdir -p "$build"
+
+rtl="$root/rtl"
+models="$here/sram_model.sv $here/clock_gate_model.sv"
+passed=0
+failed=0
+
+build_bench() {
+  local top=$1
+  shift
+  echo "build $top"
+  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+      --top-module "$top" --Mdir "$build/$top" -o "$top" "$@" > "$build/$top.build.log" 2>&1; then
+    echo "FAIL build $top (see $build/$top.build.log)"
+    failed=$((failed + 1))
+    return 1
+  fi
+}
+
+run_bench() {
+  local top=$1
+  local name=$2
+  shift 2
+  local log="$build/$top.$name.log"
+  if [ ! -x "$build/$top/$top" ]; then
+    echo "FAIL $top $name (not built)"
+    failed=$((failed + 1))
+    return
+  fi
+  timeout 900 "$build/$top/$top" "$@" > "$log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ] && grep -q "^TEST PASS" "$log" && ! grep -q "TEST FAIL\|%Error" "$log"; then
+    echo "pass $top $name: $(grep -v '^TEST\|^- ' "$log" | tail -n 1)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $top $name (status $status, see $log)"
+    grep "%Error\|TEST FAIL" "$log" | head -n 5
+    failed=$((failed + 1))
+  fi
+}
+
+front_files="$rtl/hog_pkg.sv $rtl/hog_sync.sv $rtl/hog_sram_512x64.sv $models \
+  $rtl/hog_input.sv $rtl/hog_feature_plane.sv $rtl/hog_resampler.sv $here/tb_front.sv"
+control_files="$rtl/hog_pkg.sv $rtl/hog_sync.sv $rtl/hog_ahb_slave.sv $rtl/hog_regs.sv $here/tb_control.sv"
+
+if build_bench tb_front $front_files; then
+  for seed in 1 2 3; do
+    run_bench tb_front "rules.$seed" +test=rules +seed=$seed
+  done
+  run_bench tb_front frames.1 +test=frames +seed=1
+  for seed in 1 2; do
+    run_bench tb_front "clear.$seed" +test=clear +seed=$seed
+  done
+fi
+
+if [ -f "$here/tb_control.sv" ] && build_bench tb_control $control_files; then
+  for test in registers errors drain hreset core_reset both_resets; do
+    run_bench tb_control "$test" +test=$test +seed=1
+  done
+fi
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -1,0 +1,716 @@
+// Unit harness of the input, feature plane and resampler against a behavioural reference.
+`timescale 1ns / 1ps
+
+module tb_front;
+
+  import hog_pkg::*;
+
+  // CLOCK AND RESET
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  longint cycle = 0;
+
+  always #4 clk = ~clk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // DUT WIRING
+  logic        ctl_run = 1'b0;
+  logic        ctl_clear = 1'b0;
+  logic [15:0] cfg_gain1 = 16'h4000;
+  logic [15:0] cfg_gain2 = 16'h4000;
+  logic        hist_valid = 1'b0;
+  logic        hist_ready;
+  logic [63:0] hist_data = 64'd0;
+  logic [1:0]  hist_octave = 2'd0;
+  logic        hist_row_last = 1'b0;
+  logic        hist_frame_first = 1'b0;
+  logic        in_wr_valid;
+  logic        in_wr_ready;
+  logic        in_wr_bank;
+  logic [8:0]  in_wr_addr;
+  logic [63:0] in_wr_data;
+  logic        in_row_start;
+  logic        in_row_done;
+  logic        oct_push;
+  logic [1:0]  oct_push_octave;
+  logic [7:0]  oct_push_frame;
+  logic        oct_space;
+  logic        fp_oct_valid;
+  logic [1:0]  fp_oct_octave;
+  logic [7:0]  fp_oct_frame;
+  logic        seq_oct_pop = 1'b0;
+  logic        rs_oct_valid;
+  logic [1:0]  rs_oct_octave;
+  logic        rs_oct_pop;
+  logic        rs_req_valid;
+  logic        rs_req_ready;
+  logic        rs_req_write;
+  logic [2:0]  rs_req_bank;
+  logic [8:0]  rs_req_addr;
+  logic [63:0] rs_req_wdata;
+  logic        rs_rsp_valid;
+  logic [63:0] rs_rsp_data;
+  logic [2:1]  rs_row_start;
+  logic [2:1]  rs_row_done;
+  logic        rs_release0;
+  logic [2:0]  ring_free;
+  logic [2:0]  fp_ring_full;
+  logic [2:0]  seq_release = 3'd0;
+  logic        nrm_rd_valid = 1'b0;
+  logic        nrm_rd_ready;
+  logic [1:0]  nrm_rd_scale = 2'd0;
+  logic [3:0]  nrm_rd_slot = 4'd0;
+  logic [6:0]  nrm_rd_x = 7'd0;
+  logic [3:0]  nrm_rd_tag = 4'd0;
+  logic        fp_rsp_valid;
+  logic [3:0]  fp_rsp_tag;
+  logic [63:0] fp_rsp_data;
+  logic        st_row_long;
+  logic        st_row_short;
+  logic        st_octave_short;
+  logic        st_rows_extra;
+  logic        st_octave_bad;
+  logic [7:0]  st_frame;
+
+  hog_input u_input (
+    .clk, .rst_n, .ctl_run, .ctl_clear,
+    .hist_valid, .hist_ready, .hist_data, .hist_octave, .hist_row_last, .hist_frame_first,
+    .in_wr_valid, .in_wr_ready, .in_wr_bank, .in_wr_addr, .in_wr_data,
+    .ring_free (ring_free[0]), .in_row_start, .in_row_done,
+    .oct_push, .oct_push_octave, .oct_push_frame, .oct_space,
+    .st_row_long, .st_row_short, .st_octave_short, .st_rows_extra, .st_octave_bad, .st_frame
+  );
+
+  hog_feature_plane u_feature_plane (
+    .clk, .rst_n, .ctl_clear,
+    .in_wr_valid, .in_wr_ready, .in_wr_bank, .in_wr_addr, .in_wr_data, .in_row_start, .in_row_done,
+    .oct_push, .oct_push_octave, .oct_push_frame, .oct_space,
+    .fp_oct_valid, .fp_oct_octave, .fp_oct_frame, .seq_oct_pop,
+    .rs_oct_valid, .rs_oct_octave, .rs_oct_pop,
+    .rs_req_valid, .rs_req_ready, .rs_req_write, .rs_req_bank, .rs_req_addr, .rs_req_wdata,
+    .rs_rsp_valid, .rs_rsp_data, .rs_row_start, .rs_row_done, .rs_release0,
+    .ring_free, .fp_ring_full, .seq_release,
+    .nrm_rd_valid, .nrm_rd_ready, .nrm_rd_scale, .nrm_rd_slot, .nrm_rd_x, .nrm_rd_tag,
+    .fp_rsp_valid, .fp_rsp_tag, .fp_rsp_data
+  );
+
+  hog_resampler u_resampler (
+    .clk, .rst_n, .ctl_clear, .cfg_gain1, .cfg_gain2,
+    .rs_oct_valid, .rs_oct_octave, .rs_oct_pop,
+    .in_row_done, .ring_free (ring_free[2:1]), .rs_row_start, .rs_row_done, .rs_release0,
+    .rs_req_valid, .rs_req_ready, .rs_req_write, .rs_req_bank, .rs_req_addr, .rs_req_wdata,
+    .rs_rsp_valid, .rs_rsp_data
+  );
+
+  // REFERENCE STATE
+  // Filled from the beats that the DUT accepts, following the input rules of the specification.
+  localparam int MAX_OCTAVES = 64;
+
+  typedef struct {
+    int octave;
+    int frame;
+  } octave_entry_t;
+
+  logic [63:0]   image [MAX_OCTAVES][60][80];
+  octave_entry_t expected_octaves [$];
+  int            model_synced = 0;
+  int            model_octave = 0;
+  int            model_frame = 0;
+  int            model_frame_count = 0;
+  int            model_x = 0;
+  int            model_y = 0;
+  int            expected_events [5];   // long, short, octave short, extra, bad
+  int            seen_events [5];
+  int            errors = 0;
+
+  function automatic int width_of(int octave, int scale);
+    return scale_width(octave, scale);
+  endfunction
+
+  function automatic int rows_of(int octave, int scale);
+    return (scale == 0) ? scale_height(octave, 0) : stored_rows(octave, scale);
+  endfunction
+
+  task automatic model_beat(input logic [63:0] data, input int octave, input bit row_last,
+                            input bit frame_first);
+    int index;
+    int width;
+    int height;
+
+    if (!model_synced && !frame_first) return;
+    if (octave == 3) begin
+      expected_events[4]++;
+      return;
+    end
+
+    if (!model_synced || frame_first || octave != model_octave) begin
+      if (model_synced && model_y < scale_height(model_octave, 0)) begin
+        expected_events[2]++;
+      end
+      if (frame_first) begin
+        model_frame = model_frame_count;
+        model_frame_count = (model_frame_count + 1) % 256;
+      end
+      expected_octaves.push_back('{octave: octave, frame: model_frame});
+      index = (expected_octaves.size() - 1) % MAX_OCTAVES;
+      for (int y = 0; y < 60; y++) begin
+        for (int x = 0; x < 80; x++) begin
+          image[index][y][x] = 64'd0;
+        end
+      end
+      model_synced = 1;
+      model_octave = octave;
+      model_x = 0;
+      model_y = 0;
+    end
+
+    width = scale_width(model_octave, 0);
+    height = scale_height(model_octave, 0);
+    index = (expected_octaves.size() - 1) % MAX_OCTAVES;
+
+    if (model_x == width) begin
+      expected_events[0]++;
+      if (row_last) model_x = 0;
+      return;
+    end
+    if (model_x == 0 && model_y == height) begin
+      expected_events[3]++;
+      return;
+    end
+
+    image[index][model_y][model_x] = data;
+    model_x++;
+    if (model_x == width) begin
+      model_y++;
+      if (row_last) model_x = 0;
+    end else if (row_last) begin
+      expected_events[1]++;
+      model_y++;
+      model_x = 0;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (hist_valid && hist_ready) begin
+      model_beat(hist_data, int'(hist_octave), hist_row_last, hist_frame_first);
+    end
+    if (st_row_long) seen_events[0]++;
+    if (st_row_short) seen_events[1]++;
+    if (st_octave_short) seen_events[2]++;
+    if (st_rows_extra) seen_events[3]++;
+    if (st_octave_bad) seen_events[4]++;
+  end
+
+  // Bilinear resampling of one cell, written from the block specification.
+  function automatic logic [63:0] resample(int index, int scale, int x, int y, int gain);
+    longint step;
+    longint u;
+    longint v;
+    int x0;
+    int y0;
+    longint fx;
+    longint fy;
+    longint top;
+    longint bottom;
+    longint blend;
+    longint product;
+    longint result;
+    logic [63:0] sample;
+    logic [63:0] a;
+    logic [63:0] b;
+    logic [63:0] c;
+    logic [63:0] d;
+
+    step = (scale == 1) ? 5161 : 6502;
+    u = x * step;
+    v = y * step;
+    x0 = int'(u >> 12);
+    y0 = int'(v >> 12);
+    fx = (u >> 4) & 255;
+    fy = (v >> 4) & 255;
+    a = image[index][y0][x0];
+    b = image[index][y0][x0 + 1];
+    c = image[index][y0 + 1][x0];
+    d = image[index][y0 + 1][x0 + 1];
+    for (int channel = 0; channel < 8; channel++) begin
+      top = longint'(a[8 * channel +: 8]) * (256 - fx) + longint'(b[8 * channel +: 8]) * fx;
+      bottom = longint'(c[8 * channel +: 8]) * (256 - fx) + longint'(d[8 * channel +: 8]) * fx;
+      blend = top * (256 - fy) + bottom * fy;
+      product = blend * longint'(gain);
+      result = (product + (longint'(1) << 29)) >> 30;
+      if (result > 255) result = 255;
+      sample[8 * channel +: 8] = 8'(result);
+    end
+    return sample;
+  endfunction
+
+  function automatic logic [63:0] expected_cell(int index, int octave, int scale, int x, int y);
+    if (scale == 0) return image[index][y][x];
+    return resample(index, scale, x, y, int'(scale == 1 ? cfg_gain1 : cfg_gain2));
+  endfunction
+
+  // RESPONSE CHECK
+  typedef struct {
+    logic [3:0]  tag;
+    logic [63:0] data;
+    bit          care;
+    longint      issued;
+    int          scale;
+    int          x;
+    int          y;
+  } read_t;
+
+  read_t outstanding [$];
+  int    responses = 0;
+
+  always @(posedge clk) begin
+    if (fp_rsp_valid) begin
+      read_t expected;
+      if (outstanding.size() == 0) begin
+        $error("response with no request outstanding");
+        errors++;
+      end else begin
+        expected = outstanding.pop_front();
+        if (fp_rsp_tag != expected.tag) begin
+          $error("response tag %0d, expected %0d", fp_rsp_tag, expected.tag);
+          errors++;
+        end
+        if (cycle - expected.issued > 6) begin
+          $error("response %0d cycles after its request", cycle - expected.issued);
+          errors++;
+        end
+        if (expected.care && fp_rsp_data !== expected.data) begin
+          $error("scale %0d cell (%0d, %0d): read %h, expected %h", expected.scale, expected.x,
+                 expected.y, fp_rsp_data, expected.data);
+          errors++;
+        end
+        responses++;
+      end
+    end
+  end
+
+  // RING COUNTS AND FULL FLAGS
+  int written [3];
+  int released [3];
+
+  always @(posedge clk) begin
+    if (ctl_clear) begin
+      for (int scale = 0; scale < 3; scale++) begin
+        written[scale] = 0;
+        released[scale] = 0;
+      end
+    end else begin
+      if (in_row_done) written[0]++;
+      if (rs_row_done[1]) written[1]++;
+      if (rs_row_done[2]) written[2]++;
+      for (int scale = 0; scale < 3; scale++) begin
+        if (seq_release[scale]) released[scale]++;
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      for (int scale = 0; scale < 3; scale++) begin
+        if (fp_ring_full[scale] !== (written[scale] - released[scale] == 12)) begin
+          $error("fp_ring_full[%0d] is %b with %0d rows held", scale, fp_ring_full[scale],
+                 written[scale] - released[scale]);
+          errors++;
+        end
+        if (written[scale] - released[scale] > 12) begin
+          $error("ring %0d holds %0d rows", scale, written[scale] - released[scale]);
+          errors++;
+        end
+      end
+      if (!ctl_run && hist_ready) begin
+        $error("hist_ready high while ctl_run is low");
+        errors++;
+      end
+      if (nrm_rd_ready !== 1'b1) begin
+        $error("normalizer read refused");
+        errors++;
+      end
+    end
+  end
+
+  // FAKE NORMALIZER AND SEQUENCER
+  // Reads each ring row in full and releases it only when the ring is full or the octave's
+  // remaining rows are all written, which is the latest that the real sequencer may.
+  bit abort_sequencer = 0;
+  bit sequencer_busy = 0;
+  int octaves_done = 0;
+  int noise_percent = 20;
+
+  task automatic issue_read(input int scale, input int slot, input int x, input logic [3:0] tag,
+                            input bit care, input logic [63:0] data, input int y);
+    nrm_rd_valid <= 1'b1;
+    nrm_rd_scale <= 2'(scale);
+    nrm_rd_slot <= 4'(slot);
+    nrm_rd_x <= 7'(x);
+    nrm_rd_tag <= tag;
+    outstanding.push_back('{tag: tag, data: data, care: care, issued: cycle + 1, scale: scale,
+                            x: x, y: y});
+    @(posedge clk);
+    nrm_rd_valid <= 1'b0;
+  endtask
+
+  task automatic idle_cycle();
+    if ($urandom_range(99) < noise_percent) begin
+      issue_read($urandom_range(2), $urandom_range(11), $urandom_range(79), 4'd15, 1'b0, 64'd0, 0);
+    end else begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic read_row(input int index, input int octave, input int scale, input int row);
+    int slot;
+    slot = released[scale] % 12;
+    for (int x = 0; x < width_of(octave, scale); x++) begin
+      if (abort_sequencer) return;
+      issue_read(scale, slot, x, 4'(x % 15), 1'b1, expected_cell(index, octave, scale, x, row), row);
+      if ($urandom_range(3) == 0) idle_cycle();
+    end
+  endtask
+
+  task automatic run_sequencer();
+    int k;
+    int index;
+    int octave;
+    int base [3];
+    bit pending;
+
+    k = 0;
+    forever begin
+      while (!fp_oct_valid) begin
+        if (abort_sequencer) return;
+        idle_cycle();
+      end
+      if (k >= expected_octaves.size()) begin
+        $error("octave queue holds an octave that the reference has not seen");
+        errors++;
+        return;
+      end
+      octave = expected_octaves[k].octave;
+      index = k % MAX_OCTAVES;
+      if (int'(fp_oct_octave) != octave || int'(fp_oct_frame) != expected_octaves[k].frame) begin
+        $error("octave queue head %0d frame %0d, expected %0d frame %0d", fp_oct_octave,
+               fp_oct_frame, octave, expected_octaves[k].frame);
+        errors++;
+      end
+      for (int scale = 0; scale < 3; scale++) begin
+        base[scale] = released[scale];
+      end
+      sequencer_busy = 1;
+
+      pending = 1;
+      while (pending) begin
+        if (abort_sequencer) return;
+        pending = 0;
+        for (int scale = 0; scale < 3; scale++) begin
+          int last;
+          last = base[scale] + rows_of(octave, scale);
+          if (released[scale] < last) begin
+            pending = 1;
+            if (written[scale] > released[scale]
+                && (written[scale] - released[scale] == 12 || written[scale] >= last)) begin
+              read_row(index, octave, scale, released[scale] - base[scale]);
+              if (abort_sequencer) return;
+              seq_release[scale] <= 1'b1;
+              @(posedge clk);
+              seq_release[scale] <= 1'b0;
+              @(posedge clk);
+            end
+          end
+        end
+        idle_cycle();
+      end
+
+      seq_oct_pop <= 1'b1;
+      @(posedge clk);
+      seq_oct_pop <= 1'b0;
+      k++;
+      octaves_done = k;
+      sequencer_busy = 0;
+    end
+  endtask
+
+  // STREAM SOURCE
+  typedef struct packed {
+    logic [63:0] data;
+    logic [1:0]  octave;
+    logic        row_last;
+    logic        frame_first;
+  } beat_t;
+
+  beat_t beats [$];
+  int    valid_percent = 80;
+  int    pause_percent = 0;
+
+  initial begin
+    forever begin
+      if (beats.size() > 0 && $urandom_range(99) < valid_percent) begin
+        beat_t beat;
+        beat = beats.pop_front();
+        hist_valid <= 1'b1;
+        hist_data <= beat.data;
+        hist_octave <= beat.octave;
+        hist_row_last <= beat.row_last;
+        hist_frame_first <= beat.frame_first;
+        @(posedge clk);
+        while (!hist_ready) @(posedge clk);
+        hist_valid <= 1'b0;
+      end else begin
+        @(posedge clk);
+      end
+    end
+  end
+
+  function automatic logic [63:0] random_cell();
+    return {$urandom(), $urandom()};
+  endfunction
+
+  // Defects: 0 none, 1 long row, 2 short row, 3 row without row_last, 4 early end,
+  // 5 extra rows, 6 octave-3 beats, 7 early end inside a row
+  task automatic add_octave(input int octave, input bit frame_first, input int defect);
+    int width;
+    int height;
+    int rows;
+    int defect_row;
+
+    width = scale_width(octave, 0);
+    height = scale_height(octave, 0);
+    rows = height;
+    defect_row = $urandom_range(height - 2);
+    if (defect == 4) rows = $urandom_range(height - 1, 1);
+    if (defect == 5) rows = height + $urandom_range(2, 1);
+    if (defect == 7) rows = $urandom_range(height - 1, 1);
+
+    for (int y = 0; y < rows; y++) begin
+      int length;
+      bit last_flag;
+      length = width;
+      last_flag = 1;
+      if (y == defect_row && defect == 1) length = width + (($urandom_range(1) == 1) ? 6 : 1);
+      if (y == defect_row && defect == 2) length = width - $urandom_range(width - 1, 1);
+      if (y == defect_row && defect == 3) last_flag = 0;
+      if (y == rows - 1 && defect == 7) begin
+        length = $urandom_range(width - 1, 1);
+        last_flag = 0;
+      end
+      for (int x = 0; x < length; x++) begin
+        beat_t beat;
+        beat.data = random_cell();
+        beat.octave = 2'(octave);
+        beat.row_last = last_flag && (x == length - 1);
+        beat.frame_first = frame_first && (y == 0) && (x == 0);
+        beats.push_back(beat);
+        if (defect == 6 && y == defect_row && x == 3) begin
+          beat.octave = 2'd3;
+          beat.frame_first = 1'b0;
+          beats.push_back(beat);
+          beats.push_back(beat);
+        end
+      end
+    end
+  endtask
+
+  task automatic add_garbage(input int count);
+    for (int n = 0; n < count; n++) begin
+      beat_t beat;
+      beat.data = random_cell();
+      beat.octave = 2'($urandom_range(3));
+      beat.row_last = 1'($urandom_range(1));
+      beat.frame_first = 1'b0;
+      beats.push_back(beat);
+    end
+  endtask
+
+  // Drops ctl_run for short stretches while traffic runs.
+  bit run_pauses = 0;
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (run_pauses && ctl_run && $urandom_range(999) < pause_percent) begin
+        ctl_run <= 1'b0;
+        repeat ($urandom_range(40, 1)) @(posedge clk);
+        ctl_run <= 1'b1;
+      end
+    end
+  end
+
+  task automatic wait_drained(input int expected_total, input longint limit);
+    longint start;
+    start = cycle;
+    while (octaves_done < expected_total) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        $error("stalled: %0d of %0d octaves done, rings %0d/%0d/%0d written %0d/%0d/%0d released",
+               octaves_done, expected_total, written[0], written[1], written[2], released[0],
+               released[1], released[2]);
+        errors++;
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_events(input string label);
+    string names [5] = '{"ROW_LONG", "ROW_SHORT", "OCTAVE_SHORT", "ROWS_EXTRA", "OCTAVE_BAD"};
+    for (int n = 0; n < 5; n++) begin
+      if (seen_events[n] != expected_events[n]) begin
+        $error("%s: %s pulsed %0d times, expected %0d", label, names[n], seen_events[n],
+               expected_events[n]);
+        errors++;
+      end
+    end
+  endtask
+
+  task automatic pulse_clear();
+    ctl_run <= 1'b0;
+    repeat (4) @(posedge clk);
+    abort_sequencer = 1;
+    repeat (2) @(posedge clk);
+    nrm_rd_valid <= 1'b0;
+    seq_release <= 3'd0;
+    seq_oct_pop <= 1'b0;
+    repeat (8) @(posedge clk);
+    outstanding.delete();
+    ctl_clear <= 1'b1;
+    @(posedge clk);
+    ctl_clear <= 1'b0;
+    @(posedge clk);
+    expected_octaves.delete();
+    model_synced = 0;
+    model_frame_count = int'(st_frame);
+    octaves_done = 0;
+    abort_sequencer = 0;
+  endtask
+
+  // TESTS
+  int    seed = 1;
+  string test = "rules";
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test));
+    void'($urandom(seed));
+    for (int n = 0; n < 5; n++) begin
+      expected_events[n] = 0;
+      seen_events[n] = 0;
+    end
+
+    repeat (5) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (3) @(posedge clk);
+
+    if (test == "rules") begin
+      // DR-7 cases one by one, then a random mix
+      cfg_gain1 <= 16'h4000;
+      cfg_gain2 <= 16'h5A82;
+      add_garbage(25);
+      add_octave(1, 1, 0);
+      add_octave(2, 0, 1);
+      add_octave(1, 1, 2);
+      add_octave(2, 0, 3);
+      add_octave(0, 1, 4);
+      add_octave(1, 0, 0);
+      add_octave(2, 1, 5);
+      add_octave(1, 1, 6);
+      add_octave(2, 0, 7);
+      add_octave(1, 1, 3);
+      for (int n = 0; n < 6; n++) begin
+        add_octave($urandom_range(2), 1'($urandom_range(1)), $urandom_range(7));
+      end
+      add_octave(2, 1, 0);
+      add_octave(2, 1, 0);
+      run_pauses = 1;
+      pause_percent = 5;
+    end else if (test == "frames") begin
+      // full frames with random gains, saturation included
+      cfg_gain1 <= 16'($urandom_range(65535));
+      cfg_gain2 <= 16'hFFFF;
+      noise_percent = 40;
+      for (int frame = 0; frame < 2; frame++) begin
+        add_octave(0, 1, 0);
+        add_octave(1, 0, 0);
+        add_octave(2, 0, 0);
+      end
+      add_octave(2, 1, 0);
+    end else if (test == "clear") begin
+      // clear in mid-traffic, then a clean restart that must discard until a frame start
+      cfg_gain1 <= 16'h3000;
+      cfg_gain2 <= 16'h2000;
+      add_octave(1, 1, 0);
+      add_octave(0, 0, 0);
+    end else begin
+      $error("unknown test %s", test);
+      errors++;
+    end
+
+    ctl_run <= 1'b1;
+    fork
+      run_sequencer();
+    join_none
+
+    if (test == "clear") begin
+      repeat ($urandom_range(12000, 4000)) @(posedge clk);
+      pulse_clear();
+      beats.delete();
+      for (int n = 0; n < 5; n++) begin
+        expected_events[n] = 0;
+        seen_events[n] = 0;
+      end
+      if (fp_oct_valid || fp_ring_full != 3'd0 || ring_free != 3'b111) begin
+        $error("state left after clear");
+        errors++;
+      end
+      add_garbage(40);
+      add_octave(1, 1, 0);
+      add_octave(2, 0, 0);
+      add_octave(2, 1, 0);
+      ctl_run <= 1'b1;
+      fork
+        run_sequencer();
+      join_none
+    end
+
+    while (beats.size() > 0) @(posedge clk);
+    wait_drained(expected_octaves.size(), 400000);
+    abort_sequencer = 1;
+    repeat (20) @(posedge clk);
+    check_events(test);
+
+    for (int scale = 0; scale < 3; scale++) begin
+      if (written[scale] != released[scale]) begin
+        $error("ring %0d: %0d rows written, %0d released", scale, written[scale], released[scale]);
+        errors++;
+      end
+    end
+    if (outstanding.size() != 0) begin
+      $error("%0d reads without a response", outstanding.size());
+      errors++;
+    end
+
+    $display("%s: %0d octaves, %0d reads, events %0d/%0d/%0d/%0d/%0d, %0d cycles", test,
+             octaves_done, responses, seen_events[0], seen_events[1], seen_events[2],
+             seen_events[3], seen_events[4], cycle);
+    if (errors == 0) begin
+      $display("TEST PASS");
+    end else begin
+      $display("TEST FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #(8 * 4000000);
+    $error("watchdog");
+    $display("TEST FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
