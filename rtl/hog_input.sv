@@ -137,12 +137,14 @@ module hog_input (
   logic [6:0]  width;
   logic [5:0]  height;
   logic [6:0]  start_width;
+  logic        rows_complete;
   logic        octave_complete;
 
   assign width = octave_width(octave_q);
   assign height = octave_height(octave_q);
   assign start_width = octave_width(head_q.octave);
-  assign octave_complete = (y_q == height);
+  assign rows_complete = (y_q == height);
+  assign octave_complete = rows_complete & (x_q != width);
   assign st_frame = frame_count_q;
 
   // WRITE REGISTER
@@ -208,15 +210,18 @@ module hog_input (
 
       default: begin
         if (head_valid_q && advance) begin
-          if (!synced_q && !head_q.frame_first) begin
-            pop = 1'b1;
-          end else if (head_q.octave == 2'd3) begin
+          if (head_q.octave == 2'd3) begin
             pop = 1'b1;
             event_bad = 1'b1;
+          end else if (!synced_q && !head_q.frame_first) begin
+            pop = 1'b1;
           end else if (new_octave) begin
-            if (synced_q && !octave_complete) begin
-              // the beat waits in the buffer until the padding is done
+            // the beat waits in the buffer until the octave is closed
+            if (synced_q && !rows_complete) begin
               mode_next = M_PAD_OCTAVE;
+              event_octave_short = 1'b1;
+            end else if (synced_q && !octave_complete) begin
+              x_next = 7'd0;
               event_octave_short = 1'b1;
             end else if (oct_space && ring_free) begin
               start_octave = 1'b1;
@@ -229,7 +234,7 @@ module hog_input (
             if (head_q.row_last) begin
               x_next = 7'd0;
             end
-          end else if (x_q == 7'd0 && octave_complete) begin
+          end else if (x_q == 7'd0 && rows_complete) begin
             pop = 1'b1;
             event_extra = 1'b1;
           end else if (x_q != 7'd0 || ring_free) begin

@@ -140,14 +140,15 @@ module tb_front;
     int width;
     int height;
 
-    if (!model_synced && !frame_first) return;
     if (octave == 3) begin
       expected_events[4]++;
       return;
     end
+    if (!model_synced && !frame_first) return;
 
     if (!model_synced || frame_first || octave != model_octave) begin
-      if (model_synced && model_y < scale_height(model_octave, 0)) begin
+      if (model_synced && (model_y < scale_height(model_octave, 0)
+                           || model_x == scale_width(model_octave, 0))) begin
         expected_events[2]++;
       end
       if (frame_first) begin
@@ -473,7 +474,7 @@ module tb_front;
   endfunction
 
   // Defects: 0 none, 1 long row, 2 short row, 3 row without row_last, 4 early end,
-  // 5 extra rows, 6 octave-3 beats, 7 early end inside a row
+  // 5 extra rows, 6 octave-3 beats, 7 early end inside a row, 8 last row without row_last
   task automatic add_octave(input int octave, input bit frame_first, input int defect);
     int width;
     int height;
@@ -496,6 +497,7 @@ module tb_front;
       if (y == defect_row && defect == 1) length = width + (($urandom_range(1) == 1) ? 6 : 1);
       if (y == defect_row && defect == 2) length = width - $urandom_range(width - 1, 1);
       if (y == defect_row && defect == 3) last_flag = 0;
+      if (y == rows - 1 && defect == 8) last_flag = 0;
       if (y == rows - 1 && defect == 7) begin
         length = $urandom_range(width - 1, 1);
         last_flag = 0;
@@ -511,6 +513,8 @@ module tb_front;
           beat.octave = 2'd3;
           beat.frame_first = 1'b0;
           beats.push_back(beat);
+          beat.row_last = 1'b1;
+          beat.frame_first = 1'b1;
           beats.push_back(beat);
         end
       end
@@ -621,8 +625,11 @@ module tb_front;
       add_octave(1, 1, 6);
       add_octave(2, 0, 7);
       add_octave(1, 1, 3);
+      add_octave(2, 0, 8);
+      add_octave(2, 1, 8);
+      add_octave(1, 0, 0);
       for (int n = 0; n < 6; n++) begin
-        add_octave($urandom_range(2), 1'($urandom_range(1)), $urandom_range(7));
+        add_octave($urandom_range(2), 1'($urandom_range(1)), $urandom_range(8));
       end
       add_octave(2, 1, 0);
       add_octave(2, 1, 0);
