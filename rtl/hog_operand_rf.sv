@@ -1,0 +1,190 @@
+// Operand register file of normalized blocks, one read port per column and two write ports.
+module hog_operand_rf #(
+  parameter int NUM_COLUMNS = 5
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         clear,
+  input  logic                         scan_en,
+
+  // WRITE PORTS
+  input  logic [1:0]                   wr_valid,
+  input  logic [1:0][2:0]              wr_slot,
+  input  logic [1:0][4:0]              wr_entry,
+  input  logic [1:0][7:0]              wr_data,
+
+  // READ PORTS
+  input  logic [NUM_COLUMNS-1:0]       rd_valid,
+  input  logic [NUM_COLUMNS-1:0][2:0]  rd_slot,
+  input  logic [NUM_COLUMNS-1:0][4:0]  rd_entry,
+  output logic [NUM_COLUMNS-1:0][7:0]  rd_data
+);
+
+  localparam int SLOTS = NUM_COLUMNS + 1;
+  localparam int ENTRIES = SLOTS * 32;
+
+  // WRITE STAGING
+  logic [1:0]      stage_valid;
+  logic [1:0][2:0] stage_slot;
+  logic [1:0][4:0] stage_entry;
+  logic [1:0][7:0] stage_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else if (clear) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= wr_valid;
+    end
+  end
+
+  for (genvar port = 0; port < 2; port++) begin : g_write
+    logic       stage_clk;
+    logic [2:0] slot;
+    logic [4:0] entry;
+    logic [7:0] data;
+
+    hog_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (wr_valid[port]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot <= '0;
+        entry <= '0;
+        data <= '0;
+      end else begin
+        slot <= wr_slot[port];
+        entry <= wr_entry[port];
+        data <= wr_data[port];
+      end
+    end
+
+    assign stage_slot[port] = slot;
+    assign stage_entry[port] = entry;
+    assign stage_data[port] = data;
+  end
+
+  // STORAGE
+  logic [ENTRIES-1:0][7:0] storage;
+  logic [ENTRIES-1:0]      entry_write;
+  logic [ENTRIES-1:0]      entry_port1;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      entry_port1[entry] = stage_valid[1] && ({stage_slot[1], stage_entry[1]} == 8'(entry));
+      entry_write[entry] = entry_port1[entry] || (stage_valid[0] && ({stage_slot[0], stage_entry[0]} == 8'(entry)));
+    end
+  end
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic       entry_clk;
+    logic [7:0] value;
+
+    hog_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= entry_port1[entry] ? stage_data[1] : stage_data[0];
+      end
+    end
+
+    assign storage[entry] = value;
+  end
+
+  // READ PORTS
+  logic [NUM_COLUMNS-1:0] read_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= '0;
+    end else if (clear) begin
+      read_pending <= '0;
+    end else begin
+      read_pending <= rd_valid;
+    end
+  end
+
+  for (genvar port = 0; port < NUM_COLUMNS; port++) begin : g_read
+    logic             address_clk;
+    logic             data_clk;
+    logic [SLOTS-1:0] slot_select;
+    logic [4:0]       entry_select;
+    logic [7:0]       selected;
+    logic [7:0]       data;
+
+    hog_clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (rd_valid[port]),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    // The slot is held one-hot so that the last mux level is a plain AND-OR.
+    always_ff @(posedge address_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_select <= '0;
+        entry_select <= '0;
+      end else begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          slot_select[slot] <= (rd_slot[port] == 3'(slot));
+        end
+        entry_select <= rd_entry[port];
+      end
+    end
+
+    always_comb begin
+      selected = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        selected = selected | ({8{slot_select[slot]}} & storage[slot * 32 + int'(entry_select)]);
+      end
+    end
+
+    hog_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (read_pending[port]),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data <= '0;
+      end else begin
+        data <= selected;
+      end
+    end
+
+    assign rd_data[port] = data;
+  end
+
+  // CHECKS
+  // Both ports never write one entry in the same cycle.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(stage_valid[0] && stage_valid[1] && (stage_slot[0] == stage_slot[1]) && (stage_entry[0] == stage_entry[1])));
+
+  // Each port writes a block's entries 0 to 31 on consecutive cycles.
+  for (genvar port = 0; port < 2; port++) begin : g_write_check
+    assert property (@(posedge clk) disable iff (!rst_n || clear)
+      stage_valid[port] && (stage_entry[port] != 5'd31) |=>
+        stage_valid[port] && (stage_entry[port] == $past(stage_entry[port]) + 5'd1) && (stage_slot[port] == $past(stage_slot[port])));
+
+    assert property (@(posedge clk) disable iff (!rst_n || clear)
+      stage_valid[port] && !($past(stage_valid[port]) && ($past(stage_entry[port]) != 5'd31)) |-> stage_entry[port] == 5'd0);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      stage_valid[port] |-> int'(stage_slot[port]) < SLOTS);
+  end
+
+endmodule
