@@ -1,0 +1,98 @@
+// Scoring column: one window against both templates, one feature per cycle.
+module hog_column (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+
+  input  logic        in_valid,
+  input  logic        in_first,       // first feature of a window
+  input  logic        in_last,        // last feature of a window
+  input  logic [7:0]  in_feature,
+  input  logic [15:0] in_weights,     // template 1 in the upper byte
+  input  logic [27:0] bias0,
+  input  logic [27:0] bias1,
+
+  output logic [27:0] result0,
+  output logic [27:0] result1
+);
+
+  // OPERAND AND WEIGHT PAIR
+  logic        operand_valid;
+  logic        operand_first;
+  logic        operand_last;
+  logic [7:0]  operand;
+  logic [15:0] weight_pair;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+      operand_first <= 1'b0;
+      operand_last <= 1'b0;
+      operand <= '0;
+      weight_pair <= '0;
+    end else if (clear) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= in_valid;
+      if (in_valid) begin
+        operand_first <= in_first;
+        operand_last <= in_last;
+        operand <= in_feature;
+        weight_pair <= in_weights;
+      end
+    end
+  end
+
+  // PRODUCTS
+  logic        product_valid;
+  logic        product_first;
+  logic        product_last;
+  logic [15:0] product0;
+  logic [15:0] product1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_first <= 1'b0;
+      product_last <= 1'b0;
+      product0 <= '0;
+      product1 <= '0;
+    end else if (clear) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= operand_valid;
+      if (operand_valid) begin
+        product_first <= operand_first;
+        product_last <= operand_last;
+        product0 <= 16'(signed'({1'b0, operand}) * signed'(weight_pair[7:0]));
+        product1 <= 16'(signed'({1'b0, operand}) * signed'(weight_pair[15:8]));
+      end
+    end
+  end
+
+  // ACCUMULATE
+  logic [27:0] accumulator0;
+  logic [27:0] accumulator1;
+  logic [27:0] sum0;
+  logic [27:0] sum1;
+
+  assign sum0 = (product_first ? bias0 : accumulator0) + 28'(signed'(product0));
+  assign sum1 = (product_first ? bias1 : accumulator1) + 28'(signed'(product1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulator0 <= '0;
+      accumulator1 <= '0;
+      result0 <= '0;
+      result1 <= '0;
+    end else if (product_valid) begin
+      accumulator0 <= sum0;
+      accumulator1 <= sum1;
+      if (product_last) begin
+        result0 <= sum0;
+        result1 <= sum1;
+      end
+    end
+  end
+
+endmodule
