@@ -109,6 +109,204 @@ module hog #(
   // ==== FRONT END SECTION: end ====
 
   // ==== ENGINE SECTION: begin ====
+  // BLOCK JOBS
+  logic        job_valid;
+  logic        job_ready;
+  logic        job_lane;
+  logic        job_zero;
+  logic [1:0]  job_scale;
+  logic [3:0]  job_ring_slot;
+  logic [6:0]  job_x;
+  logic [2:0]  job_rf_slot;
+  logic [1:0]  job_release;
+  logic        release_valid;
+  logic [1:0]  release_scale;
+  logic [1:0]  release_count;
+  logic [1:0]  lane_ready;
+  logic [1:0]  lane_start;
+
+  // REGISTER FILE PORTS
+  logic [1:0]                   rf_wr_valid;
+  logic [1:0][2:0]              rf_wr_slot;
+  logic [1:0][4:0]              rf_wr_entry;
+  logic [1:0][7:0]              rf_wr_data;
+  logic [NUM_COLUMNS-1:0]       rf_rd_valid;
+  logic [NUM_COLUMNS-1:0][2:0]  rf_rd_slot;
+  logic [NUM_COLUMNS-1:0][4:0]  rf_rd_entry;
+  logic [NUM_COLUMNS-1:0][7:0]  rf_rd_data;
+
+  // COLUMNS
+  logic                         weight_ready;
+  logic                         weight_advance;
+  logic [15:0]                  weight_pair;
+  logic                         col_valid;
+  logic                         col_first;
+  logic                         col_last;
+  logic [NUM_COLUMNS-1:0][27:0] col_result0;
+  logic [NUM_COLUMNS-1:0][27:0] col_result1;
+
+  // RESULTS
+  logic        group_valid;
+  logic [6:0]  group_x;
+  logic [5:0]  group_y;
+  logic [1:0]  group_scale;
+  logic [1:0]  group_octave;
+  logic [7:0]  group_frame;
+  logic [2:0]  group_columns;
+  logic        det_busy;
+
+  hog_sequencer #(
+    .NUM_COLUMNS (NUM_COLUMNS)
+  ) u_sequencer (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .ctl_run        (ctl_run),
+    .ctl_clear      (ctl_clear),
+    .fp_ring_full   (fp_ring_full),
+    .seq_release    (seq_release),
+    .fp_oct_valid   (fp_oct_valid),
+    .fp_oct_octave  (fp_oct_octave),
+    .fp_oct_frame   (fp_oct_frame),
+    .seq_oct_pop    (seq_oct_pop),
+    .job_valid      (job_valid),
+    .job_ready      (job_ready),
+    .job_lane       (job_lane),
+    .job_zero       (job_zero),
+    .job_scale      (job_scale),
+    .job_ring_slot  (job_ring_slot),
+    .job_x          (job_x),
+    .job_rf_slot    (job_rf_slot),
+    .job_release    (job_release),
+    .release_valid  (release_valid),
+    .release_scale  (release_scale),
+    .release_count  (release_count),
+    .fetch_stall    (nrm_rd_valid && !nrm_rd_ready),
+    .lane_ready     (lane_ready),
+    .lane_start     (lane_start),
+    .weight_ready   (weight_ready),
+    .rd_valid       (rf_rd_valid),
+    .rd_slot        (rf_rd_slot),
+    .rd_entry       (rf_rd_entry),
+    .weight_advance (weight_advance),
+    .col_valid      (col_valid),
+    .col_first      (col_first),
+    .col_last       (col_last),
+    .group_valid    (group_valid),
+    .group_x        (group_x),
+    .group_y        (group_y),
+    .group_scale    (group_scale),
+    .group_octave   (group_octave),
+    .group_frame    (group_frame),
+    .group_columns  (group_columns),
+    .det_busy       (det_busy),
+    .eng_idle       (eng_idle)
+  );
+
+  hog_normalizer u_normalizer (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .clear         (ctl_clear),
+    .job_valid     (job_valid),
+    .job_ready     (job_ready),
+    .job_lane      (job_lane),
+    .job_zero      (job_zero),
+    .job_scale     (job_scale),
+    .job_ring_slot (job_ring_slot),
+    .job_x         (job_x),
+    .job_rf_slot   (job_rf_slot),
+    .job_release   (job_release),
+    .nrm_rd_valid  (nrm_rd_valid),
+    .nrm_rd_ready  (nrm_rd_ready),
+    .nrm_rd_scale  (nrm_rd_scale),
+    .nrm_rd_slot   (nrm_rd_slot),
+    .nrm_rd_x      (nrm_rd_x),
+    .nrm_rd_tag    (nrm_rd_tag),
+    .fp_rsp_valid  (fp_rsp_valid),
+    .fp_rsp_tag    (fp_rsp_tag),
+    .fp_rsp_data   (fp_rsp_data),
+    .release_valid (release_valid),
+    .release_scale (release_scale),
+    .release_count (release_count),
+    .lane_ready    (lane_ready),
+    .lane_start    (lane_start),
+    .wr_valid      (rf_wr_valid),
+    .wr_slot       (rf_wr_slot),
+    .wr_entry      (rf_wr_entry),
+    .wr_data       (rf_wr_data)
+  );
+
+  hog_operand_rf #(
+    .NUM_COLUMNS (NUM_COLUMNS)
+  ) u_operand_rf (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .clear    (ctl_clear),
+    .scan_en  (scan_en),
+    .wr_valid (rf_wr_valid),
+    .wr_slot  (rf_wr_slot),
+    .wr_entry (rf_wr_entry),
+    .wr_data  (rf_wr_data),
+    .rd_valid (rf_rd_valid),
+    .rd_slot  (rf_rd_slot),
+    .rd_entry (rf_rd_entry),
+    .rd_data  (rf_rd_data)
+  );
+
+  hog_weight_mem u_weight_mem (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .clear      (ctl_clear),
+    .advance    (weight_advance),
+    .ready      (weight_ready),
+    .pair       (weight_pair),
+    .wcpu_req   (wcpu_req),
+    .wcpu_write (wcpu_write),
+    .wcpu_addr  (wcpu_addr),
+    .wcpu_wdata (wcpu_wdata),
+    .wcpu_rdata (wcpu_rdata),
+    .wcpu_done  (wcpu_done)
+  );
+
+  for (genvar c = 0; c < NUM_COLUMNS; c++) begin : g_column
+    hog_column u_column (
+      .clk        (clk),
+      .rst_n      (core_rst_n),
+      .clear      (ctl_clear),
+      .in_valid   (col_valid),
+      .in_first   (col_first),
+      .in_last    (col_last),
+      .in_feature (rf_rd_data[c]),
+      .in_weights (weight_pair),
+      .bias0      (cfg_bias0),
+      .bias1      (cfg_bias1),
+      .result0    (col_result0[c]),
+      .result1    (col_result1[c])
+    );
+  end
+
+  hog_detect #(
+    .NUM_COLUMNS (NUM_COLUMNS)
+  ) u_detect (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .clear         (ctl_clear),
+    .group_valid   (group_valid),
+    .group_x       (group_x),
+    .group_y       (group_y),
+    .group_scale   (group_scale),
+    .group_octave  (group_octave),
+    .group_frame   (group_frame),
+    .group_columns (group_columns),
+    .result0       (col_result0),
+    .result1       (col_result1),
+    .thresh0       (cfg_thresh0),
+    .thresh1       (cfg_thresh1),
+    .busy          (det_busy),
+    .empty         (det_empty),
+    .det_valid     (det_valid),
+    .det_ready     (det_ready),
+    .det_data      (det_data)
+  );
   // ==== ENGINE SECTION: end ====
 
 endmodule
