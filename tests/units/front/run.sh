@@ -48,7 +48,8 @@ run_bench() {
 
 front_files="$rtl/hog_pkg.sv $rtl/hog_sync.sv $rtl/hog_sram_512x64.sv $models \
   $rtl/hog_input.sv $rtl/hog_feature_plane.sv $rtl/hog_resampler.sv $here/tb_front.sv"
-control_files="$rtl/hog_pkg.sv $rtl/hog_sync.sv $rtl/hog_ahb_slave.sv $rtl/hog_regs.sv $here/tb_control.sv"
+control_files="$rtl/hog_pkg.sv $rtl/hog_sync.sv $rtl/hog_reset_sync.sv $rtl/hog_ahb_slave.sv \
+  $rtl/hog_regs.sv $here/tb_control.sv"
 
 if build_bench tb_front $front_files; then
   for seed in 1 2 3; do
@@ -60,9 +61,13 @@ if build_bench tb_front $front_files; then
   done
 fi
 
-if [ -f "$here/tb_control.sv" ] && build_bench tb_control $control_files; then
+# Every flop starts random, so the first reset is taken from an arbitrary state.
+if build_bench tb_control --x-assign unique --x-initial unique $control_files; then
   for test in registers errors drain hreset core_reset both_resets; do
-    run_bench tb_control "$test" +test=$test +seed=1
+    for seed in 1 2; do
+      run_bench tb_control "$test.$seed" +test=$test +seed=$seed +verilator+rand+reset+2 \
+        +verilator+seed+$seed
+    done
   done
 fi
 

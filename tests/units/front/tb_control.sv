@@ -1,0 +1,698 @@
+// Unit harness of the AHB slave and the registers across the two clock domains.
+`timescale 1ns / 1ps
+
+module tb_control;
+
+  import hog_pkg::*;
+
+  // CLOCKS AND RESETS
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
+  logic core_rst_n;
+  int   errors = 0;
+
+  always #4.1665 clk = ~clk;
+
+  initial begin
+    #1.3;
+    forever #5 hclk = ~hclk;
+  end
+
+  hog_reset_sync u_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (1'b0),
+    .rst_sync_n (core_rst_n)
+  );
+
+  // DUT WIRING
+  logic        ahb_hsel = 1'b0;
+  logic [12:0] ahb_haddr = 13'd0;
+  logic [1:0]  ahb_htrans = 2'b00;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = 32'd0;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic        req_q;
+  logic        hold_write_q;
+  logic [10:0] hold_addr_q;
+  logic [31:0] hold_wdata_q;
+  logic        ack_q;
+  logic [31:0] rsp_rdata_q;
+  logic        rsp_error_q;
+  logic        ctl_run;
+  logic        ctl_clear;
+  logic        eng_idle = 1'b1;
+  logic        det_empty = 1'b1;
+  logic [15:0] cfg_gain1;
+  logic [15:0] cfg_gain2;
+  logic [27:0] cfg_bias0;
+  logic [27:0] cfg_bias1;
+  logic [27:0] cfg_thresh0;
+  logic [27:0] cfg_thresh1;
+  logic        wcpu_req;
+  logic        wcpu_write;
+  logic [9:0]  wcpu_addr;
+  logic [31:0] wcpu_wdata;
+  logic [31:0] wcpu_rdata = 32'd0;
+  logic        wcpu_done = 1'b0;
+  logic        st_row_long = 1'b0;
+  logic        st_row_short = 1'b0;
+  logic        st_octave_short = 1'b0;
+  logic        st_rows_extra = 1'b0;
+  logic        st_octave_bad = 1'b0;
+  logic [7:0]  st_frame = 8'h5A;
+
+  hog_ahb_slave u_ahb_slave (
+    .hclk, .hresetn, .core_rst_n,
+    .ahb_hsel, .ahb_haddr, .ahb_htrans, .ahb_hwrite, .ahb_hsize, .ahb_hwdata,
+    .ahb_hready (ahb_hreadyout), .ahb_hreadyout, .ahb_hresp, .ahb_hrdata,
+    .req_q, .hold_write_q, .hold_addr_q, .hold_wdata_q,
+    .ack (ack_q), .rsp_rdata (rsp_rdata_q), .rsp_error (rsp_error_q)
+  );
+
+  hog_regs u_regs (
+    .clk, .rst_n (core_rst_n), .hresetn,
+    .req (req_q), .hold_write (hold_write_q), .hold_addr (hold_addr_q), .hold_wdata (hold_wdata_q),
+    .ack_q, .rsp_rdata_q, .rsp_error_q,
+    .ctl_run, .ctl_clear, .eng_idle, .det_empty,
+    .cfg_gain1, .cfg_gain2, .cfg_bias0, .cfg_bias1, .cfg_thresh0, .cfg_thresh1,
+    .wcpu_req, .wcpu_write, .wcpu_addr, .wcpu_wdata, .wcpu_rdata, .wcpu_done,
+    .st_row_long, .st_row_short, .st_octave_short, .st_rows_extra, .st_octave_bad, .st_frame
+  );
+
+  // FAKE WEIGHT MEMORY
+  logic [31:0] weights [1024];
+  int          weight_accesses = 0;
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (wcpu_req) begin
+        logic       write;
+        logic [9:0] addr;
+        logic [31:0] data;
+        write = wcpu_write;
+        addr = wcpu_addr;
+        data = wcpu_wdata;
+        if (u_regs.busy) begin
+          $error("weight access issued while BUSY");
+          errors++;
+        end
+        weight_accesses++;
+        repeat ($urandom_range(6, 1)) @(posedge clk);
+        #1;
+        if (write) weights[addr] = data;
+        wcpu_rdata <= weights[addr];
+        wcpu_done <= 1'b1;
+        @(posedge clk);
+        #1;
+        wcpu_done <= 1'b0;
+        wcpu_rdata <= 32'hX;
+      end
+    end
+  end
+
+  // BUS MONITOR
+  // The ERROR response takes two cycles, and the slave never requests while it sees the
+  // compute side in reset.
+  logic previous_error_first = 1'b0;
+  logic previous_blocked = 1'b0;
+  int   ctl_clear_pulses = 0;
+
+  always @(posedge hclk) begin
+    if (hresetn) begin
+      if (ahb_hresp && ahb_hreadyout && !previous_error_first) begin
+        $error("ERROR response without its first cycle");
+        errors++;
+      end
+      if (previous_error_first && !(ahb_hresp && ahb_hreadyout)) begin
+        $error("ERROR response first cycle not followed by the second");
+        errors++;
+      end
+      if (req_q && !u_ahb_slave.core_running && previous_blocked) begin
+        $error("request held while the compute side is seen in reset");
+        errors++;
+      end
+      previous_blocked <= req_q && !u_ahb_slave.core_running;
+      previous_error_first <= ahb_hresp && !ahb_hreadyout;
+    end else begin
+      previous_error_first <= 1'b0;
+      if (!ahb_hreadyout || ahb_hresp || req_q) begin
+        $error("slave not idle during hresetn");
+        errors++;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (ctl_run && !u_regs.enable_q) begin
+      $error("ctl_run high with ENABLE clear");
+      errors++;
+    end
+    if (ctl_clear) ctl_clear_pulses++;
+    if (ctl_clear && ctl_run) begin
+      $error("ctl_clear while ctl_run");
+      errors++;
+    end
+  end
+
+  // AHB MASTER
+  // Drives 1 ns after each rising edge and samples at the falling edge, so that no drive
+  // races the edge that samples it.
+  typedef struct {
+    bit          write;
+    logic [12:0] addr;
+    logic [31:0] wdata;
+    logic [2:0]  size;
+    logic [1:0]  trans;
+  } request_t;
+
+  typedef struct {
+    bit          error;
+    logic [31:0] rdata;
+  } response_t;
+
+  request_t  requests [$];
+  response_t responses [$];
+  bit        aborted;
+
+  // With immediate set the caller is already 1 ns past a rising edge, and the first address
+  // phase is sampled at the next one.
+  task automatic run_bus(input bit immediate = 0);
+    request_t address_item;
+    request_t data_item;
+    bit       address_valid;
+    bit       data_valid;
+    bit       ready;
+    bit       response_error;
+    logic [31:0] response_data;
+
+    if (!immediate) begin
+      @(posedge hclk);
+      #1;
+    end
+    aborted = 0;
+    data_valid = 0;
+    address_valid = 0;
+    if (requests.size() > 0) begin
+      address_item = requests.pop_front();
+      address_valid = 1;
+    end
+    forever begin
+      ahb_hsel <= address_valid;
+      ahb_htrans <= address_valid ? address_item.trans : 2'b00;
+      ahb_haddr <= address_valid ? address_item.addr : 13'h1FFF;
+      ahb_hwrite <= address_valid ? address_item.write : 1'b0;
+      ahb_hsize <= address_valid ? address_item.size : 3'd0;
+      ahb_hwdata <= data_valid ? data_item.wdata : 32'hX;
+      if (!address_valid && !data_valid) break;
+
+      @(negedge hclk);
+      ready = ahb_hreadyout;
+      response_error = ahb_hresp;
+      response_data = ahb_hrdata;
+      @(posedge hclk);
+      #1;
+      if (!hresetn) begin
+        aborted = 1;
+        break;
+      end
+
+      if (ready) begin
+        if (data_valid) begin
+          responses.push_back('{error: response_error, rdata: response_data});
+        end
+        data_valid = address_valid && address_item.trans[1];
+        data_item = address_item;
+        if (address_valid && !address_item.trans[1]) begin
+          if (response_error) begin
+            $error("IDLE or BUSY transfer not answered OKAY");
+            errors++;
+          end
+        end
+        address_valid = 0;
+        if (requests.size() > 0) begin
+          address_item = requests.pop_front();
+          address_valid = 1;
+        end
+      end
+    end
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+  endtask
+
+  task automatic access(input bit write, input logic [12:0] addr, input logic [31:0] wdata,
+                        output bit error, output logic [31:0] rdata, input bit immediate = 0);
+    requests.push_back('{write: write, addr: addr, wdata: wdata, size: 3'd2, trans: 2'b10});
+    run_bus(immediate);
+    if (aborted || responses.size() == 0) begin
+      error = 1;
+      rdata = 32'hX;
+      responses.delete();
+      return;
+    end
+    error = responses[0].error;
+    rdata = responses[0].rdata;
+    responses.delete();
+  endtask
+
+  // REGISTER MODEL
+  logic [31:0] model [int];
+  logic [4:0]  model_sticky = 5'd0;
+
+  function automatic logic [31:0] reset_value(int addr);
+    case (addr)
+      'h000: return ID_VALUE;
+      'h010, 'h014: return 32'h4000;
+      'h028, 'h02C: return 32'h07FF_FFFF;
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] field_mask(int addr);
+    case (addr)
+      'h004: return 32'h1;
+      'h010, 'h014: return 32'hFFFF;
+      'h020, 'h024, 'h028, 'h02C: return 32'h0FFF_FFFF;
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  int register_addrs [8] = '{'h004, 'h010, 'h014, 'h020, 'h024, 'h028, 'h02C, 'h000};
+
+  task automatic model_reset();
+    foreach (register_addrs[n]) model[register_addrs[n]] = reset_value(register_addrs[n]);
+    model_sticky = 5'd0;
+  endtask
+
+  task automatic write_reg(input int addr, input logic [31:0] data, input bit expect_error);
+    bit error;
+    logic [31:0] rdata;
+    access(1, 13'(addr), data, error, rdata);
+    if (error != expect_error) begin
+      $error("write of %h to %h answered %s", data, addr, error ? "ERROR" : "OKAY");
+      errors++;
+    end
+    if (!error && addr < 'h1000 && addr != 'h008) model[addr] = data & field_mask(addr);
+    if (!error && addr >= 'h1000) weights_model[(addr - 'h1000) >> 2] = data;
+  endtask
+
+  logic [31:0] weights_model [int];
+
+  function automatic logic [31:0] expected_read(int addr);
+    if (addr == 'h008) return {19'd0, model_sticky, 7'd0, u_regs.busy};
+    if (addr == 'h00C) return {24'd0, st_frame};
+    if (addr >= 'h1000) return weights_model[(addr - 'h1000) >> 2];
+    return model[addr];
+  endfunction
+
+  task automatic check_read(input int addr, input bit expect_error);
+    bit error;
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    access(0, 13'(addr), 32'd0, error, rdata);
+    expected = expected_read(addr);
+    if (error != expect_error) begin
+      $error("read of %h answered %s", addr, error ? "ERROR" : "OKAY");
+      errors++;
+    end else if (!error && rdata !== expected) begin
+      $error("read of %h gave %h, expected %h", addr, rdata, expected);
+      errors++;
+    end
+  endtask
+
+  task automatic check_all_registers();
+    foreach (register_addrs[n]) check_read(register_addrs[n], 0);
+    check_read('h008, 0);
+    check_read('h00C, 0);
+    if (cfg_gain1 !== model['h010][15:0] || cfg_gain2 !== model['h014][15:0]
+        || cfg_bias0 !== model['h020][27:0] || cfg_bias1 !== model['h024][27:0]
+        || cfg_thresh0 !== model['h028][27:0] || cfg_thresh1 !== model['h02C][27:0]) begin
+      $error("programmed outputs differ from the registers");
+      errors++;
+    end
+  endtask
+
+  int parameter_addrs [6] = '{'h010, 'h014, 'h020, 'h024, 'h028, 'h02C};
+
+  task automatic program_random();
+    foreach (parameter_addrs[n]) write_reg(parameter_addrs[n], $urandom(), 0);
+  endtask
+
+  // STATUS EVENTS
+  // An event can be raised exactly in the cycle that the compute side performs a STATUS write.
+  bit   event_on_write = 0;
+  logic [4:0] event_bits = 5'd0;
+  logic [4:0] pending_events = 5'd0;
+
+  always @(negedge clk) begin
+    logic [4:0] events;
+    events = pending_events;
+    pending_events = 5'd0;
+    if (event_on_write && u_regs.write_status) events = event_bits;
+    {st_octave_bad, st_rows_extra, st_octave_short, st_row_short, st_row_long} <= events;
+  end
+
+  task automatic raise_events(input logic [4:0] bits);
+    pending_events = bits;
+    repeat (3) @(posedge clk);
+    model_sticky |= bits;
+  endtask
+
+  // RESET HELPERS
+  task automatic start_write_with_reset(input int addr, input logic [31:0] data, input int offset,
+                                        input bit fabric, input bit core,
+                                        output bit error, output bit completed);
+    requests.push_back('{write: 1, addr: 13'(addr), wdata: data, size: 3'd2, trans: 2'b10});
+    fork
+      run_bus();
+      begin
+        // wait for the address phase, then count hclk cycles
+        while (!(ahb_hsel && ahb_hreadyout)) @(posedge hclk);
+        @(posedge hclk);
+        repeat (offset) @(posedge hclk);
+        #1;
+        if (fabric) hresetn <= 1'b0;
+        if (core) rst_n <= 1'b0;
+      end
+    join
+    completed = !aborted && responses.size() == 1;
+    error = completed ? responses[0].error : 1'b1;
+    responses.delete();
+  endtask
+
+  task automatic hold_resets(input bit fabric, input bit core);
+    // minimum length: 10 hclk and 12 clk cycles
+    fork
+      if (fabric) begin
+        repeat (10) @(posedge hclk);
+      end
+      if (core) begin
+        repeat (12) @(posedge clk);
+        #1;
+        rst_n <= 1'b1;
+      end
+    join
+    if (fabric) begin
+      @(posedge hclk);
+      #1;
+      hresetn <= 1'b1;
+    end
+  endtask
+
+  // TESTS
+  int    seed = 1;
+  string test = "registers";
+
+  initial begin
+    bit error;
+    bit completed;
+    logic [31:0] rdata;
+
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test));
+    void'($urandom(seed));
+    model_reset();
+    for (int n = 0; n < 1024; n++) weights[n] = $urandom();
+
+    // both resets from a random start state
+    #0.5;
+    rst_n <= 1'b0;
+    hresetn <= 1'b0;
+    repeat (3) @(posedge hclk);
+    repeat (12) @(posedge clk);
+    #1;
+    rst_n <= 1'b1;
+    @(posedge hclk);
+    #1;
+    hresetn <= 1'b1;
+    repeat (8) @(posedge hclk);
+
+    if (test == "registers") begin
+      check_all_registers();
+      program_random();
+      check_all_registers();
+      for (int n = 0; n < 40; n++) begin
+        int addr;
+        addr = 'h1000 + 4 * $urandom_range(1023);
+        write_reg(addr, $urandom(), 0);
+        check_read(addr, 0);
+      end
+
+      // back-to-back transfers with IDLE and BUSY between them
+      for (int n = 0; n < 24; n++) begin
+        int addr;
+        addr = (n % 3 == 0) ? 'h1000 + 8 * n : parameter_addrs[n % 6];
+        requests.push_back('{write: 1, addr: 13'(addr), wdata: 32'(n * 32'h01010101), size: 3'd2,
+                             trans: (n % 2 == 0) ? 2'b10 : 2'b11});
+        if (n % 5 == 0) requests.push_back('{write: 0, addr: 0, wdata: 0, size: 3'd2, trans: 2'b01});
+        if (n % 7 == 0) requests.push_back('{write: 0, addr: 0, wdata: 0, size: 3'd2, trans: 2'b00});
+      end
+      run_bus();
+      foreach (responses[n]) begin
+        if (responses[n].error) begin
+          $error("back-to-back transfer %0d answered ERROR", n);
+          errors++;
+        end
+      end
+      if (responses.size() != 24) begin
+        $error("%0d responses to 24 back-to-back transfers", responses.size());
+        errors++;
+      end
+      responses.delete();
+      for (int n = 0; n < 24; n++) begin
+        int addr;
+        addr = (n % 3 == 0) ? 'h1000 + 8 * n : parameter_addrs[n % 6];
+        if (addr >= 'h1000) weights_model[(addr - 'h1000) >> 2] = 32'(n * 32'h01010101);
+        else model[addr] = 32'(n * 32'h01010101) & field_mask(addr);
+      end
+      check_all_registers();
+      for (int n = 0; n < 24; n += 3) check_read('h1000 + 8 * n, 0);
+
+      // sticky status: set, W1C, and set winning over a clear in the same cycle
+      raise_events(5'b10101);
+      check_read('h008, 0);
+      write_reg('h008, 32'h0000_0500, 0);
+      model_sticky &= ~5'b00101;
+      check_read('h008, 0);
+      raise_events(5'b01010);
+      event_on_write = 1;
+      event_bits = 5'b00010;
+      write_reg('h008, 32'h0000_1F00, 0);
+      event_on_write = 0;
+      model_sticky = 5'b00010;
+      check_read('h008, 0);
+      write_reg('h008, 32'hFFFF_FFFF, 0);
+      model_sticky = 5'd0;
+      check_read('h008, 0);
+
+    end else if (test == "errors") begin
+      int bad_addrs [10] = '{'h018, 'h01C, 'h030, 'h03C, 'h040, 'h100, 'h800, 'hFFC, 'h005, 'h1002};
+      program_random();
+      foreach (bad_addrs[n]) begin
+        write_reg(bad_addrs[n], 32'hFFFF_FFFF, 1);
+        access(0, 13'(bad_addrs[n]), 0, error, rdata);
+        if (!error) begin
+          $error("read of unmapped %h answered OKAY", bad_addrs[n]);
+          errors++;
+        end
+      end
+      for (int size = 0; size < 8; size++) begin
+        if (size == 2) continue;
+        requests.push_back('{write: 1, addr: 13'h010, wdata: 32'h1234, size: 3'(size), trans: 2'b10});
+        requests.push_back('{write: 0, addr: 13'h000, wdata: 0, size: 3'(size), trans: 2'b10});
+        run_bus();
+        foreach (responses[n]) begin
+          if (!responses[n].error) begin
+            $error("access of size %0d answered OKAY", size);
+            errors++;
+          end
+        end
+        responses.delete();
+      end
+      write_reg('h000, 32'h0, 1);
+      write_reg('h00C, 32'hFF, 1);
+      check_all_registers();
+
+      // refused while BUSY
+      write_reg('h004, 32'h1, 0);
+      foreach (parameter_addrs[n]) write_reg(parameter_addrs[n], $urandom(), 1);
+      write_reg('h1000, 32'h1, 1);
+      check_read('h1004, 1);
+      check_all_registers();
+      write_reg('h008, 32'h1F00, 0);
+      write_reg('h004, 32'h0, 0);
+      repeat (20) @(posedge clk);
+      check_read('h008, 0);
+      foreach (parameter_addrs[n]) write_reg(parameter_addrs[n], $urandom(), 0);
+      write_reg('h1000, 32'hCAFE_F00D, 0);
+      check_read('h1000, 0);
+      check_all_registers();
+
+    end else if (test == "drain") begin
+      int pulses;
+      eng_idle <= 1'b0;
+      det_empty <= 1'b0;
+      write_reg('h004, 32'h1, 0);
+      if (!ctl_run) begin
+        $error("ctl_run low after ENABLE was set");
+        errors++;
+      end
+      check_read('h008, 0);
+      pulses = ctl_clear_pulses;
+      write_reg('h004, 32'h0, 0);
+      if (ctl_run) begin
+        $error("ctl_run still high when the write of ENABLE = 0 completed");
+        errors++;
+      end
+      check_read('h008, 0);
+      if (!u_regs.busy) begin
+        $error("BUSY low during the drain");
+        errors++;
+      end
+      write_reg('h010, 32'h1111, 1);
+      write_reg('h004, 32'h1, 0);
+      repeat (30) @(posedge clk);
+      eng_idle <= 1'b1;
+      repeat (30) @(posedge clk);
+      if (ctl_run || ctl_clear_pulses != pulses) begin
+        $error("drain ended before the records were out");
+        errors++;
+      end
+      det_empty <= 1'b1;
+      repeat (10) @(posedge clk);
+      if (ctl_clear_pulses != pulses + 1) begin
+        $error("%0d clear pulses at the end of a drain", ctl_clear_pulses - pulses);
+        errors++;
+      end
+      if (!ctl_run) begin
+        $error("ENABLE set during the drain did not take effect after it");
+        errors++;
+      end
+      write_reg('h004, 32'h0, 0);
+      repeat (10) @(posedge clk);
+      if (ctl_clear_pulses != pulses + 2 || ctl_run || u_regs.busy) begin
+        $error("an idle drain did not end at once");
+        errors++;
+      end
+      check_read('h008, 0);
+      write_reg('h010, 32'h2222, 0);
+      check_all_registers();
+
+    end else if (test == "hreset") begin
+      // hresetn alone at every offset after a write's address phase, after odd and even counts
+      program_random();
+      for (int offset = 0; offset <= 12; offset++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          logic [31:0] old_value;
+          logic [31:0] data;
+          int addr;
+          addr = parameter_addrs[(offset + parity) % 6];
+          for (int n = 0; n <= parity; n++) check_read('h000, 0);
+          old_value = model[addr];
+          data = $urandom();
+          start_write_with_reset(addr, data, offset, 1, 0, error, completed);
+          hold_resets(1, 0);
+          access(0, 13'(addr), 0, error, rdata, 1);
+          if (error) begin
+            $error("first access after hresetn answered ERROR");
+            errors++;
+          end else if (rdata !== old_value && rdata !== (data & field_mask(addr))) begin
+            $error("write cut by hresetn at offset %0d left %h (old %h, new %h)", offset, rdata,
+                   old_value, data & field_mask(addr));
+            errors++;
+          end
+          model[addr] = rdata;
+          check_all_registers();
+        end
+      end
+
+    end else if (test == "core_reset") begin
+      int refused [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+      // rst_n alone at every offset, then accesses in each of the first hclk cycles after it
+      for (int offset = 0; offset <= 12; offset++) begin
+        for (int delay = 0; delay <= 7; delay++) begin
+          program_random();
+          start_write_with_reset('h020, $urandom(), offset, 0, 1, error, completed);
+          if (!completed) begin
+            $error("transfer cut by rst_n did not end");
+            errors++;
+          end
+          hold_resets(0, 1);
+          model_reset();
+          repeat (delay + 1) @(posedge hclk);
+          #1;
+          access(0, 13'h010, 0, error, rdata, 1);
+          if (error) refused[delay]++;
+          if (delay >= 6 && error) begin
+            $error("read %0d hclk cycles after rst_n answered ERROR", delay);
+            errors++;
+          end else if (!error && rdata !== 32'h4000) begin
+            $error("read after rst_n gave %h", rdata);
+            errors++;
+          end
+          repeat (6) @(posedge hclk);
+          check_all_registers();
+        end
+      end
+      $display("ERROR answers by address phase 1 to 8 hclk edges after rst_n rises: %p", refused);
+
+    end else if (test == "both_resets") begin
+      // both resets at random offsets and orders, each back to its reset state
+      for (int round = 0; round < 40; round++) begin
+        int lead;
+        program_random();
+        write_reg('h004, 32'h1, 0);
+        start_write_with_reset('h024, $urandom(), $urandom_range(12), 1, 1, error, completed);
+        lead = $urandom_range(8);
+        fork
+          begin
+            repeat (10 + lead) @(posedge hclk);
+            @(posedge hclk);
+            #1;
+            hresetn <= 1'b1;
+          end
+          begin
+            repeat (12 + $urandom_range(8)) @(posedge clk);
+            #1;
+            rst_n <= 1'b1;
+          end
+        join
+        model_reset();
+        repeat (8) @(posedge hclk);
+        if (ctl_run) begin
+          $error("engine running after both resets");
+          errors++;
+        end
+        check_all_registers();
+      end
+
+    end else begin
+      $error("unknown test %s", test);
+      errors++;
+    end
+
+    repeat (10) @(posedge hclk);
+    $display("%s: %0d weight accesses, %0d clear pulses", test, weight_accesses, ctl_clear_pulses);
+    if (errors == 0) begin
+      $display("TEST PASS");
+    end else begin
+      $display("TEST FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #20ms;
+    $error("watchdog");
+    $display("TEST FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
