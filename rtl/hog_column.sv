@@ -3,6 +3,7 @@ module hog_column (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic        in_first,       // first feature of a window
@@ -34,12 +35,10 @@ module hog_column (
       operand_valid <= 1'b0;
     end else begin
       operand_valid <= in_valid;
-      if (in_valid) begin
-        operand_first <= in_first;
-        operand_last <= in_last;
-        operand <= in_feature;
-        weight_pair <= in_weights;
-      end
+      operand_first <= in_first;
+      operand_last <= in_last;
+      operand <= in_feature;
+      weight_pair <= in_weights;
     end
   end
 
@@ -61,16 +60,16 @@ module hog_column (
       product_valid <= 1'b0;
     end else begin
       product_valid <= operand_valid;
-      if (operand_valid) begin
-        product_first <= operand_first;
-        product_last <= operand_last;
-        product0 <= 16'(signed'({1'b0, operand}) * signed'(weight_pair[7:0]));
-        product1 <= 16'(signed'({1'b0, operand}) * signed'(weight_pair[15:8]));
-      end
+      product_first <= operand_first;
+      product_last <= operand_last;
+      product0 <= 16'(signed'({1'b0, operand}) * signed'(weight_pair[7:0]));
+      product1 <= 16'(signed'({1'b0, operand}) * signed'(weight_pair[15:8]));
     end
   end
 
   // ACCUMULATE
+  logic        accumulate_clk;
+  logic        result_clk;
   logic [27:0] accumulator0;
   logic [27:0] accumulator1;
   logic [27:0] sum0;
@@ -79,19 +78,37 @@ module hog_column (
   assign sum0 = (product_first ? bias0 : accumulator0) + 28'(signed'(product0));
   assign sum1 = (product_first ? bias1 : accumulator1) + 28'(signed'(product1));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  hog_clock_gate u_accumulate_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (accumulate_clk)
+  );
+
+  hog_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (product_valid && product_last),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge accumulate_clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator0 <= '0;
       accumulator1 <= '0;
-      result0 <= '0;
-      result1 <= '0;
-    end else if (product_valid) begin
+    end else begin
       accumulator0 <= sum0;
       accumulator1 <= sum1;
-      if (product_last) begin
-        result0 <= sum0;
-        result1 <= sum1;
-      end
+    end
+  end
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result0 <= '0;
+      result1 <= '0;
+    end else begin
+      result0 <= sum0;
+      result1 <= sum1;
     end
   end
 

@@ -1,4 +1,4 @@
-// Detection output: thresholds the column results of a group and queues the records.
+// Detection output: thresholds the column results of a group and sends the records.
 module hog_detect
   import hog_pkg::*;
 #(
@@ -29,8 +29,8 @@ module hog_detect
   output logic [63:0]                   det_data
 );
 
-  localparam int DEPTH = 16;
-  localparam int RECORD_BITS = 54;
+  // The column result registers hold a group's results until the scan below has sent them,
+  // and the sequencer lets no group finish before that, so the records need no queue here.
 
   // GROUP BEING SCANNED
   logic [6:0] scan_x;
@@ -42,31 +42,25 @@ module hog_detect
   logic [2:0] scan_column;
   logic       scan_template;
 
-  // FIFO
-  logic [DEPTH-1:0][RECORD_BITS-1:0] fifo;
-  logic [3:0]                        write_pointer;
-  logic [3:0]                        read_pointer;
-  logic [4:0]                        count;
-
-  logic        room;
   logic        scan_step;
   logic        scan_end;
   logic [27:0] score;
   logic [27:0] threshold;
   logic        hit;
-  logic        push;
-  logic        pop;
-  logic [RECORD_BITS-1:0] record;
 
-  assign room = (count != 5'(DEPTH));
-  assign scan_step = busy && room;
-  assign scan_end = (scan_column == 3'(NUM_COLUMNS - 1)) && scan_template;
-  assign score = scan_template ? result1[scan_column] : result0[scan_column];
+  always_comb begin
+    score = '0;
+    for (int c = 0; c < NUM_COLUMNS; c++) begin
+      if (scan_column == 3'(c)) begin
+        score = scan_template ? result1[c] : result0[c];
+      end
+    end
+  end
+
   assign threshold = scan_template ? thresh1 : thresh0;
   assign hit = (scan_column < scan_columns) && (signed'(score) >= signed'(threshold));
-  assign push = scan_step && hit;
-  assign pop = (count != 5'd0) && (!det_valid || det_ready);
-  assign record = {scan_frame, scan_y, scan_x + 7'(scan_column), scan_octave, scan_scale, scan_template, score};
+  assign scan_step = busy && (!det_valid || det_ready);
+  assign scan_end = (scan_column == 3'(NUM_COLUMNS - 1)) && scan_template;
 
   // SCAN
   always_ff @(posedge clk or negedge rst_n) begin
@@ -103,41 +97,36 @@ module hog_detect
     end
   end
 
-  // QUEUE
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fifo <= '0;
-      write_pointer <= '0;
-      read_pointer <= '0;
-      count <= '0;
-    end else if (clear) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      count <= '0;
-    end else begin
-      if (push) begin
-        fifo[write_pointer] <= record;
-        write_pointer <= write_pointer + 4'd1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 4'd1;
-      end
-      count <= count + 5'(push) - 5'(pop);
-    end
-  end
-
   // OUTPUT REGISTER
-  logic [RECORD_BITS-1:0] out_record;
+  logic [6:0]  out_x;
+  logic [5:0]  out_y;
+  logic [1:0]  out_scale;
+  logic [1:0]  out_octave;
+  logic [7:0]  out_frame;
+  logic        out_template;
+  logic [27:0] out_score;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       det_valid <= 1'b0;
-      out_record <= '0;
+      out_x <= '0;
+      out_y <= '0;
+      out_scale <= '0;
+      out_octave <= '0;
+      out_frame <= '0;
+      out_template <= 1'b0;
+      out_score <= '0;
     end else if (clear) begin
       det_valid <= 1'b0;
-    end else if (pop) begin
+    end else if (scan_step && hit) begin
       det_valid <= 1'b1;
-      out_record <= fifo[read_pointer];
+      out_x <= scan_x + 7'(scan_column);
+      out_y <= scan_y;
+      out_scale <= scan_scale;
+      out_octave <= scan_octave;
+      out_frame <= scan_frame;
+      out_template <= scan_template;
+      out_score <= score;
     end else if (det_ready) begin
       det_valid <= 1'b0;
     end
@@ -145,16 +134,16 @@ module hog_detect
 
   always_comb begin
     det_data = '0;
-    det_data[REC_SCORE_LSB +: 28] = out_record[27:0];
-    det_data[REC_TEMPLATE] = out_record[28];
-    det_data[REC_SCALE_LSB +: 2] = out_record[30:29];
-    det_data[REC_OCTAVE_LSB +: 2] = out_record[32:31];
-    det_data[REC_X_LSB +: 7] = out_record[39:33];
-    det_data[REC_Y_LSB +: 6] = out_record[45:40];
-    det_data[REC_FRAME_LSB +: 8] = out_record[53:46];
+    det_data[REC_SCORE_LSB +: 28] = out_score;
+    det_data[REC_TEMPLATE] = out_template;
+    det_data[REC_SCALE_LSB +: 2] = out_scale;
+    det_data[REC_OCTAVE_LSB +: 2] = out_octave;
+    det_data[REC_X_LSB +: 7] = out_x;
+    det_data[REC_Y_LSB +: 6] = out_y;
+    det_data[REC_FRAME_LSB +: 8] = out_frame;
   end
 
-  assign empty = !busy && (count == 5'd0) && !det_valid;
+  assign empty = !busy && !det_valid;
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n || clear) group_valid |-> !busy);

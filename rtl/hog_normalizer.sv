@@ -3,6 +3,7 @@ module hog_normalizer (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             clear,
+  input  logic             scan_en,
 
   // BLOCK JOBS
   input  logic             job_valid,
@@ -51,7 +52,7 @@ module hog_normalizer (
 
   // PREPARATION STATE PER LANE
   prep_state_t            prep_state [2];
-  logic [3:0][63:0]       prep_cells [2];
+  logic [1:0][3:0][63:0]  prep_cells;
   logic [20:0]            prep_sum [2];
   logic [15:0]            prep_scale [2];
   logic [3:0]             prep_half [2];
@@ -148,12 +149,10 @@ module hog_normalizer (
       response_valid <= 1'b0;
     end else begin
       response_valid <= fp_rsp_valid;
-      if (fp_rsp_valid) begin
-        response_lane <= fp_rsp_tag[2];
-        response_cell <= fp_rsp_tag[1:0];
-        response_release <= fp_rsp_tag[3];
-        response_data <= fp_rsp_data;
-      end
+      response_lane <= fp_rsp_tag[2];
+      response_cell <= fp_rsp_tag[1:0];
+      response_release <= fp_rsp_tag[3];
+      response_data <= fp_rsp_data;
     end
   end
 
@@ -182,11 +181,9 @@ module hog_normalizer (
       square_valid <= 1'b0;
     end else begin
       square_valid <= response_valid;
-      if (response_valid) begin
-        square_lane <= response_lane;
-        square_last <= (response_cell == 2'd3);
-        square_pairs <= pair_square;
-      end
+      square_lane <= response_lane;
+      square_last <= (response_cell == 2'd3);
+      square_pairs <= pair_square;
     end
   end
 
@@ -223,7 +220,7 @@ module hog_normalizer (
 
   logic [1:0]       write_busy;
   logic [1:0][4:0]  write_index;
-  logic [3:0][63:0] write_cells [2];
+  logic [1:0][3:0][63:0] write_cells;
   logic [1:0][15:0] write_scale;
   logic [1:0][3:0]  write_half;
   logic [1:0][2:0]  write_rf_slot;
@@ -251,12 +248,57 @@ module hog_normalizer (
     end
   end
 
+  // CELL STORAGE
+  // Each cell register is clocked only when it loads, which saves a hold multiplexer per bit.
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    for (genvar corner = 0; corner < 4; corner++) begin : g_cell
+      logic        cell_clk;
+      logic [63:0] value;
+
+      hog_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (take_cell[lane] && (response_cell == 2'(corner))),
+        .test_enable (scan_en),
+        .gated_clk   (cell_clk)
+      );
+
+      always_ff @(posedge cell_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          value <= '0;
+        end else begin
+          value <= response_data;
+        end
+      end
+
+      assign prep_cells[lane][corner] = value;
+    end
+
+    logic             write_clk;
+    logic [3:0][63:0] write_value;
+
+    hog_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (lane_start[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_value <= '0;
+      end else begin
+        write_value <= prep_cells[lane];
+      end
+    end
+
+    assign write_cells[lane] = write_value;
+  end
+
   // PREPARATION
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int lane = 0; lane < 2; lane++) begin
         prep_state[lane] <= PREP_EMPTY;
-        prep_cells[lane] <= '0;
         prep_sum[lane] <= '0;
         prep_scale[lane] <= '0;
         prep_half[lane] <= '0;
@@ -270,10 +312,6 @@ module hog_normalizer (
       end
     end else begin
       for (int lane = 0; lane < 2; lane++) begin
-        if (take_cell[lane]) begin
-          prep_cells[lane][response_cell] <= response_data;
-        end
-
         if (take_job[lane]) begin
           prep_state[lane] <= job_zero ? PREP_READY : PREP_FETCH;
           prep_sum[lane] <= 21'd1;
@@ -306,7 +344,6 @@ module hog_normalizer (
       for (int lane = 0; lane < 2; lane++) begin
         write_busy[lane] <= 1'b0;
         write_index[lane] <= '0;
-        write_cells[lane] <= '0;
         write_scale[lane] <= '0;
         write_half[lane] <= '0;
         write_rf_slot[lane] <= '0;
@@ -319,7 +356,6 @@ module hog_normalizer (
         if (lane_start[lane]) begin
           write_busy[lane] <= 1'b1;
           write_index[lane] <= '0;
-          write_cells[lane] <= prep_cells[lane];
           write_scale[lane] <= prep_scale[lane];
           write_half[lane] <= prep_half[lane];
           write_rf_slot[lane] <= prep_rf_slot[lane];
@@ -346,12 +382,10 @@ module hog_normalizer (
     end else begin
       product_valid <= write_busy;
       for (int lane = 0; lane < 2; lane++) begin
-        if (write_busy[lane]) begin
-          product[lane] <= feature[lane] * write_scale[lane];
-          product_entry[lane] <= write_index[lane];
-          product_slot[lane] <= write_rf_slot[lane];
-          product_half[lane] <= write_half[lane];
-        end
+        product[lane] <= feature[lane] * write_scale[lane];
+        product_entry[lane] <= write_index[lane];
+        product_slot[lane] <= write_rf_slot[lane];
+        product_half[lane] <= write_half[lane];
       end
     end
   end
@@ -368,11 +402,9 @@ module hog_normalizer (
     end else begin
       wr_valid <= product_valid;
       for (int lane = 0; lane < 2; lane++) begin
-        if (product_valid[lane]) begin
-          wr_slot[lane] <= product_slot[lane];
-          wr_entry[lane] <= product_entry[lane];
-          wr_data[lane] <= (rounded[lane] > 18'd255) ? 8'd255 : rounded[lane][7:0];
-        end
+        wr_slot[lane] <= product_slot[lane];
+        wr_entry[lane] <= product_entry[lane];
+        wr_data[lane] <= (rounded[lane] > 18'd255) ? 8'd255 : rounded[lane][7:0];
       end
     end
   end

@@ -16,7 +16,9 @@ module hog_rsqrt (
 
   // SEED TABLE
   // SEED[k] = floor(2^18 / sqrt(k + 0.5) + 0.5) is the largest y with (2y - 1)^2 (2k + 1) <= 2^39.
-  typedef logic [15:0] seed_table_t [48];
+  // Indexes below 16 cannot occur; they repeat the entries of 32 to 47 so that the table
+  // decodes from all six bits without extra logic.
+  typedef logic [15:0] seed_table_t [64];
 
   function automatic seed_table_t seed_table();
     seed_table_t table_value;
@@ -34,7 +36,10 @@ module hog_rsqrt (
           high = middle - 1;
         end
       end
-      table_value[k - 16] = 16'(low);
+      table_value[k] = 16'(low);
+    end
+    for (int k = 0; k < 16; k++) begin
+      table_value[k] = table_value[k + 32];
     end
     return table_value;
   endfunction
@@ -55,10 +60,8 @@ module hog_rsqrt (
       valid0 <= 1'b0;
     end else begin
       valid0 <= in_valid;
-      if (in_valid) begin
-        lane0 <= in_lane;
-        sum0 <= in_sum;
-      end
+      lane0 <= in_lane;
+      sum0 <= in_sum;
     end
   end
 
@@ -89,11 +92,9 @@ module hog_rsqrt (
       valid1 <= 1'b0;
     end else begin
       valid1 <= valid0;
-      if (valid0) begin
-        lane1 <= lane0;
-        mantissa1 <= 22'(sum0) << (2 * half_shift);
-        half1 <= half_shift;
-      end
+      lane1 <= lane0;
+      mantissa1 <= 22'(sum0) << (2 * half_shift);
+      half1 <= half_shift;
     end
   end
 
@@ -115,12 +116,10 @@ module hog_rsqrt (
       valid2 <= 1'b0;
     end else begin
       valid2 <= valid1;
-      if (valid1) begin
-        lane2 <= lane1;
-        mantissa2 <= mantissa1;
-        half2 <= half1;
-        seed2 <= SEED[mantissa1[21:16] - 6'd16];
-      end
+      lane2 <= lane1;
+      mantissa2 <= mantissa1;
+      half2 <= half1;
+      seed2 <= SEED[mantissa1[21:16]];
     end
   end
 
@@ -147,13 +146,11 @@ module hog_rsqrt (
       valid3 <= 1'b0;
     end else begin
       valid3 <= valid2;
-      if (valid2) begin
-        lane3 <= lane2;
-        mantissa3 <= mantissa2;
-        half3 <= half2;
-        seed3 <= seed2;
-        square3 <= seed_square;
-      end
+      lane3 <= lane2;
+      mantissa3 <= mantissa2;
+      half3 <= half2;
+      seed3 <= seed2;
+      square3 <= seed_square;
     end
   end
 
@@ -178,12 +175,10 @@ module hog_rsqrt (
       valid4 <= 1'b0;
     end else begin
       valid4 <= valid3;
-      if (valid3) begin
-        lane4 <= lane3;
-        half4 <= half3;
-        seed4 <= seed3;
-        error4 <= error_product;
-      end
+      lane4 <= lane3;
+      half4 <= half3;
+      seed4 <= seed3;
+      error4 <= error_product;
     end
   end
 
@@ -205,12 +200,10 @@ module hog_rsqrt (
       valid5 <= 1'b0;
     end else begin
       valid5 <= valid4;
-      if (valid4) begin
-        lane5 <= lane4;
-        half5 <= half4;
-        seed5 <= seed4;
-        correction5 <= 17'(3 * 2 ** 15) - error4;
-      end
+      lane5 <= lane4;
+      half5 <= half4;
+      seed5 <= seed4;
+      correction5 <= 17'(3 * 2 ** 15) - error4;
     end
   end
 
@@ -228,11 +221,9 @@ module hog_rsqrt (
       out_valid <= 1'b0;
     end else begin
       out_valid <= valid5;
-      if (valid5) begin
-        out_lane <= lane5;
-        out_scale <= newton_product;
-        out_half_shift <= half5;
-      end
+      out_lane <= lane5;
+      out_scale <= newton_product;
+      out_half_shift <= half5;
     end
   end
 

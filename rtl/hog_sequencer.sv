@@ -92,7 +92,7 @@ module hog_sequencer
   logic [2:0][5:0]  items_left;
   logic [2:0][5:0]  item_row;          // highest octave row that the item reads
   logic [2:0][5:0]  item_window_row;
-  logic [2:0][18:0] item_position;     // (wy + 11) * STEP in Q12
+  logic [2:1][18:0] item_position;     // (wy + 11) * STEP in Q12, scales 1 and 2
   logic [2:0][3:0]  item_top_slot;
 
   // CURRENT ITEM AND GROUP
@@ -128,14 +128,17 @@ module hog_sequencer
   // item choice: lowest highest-row first, then lowest scale
   logic             pick_found;
   logic [1:0]       pick_scale;
+  logic [5:0]       pick_row;
 
   always_comb begin
     pick_found = 1'b0;
     pick_scale = '0;
+    pick_row = '0;
     for (int s = 0; s < 3; s++) begin
-      if ((items_left[s] != 6'd0) && (!pick_found || (item_row[s] < item_row[pick_scale]))) begin
+      if ((items_left[s] != 6'd0) && (!pick_found || (item_row[s] < pick_row))) begin
         pick_found = 1'b1;
         pick_scale = 2'(s);
+        pick_row = item_row[s];
       end
     end
   end
@@ -144,6 +147,34 @@ module hog_sequencer
     for (int s = 0; s < 3; s++) begin
       ring_ok[s] = fp_ring_full[s] && (release_owed[s] == 4'd0) && !seq_release[s] && !release_last[s];
     end
+  end
+
+  // fields of the chosen and of the current scale
+  logic [5:0]  picked_items_left;
+  logic [5:0]  picked_window_row;
+  logic [3:0]  picked_top_slot;
+  logic        scale_ring_ok;
+  logic [18:0] scale_position;
+  logic [18:0] scale_step;
+
+  always_comb begin
+    picked_items_left = '0;
+    picked_window_row = '0;
+    picked_top_slot = '0;
+    scale_ring_ok = 1'b0;
+    scale_position = '0;
+    for (int s = 0; s < 3; s++) begin
+      if (pick_scale == 2'(s)) begin
+        picked_items_left = items_left[s];
+        picked_window_row = item_window_row[s];
+        picked_top_slot = item_top_slot[s];
+      end
+      if (scale == 2'(s)) begin
+        scale_ring_ok = ring_ok[s];
+      end
+    end
+    scale_position = (scale == 2'd1) ? item_position[1] : item_position[2];
+    scale_step = (scale == 2'd1) ? 19'(STEP_1) : 19'(STEP_2);
   end
 
   logic job_accept;
@@ -157,7 +188,7 @@ module hog_sequencer
   assign job_accept = job_valid && job_ready;
   assign row_end = (block_index == 4'(ROW_BLOCKS - 1));
   assign group_end = row_end && (block_row == 4'(LAST_BLOCK_ROW));
-  assign group_begin = (dispatch_state == DISPATCH_GROUP) && ctl_run && (queue_count != 2'd2) && (!first_group || ring_ok[scale]);
+  assign group_begin = (dispatch_state == DISPATCH_GROUP) && ctl_run && (queue_count != 2'd2) && (!first_group || scale_ring_ok);
   assign group_remaining = windows - group_start;
   assign group_columns_next = (group_remaining > 7'(NUM_COLUMNS)) ? 3'(NUM_COLUMNS) : group_remaining[2:0];
   assign queue_push = group_begin;
@@ -235,7 +266,6 @@ module hog_sequencer
             item_row[0] <= 6'(WIN_H - 1);
             item_row[1] <= 6'((((WIN_H - 1) * STEP_1) >> STEP_FRAC) + 1);
             item_row[2] <= 6'((((WIN_H - 1) * STEP_2) >> STEP_FRAC) + 1);
-            item_position[0] <= '0;
             item_position[1] <= 19'((WIN_H - 1) * STEP_1);
             item_position[2] <= 19'((WIN_H - 1) * STEP_2);
             dispatch_state <= DISPATCH_PICK;
@@ -245,11 +275,11 @@ module hog_sequencer
         DISPATCH_PICK: begin
           if (pick_found) begin
             scale <= pick_scale;
-            window_row <= item_window_row[pick_scale];
-            last_window_row <= (items_left[pick_scale] == 6'd1);
+            window_row <= picked_window_row;
+            last_window_row <= (picked_items_left == 6'd1);
             windows <= 7'(scale_width(int'(octave), int'(pick_scale)) - WIN_W + 1);
             last_block_column <= 7'(scale_width(int'(octave), int'(pick_scale)) - 2);
-            top_slot <= item_top_slot[pick_scale];
+            top_slot <= picked_top_slot;
             group_start <= '0;
             first_group <= 1'b1;
             dispatch_state <= DISPATCH_GROUP;
@@ -286,14 +316,22 @@ module hog_sequencer
               first_group <= 1'b0;
               dispatch_state <= DISPATCH_GROUP;
             end else begin
-              items_left[scale] <= items_left[scale] - 6'd1;
-              item_window_row[scale] <= item_window_row[scale] + 6'd1;
-              item_top_slot[scale] <= (item_top_slot[scale] == 4'(RING_ROWS - 1)) ? 4'd0 : item_top_slot[scale] + 4'd1;
-              if (scale == 2'd0) begin
-                item_row[0] <= item_row[0] + 6'd1;
-              end else begin
-                item_position[scale] <= item_position[scale] + 19'((scale == 2'd1) ? STEP_1 : STEP_2);
-                item_row[scale] <= 6'(((item_position[scale] + 19'((scale == 2'd1) ? STEP_1 : STEP_2)) >> STEP_FRAC) + 19'd1);
+              for (int s = 0; s < 3; s++) begin
+                if (scale == 2'(s)) begin
+                  items_left[s] <= items_left[s] - 6'd1;
+                  item_window_row[s] <= item_window_row[s] + 6'd1;
+                  item_top_slot[s] <= (item_top_slot[s] == 4'(RING_ROWS - 1)) ? 4'd0 : item_top_slot[s] + 4'd1;
+                  if (s == 0) begin
+                    item_row[s] <= item_row[s] + 6'd1;
+                  end else begin
+                    item_row[s] <= 6'(((scale_position + scale_step) >> STEP_FRAC) + 19'd1);
+                  end
+                end
+              end
+              if (scale == 2'd1) begin
+                item_position[1] <= scale_position + scale_step;
+              end else if (scale == 2'd2) begin
+                item_position[2] <= scale_position + scale_step;
               end
               dispatch_state <= DISPATCH_PICK;
             end

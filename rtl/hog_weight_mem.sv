@@ -3,6 +3,7 @@ module hog_weight_mem (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        scan_en,
 
   // SCORING STREAM
   input  logic        advance,        // one feature is read this cycle
@@ -27,19 +28,34 @@ module hog_weight_mem (
   logic [31:0] cpu_wdata;
   logic        cpu_issue;
 
+  logic request_clk;
+
+  hog_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (wcpu_req),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cpu_pending <= 1'b0;
+    end else if (wcpu_req) begin
+      cpu_pending <= 1'b1;
+    end else if (cpu_issue) begin
+      cpu_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cpu_write <= 1'b0;
       cpu_addr <= '0;
       cpu_wdata <= '0;
-    end else if (wcpu_req) begin
-      cpu_pending <= 1'b1;
+    end else begin
       cpu_write <= wcpu_write;
       cpu_addr <= wcpu_addr;
       cpu_wdata <= wcpu_wdata;
-    end else if (cpu_issue) begin
-      cpu_pending <= 1'b0;
     end
   end
 
@@ -130,7 +146,6 @@ module hog_weight_mem (
       capture_stream <= 1'b0;
       capture_cpu <= 1'b0;
       capture_upper <= 1'b0;
-      fetched <= '0;
     end else begin
       read_stream <= sram_cs && !sram_we && !sram_cpu && !cpu_issue && !clear;
       read_cpu <= sram_cs && !sram_we && sram_cpu;
@@ -138,9 +153,23 @@ module hog_weight_mem (
       capture_stream <= read_stream && !cpu_issue && !clear;
       capture_cpu <= read_cpu;
       capture_upper <= read_upper;
-      if (read_stream || read_cpu) begin
-        fetched <= sram_rdata;
-      end
+    end
+  end
+
+  logic fetch_clk;
+
+  hog_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (read_stream || read_cpu),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetched <= '0;
+    end else begin
+      fetched <= sram_rdata;
     end
   end
 
@@ -152,7 +181,6 @@ module hog_weight_mem (
       read_pending <= 1'b0;
       fetched_valid <= 1'b0;
       current_valid <= 1'b0;
-      current <= '0;
       current_index <= '0;
     end else if (clear || cpu_issue) begin
       next_word <= '0;
@@ -171,7 +199,6 @@ module hog_weight_mem (
       fetched_valid <= fetched_valid_next;
 
       if (move_word) begin
-        current <= fetched;
         current_valid <= 1'b1;
       end else if (consume_word) begin
         current_valid <= 1'b0;
@@ -184,6 +211,23 @@ module hog_weight_mem (
   end
 
   assign ready = current_valid && (fetched_valid || read_pending);
+
+  logic current_clk;
+
+  hog_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (move_word),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current <= '0;
+    end else begin
+      current <= fetched;
+    end
+  end
 
   // BROADCAST
   always_ff @(posedge clk or negedge rst_n) begin
