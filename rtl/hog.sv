@@ -103,9 +103,208 @@ module hog #(
   logic [63:0] fp_rsp_data;
 
   // ==== CONTROL SECTION: begin ====
+  // AHB HANDSHAKE
+  logic        ahb_req;
+  logic        ahb_hold_write;
+  logic [10:0] ahb_hold_addr;
+  logic [31:0] ahb_hold_wdata;
+  logic        regs_ack;
+  logic [31:0] regs_rsp_rdata;
+  logic        regs_rsp_error;
+
+  hog_ahb_slave u_ahb_slave (
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .core_rst_n    (core_rst_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .req_q         (ahb_req),
+    .hold_write_q  (ahb_hold_write),
+    .hold_addr_q   (ahb_hold_addr),
+    .hold_wdata_q  (ahb_hold_wdata),
+    .ack           (regs_ack),
+    .rsp_rdata     (regs_rsp_rdata),
+    .rsp_error     (regs_rsp_error)
+  );
+
+  hog_regs u_regs (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .hresetn         (hresetn),
+    .req             (ahb_req),
+    .hold_write      (ahb_hold_write),
+    .hold_addr       (ahb_hold_addr),
+    .hold_wdata      (ahb_hold_wdata),
+    .ack_q           (regs_ack),
+    .rsp_rdata_q     (regs_rsp_rdata),
+    .rsp_error_q     (regs_rsp_error),
+    .ctl_run         (ctl_run),
+    .ctl_clear       (ctl_clear),
+    .eng_idle        (eng_idle),
+    .det_empty       (det_empty),
+    .cfg_gain1       (cfg_gain1),
+    .cfg_gain2       (cfg_gain2),
+    .cfg_bias0       (cfg_bias0),
+    .cfg_bias1       (cfg_bias1),
+    .cfg_thresh0     (cfg_thresh0),
+    .cfg_thresh1     (cfg_thresh1),
+    .wcpu_req        (wcpu_req),
+    .wcpu_write      (wcpu_write),
+    .wcpu_addr       (wcpu_addr),
+    .wcpu_wdata      (wcpu_wdata),
+    .wcpu_rdata      (wcpu_rdata),
+    .wcpu_done       (wcpu_done),
+    .st_row_long     (st_row_long),
+    .st_row_short    (st_row_short),
+    .st_octave_short (st_octave_short),
+    .st_rows_extra   (st_rows_extra),
+    .st_octave_bad   (st_octave_bad),
+    .st_frame        (st_frame)
+  );
   // ==== CONTROL SECTION: end ====
 
   // ==== FRONT END SECTION: begin ====
+  // SCALE-0 RING WRITES
+  logic        in_wr_valid;
+  logic        in_wr_ready;
+  logic        in_wr_bank;
+  logic [8:0]  in_wr_addr;
+  logic [63:0] in_wr_data;
+  logic        in_row_start;
+  logic        in_row_done;
+  logic [2:0]  ring_free;
+
+  // OCTAVE QUEUE ENTRIES
+  logic        oct_push;
+  logic [1:0]  oct_push_octave;
+  logic [7:0]  oct_push_frame;
+  logic        oct_space;
+  logic        rs_oct_valid;
+  logic [1:0]  rs_oct_octave;
+  logic        rs_oct_pop;
+
+  // RESAMPLER ACCESSES
+  logic        rs_req_valid;
+  logic        rs_req_ready;
+  logic        rs_req_write;
+  logic [2:0]  rs_req_bank;
+  logic [8:0]  rs_req_addr;
+  logic [63:0] rs_req_wdata;
+  logic        rs_rsp_valid;
+  logic [63:0] rs_rsp_data;
+  logic [2:1]  rs_row_start;
+  logic [2:1]  rs_row_done;
+  logic        rs_release0;
+
+  hog_input u_input (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .ctl_run          (ctl_run),
+    .ctl_clear        (ctl_clear),
+    .hist_valid       (hist_valid),
+    .hist_ready       (hist_ready),
+    .hist_data        (hist_data),
+    .hist_octave      (hist_octave),
+    .hist_row_last    (hist_row_last),
+    .hist_frame_first (hist_frame_first),
+    .in_wr_valid      (in_wr_valid),
+    .in_wr_ready      (in_wr_ready),
+    .in_wr_bank       (in_wr_bank),
+    .in_wr_addr       (in_wr_addr),
+    .in_wr_data       (in_wr_data),
+    .ring_free        (ring_free[0]),
+    .in_row_start     (in_row_start),
+    .in_row_done      (in_row_done),
+    .oct_push         (oct_push),
+    .oct_push_octave  (oct_push_octave),
+    .oct_push_frame   (oct_push_frame),
+    .oct_space        (oct_space),
+    .st_row_long      (st_row_long),
+    .st_row_short     (st_row_short),
+    .st_octave_short  (st_octave_short),
+    .st_rows_extra    (st_rows_extra),
+    .st_octave_bad    (st_octave_bad),
+    .st_frame         (st_frame)
+  );
+
+  hog_feature_plane u_feature_plane (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .ctl_clear       (ctl_clear),
+    .in_wr_valid     (in_wr_valid),
+    .in_wr_ready     (in_wr_ready),
+    .in_wr_bank      (in_wr_bank),
+    .in_wr_addr      (in_wr_addr),
+    .in_wr_data      (in_wr_data),
+    .in_row_start    (in_row_start),
+    .in_row_done     (in_row_done),
+    .oct_push        (oct_push),
+    .oct_push_octave (oct_push_octave),
+    .oct_push_frame  (oct_push_frame),
+    .oct_space       (oct_space),
+    .fp_oct_valid    (fp_oct_valid),
+    .fp_oct_octave   (fp_oct_octave),
+    .fp_oct_frame    (fp_oct_frame),
+    .seq_oct_pop     (seq_oct_pop),
+    .rs_oct_valid    (rs_oct_valid),
+    .rs_oct_octave   (rs_oct_octave),
+    .rs_oct_pop      (rs_oct_pop),
+    .rs_req_valid    (rs_req_valid),
+    .rs_req_ready    (rs_req_ready),
+    .rs_req_write    (rs_req_write),
+    .rs_req_bank     (rs_req_bank),
+    .rs_req_addr     (rs_req_addr),
+    .rs_req_wdata    (rs_req_wdata),
+    .rs_rsp_valid    (rs_rsp_valid),
+    .rs_rsp_data     (rs_rsp_data),
+    .rs_row_start    (rs_row_start),
+    .rs_row_done     (rs_row_done),
+    .rs_release0     (rs_release0),
+    .ring_free       (ring_free),
+    .fp_ring_full    (fp_ring_full),
+    .seq_release     (seq_release),
+    .nrm_rd_valid    (nrm_rd_valid),
+    .nrm_rd_ready    (nrm_rd_ready),
+    .nrm_rd_scale    (nrm_rd_scale),
+    .nrm_rd_slot     (nrm_rd_slot),
+    .nrm_rd_x        (nrm_rd_x),
+    .nrm_rd_tag      (nrm_rd_tag),
+    .fp_rsp_valid    (fp_rsp_valid),
+    .fp_rsp_tag      (fp_rsp_tag),
+    .fp_rsp_data     (fp_rsp_data)
+  );
+
+  hog_resampler u_resampler (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .ctl_clear     (ctl_clear),
+    .cfg_gain1     (cfg_gain1),
+    .cfg_gain2     (cfg_gain2),
+    .rs_oct_valid  (rs_oct_valid),
+    .rs_oct_octave (rs_oct_octave),
+    .rs_oct_pop    (rs_oct_pop),
+    .in_row_done   (in_row_done),
+    .ring_free     (ring_free[2:1]),
+    .rs_row_start  (rs_row_start),
+    .rs_row_done   (rs_row_done),
+    .rs_release0   (rs_release0),
+    .rs_req_valid  (rs_req_valid),
+    .rs_req_ready  (rs_req_ready),
+    .rs_req_write  (rs_req_write),
+    .rs_req_bank   (rs_req_bank),
+    .rs_req_addr   (rs_req_addr),
+    .rs_req_wdata  (rs_req_wdata),
+    .rs_rsp_valid  (rs_rsp_valid),
+    .rs_rsp_data   (rs_rsp_data)
+  );
   // ==== FRONT END SECTION: end ====
 
   // ==== ENGINE SECTION: begin ====
