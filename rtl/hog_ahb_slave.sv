@@ -26,6 +26,8 @@ module hog_ahb_slave (
   input  logic        rsp_error
 );
 
+  import hog_pkg::*;
+
   // SYNCHRONIZERS
   logic ack_sync;
   logic core_running;
@@ -47,28 +49,39 @@ module hog_ahb_slave (
 
   // ADDRESS PHASE DECODE
   logic       transfer;
+  logic       weight_space;
   logic       addr_mapped;
   logic       addr_read_only;
   logic       access_bad;
   logic [3:0] reg_index;
 
   assign transfer = ahb_hsel & ahb_hready & (ahb_htrans == 2'b10 || ahb_htrans == 2'b11);
+  assign weight_space = (ahb_haddr >= ADDR_WEIGHTS);
   assign reg_index = ahb_haddr[5:2];
 
   always_comb begin
-    if (ahb_haddr[12]) begin
+    if (weight_space) begin
       addr_mapped = 1'b1;
     end else if (ahb_haddr[11:6] != 6'd0) begin
       addr_mapped = 1'b0;
     end else begin
       case (reg_index)
-        4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd8, 4'd9, 4'd10, 4'd11: addr_mapped = 1'b1;
+        ADDR_ID[5:2],
+        ADDR_CTRL[5:2],
+        ADDR_STATUS[5:2],
+        ADDR_FRAME[5:2],
+        ADDR_GAIN1[5:2],
+        ADDR_GAIN2[5:2],
+        ADDR_BIAS0[5:2],
+        ADDR_BIAS1[5:2],
+        ADDR_THRESH0[5:2],
+        ADDR_THRESH1[5:2]: addr_mapped = 1'b1;
         default: addr_mapped = 1'b0;
       endcase
     end
   end
 
-  assign addr_read_only = ~ahb_haddr[12] & (ahb_haddr[11:2] == 10'd0 | ahb_haddr[11:2] == 10'd3);
+  assign addr_read_only = ~weight_space & (ahb_haddr[11:2] == ADDR_ID[11:2] | ahb_haddr[11:2] == ADDR_FRAME[11:2]);
   assign access_bad = ~addr_mapped
                     | (ahb_haddr[1:0] != 2'b00)
                     | (ahb_hsize != 3'd2)

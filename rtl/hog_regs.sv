@@ -84,30 +84,30 @@ module hog_regs (
   assign busy = enable_q | drain_q | ctl_clear;
   assign busy_refused = busy & (weight_access | (hold_write & index[3:2] != 2'b00));
 
-  assign write_ctrl = start & hold_write & ~weight_access & (index == 4'd1);
-  assign write_status = start & hold_write & ~weight_access & (index == 4'd2);
+  assign write_ctrl = start & hold_write & ~weight_access & (index == ADDR_CTRL[5:2]);
+  assign write_status = start & hold_write & ~weight_access & (index == ADDR_STATUS[5:2]);
   assign write_param = start & hold_write & ~weight_access & ~busy;
 
   // READ DATA
-  logic [4:0]  sticky_q;
+  logic [ST_OCTAVE_BAD:ST_ROW_LONG] sticky_q;
   logic [31:0] read_data;
 
   always_comb begin
     read_data = 32'd0;
     case (index)
-      4'd0: read_data = ID_VALUE;
-      4'd1: read_data[0] = enable_q;
-      4'd2: begin
+      ADDR_ID[5:2]: read_data = ID_VALUE;
+      ADDR_CTRL[5:2]: read_data[0] = enable_q;
+      ADDR_STATUS[5:2]: begin
         read_data[ST_BUSY] = busy;
         read_data[ST_OCTAVE_BAD:ST_ROW_LONG] = sticky_q;
       end
-      4'd3: read_data[7:0] = st_frame;
-      4'd4: read_data[15:0] = cfg_gain1;
-      4'd5: read_data[15:0] = cfg_gain2;
-      4'd8: read_data[27:0] = cfg_bias0;
-      4'd9: read_data[27:0] = cfg_bias1;
-      4'd10: read_data[27:0] = cfg_thresh0;
-      4'd11: read_data[27:0] = cfg_thresh1;
+      ADDR_FRAME[5:2]: read_data[7:0] = st_frame;
+      ADDR_GAIN1[5:2]: read_data[15:0] = cfg_gain1;
+      ADDR_GAIN2[5:2]: read_data[15:0] = cfg_gain2;
+      ADDR_BIAS0[5:2]: read_data[27:0] = cfg_bias0;
+      ADDR_BIAS1[5:2]: read_data[27:0] = cfg_bias1;
+      ADDR_THRESH0[5:2]: read_data[27:0] = cfg_thresh0;
+      ADDR_THRESH1[5:2]: read_data[27:0] = cfg_thresh1;
       default: read_data = 32'd0;
     endcase
   end
@@ -170,27 +170,34 @@ module hog_regs (
       cfg_thresh1 <= 28'h7FF_FFFF;
     end else if (write_param) begin
       case (index)
-        4'd4: cfg_gain1 <= hold_wdata[15:0];
-        4'd5: cfg_gain2 <= hold_wdata[15:0];
-        4'd8: cfg_bias0 <= hold_wdata[27:0];
-        4'd9: cfg_bias1 <= hold_wdata[27:0];
-        4'd10: cfg_thresh0 <= hold_wdata[27:0];
-        4'd11: cfg_thresh1 <= hold_wdata[27:0];
+        ADDR_GAIN1[5:2]: cfg_gain1 <= hold_wdata[15:0];
+        ADDR_GAIN2[5:2]: cfg_gain2 <= hold_wdata[15:0];
+        ADDR_BIAS0[5:2]: cfg_bias0 <= hold_wdata[27:0];
+        ADDR_BIAS1[5:2]: cfg_bias1 <= hold_wdata[27:0];
+        ADDR_THRESH0[5:2]: cfg_thresh0 <= hold_wdata[27:0];
+        ADDR_THRESH1[5:2]: cfg_thresh1 <= hold_wdata[27:0];
         default: ;
       endcase
     end
   end
 
   // STATUS
-  logic [4:0] sticky_events;
-  logic [4:0] sticky_clear;
+  logic [ST_OCTAVE_BAD:ST_ROW_LONG] sticky_events;
+  logic [ST_OCTAVE_BAD:ST_ROW_LONG] sticky_clear;
 
-  assign sticky_events = {st_octave_bad, st_rows_extra, st_octave_short, st_row_short, st_row_long};
-  assign sticky_clear = write_status ? hold_wdata[ST_OCTAVE_BAD:ST_ROW_LONG] : 5'd0;
+  always_comb begin
+    sticky_events[ST_ROW_LONG] = st_row_long;
+    sticky_events[ST_ROW_SHORT] = st_row_short;
+    sticky_events[ST_OCTAVE_SHORT] = st_octave_short;
+    sticky_events[ST_ROWS_EXTRA] = st_rows_extra;
+    sticky_events[ST_OCTAVE_BAD] = st_octave_bad;
+  end
+
+  assign sticky_clear = write_status ? hold_wdata[ST_OCTAVE_BAD:ST_ROW_LONG] : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sticky_q <= 5'd0;
+      sticky_q <= '0;
     end else begin
       sticky_q <= (sticky_q & ~sticky_clear) | sticky_events;
     end

@@ -8,7 +8,7 @@ build=${FRONT_BUILD:-$root/build/front}
 mkdir -p "$build"
 
 rtl="$root/rtl"
-models="$here/sram_model.sv $here/clock_gate_model.sv"
+models="$here/RM_IHPSG13_1P_512x64_c2_bm_bist.sv $here/sg13g2_slgcp_1.sv"
 passed=0
 failed=0
 
