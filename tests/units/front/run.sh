@@ -59,6 +59,15 @@ if build_bench tb_front $front_files; then
   for seed in 1 2; do
     run_bench tb_front "clear.$seed" +test=clear +seed=$seed
   done
+  for seed in 1 2; do
+    vectors="$build/vectors.$seed"
+    if python3 "$here/model_vectors.py" --out "$vectors" --seed $seed > "$build/vectors.$seed.log" 2>&1; then
+      run_bench tb_front "model.$seed" +test=model +seed=$seed +vectors="$vectors"
+    else
+      echo "FAIL tb_front model.$seed (vectors, see $build/vectors.$seed.log)"
+      failed=$((failed + 1))
+    fi
+  done
 fi
 
 # Every flop starts random, so the first reset is taken from an arbitrary state.

@@ -248,7 +248,15 @@ module tb_front;
     return sample;
   endfunction
 
+  // CELLS FROM THE REFERENCE MODEL
+  // Filled from model_vectors.py for the model run, laid out as [octave][scale][row][column].
+  bit          use_model = 0;
+  logic [63:0] model_cells [MAX_OCTAVES * 3 * 60 * 80];
+  logic [75:0] model_beats [200000];
+  logic [31:0] model_config [MAX_OCTAVES + 6];
+
   function automatic logic [63:0] expected_cell(int index, int octave, int scale, int x, int y);
+    if (use_model) return model_cells[((index * 3 + scale) * 60 + y) * 80 + x];
     if (scale == 0) return image[index][y][x];
     return resample(index, scale, x, y, int'(scale == 1 ? cfg_gain1 : cfg_gain2));
   endfunction
@@ -646,6 +654,28 @@ module tb_front;
         add_octave(2, 0, 0);
       end
       add_octave(2, 1, 0);
+    end else if (test == "model") begin
+      // the reference model's stream, cells and status
+      string vectors;
+      if (!$value$plusargs("vectors=%s", vectors)) begin
+        $error("model run without +vectors");
+        errors++;
+      end
+      $readmemh({vectors, "/config.hex"}, model_config);
+      $readmemh({vectors, "/beats.hex"}, model_beats, 0, model_config[0] - 1);
+      $readmemh({vectors, "/cells.hex"}, model_cells, 0, model_config[1] * 3 * 60 * 80 - 1);
+      use_model = 1;
+      cfg_gain1 <= model_config[2][15:0];
+      cfg_gain2 <= model_config[3][15:0];
+      noise_percent = 30;
+      for (int n = 0; n < int'(model_config[0]); n++) begin
+        beat_t beat;
+        beat.frame_first = model_beats[n][72];
+        beat.row_last = model_beats[n][68];
+        beat.octave = model_beats[n][65:64];
+        beat.data = model_beats[n][63:0];
+        beats.push_back(beat);
+      end
     end else if (test == "clear") begin
       // clear in mid-traffic, then a clean restart that must discard until a frame start
       cfg_gain1 <= 16'h3000;
@@ -699,6 +729,32 @@ module tb_front;
     if (outstanding.size() != 0) begin
       $error("%0d reads without a response", outstanding.size());
       errors++;
+    end
+
+    if (use_model) begin
+      logic [31:0] status;
+      status = 32'd0;
+      for (int n = 0; n < 5; n++) begin
+        if (seen_events[n] != 0) status[ST_ROW_LONG + n] = 1'b1;
+      end
+      if (status != model_config[4]) begin
+        $error("status bits %h, model %h", status, model_config[4]);
+        errors++;
+      end
+      if (32'(st_frame) != model_config[5]) begin
+        $error("frame counter %0d, model %0d", st_frame, model_config[5]);
+        errors++;
+      end
+      if (octaves_done != int'(model_config[1])) begin
+        $error("%0d octaves, model %0d", octaves_done, model_config[1]);
+        errors++;
+      end
+      for (int k = 0; k < expected_octaves.size() && k < int'(model_config[1]); k++) begin
+        if (expected_octaves[k].octave * 256 + expected_octaves[k].frame != int'(model_config[6 + k])) begin
+          $error("octave %0d differs from the model", k);
+          errors++;
+        end
+      end
     end
 
     $display("%s: %0d octaves, %0d reads, events %0d/%0d/%0d/%0d/%0d, %0d cycles", test,
