@@ -193,26 +193,11 @@ module hog_normalizer (
   assign cell_square_sum = 21'(square_pairs[0]) + 21'(square_pairs[1]) + 21'(square_pairs[2]) + 21'(square_pairs[3]);
   assign block_sum = prep_sum[square_lane] + cell_square_sum;
 
-  // RECIPROCAL SQUARE ROOT
-  logic        root_valid;
-  logic        root_lane;
-  logic [15:0] root_scale;
-  logic [3:0]  root_half_shift;
-
-  hog_rsqrt u_rsqrt (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .clear          (clear),
-    .in_valid       (square_valid && square_last),
-    .in_lane        (square_lane),
-    .in_sum         (block_sum),
-    .out_valid      (root_valid),
-    .out_lane       (root_lane),
-    .out_scale      (root_scale),
-    .out_half_shift (root_half_shift)
-  );
-
   // LANES
+  logic             root_valid;
+  logic             root_lane;
+  logic [15:0]      root_scale;
+  logic [3:0]       root_half_shift;
   logic [1:0]       take_job;
   logic [1:0]       take_cell;
   logic [1:0]       take_square;
@@ -235,10 +220,11 @@ module hog_normalizer (
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
+      // responses count only for a lane that waits for them, so a stray one after a clear is dropped
       take_job[lane] = job_accept && (job_lane == 1'(lane));
-      take_cell[lane] = response_valid && (response_lane == 1'(lane));
-      take_square[lane] = square_valid && (square_lane == 1'(lane));
-      take_root[lane] = root_valid && (root_lane == 1'(lane));
+      take_cell[lane] = response_valid && (response_lane == 1'(lane)) && (prep_state[lane] == PREP_FETCH);
+      take_square[lane] = square_valid && (square_lane == 1'(lane)) && (prep_state[lane] == PREP_FETCH);
+      take_root[lane] = root_valid && (root_lane == 1'(lane)) && (prep_state[lane] == PREP_ROOT);
 
       // a prepared block may start while the previous one writes its last entry
       lane_ready[lane] = (prep_state[lane] == PREP_READY) && (!write_busy[lane] || (write_index[lane] == 5'd31));
@@ -247,6 +233,20 @@ module hog_normalizer (
       rounded[lane] = 18'(((34'(product[lane]) << product_half[lane]) + 34'(2 ** 17)) >> 18);
     end
   end
+
+  // RECIPROCAL SQUARE ROOT
+  hog_rsqrt u_rsqrt (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clear          (clear),
+    .in_valid       ((take_square != 2'b00) && square_last),
+    .in_lane        (square_lane),
+    .in_sum         (block_sum),
+    .out_valid      (root_valid),
+    .out_lane       (root_lane),
+    .out_scale      (root_scale),
+    .out_half_shift (root_half_shift)
+  );
 
   // CELL STORAGE
   // Each cell register is clocked only when it loads, which saves a hold multiplexer per bit.
@@ -418,8 +418,8 @@ module hog_normalizer (
     end else if (clear) begin
       release_valid <= 1'b0;
     end else begin
-      release_valid <= response_valid && response_release;
-      if (response_valid && response_release) begin
+      release_valid <= (take_cell != 2'b00) && response_release;
+      if ((take_cell != 2'b00) && response_release) begin
         release_scale <= prep_release_scale[response_lane];
         release_count <= prep_release[response_lane];
       end
