@@ -58,7 +58,9 @@ set_input_delay {*}$hclk_outside -min 0.000 $ahb_inputs
 set_output_delay {*}$hclk_outside -max 4.500 $ahb_outputs
 set_output_delay {*}$hclk_outside -min 0.000 $ahb_outputs
 
-# fabric reset, released on hclk
+# resets at half a period
+set_input_delay {*}$clk_outside -max [expr {0.5 * $clk_period}] [get_ports rst_n]
+set_input_delay {*}$clk_outside -min 0.000 [get_ports rst_n]
 set_input_delay {*}$hclk_outside -max [expr {0.5 * $hclk_period}] [get_ports hresetn]
 set_input_delay {*}$hclk_outside -min 0.000 [get_ports hresetn]
 
@@ -70,8 +72,9 @@ set_output_delay {*}$clk_outside -max [expr {0.5 * $clk_period}] [get_ports scan
 set_output_delay {*}$clk_outside -min 0.000 [get_ports scan_out*]
 
 # RESETS
-# rst_n is asserted at any time and reaches only its two-flop synchronizer in this mode, so it gets a bound in place of an input delay.
-set_max_delay 4.000 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_reset_sync/stage*/RESET_B]
+# rst_n is asserted and released at any time and reaches only its two-flop synchronizer in this mode. The bound counts
+# from the port and includes its input delay.
+set_max_delay 8.000 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_reset_sync/stage*/RESET_B]
 # The synchronizer takes rst_n at any time, so no hold relation exists.
 set_false_path -hold -from [get_ports rst_n] -to [get_pins u_reset_sync/stage*/RESET_B]
 
