@@ -1,0 +1,55 @@
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+EQUIV_EXE ?= eqcheck
+
+PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(THREADS)
+
+# SYNTHESIS
+$(SYNTH_DIR)/hog.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl design.json
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_EXE) tools/synth.tcl $(SYNTH_DIR) $(PLATFORM_DIR) $(SDC_FUNC) $(RTL_FILES) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h '^logic cells\|FLOW-040' $(SYNTH_DIR)/synth.log
+
+# LAYOUT
+# The flow's own synthesis step is skipped: the netlist and SDC are copied into its results beforehand.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(abspath $(FLOW_DIR)) HOG_BUILD=$(abspath $(BUILD)) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+ORFS_KEEP = -o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc
+
+# database, output stem
+define export_layout
+EXPORT_ODB=$(1) EXPORT_DEF=$(2).def EXPORT_NETLIST=$(2).v $(PNR_RUN) flow/export.tcl > $(2).export.log 2>&1 \
+  || { tail -n 20 $(2).export.log; exit 1; }
+endef
+
+# database, SDC, legal placement required
+define check_layout
+CHECK_ODB=$(1) CHECK_SDC=$(2) CHECK_LEGAL=$(3) CHECK_LIBS="$(SLOW_LIBS)" $(PNR_RUN) flow/check_design.tcl \
+  > $(1).$(notdir $(2)).check.log 2>&1; status=$$?; grep -h '^FAIL\|failures$$' $(1).$(notdir $(2)).check.log; \
+  exit $$status
+endef
+
+# database, report folder
+define report_layout
+REPORT_ODB=$(1) REPORT_SDC=$(1:.odb=.sdc) REPORT_DIR=$(2) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+  PLATFORM_DIR=$(PLATFORM_DIR) HOG_ROOT=$(CURDIR) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+  $(PNR_RUN) flow/report_place.tcl > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
+endef
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its working folder, so it runs in the real folder with the
+# inputs one folder below.
+define equivalence
+rm -rf $(EQ_DIR)
+mkdir -p $(EQ_DIR)/in
+$(SYNTH_EXE) ref --top hog --lib $(word 1,$(SLOW_LIBS)) --lib $(word 2,$(SLOW_LIBS)) -o $(EQ_DIR)/in/ref.v \
+  --findings $(EQ_DIR)/in/ref.findings $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
+cp $(1) $(EQ_DIR)/in/net.v
+cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+python3 tools/eqcheck_job.py --findings $(EQ_DIR)/in/ref.findings --lib $(realpath $(word 1,$(SLOW_LIBS))) \
+  --clock clk --clock hclk --constant scan_en=0 > $(EQ_DIR)/job.yaml
+cd $(realpath $(EQ_DIR)) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -n 5 eqcheck.log; \
+  exit $$status
+endef
