@@ -1,0 +1,115 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef
+THREADS := 4
+.DEFAULT_GOAL := help
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC_FUNC := constraints/hog_func.sdc
+SDC_SHIFT := constraints/hog_shift.sdc
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
+RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/hog/base
+EQ_DIR := $(BUILD)/eqcheck
+GLOBAL_PLACED := $(FLOW_DIR)/hog_global_placed
+PLACED := $(FLOW_DIR)/hog_placed
+IMAGE := runs/img/hog_placed.png
+
+include tools/tools.mk
+
+.PHONY: help synth floorplan global-place place report-place image early eqcheck check-design check-floorplan \
+  check-floorplan-bad ci-flow
+
+help:
+	@echo "synth                synthesize the RTL of design.json into $(SYNTH_DIR)/hog.v"
+	@echo "floorplan            outline, macros, pins, scan flops and power grid"
+	@echo "global-place         global placement, exported to $(GLOBAL_PLACED).def and .v"
+	@echo "place                detailed placement, exported to $(PLACED).def and .v"
+	@echo "report-place         worst paths at both corners and global-route congestion of the placement"
+	@echo "image                picture of the placement in $(IMAGE)"
+	@echo "check-design         constraints, endpoints, macros, supplies and legality of the placement"
+	@echo "check-floorplan      utilization, keep-out, pin sides, macro orientation and layers of the placement"
+	@echo "check-floorplan-bad  the floorplan check on a broken layout, which must fail"
+	@echo "early                early sign-off of the placed DEF"
+	@echo "eqcheck              equivalence of the placed netlist and the RTL"
+	@echo "ci-flow              synthesis through global placement, then the checks and equivalence"
+
+synth: $(SYNTH_DIR)/hog.v
+
+$(FLOORPLAN_DIR)/floorplan.mk: $(SYNTH_DIR)/hog.v flow/floorplan.py
+	python3 flow/floorplan.py --netlist $< --platform $(PLATFORM_DIR) --out $(FLOORPLAN_DIR)
+
+$(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/hog.v
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/1_synth.odb
+	cp -p $< $@
+
+$(RESULTS)/1_2_yosys.sdc: $(SDC_FUNC)
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/1_synth.odb
+	cp -p $< $@
+
+$(FLOW_DIR)/hooks.stamp: flow/config.mk flow/scan_swap.tcl
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/2_1_floorplan.odb
+	touch $@
+
+floorplan: $(FLOORPLAN_DIR)/floorplan.mk $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(FLOW_DIR)/hooks.stamp
+	$(ORFS) $(ORFS_KEEP) floorplan
+
+global-place: floorplan
+	$(ORFS) $(ORFS_KEEP) $(abspath $(RESULTS))/3_3_place_gp.odb
+	$(call export_layout,$(RESULTS)/3_3_place_gp.odb,$(GLOBAL_PLACED))
+
+place: floorplan
+	$(ORFS) $(ORFS_KEEP) place
+	$(call export_layout,$(RESULTS)/3_place.odb,$(PLACED))
+
+report-place:
+	$(call report_layout,$(RESULTS)/3_place.odb,$(FLOW_DIR)/reports_place)
+	cat $(FLOW_DIR)/reports_place/worst_*.rpt $(FLOW_DIR)/reports_place/?ns_*.rpt
+
+image:
+	mkdir -p $(dir $(IMAGE))
+	IMAGE_DEF=$(PLACED).def IMAGE_PNG=$(IMAGE) IMAGE_LEFS="$(LEFS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1 || { tail -n 20 $(FLOW_DIR)/image.log; exit 1; }
+	ls -l $(IMAGE)
+
+check-design:
+	$(call check_layout,$(RESULTS)/3_place.odb,$(SDC_FUNC),1)
+	$(call check_layout,$(RESULTS)/3_place.odb,$(SDC_SHIFT),1)
+
+check-floorplan:
+	python3 scripts/check_floorplan.py --def $(PLACED).def --config flow/config.mk \
+	  --floorplan $(FLOORPLAN_DIR)/floorplan.json --lef $(LEFS)
+
+check-floorplan-bad:
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan/bad.def --config tests/cases/floorplan/bad_config.mk \
+	  --floorplan tests/cases/floorplan/bad_floorplan.json --lef $(LEFS) > $(BUILD)/check_floorplan_bad.log
+	cat $(BUILD)/check_floorplan_bad.log
+	grep -q 'FAIL keep-out' $(BUILD)/check_floorplan_bad.log
+	grep -q 'FAIL orientation' $(BUILD)/check_floorplan_bad.log
+	grep -q 'FAIL pin side' $(BUILD)/check_floorplan_bad.log
+	grep -q 'FAIL routing layers' $(BUILD)/check_floorplan_bad.log
+	grep -q 'FAIL utilization' $(BUILD)/check_floorplan_bad.log
+
+early:
+	signoff run signoff/hog.toml --early $(PLACED).def
+
+eqcheck:
+	$(call equivalence,$(PLACED).v)
+
+ci-flow: synth global-place
+	$(call check_layout,$(RESULTS)/3_3_place_gp.odb,$(SDC_FUNC),0)
+	$(call check_layout,$(RESULTS)/3_3_place_gp.odb,$(SDC_SHIFT),0)
+	python3 scripts/check_floorplan.py --def $(GLOBAL_PLACED).def --config flow/config.mk \
+	  --floorplan $(FLOORPLAN_DIR)/floorplan.json --lef $(LEFS)
+	$(MAKE) --no-print-directory check-floorplan-bad
+	signoff run signoff/hog.toml --early $(GLOBAL_PLACED).def
+	$(call equivalence,$(GLOBAL_PLACED).v)

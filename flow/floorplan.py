@@ -1,0 +1,341 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import math
+import re
+from pathlib import Path
+
+SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+TARGET_UTILIZATION = 0.52
+ASPECT = 1.25
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+MARGIN_X = 21 * SITE_WIDTH
+MARGIN_Y = 3 * ROW_HEIGHT
+HALO = 40.0
+CHANNEL = 80.0
+KEEP_OUT = 200.0
+MOUTH_DEPTH = 40.0
+PIN_EDGE_GAP = 10.0
+WEST_PIN_LAYER = "Metal3"
+SOUTH_PIN_LAYER = "Metal2"
+WEST_PIN_PITCH = 0.48
+SOUTH_PIN_PITCH = 0.42
+
+# Flops take these scan twins after the floorplan, so the outline is sized with them.
+SCAN_TWIN = {
+    "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
+    "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
+    "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
+    "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
+}
+
+# Units whose cells sit in band A, between the top macro row and the scale 1 row.
+BAND_A_UNITS = ("u_input/", "u_feature_plane/", "u_resampler/", "u_normalizer/")
+
+# slot, instance path pattern, orientation
+MACRO_SLOTS = [
+    ("bank0", r"^u_feature_plane/u_bank0/", "R0"),
+    ("bank1", r"^u_feature_plane/u_bank1/", "R0"),
+    ("bank2", r"^u_feature_plane/u_bank2/", "MX"),
+    ("bank3", r"^u_feature_plane/u_bank3/", "MX"),
+    ("bank4", r"^u_feature_plane/u_bank4/", "R0"),
+    ("bank5", r"^u_feature_plane/u_bank5/", "R0"),
+    ("weights", r"^u_weight_mem/", "MX"),
+]
+
+DEF_ORIENT = {"R0": "N", "MX": "FS"}
+
+
+def snap_down(value, step, origin=0.0):
+    return origin + math.floor((value - origin) / step + 1e-9) * step
+
+
+def snap_up(value, step, origin=0.0):
+    return origin + math.ceil((value - origin) / step - 1e-9) * step
+
+
+def clean_name(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+# NETLIST
+def read_netlist(path):
+    modules = {}
+    current = None
+    instance = re.compile(r"^\s+([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(\s*$")
+    port = re.compile(r"^\s+(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|[\w$]+)\s*;")
+    keywords = {"input", "output", "inout", "wire", "assign", "module", "endmodule", "reg"}
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("module "):
+            name = line.split()[1].split("(")[0]
+            current = {"ports": [], "cells": []}
+            modules[name] = current
+            continue
+        if current is None:
+            continue
+        if line.startswith("endmodule"):
+            current = None
+            continue
+        match = port.match(line)
+        if match:
+            direction, high, low, name = match.groups()
+            name = clean_name(name)
+            if high is None:
+                current["ports"].append((direction, name))
+            else:
+                step = 1 if int(high) >= int(low) else -1
+                for bit in range(int(low), int(high) + step, step):
+                    current["ports"].append((direction, f"{name}[{bit}]"))
+            continue
+        match = instance.match(line)
+        if match and match.group(1) not in keywords:
+            current["cells"].append((match.group(1), clean_name(match.group(2))))
+    return modules
+
+
+def leaf_cells(modules, top):
+    leaves = []
+
+    def walk(module, prefix):
+        for master, name in modules[module]["cells"]:
+            path = prefix + name
+            if master in modules:
+                walk(master, path + "/")
+            else:
+                leaves.append((path, master))
+
+    walk(top, "")
+    return leaves
+
+
+# LIBRARY VIEWS
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+# OUTLINE
+def outline(area):
+    core_area = area / TARGET_UTILIZATION
+    # (ASPECT * height - 2 * MARGIN_X) * (height - 2 * MARGIN_Y) = core_area
+    a = ASPECT
+    b = -(2 * MARGIN_X + 2 * MARGIN_Y * ASPECT)
+    c = 4 * MARGIN_X * MARGIN_Y - core_area
+    height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
+    core_width = snap_up(ASPECT * height - 2 * MARGIN_X, SITE_WIDTH)
+    core_height = snap_up(height - 2 * MARGIN_Y, ROW_HEIGHT)
+    return core_width + 2 * MARGIN_X, core_height + 2 * MARGIN_Y
+
+
+def spread(first, last, count, pitch):
+    if count == 1:
+        return [snap_down((first + last) / 2, pitch)]
+    step = (last - first) / (count - 1)
+    if step < 2 * pitch:
+        raise SystemExit(f"{count} pins do not fit between {first:.1f} and {last:.1f} um")
+    return [snap_down(first + index * step, pitch) for index in range(count)]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Floorplan of hog from its synthesized netlist")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    platform = Path(args.platform)
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    modules = read_netlist(args.netlist)
+    leaves = leaf_cells(modules, "hog")
+    sizes = lef_sizes([platform / "lef/sg13g2_stdcell.lef", platform / f"lef/{SRAM}.lef"])
+
+    # CELL AREA
+    macros = [path for path, master in leaves if master == SRAM]
+    cell_area = 0.0
+    band_a_area = 0.0
+    flops = 0
+    for path, master in leaves:
+        if master == SRAM:
+            continue
+        if master not in sizes:
+            raise SystemExit(f"no LEF size for {master} ({path})")
+        if master in SCAN_TWIN:
+            master = SCAN_TWIN[master]
+            flops += 1
+        width, height = sizes[master]
+        cell_area += width * height
+        if path.startswith(BAND_A_UNITS):
+            band_a_area += width * height
+    macro_width, macro_height = sizes[SRAM]
+    macro_area = len(macros) * macro_width * macro_height
+
+    # MACRO SLOTS
+    slots = {}
+    for path in macros:
+        found = [slot for slot, pattern, _ in MACRO_SLOTS if re.match(pattern, path)]
+        if len(found) != 1:
+            raise SystemExit(f"macro {path} matches {len(found)} slots")
+        if found[0] in slots:
+            raise SystemExit(f"slot {found[0]} taken by {slots[found[0]]} and {path}")
+        slots[found[0]] = path
+    missing = [slot for slot, _, _ in MACRO_SLOTS if slot not in slots]
+    if missing:
+        raise SystemExit(f"no macro for slots {missing}")
+
+    # DIE AND CORE
+    die_width, die_height = outline(cell_area + macro_area)
+    core = (MARGIN_X, MARGIN_Y, die_width - MARGIN_X, die_height - MARGIN_Y)
+    core_left, core_bottom, core_right, core_top = core
+    core_width = core_right - core_left
+
+    # COLUMNS
+    left_x = core_left
+    right_x = snap_up(core_left + macro_width + CHANNEL, SITE_WIDTH, core_left)
+    channel = (left_x + macro_width, right_x)
+    if right_x + macro_width > die_width - KEEP_OUT:
+        raise SystemExit("the top macro row runs into the keep-out")
+    weight_x = snap_down(core_left + (core_width - macro_width) / 2, SITE_WIDTH, core_left)
+
+    # BANDS
+    # Band A gets its units' share of the free height. Band B also has the room beside the weight SRAM.
+    free_height = (core_top - core_bottom) - 4 * macro_height
+    beside_weights = (core_width - macro_width) * macro_height / core_width
+    band_a = band_a_area / cell_area * (free_height + beside_weights)
+    least_band = 2 * HALO + 40.0
+    band_a = min(max(band_a, least_band), free_height - least_band)
+    top_row_y = snap_down(core_top - macro_height, ROW_HEIGHT, core_bottom)
+    band_a_bottom = snap_down(top_row_y - band_a, ROW_HEIGHT, core_bottom)
+    scale1_y = band_a_bottom - macro_height
+    scale2_y = scale1_y - macro_height
+    weight_y = core_bottom
+    band_b = (weight_y + macro_height, scale2_y)
+
+    place = {
+        "bank0": (left_x, top_row_y),
+        "bank1": (right_x, top_row_y),
+        "bank2": (left_x, scale1_y),
+        "bank3": (right_x, scale1_y),
+        "bank4": (left_x, scale2_y),
+        "bank5": (right_x, scale2_y),
+        "weights": (weight_x, weight_y),
+    }
+    orient = {slot: orientation for slot, _, orientation in MACRO_SLOTS}
+    keep_out = (die_width - KEEP_OUT, die_height - KEEP_OUT, die_width, die_height)
+
+    # Wires leave the column channel into band A at both ends of the band and into band B at its top.
+    mouths = [
+        (channel[0] - HALO, top_row_y - HALO - MOUTH_DEPTH, channel[1] + HALO, top_row_y - HALO),
+        (channel[0] - HALO, band_a_bottom + HALO, channel[1] + HALO, band_a_bottom + HALO + MOUTH_DEPTH),
+        (channel[0] - HALO, scale2_y - HALO - MOUTH_DEPTH, channel[1] + HALO, scale2_y - HALO),
+    ]
+
+    # PINS
+    # The histogram input enters band A from the west, where the gradient block sits. Detection output and
+    # AHB-Lite leave south, right of the weight SRAM, where the detection FIFO and the AHB slave are placed.
+    # The compute clock, its reset and the test pins take the south edge left of the weight SRAM, under band B,
+    # which holds most of the registers.
+    ports = modules["hog"]["ports"]
+    names = [name for _, name in ports]
+
+    def group(*patterns):
+        found = [name for name in names if any(re.fullmatch(p, name) for p in patterns)]
+        return found
+
+    west = group(r"hist_valid", r"hist_ready", r"hist_frame_first", r"hist_row_last",
+                 r"hist_octave\[\d+\]", r"hist_data\[\d+\]")
+    south_right = group(r"det_ready", r"det_valid", r"det_data\[\d+\]") + \
+        group(r"hclk", r"hresetn") + \
+        group(r"ahb_h(sel|ready|trans|write|size|burst|prot)(\[\d+\])?", r"ahb_haddr\[\d+\]",
+              r"ahb_hwdata\[\d+\]", r"ahb_hreadyout", r"ahb_hresp", r"ahb_hrdata\[\d+\]")
+    south_left = group(r"scan_in\[\d+\]", r"scan_out\[\d+\]", r"scan_en", r"test_mode") + \
+        group(r"rst_n", r"clk")
+    placed = west + south_right + south_left
+    unplaced = [name for name in names if name not in placed]
+    if unplaced or len(set(placed)) != len(placed):
+        raise SystemExit(f"ports without a side: {unplaced}")
+
+    pins = []
+    for name, y in zip(west, spread(band_a_bottom + PIN_EDGE_GAP, top_row_y - PIN_EDGE_GAP,
+                                    len(west), WEST_PIN_PITCH)):
+        pins.append((name, "west", WEST_PIN_LAYER, 0.0, y))
+    right_start = weight_x + macro_width + PIN_EDGE_GAP
+    for name, x in zip(south_right, spread(right_start, core_right - PIN_EDGE_GAP,
+                                           len(south_right), SOUTH_PIN_PITCH)):
+        pins.append((name, "south", SOUTH_PIN_LAYER, x, 0.0))
+    for name, x in zip(south_left, spread(core_left + PIN_EDGE_GAP, weight_x - PIN_EDGE_GAP,
+                                          len(south_left), SOUTH_PIN_PITCH)):
+        pins.append((name, "south", SOUTH_PIN_LAYER, x, 0.0))
+
+    # OUTPUTS
+    (out / "floorplan.mk").write_text(
+        "# Written by flow/floorplan.py from the synthesized netlist; do not edit.\n"
+        f"export DIE_AREA = 0 0 {die_width:.2f} {die_height:.2f}\n"
+        f"export CORE_AREA = {core_left:.2f} {core_bottom:.2f} {core_right:.2f} {core_top:.2f}\n")
+
+    lines = ["# Written by flow/floorplan.py from the synthesized netlist; do not edit.",
+             "set block [ord::get_db_block]",
+             "set tech [ord::get_db_tech]",
+             "set dbu [$block getDbUnitsPerMicron]",
+             "proc dbu_box {dbu box} { lmap value $box { expr {round($value * $dbu)} } }",
+             "",
+             "# MACROS"]
+    for slot, _, _ in MACRO_SLOTS:
+        x, y = place[slot]
+        lines.append(f"place_macro -macro_name {slots[slot]} -location {{{x:.2f} {y:.2f}}} "
+                     f"-orientation {orient[slot]} -exact")
+        lines.append(f"[$block findInst {slots[slot]}] setPlacementStatus FIRM")
+    lines += ["", "# KEEP-OUT",
+              f"set keep_out [dbu_box $dbu {{{keep_out[0]:.2f} {keep_out[1]:.2f} "
+              f"{keep_out[2]:.2f} {keep_out[3]:.2f}}}]",
+              "odb::dbBlockage_create $block {*}$keep_out",
+              "foreach layer [$tech getLayers] {",
+              "  if {[$layer getType] eq \"ROUTING\" && [$layer getName] ne \"TopMetal2\"} {",
+              "    odb::dbObstruction_create $block $layer {*}$keep_out",
+              "  }",
+              "}",
+              "", "# CHANNEL MOUTHS"]
+    for box in mouths:
+        lines.append(f"[odb::dbBlockage_create $block {{*}}[dbu_box $dbu {{{box[0]:.2f} {box[1]:.2f} "
+                     f"{box[2]:.2f} {box[3]:.2f}}}]] setSoft")
+    (out / "macros.tcl").write_text("\n".join(lines) + "\n")
+
+    lines = ["# Written by flow/floorplan.py from the synthesized netlist; do not edit."]
+    for name, _, layer, x, y in pins:
+        lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.2f} {y:.2f}}} "
+                     "-force_to_die_boundary")
+    (out / "pins.tcl").write_text("\n".join(lines) + "\n")
+
+    summary = {
+        "target_utilization": TARGET_UTILIZATION,
+        "cell_area_um2": round(cell_area, 1),
+        "macro_area_um2": round(macro_area, 1),
+        "flops": flops,
+        "die": [0.0, 0.0, round(die_width, 2), round(die_height, 2)],
+        "core": [round(value, 2) for value in core],
+        "keep_out": [round(value, 2) for value in keep_out],
+        "band_a": [round(band_a_bottom, 2), round(top_row_y, 2)],
+        "band_b": [round(value, 2) for value in band_b],
+        "macros": {slots[slot]: {"slot": slot, "orient": DEF_ORIENT[orient[slot]],
+                                  "x": round(place[slot][0], 2), "y": round(place[slot][1], 2)}
+                   for slot, _, _ in MACRO_SLOTS},
+        "pin_sides": {"hist_*": "west", "det_*": "south", "ahb_*": "south"},
+    }
+    (out / "floorplan.json").write_text(json.dumps(summary, indent=2) + "\n")
+    print(f"die {die_width:.2f} x {die_height:.2f} um, cells {cell_area:.0f} um2 with {flops} scan flops, "
+          f"macros {macro_area:.0f} um2, band A {top_row_y - band_a_bottom:.1f} um, "
+          f"band B {band_b[1] - band_b[0]:.1f} um")
+
+
+if __name__ == "__main__":
+    main()

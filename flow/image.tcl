@@ -1,0 +1,18 @@
+foreach lef $::env(IMAGE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+
+# The batch viewer has no display controls, so the power grid is taken out of this copy to let the cells show.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
+}
+
+set die [$block getDieArea]
+set microns [expr {([$die xMax] - [$die xMin]) / double([$block getDbUnitsPerMicron]) / 520.0}]
+save_image -resolution $microns $::env(IMAGE_PNG)
