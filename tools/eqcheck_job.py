@@ -9,7 +9,7 @@ OPEN_VALUES = {"x", "undriven", "full_case", "parallel_case"}
 def main():
     parser = argparse.ArgumentParser(description="Job file for proving the layout netlist against the RTL")
     parser.add_argument("--findings", required=True)
-    parser.add_argument("--lib", required=True)
+    parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--constant", action="append", default=[])
     parser.add_argument("--budget", type=int, default=3600)
@@ -30,7 +30,7 @@ def main():
         "  - ['in/net.v', 'in/ref.v.boxes']",
         "verilog_design1_top: 'hog'",
         "verilog_design2_top: 'hog'",
-        f"liberty_files: ['{args.lib}']",
+        f"liberty_files: [{', '.join(repr(path) for path in args.lib)}]",
         "mode: replace",
         f"golden_x: {'dont_care' if kinds & OPEN_VALUES else 'free'}",
         "coarse_cells: true",

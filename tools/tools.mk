@@ -48,8 +48,8 @@ $(SYNTH_EXE) ref --top hog --lib $(word 1,$(SLOW_LIBS)) --lib $(word 2,$(SLOW_LI
   --findings $(EQ_DIR)/in/ref.findings $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
 cp $(1) $(EQ_DIR)/in/net.v
 cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-python3 tools/eqcheck_job.py --findings $(EQ_DIR)/in/ref.findings --lib $(realpath $(word 1,$(SLOW_LIBS))) \
+python3 tools/eqcheck_job.py --findings $(EQ_DIR)/in/ref.findings $(foreach lib,$(SLOW_LIBS),--lib $(realpath $(lib))) \
   --clock clk --clock hclk --constant scan_en=0 > $(EQ_DIR)/job.yaml
-cd $(realpath $(EQ_DIR)) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -n 5 eqcheck.log; \
+cd "$$(realpath $(EQ_DIR))" && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -n 5 eqcheck.log; \
   exit $$status
 endef
