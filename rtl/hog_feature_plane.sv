@@ -63,6 +63,7 @@ module hog_feature_plane (
   logic [2:0] nrm_bank;
   logic [8:0] nrm_addr;
   logic [5:0] nrm_hit;
+  logic [5:0] rs_target;
   logic [5:0] rs_hit;
   logic [1:0] in_hit;
 
@@ -73,14 +74,15 @@ module hog_feature_plane (
   always_comb begin
     for (int bank = 0; bank < 6; bank++) begin
       nrm_hit[bank] = nrm_rd_valid & (nrm_bank == 3'(bank));
-      rs_hit[bank] = rs_req_valid & (rs_req_bank == 3'(bank)) & ~nrm_hit[bank];
+      rs_target[bank] = (rs_req_bank == 3'(bank));
+      rs_hit[bank] = rs_req_valid & rs_target[bank] & ~nrm_hit[bank];
     end
     for (int bank = 0; bank < 2; bank++) begin
       in_hit[bank] = in_wr_valid & (in_wr_bank == 1'(bank)) & ~nrm_hit[bank] & ~rs_hit[bank];
     end
   end
 
-  assign rs_req_ready = ~nrm_hit[rs_req_bank];
+  assign rs_req_ready = ~|(nrm_hit & rs_target);
   assign in_wr_ready = |in_hit;
 
   // BANK INPUT REGISTERS
@@ -199,9 +201,18 @@ module hog_feature_plane (
   end
 
   // NORMALIZER RESPONSE
-  logic [2:0] nrm_valid_q;
-  logic [2:0] nrm_bank_q [3];
-  logic [3:0] nrm_tag_q [3];
+  // The bank select travels one-hot, so the final choice is an AND-OR of the read registers.
+  logic [2:0]  nrm_valid_q;
+  logic [5:0]  nrm_select_q [3];
+  logic [3:0]  nrm_tag_q [3];
+  logic [63:0] nrm_data;
+
+  always_comb begin
+    nrm_data = 64'd0;
+    for (int bank = 0; bank < 6; bank++) begin
+      nrm_data = nrm_data | (bank_rdata_q[bank] & {64{nrm_select_q[2][bank]}});
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -214,15 +225,15 @@ module hog_feature_plane (
   end
 
   always_ff @(posedge clk) begin
-    nrm_bank_q[0] <= nrm_bank;
+    nrm_select_q[0] <= nrm_hit;
     nrm_tag_q[0] <= nrm_rd_tag;
     for (int stage = 1; stage < 3; stage++) begin
-      nrm_bank_q[stage] <= nrm_bank_q[stage - 1];
+      nrm_select_q[stage] <= nrm_select_q[stage - 1];
       nrm_tag_q[stage] <= nrm_tag_q[stage - 1];
     end
     if (nrm_valid_q[2]) begin
       fp_rsp_tag <= nrm_tag_q[2];
-      fp_rsp_data <= bank_rdata_q[nrm_bank_q[2]];
+      fp_rsp_data <= nrm_data;
     end
   end
 

@@ -147,13 +147,29 @@ module hog_input (
   assign octave_complete = rows_complete & (x_q != width);
   assign st_frame = frame_count_q;
 
-  // WRITE REGISTER
-  logic        wr_valid_q;
-  logic        wr_last_q;
+  // WRITE QUEUE
+  // Two entries, so that a beat is decided without waiting for this cycle's bank grant.
+  typedef struct packed {
+    logic        bank;
+    logic [8:0]  addr;
+    logic [63:0] data;
+    logic        last;
+  } cell_write_t;
+
+  cell_write_t write_q;                // offered to the bank
+  cell_write_t spare_write_q;
+  cell_write_t new_write;
+  logic        write_valid_q;
+  logic        spare_write_valid_q;
+  logic        write_taken;
   logic        advance;
 
-  assign advance = ctl_run & (~wr_valid_q | in_wr_ready);
-  assign in_wr_valid = wr_valid_q;
+  assign write_taken = write_valid_q & in_wr_ready;
+  assign advance = ctl_run & ~spare_write_valid_q;
+  assign in_wr_valid = write_valid_q;
+  assign in_wr_bank = write_q.bank;
+  assign in_wr_addr = write_q.addr;
+  assign in_wr_data = write_q.data;
 
   // BEAT DECISION
   logic       store;
@@ -293,8 +309,8 @@ module hog_input (
       y_q <= 6'd0;
       slot_q <= 4'd0;
       slot_base_q <= 9'd0;
-      wr_valid_q <= 1'b0;
-      wr_last_q <= 1'b0;
+      write_valid_q <= 1'b0;
+      spare_write_valid_q <= 1'b0;
       in_row_done <= 1'b0;
     end else if (ctl_clear) begin
       mode_q <= M_BEATS;
@@ -303,12 +319,13 @@ module hog_input (
       y_q <= 6'd0;
       slot_q <= 4'd0;
       slot_base_q <= 9'd0;
-      wr_valid_q <= 1'b0;
+      write_valid_q <= 1'b0;
+      spare_write_valid_q <= 1'b0;
       in_row_done <= 1'b0;
     end else begin
       mode_q <= mode_next;
       x_q <= x_next;
-      in_row_done <= wr_valid_q & wr_last_q & in_wr_ready;
+      in_row_done <= write_taken & write_q.last;
 
       if (start_octave) begin
         synced_q <= 1'b1;
@@ -330,20 +347,28 @@ module hog_input (
         end
       end
 
-      if (store) begin
-        wr_valid_q <= 1'b1;
-        wr_last_q <= store_last;
-      end else if (in_wr_ready) begin
-        wr_valid_q <= 1'b0;
+      if (write_taken) begin
+        write_valid_q <= spare_write_valid_q | store;
+        spare_write_valid_q <= 1'b0;
+      end else if (store && write_valid_q) begin
+        spare_write_valid_q <= 1'b1;
+      end else if (store) begin
+        write_valid_q <= 1'b1;
       end
     end
   end
 
+  assign new_write = '{bank: slot_q[0], addr: slot_base_q + 9'(store_x),
+                       data: store_zero ? 64'd0 : head_q.data, last: store_last};
+
   always_ff @(posedge clk) begin
+    if (write_taken && spare_write_valid_q) begin
+      write_q <= spare_write_q;
+    end else if (store && (write_taken || !write_valid_q)) begin
+      write_q <= new_write;
+    end
     if (store) begin
-      in_wr_bank <= slot_q[0];
-      in_wr_addr <= slot_base_q + 9'(store_x);
-      in_wr_data <= store_zero ? 64'd0 : head_q.data;
+      spare_write_q <= new_write;
     end
   end
 

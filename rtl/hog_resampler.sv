@@ -376,44 +376,69 @@ module hog_resampler (
   end
 
   // CHANNEL PIPELINE
-  // One channel a cycle. The 24 x 16 gain product is split into two 24 x 8 halves.
-  logic [4:0]  stage_valid_q;
-  logic [15:0] top_q;
-  logic [15:0] bottom_q;
-  logic [23:0] top_weighted_q;
-  logic [23:0] bottom_weighted_q;
-  logic [23:0] blend_q;
-  logic [31:0] gain_low_q;
-  logic [31:0] gain_high_q;
-  logic [10:0] rounded_q;               // (g + 2^29) >> 30
-  logic [8:0]  fx_inverse;
-  logic [8:0]  fy_inverse;
-  logic [7:0]  saturated;
+  // One channel a cycle, in the difference form top = 256a + (b - a)fx and
+  // v = 256 top + (bottom - top)fy, which is exact. The gain product is taken as four
+  // 24 x 4 slices and summed with the rounding constant in the next stage.
+  logic [5:0]         stage_valid_q;
+  logic signed [16:0] top_step_q;       // (b - a) * fx
+  logic signed [16:0] bottom_step_q;    // (d - c) * fx
+  logic [7:0]         a_q;
+  logic [7:0]         c_q;
+  logic [15:0]        top_q;
+  logic signed [16:0] span_q;           // bottom - top
+  logic [15:0]        top_delay_q;
+  logic signed [20:0] span_low_q;       // span * fy[3:0]
+  logic signed [20:0] span_high_q;      // span * fy[7:4]
+  logic [23:0]        blend_q;
+  logic [27:0]        gain_slice_q [4];
+  logic [10:0]        rounded_q;        // (g + 2^29) >> 30
+  logic [7:0]         saturated;
+  logic [15:0]        top_next;
+  logic [15:0]        bottom_next;
+  logic [23:0]        blend_next;
 
-  assign fx_inverse = 9'd256 - 9'(fx_q);
-  assign fy_inverse = 9'd256 - 9'(fy_q);
-  assign out_valid = stage_valid_q[4];
+  assign out_valid = stage_valid_q[5];
+  assign top_next = 16'({a_q, 8'd0} + 17'(top_step_q));
+  assign bottom_next = 16'({c_q, 8'd0} + 17'(bottom_step_q));
+
+  // modulo 2^24, since the blend itself always lies in [0, 2^24)
+  assign blend_next = {top_delay_q, 8'd0} + 24'(span_low_q) + (24'(span_high_q) << 4);
   assign saturated = (rounded_q[10:8] != 3'd0) ? 8'd255 : rounded_q[7:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid_q <= 5'd0;
+      stage_valid_q <= 6'd0;
     end else if (ctl_clear) begin
-      stage_valid_q <= 5'd0;
+      stage_valid_q <= 6'd0;
     end else begin
-      stage_valid_q <= {stage_valid_q[3:0], state_q == S_CALC};
+      stage_valid_q <= {stage_valid_q[4:0], state_q == S_CALC};
     end
   end
 
   always_ff @(posedge clk) begin
-    top_q <= 16'(source_q[0][7:0]) * 16'(fx_inverse) + 16'(source_q[1][7:0]) * 16'(fx_q);
-    bottom_q <= 16'(source_q[2][7:0]) * 16'(fx_inverse) + 16'(source_q[3][7:0]) * 16'(fx_q);
-    top_weighted_q <= 24'(top_q) * 24'(fy_inverse);
-    bottom_weighted_q <= 24'(bottom_q) * 24'(fy_q);
-    blend_q <= top_weighted_q + bottom_weighted_q;
-    gain_low_q <= 32'(blend_q) * 32'(gain_q[7:0]);
-    gain_high_q <= 32'(blend_q) * 32'(gain_q[15:8]);
-    rounded_q <= 11'((41'(gain_low_q) + {1'b0, gain_high_q, 8'd0} + 41'(1 << 29)) >> 30);
+    top_step_q <= 17'($signed({1'b0, source_q[1][7:0]}) - $signed({1'b0, source_q[0][7:0]}))
+                * $signed({9'd0, fx_q});
+    bottom_step_q <= 17'($signed({1'b0, source_q[3][7:0]}) - $signed({1'b0, source_q[2][7:0]}))
+                   * $signed({9'd0, fx_q});
+    a_q <= source_q[0][7:0];
+    c_q <= source_q[2][7:0];
+
+    top_q <= top_next;
+    span_q <= $signed({1'b0, bottom_next}) - $signed({1'b0, top_next});
+
+    span_low_q <= 21'(span_q) * $signed({17'd0, fy_q[3:0]});
+    span_high_q <= 21'(span_q) * $signed({17'd0, fy_q[7:4]});
+    top_delay_q <= top_q;
+
+    blend_q <= blend_next;
+
+    for (int slice = 0; slice < 4; slice++) begin
+      gain_slice_q[slice] <= 28'(blend_q) * 28'(gain_q[4 * slice +: 4]);
+    end
+
+    rounded_q <= 11'((41'(gain_slice_q[0]) + (41'(gain_slice_q[1]) << 4) + (41'(gain_slice_q[2]) << 8)
+                    + (41'(gain_slice_q[3]) << 12) + 41'(1 << 29)) >> 30);
+
     if (out_valid) begin
       out_word_q <= {saturated, out_word_q[63:8]};
     end
