@@ -162,7 +162,6 @@ module hog_sequencer
     picked_window_row = '0;
     picked_top_slot = '0;
     scale_ring_ok = 1'b0;
-    scale_position = '0;
     for (int s = 0; s < 3; s++) begin
       if (pick_scale == 2'(s)) begin
         picked_items_left = items_left[s];

@@ -58,6 +58,8 @@ for columns in ${ENGINE_COLUMNS:-5 4 6}; do
       run n5_pause_oct2_pair "$binary" +vectors="$OUT/vectors/oct2_pair" +seed=3 +run_gap=5000 +det_hold=90
       run n5_clear_oct2_oct1 "$binary" +vectors="$OUT/vectors/oct2_oct1" +seed=4 +clear_at=30000
       run n5_fast_oct1_short "$binary" +vectors="$OUT/vectors/oct1_short" +seed=5 +row_cycles=0
+      # one full frame, about 2.9 million cycles
+      run n5_vga "$binary" +vectors="$OUT/vectors/vga" +seed=6
     fi
   else
     failed=$((failed + 1))
