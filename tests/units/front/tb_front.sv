@@ -16,6 +16,12 @@ module tb_front;
     cycle <= cycle + 1;
   end
 
+  // Testbench threads drive 1 ns after a rising edge, so that no drive races the edge that samples it.
+  task automatic step();
+    @(posedge clk);
+    #1;
+  endtask
+
   // DUT WIRING
   logic        ctl_run = 1'b0;
   logic        ctl_clear = 1'b0;
@@ -362,7 +368,7 @@ module tb_front;
     nrm_rd_tag <= tag;
     outstanding.push_back('{tag: tag, data: data, care: care, issued: cycle + 1, scale: scale,
                             x: x, y: y});
-    @(posedge clk);
+    step();
     nrm_rd_valid <= 1'b0;
   endtask
 
@@ -370,7 +376,7 @@ module tb_front;
     if ($urandom_range(99) < noise_percent) begin
       issue_read($urandom_range(2), $urandom_range(11), $urandom_range(79), 4'd15, 1'b0, 64'd0, 0);
     end else begin
-      @(posedge clk);
+      step();
     end
   endtask
 
@@ -428,9 +434,9 @@ module tb_front;
               read_row(index, octave, scale, released[scale] - base[scale]);
               if (abort_sequencer) return;
               seq_release[scale] <= 1'b1;
-              @(posedge clk);
+              step();
               seq_release[scale] <= 1'b0;
-              @(posedge clk);
+              step();
             end
           end
         end
@@ -438,7 +444,7 @@ module tb_front;
       end
 
       seq_oct_pop <= 1'b1;
-      @(posedge clk);
+      step();
       seq_oct_pop <= 1'b0;
       k++;
       octaves_done = k;
@@ -468,11 +474,16 @@ module tb_front;
         hist_octave <= beat.octave;
         hist_row_last <= beat.row_last;
         hist_frame_first <= beat.frame_first;
-        @(posedge clk);
-        while (!hist_ready) @(posedge clk);
+        forever begin
+          bit accepted;
+          @(negedge clk);
+          accepted = hist_ready;
+          step();
+          if (accepted) break;
+        end
         hist_valid <= 1'b0;
       end else begin
-        @(posedge clk);
+        step();
       end
     end
   end
@@ -545,10 +556,10 @@ module tb_front;
 
   initial begin
     forever begin
-      @(posedge clk);
+      step();
       if (run_pauses && ctl_run && $urandom_range(999) < pause_percent) begin
         ctl_run <= 1'b0;
-        repeat ($urandom_range(40, 1)) @(posedge clk);
+        repeat ($urandom_range(40, 1)) step();
         ctl_run <= 1'b1;
       end
     end
@@ -558,7 +569,7 @@ module tb_front;
     longint start;
     start = cycle;
     while (octaves_done < expected_total) begin
-      @(posedge clk);
+      step();
       if (cycle - start > limit) begin
         $error("stalled: %0d of %0d octaves done, rings %0d/%0d/%0d written %0d/%0d/%0d released",
                octaves_done, expected_total, written[0], written[1], written[2], released[0],
@@ -582,18 +593,18 @@ module tb_front;
 
   task automatic pulse_clear();
     ctl_run <= 1'b0;
-    repeat (4) @(posedge clk);
+    repeat (4) step();
     abort_sequencer = 1;
-    repeat (2) @(posedge clk);
+    repeat (2) step();
     nrm_rd_valid <= 1'b0;
     seq_release <= 3'd0;
     seq_oct_pop <= 1'b0;
-    repeat (8) @(posedge clk);
+    repeat (8) step();
     outstanding.delete();
     ctl_clear <= 1'b1;
-    @(posedge clk);
+    step();
     ctl_clear <= 1'b0;
-    @(posedge clk);
+    step();
     expected_octaves.delete();
     model_synced = 0;
     model_frame_count = int'(st_frame);
@@ -614,9 +625,9 @@ module tb_front;
       seen_events[n] = 0;
     end
 
-    repeat (5) @(posedge clk);
+    repeat (5) step();
     rst_n <= 1'b1;
-    repeat (3) @(posedge clk);
+    repeat (3) step();
 
     if (test == "rules") begin
       // DR-7 cases one by one, then a random mix
@@ -693,7 +704,7 @@ module tb_front;
     join_none
 
     if (test == "clear") begin
-      repeat ($urandom_range(12000, 4000)) @(posedge clk);
+      repeat ($urandom_range(12000, 4000)) step();
       pulse_clear();
       beats.delete();
       for (int n = 0; n < 5; n++) begin
@@ -714,10 +725,10 @@ module tb_front;
       join_none
     end
 
-    while (beats.size() > 0) @(posedge clk);
+    while (beats.size() > 0) step();
     wait_drained(expected_octaves.size(), 400000);
     abort_sequencer = 1;
-    repeat (20) @(posedge clk);
+    repeat (20) step();
     check_events(test);
 
     for (int scale = 0; scale < 3; scale++) begin
