@@ -33,7 +33,7 @@ export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(HOG_ROOT)/flow/fastroute.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100

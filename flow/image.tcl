@@ -3,7 +3,8 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# The batch viewer has no display controls, so the power grid is taken out of this copy to let the cells show.
+# The batch viewer has no display controls, so the power grid and the rows are taken out of this copy to let the
+# cells show.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -11,6 +12,9 @@ foreach net [$block getNets] {
       odb::dbSWire_destroy $wire
     }
   }
+}
+foreach row [$block getRows] {
+  odb::dbRow_destroy $row
 }
 
 set die [$block getDieArea]

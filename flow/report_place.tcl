@@ -23,8 +23,10 @@ report_tns -max > $out/tns_setup.rpt
 report_wns -min > $out/wns_hold.rpt
 report_tns -min > $out/tns_hold.rpt
 report_checks -path_delay max -corner slow -group_path_count 200 -format end > $out/setup_ends_slow.rpt
-report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout capacitance slew} \
-  > $out/setup_paths_slow.rpt
+foreach clock {clk hclk} {
+  report_checks -path_delay max -corner slow -path_group $clock -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} > $out/setup_paths_${clock}_slow.rpt
+}
 report_checks -path_delay min -corner fast -group_path_count 5 > $out/hold_paths_fast.rpt
 report_logic_depth_histogram > $out/logic_depth.rpt
 
