@@ -1,4 +1,4 @@
-// Histogram input: skid buffer, frame and octave rules, and scale-0 ring writes.
+// Histogram input that applies the frame and octave rules and writes scale-0 cells into the ring.
 module hog_input (
   input  logic        clk,
   input  logic        rst_n,

@@ -92,8 +92,8 @@ module hog_resampler (
   logic [18:0] u_q [1:2];              // x * STEP, Q12
   logic [17:0] v_q [1:2];              // row * STEP, Q12
   logic [3:0]  slot_q [1:2];           // ring slot of the next row of the scale
-  logic [3:0]  src_slot_q [1:2];       // scale-0 slot of source row y0
-  logic [3:0]  src_base_q;             // scale-0 slot of the octave's row 0
+  logic [3:0]  source_slot_q [1:2];    // scale-0 slot of source row y0
+  logic [3:0]  source_base_q;          // scale-0 slot of the octave's row 0
   logic [5:0]  release_row_q;          // next scale-0 row of the octave to release
   logic [3:0]  held_rows_q;            // scale-0 rows written and not released here
   logic [5:0]  y0 [1:2];
@@ -197,7 +197,7 @@ module hog_resampler (
       octave_q <= 2'd0;
       release_row_q <= 6'd0;
       held_rows_q <= 4'd0;
-      src_base_q <= 4'd0;
+      source_base_q <= 4'd0;
       last_scale_q <= 1'b0;
       cell_scale_q <= 1'b0;
       read_count_q <= 2'd0;
@@ -211,18 +211,18 @@ module hog_resampler (
         u_q[scale] <= 19'd0;
         v_q[scale] <= 18'd0;
         slot_q[scale] <= 4'd0;
-        src_slot_q[scale] <= 4'd0;
+        source_slot_q[scale] <= 4'd0;
       end
     end else if (ctl_clear) begin
       state_q <= S_IDLE;
       active_q <= 1'b0;
       release_row_q <= 6'd0;
       held_rows_q <= 4'd0;
-      src_base_q <= 4'd0;
+      source_base_q <= 4'd0;
       for (int scale = 1; scale <= 2; scale++) begin
         row_open_q[scale] <= 1'b0;
         slot_q[scale] <= 4'd0;
-        src_slot_q[scale] <= 4'd0;
+        source_slot_q[scale] <= 4'd0;
       end
     end else begin
       // octave start and end
@@ -235,11 +235,11 @@ module hog_resampler (
           x_q[scale] <= 7'd0;
           u_q[scale] <= 19'd0;
           v_q[scale] <= 18'd0;
-          src_slot_q[scale] <= src_base_q;
+          source_slot_q[scale] <= source_base_q;
         end
       end else if (rs_oct_pop) begin
         active_q <= 1'b0;
-        src_base_q <= slot_add(src_base_q, octave_rows_mod12);
+        source_base_q <= slot_add(source_base_q, octave_rows_mod12);
       end
 
       // scale-0 rows held for the resampler
@@ -305,7 +305,7 @@ module hog_resampler (
                   u_q[scale] <= 19'd0;
                   v_q[scale] <= v_next;
                   slot_q[scale] <= slot_add(slot_q[scale], 3'd1);
-                  src_slot_q[scale] <= slot_add(src_slot_q[scale], 3'(y0_step));
+                  source_slot_q[scale] <= slot_add(source_slot_q[scale], 3'(y0_step));
                 end else begin
                   x_q[scale] <= x_q[scale] + 7'd1;
                   u_q[scale] <= u_q[scale] + (scale == 1 ? 19'(STEP_1) : 19'(STEP_2));
@@ -335,29 +335,29 @@ module hog_resampler (
   // CELL PARAMETERS
   logic [1:0]  pick_index;
   logic [6:0]  pick_x0;
-  logic [3:0]  pick_src_slot;
+  logic [3:0]  pick_source_slot;
   logic [2:0]  pick_bottom_pair;
 
   assign pick_index = 2'(pick_scale) + 2'd1;
   assign pick_x0 = u_q[pick_index][18:12];
-  assign pick_src_slot = src_slot_q[pick_index];
+  assign pick_source_slot = source_slot_q[pick_index];
 
   // row y0 + 1 is in the same slot pair when y0 sits in an even slot
   always_comb begin
-    if (!pick_src_slot[0]) begin
-      pick_bottom_pair = pick_src_slot[3:1];
-    end else if (pick_src_slot[3:1] == 3'd5) begin
+    if (!pick_source_slot[0]) begin
+      pick_bottom_pair = pick_source_slot[3:1];
+    end else if (pick_source_slot[3:1] == 3'd5) begin
       pick_bottom_pair = 3'd0;
     end else begin
-      pick_bottom_pair = pick_src_slot[3:1] + 3'd1;
+      pick_bottom_pair = pick_source_slot[3:1] + 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pick) begin
-      addr_top_q <= pair_base(pick_src_slot[3:1]) + 9'(pick_x0);
+      addr_top_q <= pair_base(pick_source_slot[3:1]) + 9'(pick_x0);
       addr_bottom_q <= pair_base(pick_bottom_pair) + 9'(pick_x0);
-      bank_top_q <= pick_src_slot[0];
+      bank_top_q <= pick_source_slot[0];
       fx_q <= u_q[pick_index][11:4];
       fy_q <= v_q[pick_index][11:4];
       gain_q <= pick_scale ? cfg_gain2 : cfg_gain1;
