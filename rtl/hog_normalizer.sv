@@ -369,6 +369,34 @@ module hog_normalizer (
     end
   end
 
+  // FEATURE SELECT
+  logic [1:0]       select_valid;
+  logic [1:0][7:0]  select_feature;
+  logic [1:0][15:0] select_scale;
+  logic [1:0][4:0]  select_entry;
+  logic [1:0][2:0]  select_slot;
+  logic [1:0][3:0]  select_half;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_valid <= '0;
+      select_feature <= '0;
+      select_scale <= '0;
+      select_entry <= '0;
+      select_slot <= '0;
+      select_half <= '0;
+    end else if (clear) begin
+      select_valid <= '0;
+    end else begin
+      select_valid <= write_busy;
+      select_feature <= feature;
+      select_scale <= write_scale;
+      select_entry <= write_index;
+      select_slot <= write_rf_slot;
+      select_half <= write_half;
+    end
+  end
+
   // FEATURE TIMES y1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -380,13 +408,13 @@ module hog_normalizer (
     end else if (clear) begin
       product_valid <= '0;
     end else begin
-      product_valid <= write_busy;
+      product_valid <= select_valid;
       for (int lane = 0; lane < 2; lane++) begin
-        product[lane] <= feature[lane] * write_scale[lane];
-        product_entry[lane] <= write_index[lane];
-        product_slot[lane] <= write_rf_slot[lane];
-        product_half[lane] <= write_half[lane];
+        product[lane] <= select_feature[lane] * select_scale[lane];
       end
+      product_entry <= select_entry;
+      product_slot <= select_slot;
+      product_half <= select_half;
     end
   end
 

@@ -528,13 +528,16 @@ module hog_sequencer
   assign eng_idle = !step_group && (results_state == RESULTS_NONE);
 
   // ==== READ ISSUE ====
-  // The issue stage trails the step decision by four cycles, which lines the register file
-  // reads up one cycle behind the writes that the same decision cycle allows.
+  // A lane writes its first entry five cycles after its start, and a step reads its first entry
+  // six cycles after its decision: the issue registers trail the decision by five cycles, and
+  // the register file address register adds one. That puts every read one cycle behind the
+  // writes that the same decision cycle allows.
+  localparam int ISSUE_DELAY = 4;
 
-  logic [2:0] begin_delay;
-  logic [2:0] row_start_delay;
-  logic [2:0] group_first_delay;
-  logic [2:0] group_last_delay;
+  logic [ISSUE_DELAY-1:0] begin_delay;
+  logic [ISSUE_DELAY-1:0] row_start_delay;
+  logic [ISSUE_DELAY-1:0] group_first_delay;
+  logic [ISSUE_DELAY-1:0] group_last_delay;
   logic       issue_valid;
   logic [4:0] issue_entry;
   logic       issue_first_step;
@@ -550,10 +553,10 @@ module hog_sequencer
     end else if (clear) begin
       begin_delay <= '0;
     end else begin
-      begin_delay <= {begin_delay[1:0], step_begin};
-      row_start_delay <= {row_start_delay[1:0], step_column == 3'd0};
-      group_first_delay <= {group_first_delay[1:0], !step_group};
-      group_last_delay <= {group_last_delay[1:0], step_group && last_step};
+      begin_delay <= {begin_delay[ISSUE_DELAY-2:0], step_begin};
+      row_start_delay <= {row_start_delay[ISSUE_DELAY-2:0], step_column == 3'd0};
+      group_first_delay <= {group_first_delay[ISSUE_DELAY-2:0], !step_group};
+      group_last_delay <= {group_last_delay[ISSUE_DELAY-2:0], step_group && last_step};
     end
   end
 
@@ -574,13 +577,13 @@ module hog_sequencer
       for (int c = 0; c < NUM_COLUMNS; c++) begin
         issue_slot[c] <= 3'((c + 1) % SLOTS);
       end
-    end else if (begin_delay[2]) begin
+    end else if (begin_delay[ISSUE_DELAY-1]) begin
       issue_valid <= 1'b1;
       issue_entry <= '0;
-      issue_first_step <= group_first_delay[2];
-      issue_last_step <= group_last_delay[2];
+      issue_first_step <= group_first_delay[ISSUE_DELAY-1];
+      issue_last_step <= group_last_delay[ISSUE_DELAY-1];
       for (int c = 0; c < NUM_COLUMNS; c++) begin
-        if (row_start_delay[2]) begin
+        if (row_start_delay[ISSUE_DELAY-1]) begin
           issue_slot[c] <= (issue_slot[c] == 3'd0) ? 3'(SLOTS - 1) : issue_slot[c] - 3'd1;
         end else begin
           issue_slot[c] <= (issue_slot[c] == 3'(SLOTS - 1)) ? 3'd0 : issue_slot[c] + 3'd1;
