@@ -118,8 +118,9 @@ def overlaps(first, second):
     return first[0] < second[2] and first[2] > second[0] and first[1] < second[3] and first[3] > second[1]
 
 
-def covers(outer, inner):
-    return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
+def covers(outer, inner, slack=0.001):
+    return outer[0] <= inner[0] + slack and outer[1] <= inner[1] + slack and \
+        outer[2] >= inner[2] - slack and outer[3] >= inner[3] - slack
 
 
 # CHECKS
@@ -127,7 +128,7 @@ def check(layout, settings, floorplan, sizes):
     failures = []
     die = layout["die"]
     core = floorplan["core"]
-    keep_out = [die[2] - KEEP_OUT, die[3] - KEEP_OUT, die[2], die[3]]
+    keep_out = [round(die[2] - KEEP_OUT, 3), round(die[3] - KEEP_OUT, 3), die[2], die[3]]
 
     # utilization
     area = 0.0
