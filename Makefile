@@ -23,8 +23,8 @@ IMAGE := runs/img/hog_placed.png
 
 include tools/tools.mk
 
-.PHONY: help synth floorplan global-place place report-place image early eqcheck check-design check-floorplan \
-  check-floorplan-bad ci-flow
+.PHONY: help synth floorplan global-place place report-place image early eqcheck check-design check-design-bad \
+  check-floorplan check-floorplan-bad ci-flow
 
 help:
 	@echo "synth                synthesize the RTL of design.json into $(SYNTH_DIR)/hog.v"
@@ -34,6 +34,7 @@ help:
 	@echo "report-place         worst paths at both corners and global-route congestion of the placement"
 	@echo "image                picture of the placement in $(IMAGE)"
 	@echo "check-design         constraints, endpoints, macros, supplies and legality of the placement"
+	@echo "check-design-bad     the layout check on a broken layout and SDC, which must fail"
 	@echo "check-floorplan      utilization, keep-out, pin sides, macro orientation and layers of the placement"
 	@echo "check-floorplan-bad  the floorplan check on a broken layout, which must fail"
 	@echo "early                early sign-off of the placed DEF"
@@ -85,6 +86,17 @@ check-design:
 	$(call check_layout,$(RESULTS)/3_place.odb,$(SDC_FUNC),1)
 	$(call check_layout,$(RESULTS)/3_place.odb,$(SDC_SHIFT),1)
 
+check-design-bad:
+	BREAK_FROM=$(RESULTS)/3_3_place_gp.odb BREAK_TO=$(BUILD)/broken_layout.odb $(PNR_RUN) \
+	  tests/cases/layout/break_layout.tcl > $(BUILD)/broken_layout.log 2>&1
+	! ( $(call check_layout,$(BUILD)/broken_layout.odb,tests/cases/layout/bad.sdc,0) )
+	grep -q 'FAIL constraint matches nothing' $(BUILD)/broken_layout.odb.bad.sdc.check.log
+	grep -q 'FAIL .* unconstrained endpoints' $(BUILD)/broken_layout.odb.bad.sdc.check.log
+	grep -q 'FAIL macros .* overlap' $(BUILD)/broken_layout.odb.bad.sdc.check.log
+	grep -q 'FAIL macro .* off the manufacturing grid' $(BUILD)/broken_layout.odb.bad.sdc.check.log
+	grep -q 'FAIL macro .* has orientation R180' $(BUILD)/broken_layout.odb.bad.sdc.check.log
+	grep -q 'FAIL supply pin .* is not on a POWER net' $(BUILD)/broken_layout.odb.bad.sdc.check.log
+
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(PLACED).def --config flow/config.mk \
 	  --floorplan $(FLOORPLAN_DIR)/floorplan.json --lef $(LEFS)
@@ -111,5 +123,6 @@ ci-flow: synth global-place
 	python3 scripts/check_floorplan.py --def $(GLOBAL_PLACED).def --config flow/config.mk \
 	  --floorplan $(FLOORPLAN_DIR)/floorplan.json --lef $(LEFS)
 	$(MAKE) --no-print-directory check-floorplan-bad
+	$(MAKE) --no-print-directory check-design-bad
 	signoff run signoff/hog.toml --early $(GLOBAL_PLACED).def
 	$(call equivalence,$(GLOBAL_PLACED).v)

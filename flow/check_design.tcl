@@ -27,7 +27,8 @@ foreach query $::unmatched {
 # UNCONSTRAINED ENDPOINTS
 with_output_to_variable setup_report {check_setup -verbose -unconstrained_endpoints}
 if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $setup_report -> count]} {
-  lappend failures "$count unconstrained endpoints:\n$setup_report"
+  set listed [join [lrange [split [string trim $setup_report] "\n"] 1 10] "\n"]
+  lappend failures "$count unconstrained endpoints, among them:\n$listed"
 }
 
 # MACROS
