@@ -5,9 +5,9 @@ foreach library $::env(CHECK_LIBS) {
 }
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # QUERIES THAT FIND NOTHING
+# The timer only warns of a query that finds nothing, so each query is wrapped to collect them.
 set ::unmatched {}
 foreach command {get_ports get_pins get_cells get_nets get_clocks} {
   rename ::$command ::${command}_unchecked
@@ -96,6 +96,7 @@ foreach inst [$block getInsts] {
 if {$loose > 10} {
   lappend failures "[expr {$loose - 10}] more supply pins are not on a supply net"
 }
+
 # Cells are on the rails only once they are legal, so a global placement is checked as a floorplan.
 set legal [expr {[info exists ::env(CHECK_LEGAL)] && $::env(CHECK_LEGAL)}]
 set grid_stage [expr {$legal ? {} : {-floorplanning}}]
@@ -114,6 +115,7 @@ if {$legal} {
   }
 }
 
+# RESULT
 foreach failure $failures {
   puts "FAIL $failure"
 }

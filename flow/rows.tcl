@@ -20,7 +20,6 @@ foreach blockage [$block getBlockages] {
       continue
     }
     set site [$row getSite]
-    set site_width [$site getWidth]
     set spacing [$row getSpacing]
     set orient [$row getOrient]
     set direction [$row getDirection]

@@ -1,6 +1,4 @@
-# Every flop becomes its scan twin under its own name. Until the chains are stitched, SCE takes scan_en and SCD takes
-# the flop's own Q, so the function holds at scan_en = 0 and the enable already has its final load.
-
+# SCAN TWINS
 set twins {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
@@ -19,6 +17,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SWAP
+# Each twin takes the name of the flop it replaces, so that constraints and the equivalence check still find it.
 set swapped 0
 foreach inst $flops {
   set name [$inst getName]
@@ -39,6 +39,8 @@ foreach inst $flops {
   dict for {pin net} $connections {
     [$scan findITerm $pin] connect $net
   }
+  # Until the chains are stitched, SCD takes the flop's own Q, so the function holds at scan_en = 0 and the enable
+  # already carries its final load.
   [$scan findITerm SCE] connect $scan_enable
   [$scan findITerm SCD] connect [dict get $connections Q]
 
