@@ -1,6 +1,6 @@
 // HOG pedestrian and cyclist detection engine: top level.
 module hog #(
-  parameter int NUM_COLUMNS = 5
+  parameter int NUM_COLUMNS = 4
 ) (
   // CLOCKS AND RESETS
   input  logic        clk,
