@@ -14,6 +14,7 @@ MARGIN_X = 21 * SITE_WIDTH
 MARGIN_Y = 3 * ROW_HEIGHT
 HALO = 40.0
 CHANNEL = 80.0
+WEST_CHANNEL = 80.0
 KEEP_OUT = 200.0
 MOUTH_DEPTH = 40.0
 PIN_EDGE_GAP = 10.0
@@ -200,8 +201,10 @@ def main():
     core_width = core_right - core_left
 
     # COLUMNS
-    left_x = core_left
-    right_x = snap_up(core_left + macro_width + CHANNEL, SITE_WIDTH, core_left)
+    # A channel on the west edge as wide as the central one carries wires between the two bands there. With the left
+    # column flush to the core, global routing crowded them over the left macros.
+    left_x = core_left + WEST_CHANNEL
+    right_x = snap_up(left_x + macro_width + CHANNEL, SITE_WIDTH, core_left)
     channel = (left_x + macro_width, right_x)
     if right_x + macro_width > die_width - KEEP_OUT:
         raise SystemExit("the top macro row runs into the keep-out")
