@@ -329,7 +329,7 @@ module hog #(
   logic [1:0][2:0]              rf_wr_slot;
   logic [1:0][4:0]              rf_wr_entry;
   logic [1:0][7:0]              rf_wr_data;
-  logic [NUM_COLUMNS-1:0]       rf_rd_valid;
+  logic                         rf_rd_valid;
   logic [NUM_COLUMNS-1:0][2:0]  rf_rd_slot;
   logic [NUM_COLUMNS-1:0][4:0]  rf_rd_entry;
   logic [NUM_COLUMNS-1:0][7:0]  rf_rd_data;
@@ -340,7 +340,8 @@ module hog #(
   logic [15:0]                  weight_pair;
   logic                         col_valid;
   logic                         col_first;
-  logic                         col_last;
+  logic                         result_load;
+  logic                         result_clk;
   logic [NUM_COLUMNS-1:0][27:0] col_result0;
   logic [NUM_COLUMNS-1:0][27:0] col_result1;
 
@@ -389,7 +390,7 @@ module hog #(
     .weight_advance (weight_advance),
     .col_valid      (col_valid),
     .col_first      (col_first),
-    .col_last       (col_last),
+    .result_load    (result_load),
     .group_valid    (group_valid),
     .group_x        (group_x),
     .group_y        (group_y),
@@ -456,7 +457,6 @@ module hog #(
     .clk        (clk),
     .rst_n      (core_rst_n),
     .clear      (ctl_clear),
-    .scan_en    (scan_en),
     .advance    (weight_advance),
     .ready      (weight_ready),
     .pair       (weight_pair),
@@ -468,15 +468,23 @@ module hog #(
     .wcpu_done  (wcpu_done)
   );
 
+  // One gate clocks the result registers of every column, which hold a group's sums for the
+  // detection scan while the next group accumulates.
+  hog_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
   for (genvar c = 0; c < NUM_COLUMNS; c++) begin : g_column
     hog_column u_column (
       .clk        (clk),
       .rst_n      (core_rst_n),
       .clear      (ctl_clear),
-      .scan_en    (scan_en),
+      .result_clk (result_clk),
       .in_valid   (col_valid),
       .in_first   (col_first),
-      .in_last    (col_last),
       .in_feature (rf_rd_data[c]),
       .in_weights (weight_pair),
       .bias0      (cfg_bias0),

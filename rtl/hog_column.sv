@@ -3,11 +3,10 @@ module hog_column (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
-  input  logic        scan_en,
+  input  logic        result_clk,     // pulses after the last feature of a window
 
   input  logic        in_valid,
   input  logic        in_first,       // first feature of a window
-  input  logic        in_last,        // last feature of a window
   input  logic [7:0]  in_feature,
   input  logic [15:0] in_weights,     // template 1 in the upper byte
   input  logic [27:0] bias0,
@@ -18,58 +17,44 @@ module hog_column (
 );
 
   // OPERAND AND WEIGHT PAIR
-  logic        operand_valid;
+  // An idle cycle carries a zero operand, so the accumulators need no enable.
   logic        operand_first;
-  logic        operand_last;
   logic [7:0]  operand;
   logic [15:0] weight_pair;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      operand_valid <= 1'b0;
       operand_first <= 1'b0;
-      operand_last <= 1'b0;
       operand <= '0;
       weight_pair <= '0;
     end else if (clear) begin
-      operand_valid <= 1'b0;
+      operand_first <= 1'b0;
+      operand <= '0;
     end else begin
-      operand_valid <= in_valid;
-      operand_first <= in_first;
-      operand_last <= in_last;
-      operand <= in_feature;
+      operand_first <= in_valid && in_first;
+      operand <= in_valid ? in_feature : 8'd0;
       weight_pair <= in_weights;
     end
   end
 
   // PRODUCTS
-  logic        product_valid;
   logic        product_first;
-  logic        product_last;
   logic [15:0] product0;
   logic [15:0] product1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_valid <= 1'b0;
       product_first <= 1'b0;
-      product_last <= 1'b0;
       product0 <= '0;
       product1 <= '0;
-    end else if (clear) begin
-      product_valid <= 1'b0;
     end else begin
-      product_valid <= operand_valid;
       product_first <= operand_first;
-      product_last <= operand_last;
       product0 <= 16'(signed'({1'b0, operand}) * signed'(weight_pair[7:0]));
       product1 <= 16'(signed'({1'b0, operand}) * signed'(weight_pair[15:8]));
     end
   end
 
   // ACCUMULATE
-  logic        accumulate_clk;
-  logic        result_clk;
   logic [27:0] accumulator0;
   logic [27:0] accumulator1;
   logic [27:0] sum0;
@@ -78,21 +63,7 @@ module hog_column (
   assign sum0 = (product_first ? bias0 : accumulator0) + 28'(signed'(product0));
   assign sum1 = (product_first ? bias1 : accumulator1) + 28'(signed'(product1));
 
-  hog_clock_gate u_accumulate_gate (
-    .clk         (clk),
-    .enable      (product_valid),
-    .test_enable (scan_en),
-    .gated_clk   (accumulate_clk)
-  );
-
-  hog_clock_gate u_result_gate (
-    .clk         (clk),
-    .enable      (product_valid && product_last),
-    .test_enable (scan_en),
-    .gated_clk   (result_clk)
-  );
-
-  always_ff @(posedge accumulate_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator0 <= '0;
       accumulator1 <= '0;

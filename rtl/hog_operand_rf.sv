@@ -14,14 +14,13 @@ module hog_operand_rf #(
   input  logic [1:0][7:0]              wr_data,
 
   // READ PORTS
-  input  logic [NUM_COLUMNS-1:0]       rd_valid,
+  input  logic                         rd_valid,      // common to every port
   input  logic [NUM_COLUMNS-1:0][2:0]  rd_slot,
   input  logic [NUM_COLUMNS-1:0][4:0]  rd_entry,
   output logic [NUM_COLUMNS-1:0][7:0]  rd_data
 );
 
   localparam int SLOTS = NUM_COLUMNS + 1;
-  localparam int ENTRIES = SLOTS * 32;
 
   // WRITE STAGING
   logic [1:0]      stage_valid;
@@ -70,66 +69,82 @@ module hog_operand_rf #(
   end
 
   // STORAGE
-  logic [ENTRIES-1:0][7:0] storage;
-  logic [ENTRIES-1:0]      entry_write;
-  logic [ENTRIES-1:0]      entry_port1;
+  // One gate per slot and a write enable per entry, because a port writes a slot's entries in
+  // order, one per cycle, and every gate instance costs simulation time whatever it drives.
+  logic [SLOTS-1:0][31:0][7:0] storage;
 
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      entry_port1[entry] = stage_valid[1] && ({stage_slot[1], stage_entry[1]} == 8'(entry));
-      entry_write[entry] = entry_port1[entry] || (stage_valid[0] && ({stage_slot[0], stage_entry[0]} == 8'(entry)));
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic [1:0]  port_hit;
+    logic        slot_clk;
+    logic [7:0]  slot_data;
+
+    for (genvar port = 0; port < 2; port++) begin : g_hit
+      assign port_hit[port] = stage_valid[port] && (stage_slot[port] == 3'(slot));
     end
-  end
 
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-    logic       entry_clk;
-    logic [7:0] value;
+    // the two ports never write one slot in the same cycle
+    assign slot_data = port_hit[1] ? stage_data[1] : stage_data[0];
 
-    hog_clock_gate u_gate (
+    hog_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (entry_write[entry]),
+      .enable      (port_hit != 2'b00),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+      .gated_clk   (slot_clk)
     );
 
-    always_ff @(posedge entry_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        value <= '0;
-      end else begin
-        value <= entry_port1[entry] ? stage_data[1] : stage_data[0];
-      end
-    end
+    for (genvar entry = 0; entry < 32; entry++) begin : g_entry
+      logic       write;
+      logic [7:0] value;
 
-    assign storage[entry] = value;
+      assign write = (port_hit[0] && (stage_entry[0] == 5'(entry))) || (port_hit[1] && (stage_entry[1] == 5'(entry)));
+
+      always_ff @(posedge slot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          value <= '0;
+        end else if (write) begin
+          value <= slot_data;
+        end
+      end
+
+      assign storage[slot][entry] = value;
+    end
   end
 
   // READ PORTS
-  logic [NUM_COLUMNS-1:0] read_pending;
+  // The ports read in lockstep, so one gate serves every address register and one every data register.
+  logic read_pending;
+  logic address_clk;
+  logic data_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pending <= '0;
+      read_pending <= 1'b0;
     end else if (clear) begin
-      read_pending <= '0;
+      read_pending <= 1'b0;
     end else begin
       read_pending <= rd_valid;
     end
   end
 
+  hog_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (rd_valid),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  hog_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
   for (genvar port = 0; port < NUM_COLUMNS; port++) begin : g_read
-    logic             address_clk;
-    logic             data_clk;
     logic [SLOTS-1:0] slot_select;
     logic [4:0]       entry_select;
     logic [7:0]       selected;
     logic [7:0]       data;
-
-    hog_clock_gate u_address_gate (
-      .clk         (clk),
-      .enable      (rd_valid[port]),
-      .test_enable (scan_en),
-      .gated_clk   (address_clk)
-    );
 
     // The slot is held one-hot so that the last mux level is a plain AND-OR.
     always_ff @(posedge address_clk or negedge rst_n) begin
@@ -147,16 +162,9 @@ module hog_operand_rf #(
     always_comb begin
       selected = '0;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        selected = selected | ({8{slot_select[slot]}} & storage[slot * 32 + int'(entry_select)]);
+        selected = selected | ({8{slot_select[slot]}} & storage[slot][entry_select]);
       end
     end
-
-    hog_clock_gate u_data_gate (
-      .clk         (clk),
-      .enable      (read_pending[port]),
-      .test_enable (scan_en),
-      .gated_clk   (data_clk)
-    );
 
     always_ff @(posedge data_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -170,9 +178,8 @@ module hog_operand_rf #(
   end
 
   // CHECKS
-  // Both ports never write one entry in the same cycle.
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(stage_valid[0] && stage_valid[1] && (stage_slot[0] == stage_slot[1]) && (stage_entry[0] == stage_entry[1])));
+    !(stage_valid[0] && stage_valid[1] && (stage_slot[0] == stage_slot[1])));
 
   // Each port writes a block's entries 0 to 31 on consecutive cycles.
   for (genvar port = 0; port < 2; port++) begin : g_write_check

@@ -38,13 +38,13 @@ module hog_sequencer
 
   // COLUMN READS
   input  logic                         weight_ready,
-  output logic [NUM_COLUMNS-1:0]       rd_valid,
+  output logic                         rd_valid,
   output logic [NUM_COLUMNS-1:0][2:0]  rd_slot,
   output logic [NUM_COLUMNS-1:0][4:0]  rd_entry,
   output logic                         weight_advance,
   output logic                         col_valid,
   output logic                         col_first,
-  output logic                         col_last,
+  output logic                         result_load,     // column results take their sums
 
   // RESULTS
   output logic                         group_valid,
@@ -597,7 +597,7 @@ module hog_sequencer
     end
   end
 
-  assign rd_valid = {NUM_COLUMNS{issue_valid}};
+  assign rd_valid = issue_valid;
   assign rd_slot = issue_slot;
   assign rd_entry = {NUM_COLUMNS{issue_entry}};
   assign weight_advance = issue_valid;
@@ -608,6 +608,7 @@ module hog_sequencer
   logic       operand_valid;
   logic       operand_first;
   logic       operand_last;
+  logic       col_last;
   logic [2:0] result_delay;
 
   assign issue_first = issue_valid && issue_first_step && (issue_entry == 5'd0);
@@ -642,6 +643,7 @@ module hog_sequencer
   end
 
   // RESULT HANDOFF
+  assign result_load = result_delay[1];
   assign group_valid = result_delay[2];
   assign group_x = result_info[6:0];
   assign group_y = result_info[12:7];

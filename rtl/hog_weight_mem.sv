@@ -3,7 +3,6 @@ module hog_weight_mem (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
-  input  logic        scan_en,
 
   // SCORING STREAM
   input  logic        advance,        // one feature is read this cycle
@@ -28,15 +27,6 @@ module hog_weight_mem (
   logic [31:0] cpu_wdata;
   logic        cpu_issue;
 
-  logic request_clk;
-
-  hog_clock_gate u_request_gate (
-    .clk         (clk),
-    .enable      (wcpu_req),
-    .test_enable (scan_en),
-    .gated_clk   (request_clk)
-  );
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cpu_pending <= 1'b0;
@@ -47,12 +37,12 @@ module hog_weight_mem (
     end
   end
 
-  always_ff @(posedge request_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cpu_write <= 1'b0;
       cpu_addr <= '0;
       cpu_wdata <= '0;
-    end else begin
+    end else if (wcpu_req) begin
       cpu_write <= wcpu_write;
       cpu_addr <= wcpu_addr;
       cpu_wdata <= wcpu_wdata;
@@ -156,16 +146,9 @@ module hog_weight_mem (
     end
   end
 
-  logic fetch_clk;
-
-  hog_clock_gate u_fetch_gate (
-    .clk         (clk),
-    .enable      (read_stream || read_cpu),
-    .test_enable (scan_en),
-    .gated_clk   (fetch_clk)
-  );
-
-  always_ff @(posedge fetch_clk or negedge rst_n) begin
+  // The macro holds its output until the next read, so this register follows it every cycle and
+  // keeps a word for as long as no new read is issued, with no enable in front of it.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetched <= '0;
     end else begin
@@ -212,19 +195,10 @@ module hog_weight_mem (
 
   assign ready = current_valid && (fetched_valid || read_pending);
 
-  logic current_clk;
-
-  hog_clock_gate u_current_gate (
-    .clk         (clk),
-    .enable      (move_word),
-    .test_enable (scan_en),
-    .gated_clk   (current_clk)
-  );
-
-  always_ff @(posedge current_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current <= '0;
-    end else begin
+    end else if (move_word) begin
       current <= fetched;
     end
   end

@@ -46,20 +46,20 @@ for case in oct2_single oct2_pair oct2_oct1 rows_bad oct0_short oct1_short vga v
   vectors $case || { echo "vectors $case: FAIL"; failed=$((failed + 1)); }
 done
 
-for columns in ${ENGINE_COLUMNS:-5 4 6}; do
+for columns in ${ENGINE_COLUMNS:-4 5 6}; do
   if build engine_n$columns engine_tb "$HERE/engine_tb.sv" "$columns"; then
     binary=$OUT/obj_engine_n$columns/Vengine_tb
     for case in ${ENGINE_CASES:-oct2_single oct2_pair oct2_oct1 rows_bad oct1_short}; do
       run "n${columns}_$case" "$binary" +vectors="$OUT/vectors/$case" +seed=1
     done
-    if [ "$columns" = 5 ]; then
+    if [ "$columns" -le 5 ] && [ -z "${ENGINE_CASES:-}" ]; then
       # held fetches and records, pauses of ctl_run, a drain and clear part way, fast rings
-      run n5_stall_oct2_oct1 "$binary" +vectors="$OUT/vectors/oct2_oct1" +seed=2 +fetch_hold=30 +det_hold=60
-      run n5_pause_oct2_pair "$binary" +vectors="$OUT/vectors/oct2_pair" +seed=3 +run_gap=5000 +det_hold=90
-      run n5_clear_oct2_oct1 "$binary" +vectors="$OUT/vectors/oct2_oct1" +seed=4 +clear_at=30000
-      run n5_fast_oct1_short "$binary" +vectors="$OUT/vectors/oct1_short" +seed=5 +row_cycles=0
-      # one full frame, about 2.9 million cycles
-      run n5_vga "$binary" +vectors="$OUT/vectors/vga" +seed=6
+      run n${columns}_stall_oct2_oct1 "$binary" +vectors="$OUT/vectors/oct2_oct1" +seed=2 +fetch_hold=30 +det_hold=60
+      run n${columns}_pause_oct2_pair "$binary" +vectors="$OUT/vectors/oct2_pair" +seed=3 +run_gap=5000 +det_hold=90
+      run n${columns}_clear_oct2_oct1 "$binary" +vectors="$OUT/vectors/oct2_oct1" +seed=4 +clear_at=30000
+      run n${columns}_fast_oct1_short "$binary" +vectors="$OUT/vectors/oct1_short" +seed=5 +row_cycles=0
+      # one full frame, 2.9 million cycles at five columns and 3.7 million at four
+      run n${columns}_vga "$binary" +vectors="$OUT/vectors/vga" +seed=6
     fi
   else
     failed=$((failed + 1))
