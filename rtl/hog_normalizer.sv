@@ -23,7 +23,7 @@ module hog_normalizer (
   output logic [3:0]       nrm_rd_slot,
   output logic [6:0]       nrm_rd_x,
   output logic [3:0]       nrm_rd_tag,
-  input  logic             fp_rsp_valid,
+  input  logic             fp_rsp_valid,      // in request order, no closer than the requests
   input  logic [3:0]       fp_rsp_tag,
   input  logic [63:0]      fp_rsp_data,
 
@@ -52,13 +52,13 @@ module hog_normalizer (
 
   // PREPARATION STATE PER LANE
   prep_state_t            prep_state [2];
-  logic [1:0][3:0][63:0]  prep_cells;
-  logic [20:0]            prep_sum [2];
+  logic [1:0]             prep_count [2];     // cells received
   logic [15:0]            prep_scale [2];
   logic [3:0]             prep_half [2];
   logic [2:0]             prep_rf_slot [2];
   logic [1:0]             prep_release [2];
   logic [1:0]             prep_release_scale [2];
+  logic [1:0][255:0]      prep_cells;
 
   // FETCH ISSUE
   logic                   issue_active;
@@ -107,7 +107,8 @@ module hog_normalizer (
   end
 
   // Request fields are registered so that the bank decode starts from flops. The tag carries
-  // the lane and cell, and marks the last cell of a block whose fetch frees ring rows.
+  // the lane and cell, and marks the last cell of a block whose fetch frees ring rows. A cycle
+  // is left free after every request, so that the squares of a cell can take two cycles.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       nrm_rd_valid <= 1'b0;
@@ -124,123 +125,99 @@ module hog_normalizer (
       nrm_rd_x <= job_x;
       nrm_rd_tag <= {1'b0, job_lane, 2'd0};
     end else if (request_taken) begin
-      nrm_rd_valid <= (issue_cell != 2'd3);
+      nrm_rd_valid <= 1'b0;
       nrm_rd_slot <= (issue_cell == 2'd0) ? issue_top_slot : issue_bottom_slot;
       nrm_rd_x <= issue_cell[0] ? issue_x : issue_x + 7'd1;
       nrm_rd_tag <= {issue_release && (issue_cell == 2'd2), issue_lane, issue_cell + 2'd1};
+    end else if (issue_active) begin
+      nrm_rd_valid <= 1'b1;
     end
   end
 
   // RESPONSES
-  logic        response_valid;
-  logic        response_lane;
-  logic [1:0]  response_cell;
-  logic        response_release;
-  logic [63:0] response_data;
+  // Responses count only for a lane that waits for them, so a stray one after a clear is dropped.
+  logic       response_lane;
+  logic [1:0] take_job;
+  logic [1:0] take_cell;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      response_valid <= 1'b0;
-      response_lane <= 1'b0;
-      response_cell <= '0;
-      response_release <= 1'b0;
-      response_data <= '0;
-    end else if (clear) begin
-      response_valid <= 1'b0;
-    end else begin
-      response_valid <= fp_rsp_valid;
-      response_lane <= fp_rsp_tag[2];
-      response_cell <= fp_rsp_tag[1:0];
-      response_release <= fp_rsp_tag[3];
-      response_data <= fp_rsp_data;
+  assign response_lane = fp_rsp_tag[2];
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      take_job[lane] = job_accept && (job_lane == 1'(lane));
+      take_cell[lane] = fp_rsp_valid && (response_lane == 1'(lane)) && (prep_state[lane] == PREP_FETCH);
     end
   end
 
   // SUM OF SQUARES
-  logic [3:0][16:0] pair_square;
+  // The low half of a cell is squared as it arrives and the high half in the next cycle. The
+  // cells of a block arrive together, so one sum serves both lanes.
+  function automatic logic [15:0] square(input logic [7:0] value);
+    return 16'(value) * 16'(value);
+  endfunction
+
+  logic        upper_valid;
+  logic        upper_last;
+  logic        upper_lane;
+  logic [31:0] upper_half;
+  logic [31:0] square_input;
+  logic [17:0] half_squares;
+  logic        sum_ready;
+  logic        sum_lane;
+  logic [20:0] block_sum;
+
+  assign square_input = upper_valid ? upper_half : fp_rsp_data[31:0];
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      pair_square[k] = 17'(response_data[16 * k +: 8] * response_data[16 * k +: 8])
-                     + 17'(response_data[16 * k + 8 +: 8] * response_data[16 * k + 8 +: 8]);
+    half_squares = '0;
+    for (int bin = 0; bin < 4; bin++) begin
+      half_squares = half_squares + 18'(square(square_input[8 * bin +: 8]));
     end
   end
-
-  logic             square_valid;
-  logic             square_lane;
-  logic             square_last;
-  logic [3:0][16:0] square_pairs;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      square_valid <= 1'b0;
-      square_lane <= 1'b0;
-      square_last <= 1'b0;
-      square_pairs <= '0;
+      upper_valid <= 1'b0;
+      upper_last <= 1'b0;
+      upper_lane <= 1'b0;
+      upper_half <= '0;
+      sum_ready <= 1'b0;
+      sum_lane <= 1'b0;
+      block_sum <= '0;
     end else if (clear) begin
-      square_valid <= 1'b0;
+      upper_valid <= 1'b0;
+      sum_ready <= 1'b0;
     end else begin
-      square_valid <= response_valid;
-      square_lane <= response_lane;
-      square_last <= (response_cell == 2'd3);
-      square_pairs <= pair_square;
-    end
-  end
-
-  logic [20:0] cell_square_sum;
-  logic [20:0] block_sum;
-
-  assign cell_square_sum = 21'(square_pairs[0]) + 21'(square_pairs[1]) + 21'(square_pairs[2]) + 21'(square_pairs[3]);
-  assign block_sum = prep_sum[square_lane] + cell_square_sum;
-
-  // LANES
-  logic             root_valid;
-  logic             root_lane;
-  logic [15:0]      root_scale;
-  logic [3:0]       root_half_shift;
-  logic [1:0]       take_job;
-  logic [1:0]       take_cell;
-  logic [1:0]       take_square;
-  logic [1:0]       take_root;
-
-  logic [1:0]       write_busy;
-  logic [1:0][4:0]  write_index;
-  logic [1:0][3:0][63:0] write_cells;
-  logic [1:0][15:0] write_scale;
-  logic [1:0][3:0]  write_half;
-  logic [1:0][2:0]  write_rf_slot;
-  logic [1:0][7:0]  feature;
-
-  logic [1:0]       product_valid;
-  logic [1:0][23:0] product;
-  logic [1:0][4:0]  product_entry;
-  logic [1:0][2:0]  product_slot;
-  logic [1:0][3:0]  product_half;
-  logic [1:0][17:0] rounded;
-
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      // responses count only for a lane that waits for them, so a stray one after a clear is dropped
-      take_job[lane] = job_accept && (job_lane == 1'(lane));
-      take_cell[lane] = response_valid && (response_lane == 1'(lane)) && (prep_state[lane] == PREP_FETCH);
-      take_square[lane] = square_valid && (square_lane == 1'(lane)) && (prep_state[lane] == PREP_FETCH);
-      take_root[lane] = root_valid && (root_lane == 1'(lane)) && (prep_state[lane] == PREP_ROOT);
-
-      // a prepared block may start while the previous one writes its last entry
-      lane_ready[lane] = (prep_state[lane] == PREP_READY) && (!write_busy[lane] || (write_index[lane] == 5'd31));
-
-      feature[lane] = write_cells[lane][write_index[lane][4:3]][8 * write_index[lane][2:0] +: 8];
-      rounded[lane] = 18'(((34'(product[lane]) << product_half[lane]) + 34'(2 ** 17)) >> 18);
+      upper_valid <= (take_cell != 2'b00);
+      upper_last <= (prep_count[response_lane] == 2'd3);
+      upper_lane <= response_lane;
+      upper_half <= fp_rsp_data[63:32];
+      sum_ready <= upper_valid && upper_last;
+      sum_lane <= upper_lane;
+      if (upper_valid) begin
+        block_sum <= block_sum + 21'(half_squares);
+      end else if (take_cell != 2'b00) begin
+        block_sum <= ((prep_count[response_lane] == 2'd0) ? 21'd1 : block_sum) + 21'(half_squares);
+      end
     end
   end
 
   // RECIPROCAL SQUARE ROOT
+  // Sums complete at least eight cycles apart, because a block's four cells are requested
+  // together, two cycles apart.
+  logic        root_valid;
+  logic        root_lane;
+  logic [15:0] root_scale;
+  logic [3:0]  root_half_shift;
+  logic [1:0]  take_root;
+  logic [1:0]  take_sum;
+
   hog_rsqrt u_rsqrt (
     .clk            (clk),
     .rst_n          (rst_n),
     .clear          (clear),
-    .in_valid       ((take_square != 2'b00) && square_last),
-    .in_lane        (square_lane),
+    .in_valid       (sum_ready),
+    .in_lane        (sum_lane),
     .in_sum         (block_sum),
     .out_valid      (root_valid),
     .out_lane       (root_lane),
@@ -248,33 +225,54 @@ module hog_normalizer (
     .out_half_shift (root_half_shift)
   );
 
+  // LANES
+  logic [1:0]       write_busy;
+  logic [1:0][4:0]  write_index;
+  logic [1:0][15:0] write_scale;
+  logic [1:0][3:0]  write_half;
+  logic [1:0][2:0]  write_rf_slot;
+  logic [1:0][7:0]  feature;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      take_sum[lane] = sum_ready && (sum_lane == 1'(lane)) && (prep_state[lane] == PREP_FETCH);
+      take_root[lane] = root_valid && (root_lane == 1'(lane)) && (prep_state[lane] == PREP_ROOT);
+
+      // a prepared block may start while the previous one writes its last entry
+      lane_ready[lane] = (prep_state[lane] == PREP_READY) && (!write_busy[lane] || (write_index[lane] == 5'd31));
+    end
+  end
+
   // CELL STORAGE
-  // Each cell register is clocked only when it loads, which saves a hold multiplexer per bit.
+  // Cells arrive in order and shift in from the top, so cell c of a block ends at bits 64c.
+  // A lane's write copy is loaded when its block starts writing, which frees the preparation
+  // registers for the next block. Both are clocked only when they load, which saves a hold
+  // multiplexer per bit.
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    for (genvar corner = 0; corner < 4; corner++) begin : g_cell
-      logic        cell_clk;
-      logic [63:0] value;
+    logic             prep_clk;
+    logic             write_clk;
+    logic [255:0]     cells;
+    logic [255:0]     write_cells;
+    logic [15:0]      scale;
+    logic [3:0]       half;
+    logic [2:0]       rf_slot;
 
-      hog_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (take_cell[lane] && (response_cell == 2'(corner))),
-        .test_enable (scan_en),
-        .gated_clk   (cell_clk)
-      );
+    hog_clock_gate u_prep_gate (
+      .clk         (clk),
+      .enable      (take_cell[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (prep_clk)
+    );
 
-      always_ff @(posedge cell_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          value <= '0;
-        end else begin
-          value <= response_data;
-        end
+    always_ff @(posedge prep_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cells <= '0;
+      end else begin
+        cells <= {fp_rsp_data, cells[255:64]};
       end
-
-      assign prep_cells[lane][corner] = value;
     end
 
-    logic             write_clk;
-    logic [3:0][63:0] write_value;
+    assign prep_cells[lane] = cells;
 
     hog_clock_gate u_write_gate (
       .clk         (clk),
@@ -285,13 +283,22 @@ module hog_normalizer (
 
     always_ff @(posedge write_clk or negedge rst_n) begin
       if (!rst_n) begin
-        write_value <= '0;
+        write_cells <= '0;
+        scale <= '0;
+        half <= '0;
+        rf_slot <= '0;
       end else begin
-        write_value <= prep_cells[lane];
+        write_cells <= cells;
+        scale <= prep_scale[lane];
+        half <= prep_half[lane];
+        rf_slot <= prep_rf_slot[lane];
       end
     end
 
-    assign write_cells[lane] = write_value;
+    assign feature[lane] = write_cells[8 * write_index[lane] +: 8];
+    assign write_scale[lane] = scale;
+    assign write_half[lane] = half;
+    assign write_rf_slot[lane] = rf_slot;
   end
 
   // PREPARATION
@@ -299,7 +306,7 @@ module hog_normalizer (
     if (!rst_n) begin
       for (int lane = 0; lane < 2; lane++) begin
         prep_state[lane] <= PREP_EMPTY;
-        prep_sum[lane] <= '0;
+        prep_count[lane] <= '0;
         prep_scale[lane] <= '0;
         prep_half[lane] <= '0;
         prep_rf_slot[lane] <= '0;
@@ -314,7 +321,7 @@ module hog_normalizer (
       for (int lane = 0; lane < 2; lane++) begin
         if (take_job[lane]) begin
           prep_state[lane] <= job_zero ? PREP_READY : PREP_FETCH;
-          prep_sum[lane] <= 21'd1;
+          prep_count[lane] <= '0;
           prep_rf_slot[lane] <= job_rf_slot;
           prep_release[lane] <= job_release;
           prep_release_scale[lane] <= job_scale;
@@ -328,9 +335,11 @@ module hog_normalizer (
           prep_state[lane] <= PREP_READY;
           prep_scale[lane] <= root_scale;
           prep_half[lane] <= root_half_shift;
-        end else if (take_square[lane]) begin
-          prep_sum[lane] <= block_sum;
-          if (square_last) begin
+        end else begin
+          if (take_cell[lane]) begin
+            prep_count[lane] <= prep_count[lane] + 2'd1;
+          end
+          if (take_sum[lane]) begin
             prep_state[lane] <= PREP_ROOT;
           end
         end
@@ -341,13 +350,8 @@ module hog_normalizer (
   // WRITE SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        write_busy[lane] <= 1'b0;
-        write_index[lane] <= '0;
-        write_scale[lane] <= '0;
-        write_half[lane] <= '0;
-        write_rf_slot[lane] <= '0;
-      end
+      write_busy <= '0;
+      write_index <= '0;
     end else if (clear) begin
       write_busy <= '0;
       write_index <= '0;
@@ -356,9 +360,6 @@ module hog_normalizer (
         if (lane_start[lane]) begin
           write_busy[lane] <= 1'b1;
           write_index[lane] <= '0;
-          write_scale[lane] <= prep_scale[lane];
-          write_half[lane] <= prep_half[lane];
-          write_rf_slot[lane] <= prep_rf_slot[lane];
         end else if (write_busy[lane]) begin
           write_index[lane] <= write_index[lane] + 5'd1;
           if (write_index[lane] == 5'd31) begin
@@ -369,35 +370,13 @@ module hog_normalizer (
     end
   end
 
-  // FEATURE SELECT
-  logic [1:0]       select_valid;
-  logic [1:0][7:0]  select_feature;
-  logic [1:0][15:0] select_scale;
-  logic [1:0][4:0]  select_entry;
-  logic [1:0][2:0]  select_slot;
-  logic [1:0][3:0]  select_half;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      select_valid <= '0;
-      select_feature <= '0;
-      select_scale <= '0;
-      select_entry <= '0;
-      select_slot <= '0;
-      select_half <= '0;
-    end else if (clear) begin
-      select_valid <= '0;
-    end else begin
-      select_valid <= write_busy;
-      select_feature <= feature;
-      select_scale <= write_scale;
-      select_entry <= write_index;
-      select_slot <= write_rf_slot;
-      select_half <= write_half;
-    end
-  end
-
   // FEATURE TIMES y1
+  logic [1:0]       product_valid;
+  logic [1:0][23:0] product;
+  logic [1:0][4:0]  product_entry;
+  logic [1:0][2:0]  product_slot;
+  logic [1:0][3:0]  product_half;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= '0;
@@ -408,17 +387,25 @@ module hog_normalizer (
     end else if (clear) begin
       product_valid <= '0;
     end else begin
-      product_valid <= select_valid;
+      product_valid <= write_busy;
       for (int lane = 0; lane < 2; lane++) begin
-        product[lane] <= select_feature[lane] * select_scale[lane];
+        product[lane] <= 24'(feature[lane]) * 24'(write_scale[lane]);
       end
-      product_entry <= select_entry;
-      product_slot <= select_slot;
-      product_half <= select_half;
+      product_entry <= write_index;
+      product_slot <= write_rf_slot;
+      product_half <= write_half;
     end
   end
 
   // SHIFT, ROUND AND SATURATE
+  logic [1:0][17:0] rounded;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      rounded[lane] = 18'(((34'(product[lane]) << product_half[lane]) + 34'(2 ** 17)) >> 18);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_valid <= '0;
@@ -446,12 +433,20 @@ module hog_normalizer (
     end else if (clear) begin
       release_valid <= 1'b0;
     end else begin
-      release_valid <= (take_cell != 2'b00) && response_release;
-      if ((take_cell != 2'b00) && response_release) begin
+      release_valid <= (take_cell != 2'b00) && fp_rsp_tag[3];
+      if ((take_cell != 2'b00) && fp_rsp_tag[3]) begin
         release_scale <= prep_release_scale[response_lane];
         release_count <= prep_release[response_lane];
       end
     end
   end
+
+  // CHECKS
+  for (genvar lane = 0; lane < 2; lane++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n || clear)
+      take_cell[lane] |-> fp_rsp_tag[1:0] == prep_count[lane]);
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || clear) !((take_cell != 2'b00) && upper_valid));
 
 endmodule

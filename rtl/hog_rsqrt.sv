@@ -4,9 +4,9 @@ module hog_rsqrt (
   input  logic        rst_n,
   input  logic        clear,
 
-  input  logic        in_valid,
+  input  logic        in_valid,       // at least three cycles apart
   input  logic        in_lane,
-  input  logic [20:0] in_sum,         // S = 1 + sum of squares
+  input  logic [20:0] in_sum,         // S = 1 + sum of squares, from a register
 
   output logic        out_valid,
   output logic        out_lane,
@@ -14,11 +14,15 @@ module hog_rsqrt (
   output logic [3:0]  out_half_shift  // p / 2
 );
 
-  // SEED TABLE
+  // TABLES
   // SEED[k] = floor(2^18 / sqrt(k + 0.5) + 0.5) is the largest y with (2y - 1)^2 (2k + 1) <= 2^39.
-  // Indexes below 16 cannot occur; they repeat the entries of 32 to 47 so that the table
-  // decodes from all six bits without extra logic.
+  // SQUARE[k] = SEED[k]^2 >> 15 is q, and SCALED[k] = k * SQUARE[k] is the part of M q that the
+  // index alone sets, so that the multiplier is only needed for the low bits of M and for y0 r.
+  // Indexes below 16 cannot occur; they repeat the entries of 32 to 47 so that the tables
+  // decode from all six bits without extra logic.
   typedef logic [15:0] seed_table_t [64];
+  typedef logic [16:0] square_table_t [64];
+  typedef logic [20:0] scaled_table_t [64];
 
   function automatic seed_table_t seed_table();
     seed_table_t table_value;
@@ -46,171 +50,134 @@ module hog_rsqrt (
 
   localparam seed_table_t SEED = seed_table();
 
-  // STAGE 0: INPUT
-  logic        valid0;
-  logic        lane0;
-  logic [20:0] sum0;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid0 <= 1'b0;
-      lane0 <= 1'b0;
-      sum0 <= '0;
-    end else if (clear) begin
-      valid0 <= 1'b0;
-    end else begin
-      valid0 <= in_valid;
-      lane0 <= in_lane;
-      sum0 <= in_sum;
+  function automatic square_table_t square_table();
+    square_table_t table_value;
+    for (int k = 0; k < 64; k++) begin
+      table_value[k] = 17'((longint'(SEED[k]) * longint'(SEED[k])) >> 15);
     end
-  end
+    return table_value;
+  endfunction
 
-  // STAGE 1: EVEN SHIFT INTO [2^20, 2^22)
-  logic [3:0] half_shift;
+  localparam square_table_t SQUARE = square_table();
+
+  function automatic scaled_table_t scaled_table();
+    scaled_table_t table_value;
+    for (int k = 0; k < 64; k++) begin
+      table_value[k] = 21'(((k < 16) ? k + 32 : k) * int'(SQUARE[k]));
+    end
+    return table_value;
+  endfunction
+
+  localparam scaled_table_t SCALED = scaled_table();
+
+  // STAGE 1: EVEN SHIFT INTO [2^20, 2^22) AND q
+  logic [3:0]  half_shift;
+  logic [21:0] mantissa;
 
   always_comb begin
     half_shift = '0;
     for (int k = 1; k <= 10; k++) begin
-      if (22'(sum0) < (22'd1 << (22 - 2 * k))) begin
+      if (22'(in_sum) < (22'd1 << (22 - 2 * k))) begin
         half_shift = 4'(k);
       end
     end
   end
 
+  assign mantissa = 22'(in_sum) << (2 * half_shift);
+
   logic        valid1;
   logic        lane1;
-  logic [21:0] mantissa1;
   logic [3:0]  half1;
+  logic [5:0]  index1;
+  logic [15:0] low1;
+  logic [16:0] square1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid1 <= 1'b0;
       lane1 <= 1'b0;
-      mantissa1 <= '0;
       half1 <= '0;
+      index1 <= '0;
+      low1 <= '0;
+      square1 <= '0;
     end else if (clear) begin
       valid1 <= 1'b0;
     end else begin
-      valid1 <= valid0;
-      lane1 <= lane0;
-      mantissa1 <= 22'(sum0) << (2 * half_shift);
+      valid1 <= in_valid;
+      lane1 <= in_lane;
       half1 <= half_shift;
+      index1 <= mantissa[21:16];
+      low1 <= mantissa[15:0];
+      square1 <= SQUARE[mantissa[21:16]];
     end
   end
 
-  // STAGE 2: SEED
+  // MULTIPLIER
+  // Stage 1 forms the low part of M q and stage 3 forms y0 r. Inputs at least three cycles
+  // apart never have both stages busy in one cycle.
+  logic        valid3;
+  logic [15:0] seed3;
+  logic [16:0] correction3;
+  logic [15:0] factor_a;
+  logic [16:0] factor_b;
+  logic [32:0] product;
+
+  assign factor_a = valid3 ? seed3 : low1;
+  assign factor_b = valid3 ? correction3 : square1;
+  assign product = 33'(factor_a) * 33'(factor_b);
+
+  // STAGE 2: LOW PART OF M q
   logic        valid2;
   logic        lane2;
-  logic [21:0] mantissa2;
   logic [3:0]  half2;
-  logic [15:0] seed2;
+  logic [5:0]  index2;
+  logic [16:0] partial2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid2 <= 1'b0;
       lane2 <= 1'b0;
-      mantissa2 <= '0;
       half2 <= '0;
-      seed2 <= '0;
+      index2 <= '0;
+      partial2 <= '0;
     end else if (clear) begin
       valid2 <= 1'b0;
     end else begin
       valid2 <= valid1;
       lane2 <= lane1;
-      mantissa2 <= mantissa1;
       half2 <= half1;
-      seed2 <= SEED[mantissa1[21:16]];
+      index2 <= index1;
+      partial2 <= product[32:16];
     end
   end
 
-  // STAGE 3: q = y0^2 >> 15
-  logic [16:0] seed_square;
-  assign seed_square = 17'((32'(seed2) * 32'(seed2)) >> 15);
-
-  logic        valid3;
+  // STAGE 3: t = (M q) >> 22 AND r = 3 * 2^15 - t
+  // The low 16 bits of L q meet only zeros of k q 2^16, so they carry nothing into t.
+  logic [16:0] error;
   logic        lane3;
-  logic [21:0] mantissa3;
   logic [3:0]  half3;
-  logic [15:0] seed3;
-  logic [16:0] square3;
+
+  assign error = 17'((22'(SCALED[index2]) + 22'(partial2)) >> 6);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid3 <= 1'b0;
       lane3 <= 1'b0;
-      mantissa3 <= '0;
       half3 <= '0;
       seed3 <= '0;
-      square3 <= '0;
+      correction3 <= '0;
     end else if (clear) begin
       valid3 <= 1'b0;
     end else begin
       valid3 <= valid2;
       lane3 <= lane2;
-      mantissa3 <= mantissa2;
       half3 <= half2;
-      seed3 <= seed2;
-      square3 <= seed_square;
+      seed3 <= SEED[index2];
+      correction3 <= 17'(3 * 2 ** 15) - error;
     end
   end
 
-  // STAGE 4: t = (M q) >> 22
-  logic [16:0] error_product;
-  assign error_product = 17'((39'(mantissa3) * 39'(square3)) >> 22);
-
-  logic        valid4;
-  logic        lane4;
-  logic [3:0]  half4;
-  logic [15:0] seed4;
-  logic [16:0] error4;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid4 <= 1'b0;
-      lane4 <= 1'b0;
-      half4 <= '0;
-      seed4 <= '0;
-      error4 <= '0;
-    end else if (clear) begin
-      valid4 <= 1'b0;
-    end else begin
-      valid4 <= valid3;
-      lane4 <= lane3;
-      half4 <= half3;
-      seed4 <= seed3;
-      error4 <= error_product;
-    end
-  end
-
-  // STAGE 5: r = 3 * 2^15 - t
-  logic        valid5;
-  logic        lane5;
-  logic [3:0]  half5;
-  logic [15:0] seed5;
-  logic [16:0] correction5;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid5 <= 1'b0;
-      lane5 <= 1'b0;
-      half5 <= '0;
-      seed5 <= '0;
-      correction5 <= '0;
-    end else if (clear) begin
-      valid5 <= 1'b0;
-    end else begin
-      valid5 <= valid4;
-      lane5 <= lane4;
-      half5 <= half4;
-      seed5 <= seed4;
-      correction5 <= 17'(3 * 2 ** 15) - error4;
-    end
-  end
-
-  // STAGE 6: y1 = (y0 r) >> 16
-  logic [15:0] newton_product;
-  assign newton_product = 16'((33'(seed5) * 33'(correction5)) >> 16);
-
+  // STAGE 4: y1 = (y0 r) >> 16
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -220,11 +187,14 @@ module hog_rsqrt (
     end else if (clear) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= valid5;
-      out_lane <= lane5;
-      out_scale <= newton_product;
-      out_half_shift <= half5;
+      out_valid <= valid3;
+      out_lane <= lane3;
+      out_scale <= product[31:16];
+      out_half_shift <= half3;
     end
   end
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n || clear) !(valid1 && valid3));
 
 endmodule

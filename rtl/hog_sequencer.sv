@@ -528,11 +528,12 @@ module hog_sequencer
   assign eng_idle = !step_group && (results_state == RESULTS_NONE);
 
   // ==== READ ISSUE ====
-  // A lane writes its first entry five cycles after its start, and a step reads its first entry
-  // six cycles after its decision: the issue registers trail the decision by five cycles, and
+  // A lane writes its first entry four cycles after its start, and a step reads its first entry
+  // five cycles after its decision: the issue registers trail the decision by four cycles, and
   // the register file address register adds one. That puts every read one cycle behind the
-  // writes that the same decision cycle allows.
-  localparam int ISSUE_DELAY = 4;
+  // writes that the same decision cycle allows, and every write exactly behind the last read of
+  // the entry it replaces, so both pipelines must change together.
+  localparam int ISSUE_DELAY = 3;
 
   logic [ISSUE_DELAY-1:0] begin_delay;
   logic [ISSUE_DELAY-1:0] row_start_delay;

@@ -306,6 +306,7 @@ module engine_tb;
 
   response_t responses [$];
   int        last_due;
+  int        last_request;
 
   assign fp_oct_valid = feeding && (queue_head < queue_pushed);
   assign fp_oct_octave = 2'(octave_of(queue_head));
@@ -323,6 +324,7 @@ module engine_tb;
     queue_head = 0;
     responses.delete();
     last_due = 0;
+    last_request = 0;
   endtask
 
   function automatic bit slot_holds_row(int scale, int slot);
@@ -398,10 +400,12 @@ module engine_tb;
           $error("read of scale %0d slot %0d beyond the row at x %0d", nrm_rd_scale, nrm_rd_slot, nrm_rd_x);
         end
         due = cycle + 1 + ($urandom % 6);
-        if (due <= last_due) begin
-          due = last_due + 1;
+        // responses keep their order and at least the spacing of their requests
+        if (due < last_due + (cycle - last_request)) begin
+          due = last_due + (cycle - last_request);
         end
         last_due = due;
+        last_request = cycle;
         response.due = due;
         response.tag = nrm_rd_tag;
         response.data = ring[nrm_rd_scale][nrm_rd_slot][nrm_rd_x];
