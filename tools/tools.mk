@@ -53,3 +53,10 @@ python3 tools/eqcheck_job.py --findings $(EQ_DIR)/in/ref.findings $(foreach lib,
 cd "$$(realpath $(EQ_DIR))" && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -n 5 eqcheck.log; \
   exit $$status
 endef
+
+# TOOL PRESENCE
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
