@@ -61,19 +61,17 @@ module hog_normalizer (
   logic [1:0][255:0]      prep_cells;
 
   // FETCH ISSUE
-  logic                   issue_active;
-  logic [1:0]             issue_cell;
-  logic                   issue_lane;
-  logic [3:0]             issue_top_slot;
-  logic [3:0]             issue_bottom_slot;
-  logic [6:0]             issue_x;
-  logic                   issue_release;
-
+  // Each request is formed from the previous one. A cycle is left free after every request, so
+  // that the squares of a cell can take two cycles. The tag carries the lane and cell, and marks
+  // the last cell of a block whose fetch frees ring rows.
+  logic issue_active;
+  logic issue_release;
   logic job_accept;
   logic job_fetch;
   logic request_taken;
 
-  assign job_ready = (prep_state[job_lane] == PREP_EMPTY) && !issue_active;
+  // A job may take a lane's preparation registers in the cycle its prepared block starts writing.
+  assign job_ready = ((prep_state[job_lane] == PREP_EMPTY) || lane_start[job_lane]) && !issue_active;
   assign job_accept = job_valid && job_ready;
   assign job_fetch = job_accept && !job_zero;
   assign request_taken = nrm_rd_valid && nrm_rd_ready;
@@ -81,34 +79,17 @@ module hog_normalizer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_active <= 1'b0;
-      issue_cell <= '0;
-      issue_lane <= 1'b0;
-      issue_top_slot <= '0;
-      issue_bottom_slot <= '0;
-      issue_x <= '0;
       issue_release <= 1'b0;
     end else if (clear) begin
       issue_active <= 1'b0;
-      issue_cell <= '0;
     end else if (job_fetch) begin
       issue_active <= 1'b1;
-      issue_cell <= '0;
-      issue_lane <= job_lane;
-      issue_top_slot <= job_ring_slot;
-      issue_bottom_slot <= (job_ring_slot == 4'd11) ? 4'd0 : job_ring_slot + 4'd1;
-      issue_x <= job_x;
       issue_release <= (job_release != 2'd0);
-    end else if (request_taken) begin
-      issue_cell <= issue_cell + 2'd1;
-      if (issue_cell == 2'd3) begin
-        issue_active <= 1'b0;
-      end
+    end else if (request_taken && (nrm_rd_tag[1:0] == 2'd3)) begin
+      issue_active <= 1'b0;
     end
   end
 
-  // Request fields are registered so that the bank decode starts from flops. The tag carries
-  // the lane and cell, and marks the last cell of a block whose fetch frees ring rows. A cycle
-  // is left free after every request, so that the squares of a cell can take two cycles.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       nrm_rd_valid <= 1'b0;
@@ -126,9 +107,11 @@ module hog_normalizer (
       nrm_rd_tag <= {1'b0, job_lane, 2'd0};
     end else if (request_taken) begin
       nrm_rd_valid <= 1'b0;
-      nrm_rd_slot <= (issue_cell == 2'd0) ? issue_top_slot : issue_bottom_slot;
-      nrm_rd_x <= issue_cell[0] ? issue_x : issue_x + 7'd1;
-      nrm_rd_tag <= {issue_release && (issue_cell == 2'd2), issue_lane, issue_cell + 2'd1};
+      if (nrm_rd_tag[1:0] == 2'd1) begin
+        nrm_rd_slot <= (nrm_rd_slot == 4'd11) ? 4'd0 : nrm_rd_slot + 4'd1;
+      end
+      nrm_rd_x <= nrm_rd_tag[0] ? nrm_rd_x - 7'd1 : nrm_rd_x + 7'd1;
+      nrm_rd_tag <= {issue_release && (nrm_rd_tag[1:0] == 2'd2), nrm_rd_tag[2], nrm_rd_tag[1:0] + 2'd1};
     end else if (issue_active) begin
       nrm_rd_valid <= 1'b1;
     end
@@ -398,11 +381,18 @@ module hog_normalizer (
   end
 
   // SHIFT, ROUND AND SATURATE
-  logic [1:0][17:0] rounded;
+  // Rounding half up at bit 18 - p/2 is rounding the product shifted down by one bit less.
+  logic [1:0][23:0] shifted;
+  logic [1:0][7:0]  rounded;
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      rounded[lane] = 18'(((34'(product[lane]) << product_half[lane]) + 34'(2 ** 17)) >> 18);
+      shifted[lane] = product[lane] >> (5'd17 - 5'(product_half[lane]));
+      if ((shifted[lane][23:9] != '0) || (shifted[lane][8:0] == 9'h1FF)) begin
+        rounded[lane] = 8'd255;
+      end else begin
+        rounded[lane] = shifted[lane][8:1] + 8'(shifted[lane][0]);
+      end
     end
   end
 
@@ -419,7 +409,7 @@ module hog_normalizer (
       for (int lane = 0; lane < 2; lane++) begin
         wr_slot[lane] <= product_slot[lane];
         wr_entry[lane] <= product_entry[lane];
-        wr_data[lane] <= (rounded[lane] > 18'd255) ? 8'd255 : rounded[lane][7:0];
+        wr_data[lane] <= rounded[lane];
       end
     end
   end
