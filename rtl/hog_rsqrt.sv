@@ -16,9 +16,8 @@ module hog_rsqrt (
 
   // TABLES
   // SEED[k] = floor(2^18 / sqrt(k + 0.5) + 0.5) is the largest y with (2y - 1)^2 (2k + 1) <= 2^39.
-  // SQUARE[k] = SEED[k]^2 >> 15 is q, and SCALED[k] = k * SQUARE[k] is the part of M q that the
-  // index alone sets, so that the multiplier is only needed for L q, with L the low 16 bits of M,
-  // and for y0 r.
+  // SQUARE[k] = SEED[k]^2 >> 15 is q, and SCALED[k] = k q is the part of M q that the index alone
+  // sets, so the multiplier forms only L q, with L the low 16 bits of M, and y0 r.
   // Indexes below 16 cannot occur; they repeat the entries of 32 to 47 so that the tables
   // decode from all six bits without extra logic.
   typedef logic [15:0] seed_table_t [64];
