@@ -126,3 +126,15 @@ ci-flow: synth global-place
 	$(MAKE) --no-print-directory check-design-bad
 	signoff run signoff/hog.toml --early $(GLOBAL_PLACED).def
 	$(call equivalence,$(GLOBAL_PLACED).v)
+
+.PHONY: model-check bench test
+
+model-check:
+	python3 model/hog_model.py --selftest
+	python3 model/hog_model.py $(patsubst %/config.hex,%,$(wildcard tests/cases/*/config.hex))
+	python3 model/refill_model.py
+
+bench:
+	signoff run signoff/hog.toml --only lock,design,bench,mutants
+
+test: model-check bench ci-flow

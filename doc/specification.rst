@@ -188,7 +188,7 @@ Unit                    Function
                         ``hog_rsqrt`` holds the seed table and the Newton step
 ``hog_operand_rf``      (N + 1) slots of 32 entries of 8 bits, N read ports with
                         independent addresses, two write ports, one clock gate per
-                        entry
+                        slot and a write enable per entry
 ``hog_column``          one window each, two templates, 28-bit accumulators
 ``hog_weight_mem``      the seventh SRAM; one 64-bit word every four cycles,
                         broadcast to every column
@@ -259,6 +259,17 @@ the new row's first N blocks over the last two steps of the old row and the
 first step of the new one, and each change costs one or two stall cycles.
 Blocks beyond the scale's last block column (read only by idle columns) are
 written as zero without fetching.
+
+The register file has one clock gate per slot, and each entry loads through
+its own write enable. A port writes a slot's entries in order, so the slot's
+gate opens for the 32 cycles of one block, and 99.8% of the unit's flops are
+behind gates. We chose this over one gate per entry because every gate
+instance costs the same simulation time whatever it drives, and 192 of them
+tripled the run time of the sustained workload.
+
+The feature plane answers every read request after a fixed latency, so the
+normalizer's responses are spaced at least as far apart as its requests. The
+normalizer asserts this.
 
 Control and reset
 ~~~~~~~~~~~~~~~~~
