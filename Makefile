@@ -137,4 +137,14 @@ model-check:
 bench:
 	signoff run signoff/hog.toml --only lock,design,bench,mutants
 
-test: model-check bench ci-flow
+test: model-check bench ci-flow gate-share gate-share-bad
+
+.PHONY: gate-share gate-share-bad
+
+gate-share: $(SYNTH_DIR)/hog.v
+	python3 scripts/gate_share.py --netlist $< --module hog_operand_rf --lib $(word 1,$(SLOW_LIBS))
+
+gate-share-bad:
+	! python3 scripts/gate_share.py --netlist tests/cases/gate_share/ungated.v --lib $(word 1,$(SLOW_LIBS)) \
+	  > $(BUILD)/gate_share_bad.log
+	grep -q 'FAIL clock-gate share 50.0%' $(BUILD)/gate_share_bad.log
