@@ -1,6 +1,7 @@
 SYNTH_EXE ?= gatesyn
 PNR_EXE ?= /usr/local/bin/laypnr
 EQUIV_EXE ?= eqcheck
+SIM_EXE ?= poppy
 
 PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 
@@ -39,14 +40,16 @@ REPORT_ODB=$(1) REPORT_SDC=$(1:.odb=.sdc) REPORT_DIR=$(2) SLOW_LIBS="$(SLOW_LIBS
 endef
 
 # EQUIVALENCE
+# The RTL ties scan_out low and the layout drives it from the chains, so both sides drop that output.
 # The checker refuses paths through links and inputs in its working folder, so it runs in the real folder with the
 # inputs one folder below.
 define equivalence
 rm -rf $(EQ_DIR)
 mkdir -p $(EQ_DIR)/in
 $(SYNTH_EXE) ref --top hog --lib $(word 1,$(SLOW_LIBS)) --lib $(word 2,$(SLOW_LIBS)) -o $(EQ_DIR)/in/ref.v \
-  --findings $(EQ_DIR)/in/ref.findings $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
-cp $(1) $(EQ_DIR)/in/net.v
+  --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+  || { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
+python3 tools/remove_ports.py $(1) $(EQ_DIR)/in/net.v --port scan_out
 cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 python3 tools/eqcheck_job.py --findings $(EQ_DIR)/in/ref.findings $(foreach lib,$(SLOW_LIBS),--lib $(realpath $(lib))) \
   --clock clk --clock hclk --constant scan_en=0 > $(EQ_DIR)/job.yaml
@@ -60,3 +63,11 @@ tools-check:
 	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# SIMULATION
+# folder prepared by scripts/scan_sim/scan_sim.py
+define scan_simulation
+$(SIM_EXE) sim -f $(1)/files.f --top scan_tb +notimingchecks --seed 1 > $(1)/sim.log 2>&1; status=$$?; \
+  grep -h '^chain\|^ERROR\|scan shift passed' $(1)/sim.log | head -n 30; \
+  [ $$status -eq 0 ] && grep -q '^scan shift passed' $(1)/sim.log
+endef
