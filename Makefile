@@ -39,6 +39,7 @@ help:
 	@echo "check-floorplan-bad  the floorplan check on a broken layout, which must fail"
 	@echo "early                early sign-off of the placed DEF"
 	@echo "eqcheck              equivalence of the placed netlist and the RTL"
+	@echo "scan-sim             scan shift simulation through every chain of $(SCAN_NETLIST)"
 	@echo "ci-flow              synthesis through global placement, then the checks and equivalence"
 
 synth: $(SYNTH_DIR)/hog.v
@@ -148,3 +149,26 @@ gate-share-bad:
 	! python3 scripts/gate_share.py --netlist tests/cases/gate_share/ungated.v --lib $(word 1,$(SLOW_LIBS)) \
 	  > $(BUILD)/gate_share_bad.log
 	grep -q 'FAIL clock-gate share 50.0%' $(BUILD)/gate_share_bad.log
+
+# SCAN
+SCAN_NETLIST ?= $(PLACED).v
+SCAN_SIM_DIR := $(BUILD)/scan_sim
+IHP_PDK ?= $(PDK_ROOT)/ihp-sg13g2
+
+.PHONY: scan-sim scan-sim-bad
+
+$(FLOW_DIR)/hooks.stamp: flow/scan_stitch.tcl
+
+scan-sim:
+	python3 scripts/scan_sim/scan_sim.py --netlist $(SCAN_NETLIST) --pdk $(IHP_PDK) --out $(SCAN_SIM_DIR)
+	$(call scan_simulation,$(SCAN_SIM_DIR))
+
+# One flop of the copy takes a constant in place of its neighbour's output, so its chain must fail.
+scan-sim-bad:
+	mkdir -p $(BUILD)/scan_sim_bad
+	awk '/\.SCD\(/ && ++links == 1000 { sub(/\.SCD\([^)]*\)/, ".SCD(1'\''b0)") } 1' $(SCAN_NETLIST) \
+	  > $(BUILD)/scan_sim_bad/cut.v
+	! cmp -s $(SCAN_NETLIST) $(BUILD)/scan_sim_bad/cut.v
+	python3 scripts/scan_sim/scan_sim.py --netlist $(BUILD)/scan_sim_bad/cut.v --pdk $(IHP_PDK) --out $(BUILD)/scan_sim_bad
+	! ( $(call scan_simulation,$(BUILD)/scan_sim_bad) )
+	grep -q 'passed no marker' $(BUILD)/scan_sim_bad/sim.log

@@ -71,6 +71,12 @@ set_input_delay {*}$clk_outside -min 0.000 $test_inputs
 set_output_delay {*}$clk_outside -max [expr {0.5 * $clk_period}] [get_ports scan_out*]
 set_output_delay {*}$clk_outside -min 0.000 [get_ports scan_out*]
 
+# SCAN
+# A lockup latch passes data only while scan_en is high. Its link from clk to hclk is bounded like the crossings below.
+set_max_delay 8.000 -ignore_clock_latency -from [get_cells scan_lockup_*]
+# The link carries no data in this mode, so no hold relation exists.
+set_false_path -hold -from [get_cells scan_lockup_*]
+
 # RESETS
 # rst_n is asserted and released at any time and reaches only its two-flop synchronizer in this mode. The bound counts
 # from the port and includes its input delay.
@@ -101,13 +107,16 @@ set_false_path -hold -from [get_cells u_regs/ack_q*] -to [get_pins u_ahb_slave/u
 
 set held_request [get_cells {u_ahb_slave/hold_write_q* u_ahb_slave/hold_addr_q* u_ahb_slave/hold_wdata_q*}]
 set held_response [get_cells {u_regs/rsp_rdata_q* u_regs/rsp_error_q*}]
+# Scan links between the clocks enter at SCD and keep their timing, so the held data reaches only the other pins.
+set clk_data_pins [get_pins [all_registers -clock clk -data_pins] -filter "lib_pin_name != SCD"]
+set hclk_data_pins [get_pins [all_registers -clock hclk -data_pins] -filter "lib_pin_name != SCD"]
 
 # The held request is stable from before req_q rises until ack is seen, and clk logic reads it only two or more cycles after the request synchronizer toggles.
-set_max_delay 8.000 -ignore_clock_latency -from $held_request -to [get_clocks clk]
+set_max_delay 8.000 -ignore_clock_latency -from $held_request -to $clk_data_pins
 # The held request does not change while clk logic reads it, so no hold relation exists.
-set_false_path -hold -from $held_request -to [get_clocks clk]
+set_false_path -hold -from $held_request -to $clk_data_pins
 
 # The held response is stable from before ack_q rises until the next request, and hclk logic reads it only two or more cycles after the acknowledge synchronizer toggles.
-set_max_delay 8.000 -ignore_clock_latency -from $held_response -to [get_clocks hclk]
+set_max_delay 8.000 -ignore_clock_latency -from $held_response -to $hclk_data_pins
 # The held response does not change while hclk logic reads it, so no hold relation exists.
-set_false_path -hold -from $held_response -to [get_clocks hclk]
+set_false_path -hold -from $held_response -to $hclk_data_pins

@@ -69,13 +69,16 @@ set_false_path -hold -from [get_ports hresetn] -to [get_pins u_regs/u_sync_fabri
 
 set held_request [get_cells {u_ahb_slave/hold_write_q* u_ahb_slave/hold_addr_q* u_ahb_slave/hold_wdata_q*}]
 set held_response [get_cells {u_regs/rsp_rdata_q* u_regs/rsp_error_q*}]
+# Scan links between the clocks enter at SCD and keep their timing, so the held data reaches only the other pins.
+set clk_data_pins [get_pins [all_registers -clock clk -data_pins] -filter "lib_pin_name != SCD"]
+set hclk_data_pins [get_pins [all_registers -clock hclk -data_pins] -filter "lib_pin_name != SCD"]
 
 # The held request is read on clk only after the request synchronizer has toggled.
-set_max_delay 8.000 -ignore_clock_latency -from $held_request -to [get_clocks clk]
+set_max_delay 8.000 -ignore_clock_latency -from $held_request -to $clk_data_pins
 # The held request does not change while clk logic reads it, so no hold relation exists.
-set_false_path -hold -from $held_request -to [get_clocks clk]
+set_false_path -hold -from $held_request -to $clk_data_pins
 
 # The held response is read on hclk only after the acknowledge synchronizer has toggled.
-set_max_delay 8.000 -ignore_clock_latency -from $held_response -to [get_clocks hclk]
+set_max_delay 8.000 -ignore_clock_latency -from $held_response -to $hclk_data_pins
 # The held response does not change while hclk logic reads it, so no hold relation exists.
-set_false_path -hold -from $held_response -to [get_clocks hclk]
+set_false_path -hold -from $held_response -to $hclk_data_pins

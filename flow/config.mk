@@ -37,3 +37,7 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+
+# SCAN
+# Chains are stitched by location once the cells have their first places.
+export POST_GLOBAL_PLACE_TCL = $(HOG_ROOT)/flow/scan_stitch.tcl

@@ -1,0 +1,195 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set band_height [expr {40 * [$block getDbUnitsPerMicron]}]
+
+# CLOCK OF A FLOP
+# Clock gates, buffers and inverters are walked back to the clock port.
+proc scan_clock_port {net} {
+  for {set step 0} {$step < 64} {incr step} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      foreach pin {CLK A} {
+        set input [$inst findITerm $pin]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          set next [$input getNet]
+          break
+        }
+      }
+    }
+    if {$next eq "NULL"} {
+      return {}
+    }
+    set net $next
+  }
+  return {}
+}
+
+proc scan_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# U-shaped order: up through the left half in bands, then down through the right half, so that both ends of a
+# chain lie at the south edge beside the scan pins.
+proc scan_order {flops band_height} {
+  if {[llength $flops] < 2} {
+    return $flops
+  }
+  set by_x [lsort -integer -index 1 $flops]
+  set half [expr {[llength $by_x] / 2}]
+  set order {}
+  foreach side [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] direction {up down} {
+    set bands [dict create]
+    foreach flop $side {
+      dict lappend bands [expr {[lindex $flop 2] / $band_height}] $flop
+    }
+    set band_keys [lsort -integer [dict keys $bands]]
+    if {$direction eq "down"} {
+      set band_keys [lreverse $band_keys]
+    }
+    set east 1
+    foreach key $band_keys {
+      set band [lsort -integer -index 1 [dict get $bands $key]]
+      if {!$east} {
+        set band [lreverse $band]
+      }
+      lappend order {*}$band
+      set east [expr {!$east}]
+    }
+  }
+  return $order
+}
+
+proc scan_place_near {inst anchor} {
+  lassign [scan_center $anchor] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# SCAN FLOPS
+set flops {}
+set counts [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set clock [scan_clock_port [[$inst findITerm CLK] getNet]]
+  if {$clock eq ""} {
+    error "scan flop [$inst getName] has no clock from a port"
+  }
+  lassign [scan_center $inst] x y
+  lappend flops [list $inst $x $y $clock]
+  dict incr counts $clock
+}
+puts "scan flops by clock: $counts"
+
+set chain_count 0
+while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
+  incr chain_count
+}
+if {$chain_count == 0} {
+  error "no scan_in ports"
+}
+
+# STRIPES
+# Equal counts in stripes from west to east balance the chains. The hclk flops of a stripe follow its clk flops
+# behind a lockup latch.
+set flops [lsort -integer -index 1 $flops]
+set total [llength $flops]
+set buffer_master [$db findMaster sg13g2_buf_2]
+set latch_master [$db findMaster sg13g2_dllrq_1]
+set tie_master [$db findMaster sg13g2_tiehi]
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $total / $chain_count}]
+  set last [expr {($chain + 1) * $total / $chain_count - 1}]
+  set stripe [lrange $flops $first $last]
+  set main {}
+  set tail {}
+  foreach flop $stripe {
+    if {[lindex $flop 3] eq "clk"} {
+      lappend main $flop
+    } else {
+      lappend tail $flop
+    }
+  }
+  set order [concat [scan_order $main $band_height] [scan_order $tail $band_height]]
+
+  # A chain may pass through a synchronizer's first stage but never ends on one.
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match *stage1* [[lindex $order $index 0] getName]]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    error "scan chain $chain holds only synchronizer first stages"
+  }
+  set order [concat [lrange $order 0 [expr {$index - 1}]] [lrange $order [expr {$index + 1}] end] \
+    [list [lindex $order $index]]]
+
+  # scan input buffer
+  set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  [$in_buffer findITerm A] connect $in_net
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$in_buffer findITerm X] connect $previous
+  scan_place_near $in_buffer [lindex $order 0 0]
+
+  # links
+  set previous_clock [lindex $order 0 3]
+  set launch NULL
+  set latches 0
+  foreach flop $order {
+    set inst [lindex $flop 0]
+    set clock [lindex $flop 3]
+    if {$clock ne $previous_clock} {
+      # The latch is open while the launching clock is low, so the next flop sees the shifted bit only half a
+      # cycle after the launch edge.
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latches"]
+      set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_${chain}_$latches"]
+      set tie_net [odb::dbNet_create $block "scan_lockup_reset_${chain}_$latches"]
+      [$tie findITerm L_HI] connect $tie_net
+      [$latch findITerm RESET_B] connect $tie_net
+      [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
+      [$latch findITerm D] connect $previous
+      set previous [odb::dbNet_create $block "scan_lockup_q_${chain}_$latches"]
+      [$latch findITerm Q] connect $previous
+      scan_place_near $latch $inst
+      scan_place_near $tie $inst
+      incr latches
+      set previous_clock $clock
+    }
+    set scan_data [$inst findITerm SCD]
+    $scan_data disconnect
+    $scan_data connect $previous
+    set previous [[$inst findITerm Q] getNet]
+    set launch $inst
+  }
+
+  # scan output buffer in place of the tie cell
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  foreach iterm [$out_net getITerms] {
+    set driver [$iterm getInst]
+    if {![string match sg13g2_tie* [[$driver getMaster] getName]]} {
+      error "scan_out\[$chain\] is driven by [$driver getName], not a tie cell"
+    }
+    odb::dbInst_destroy $driver
+  }
+  set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$out_buffer findITerm A] connect $previous
+  [$out_buffer findITerm X] connect $out_net
+  scan_place_near $out_buffer [lindex $order end 0]
+
+  set head [[lindex $order 0 0] getName]
+  set end [[lindex $order end 0] getName]
+  puts "scan chain $chain: [llength $order] flops, $latches lockup latches, from $head to $end"
+}
+
+global_connect
