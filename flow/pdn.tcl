@@ -9,17 +9,14 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
-# Rails on Metal1 reach TopMetal1 through via stacks, which cannot pass a Metal5 strap of the other net. Each Metal5
-# strap therefore lies on a rail of its own net: VDD on the first VDD rail and VSS one row higher, repeating every
-# seven row pairs.
+# Rails on Metal1 reach TopMetal1 through via stacks at each crossing. Metal5 carries no core straps, because a strap
+# over a rail joins it by a row of vias along its whole length, which closes Metal2 to Metal4 to every upright wire
+# that crosses it.
 define_pdn_grid -name core -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 2.2 -spacing 1.58 -pitch 52.92 -offset 3.78 -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 40.0 -offset 10.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 40.0 -offset 10.0
-add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM GRID
