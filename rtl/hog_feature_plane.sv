@@ -82,15 +82,20 @@ module hog_feature_plane (
     end
   end
 
+  // Neither ready depends on its own valid, which lets a writer act on the grant in the same
+  // cycle.
   assign rs_req_ready = ~|(nrm_hit & rs_target);
-  assign in_wr_ready = |in_hit;
+  assign in_wr_ready = ~nrm_hit[in_wr_bank] & ~rs_hit[in_wr_bank];
 
   // BANK INPUT REGISTERS
   // Every macro input comes straight from these, because the macros sit far from the logic.
+  // Address and data load in every cycle and need no enable, because a macro takes them only
+  // with its select. Each scale has one data register for its bank pair, since a single writer
+  // serves the scale one word at a time.
   logic        bank_cs_q [6];
   logic        bank_we_q [6];
   logic [8:0]  bank_addr_q [6];
-  logic [63:0] bank_wdata_q [6];
+  logic [63:0] scale_wdata_q [3];
   logic [63:0] bank_rdata [6];
   logic [63:0] bank_rdata_q [6];
 
@@ -112,22 +117,15 @@ module hog_feature_plane (
     for (int bank = 0; bank < 6; bank++) begin
       if (nrm_hit[bank]) begin
         bank_addr_q[bank] <= nrm_addr;
-      end else if (rs_hit[bank]) begin
+      end else if (bank >= 2 || rs_hit[bank]) begin
         bank_addr_q[bank] <= rs_req_addr;
-      end else if (bank < 2 && in_hit[bank % 2]) begin
+      end else begin
         bank_addr_q[bank] <= in_wr_addr;
       end
     end
-    for (int bank = 0; bank < 2; bank++) begin
-      if (in_hit[bank]) begin
-        bank_wdata_q[bank] <= in_wr_data;
-      end
-    end
-    for (int bank = 2; bank < 6; bank++) begin
-      if (rs_hit[bank]) begin
-        bank_wdata_q[bank] <= rs_req_wdata;
-      end
-    end
+    scale_wdata_q[0] <= in_wr_data;
+    scale_wdata_q[1] <= rs_req_wdata;
+    scale_wdata_q[2] <= rs_req_wdata;
   end
 
   // BANKS
@@ -137,7 +135,7 @@ module hog_feature_plane (
     .cs    (bank_cs_q[0]),
     .we    (bank_we_q[0]),
     .addr  (bank_addr_q[0]),
-    .wdata (bank_wdata_q[0]),
+    .wdata (scale_wdata_q[0]),
     .wmask ({64{1'b1}}),
     .rdata (bank_rdata[0])
   );
@@ -147,7 +145,7 @@ module hog_feature_plane (
     .cs    (bank_cs_q[1]),
     .we    (bank_we_q[1]),
     .addr  (bank_addr_q[1]),
-    .wdata (bank_wdata_q[1]),
+    .wdata (scale_wdata_q[0]),
     .wmask ({64{1'b1}}),
     .rdata (bank_rdata[1])
   );
@@ -157,7 +155,7 @@ module hog_feature_plane (
     .cs    (bank_cs_q[2]),
     .we    (bank_we_q[2]),
     .addr  (bank_addr_q[2]),
-    .wdata (bank_wdata_q[2]),
+    .wdata (scale_wdata_q[1]),
     .wmask ({64{1'b1}}),
     .rdata (bank_rdata[2])
   );
@@ -167,7 +165,7 @@ module hog_feature_plane (
     .cs    (bank_cs_q[3]),
     .we    (bank_we_q[3]),
     .addr  (bank_addr_q[3]),
-    .wdata (bank_wdata_q[3]),
+    .wdata (scale_wdata_q[1]),
     .wmask ({64{1'b1}}),
     .rdata (bank_rdata[3])
   );
@@ -177,7 +175,7 @@ module hog_feature_plane (
     .cs    (bank_cs_q[4]),
     .we    (bank_we_q[4]),
     .addr  (bank_addr_q[4]),
-    .wdata (bank_wdata_q[4]),
+    .wdata (scale_wdata_q[2]),
     .wmask ({64{1'b1}}),
     .rdata (bank_rdata[4])
   );
@@ -187,7 +185,7 @@ module hog_feature_plane (
     .cs    (bank_cs_q[5]),
     .we    (bank_we_q[5]),
     .addr  (bank_addr_q[5]),
-    .wdata (bank_wdata_q[5]),
+    .wdata (scale_wdata_q[2]),
     .wmask ({64{1'b1}}),
     .rdata (bank_rdata[5])
   );
@@ -231,33 +229,30 @@ module hog_feature_plane (
       nrm_select_q[stage] <= nrm_select_q[stage - 1];
       nrm_tag_q[stage] <= nrm_tag_q[stage - 1];
     end
-    if (nrm_valid_q[2]) begin
-      fp_rsp_tag <= nrm_tag_q[2];
-      fp_rsp_data <= nrm_data;
-    end
+    fp_rsp_tag <= nrm_tag_q[2];
+    fp_rsp_data <= nrm_data;
   end
 
   // RESAMPLER RESPONSE
-  // The resampler reads only the scale-0 banks.
+  // The resampler reads only the scale-0 banks and registers the part of each word it keeps.
+  // Its response is taken straight from the read registers.
   logic [2:0] rs_valid_q;
   logic [2:0] rs_bank_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rs_valid_q <= 3'd0;
-      rs_rsp_valid <= 1'b0;
     end else begin
       rs_valid_q <= ctl_clear ? 3'd0 : {rs_valid_q[1:0], rs_req_valid & rs_req_ready & ~rs_req_write};
-      rs_rsp_valid <= rs_valid_q[2] & ~ctl_clear;
     end
   end
 
   always_ff @(posedge clk) begin
     rs_bank_q <= {rs_bank_q[1:0], rs_req_bank[0]};
-    if (rs_valid_q[2]) begin
-      rs_rsp_data <= rs_bank_q[2] ? bank_rdata_q[1] : bank_rdata_q[0];
-    end
   end
+
+  assign rs_rsp_valid = rs_valid_q[2];
+  assign rs_rsp_data = rs_bank_q[2] ? bank_rdata_q[1] : bank_rdata_q[0];
 
   // RING OCCUPANCY
   // Rows written and not released by the sequencer give fp_ring_full. Rows reserved by a
