@@ -86,12 +86,11 @@ module hog_resampler (
   end
 
   // SCALE STATE
+  // Rows are built one at a time and share the column position. The position moves on when a
+  // cell's last group has arrived, while the cell still being computed keeps its own copy.
   logic [5:0]  row_q [1:2];            // next row of the scale in this octave
-  logic        row_open_q [1:2];       // its ring slot is reserved and cells are being built
-  logic [6:0]  x_q [1:2];
-  logic [18:0] u_q [1:2];              // x * STEP, Q12
   logic [17:0] v_q [1:2];              // row * STEP, Q12
-  logic [3:0]  slot_q [1:2];           // ring slot of the next row of the scale
+  logic [3:0]  slot_q [1:2];           // ring slot of the scale's current row
   logic [3:0]  source_slot_q [1:2];    // scale-0 slot of source row y0
   logic [3:0]  source_base_q;          // scale-0 slot of the octave's row 0
   logic [5:0]  release_row_q;          // next scale-0 row of the octave to release
@@ -100,7 +99,16 @@ module hog_resampler (
   logic        scale_done [1:2];
   logic        source_ready [1:2];
   logic        may_release [1:2];
+  logic        can_start [1:2];
   logic [6:0]  rows_present;
+  logic        row_open_q;             // a ring slot is reserved and the row's cells are fetched
+  logic        row_scale_q;            // 0 for scale 1, 1 for scale 2
+  logic        last_scale_q;
+  logic        start_scale;
+  logic [1:0]  row_index;
+  logic [6:0]  x_q;
+  logic [18:0] u_q;                    // x * STEP, Q12
+  logic        cell_last;
 
   assign rows_present = 7'(release_row_q) + 7'(held_rows_q);
 
@@ -110,117 +118,198 @@ module hog_resampler (
       scale_done[scale] = (row_q[scale] == stored[scale]);
       source_ready[scale] = (7'(y0[scale]) + 7'd2 <= rows_present);
       may_release[scale] = scale_done[scale] | (release_row_q < y0[scale]);
-      rs_row_start[scale] = active_q & ~scale_done[scale] & ~row_open_q[scale] & ring_free[scale]
-                          & source_ready[scale];
+      can_start[scale] = active_q & ~row_open_q & ~scale_done[scale] & ring_free[scale]
+                       & source_ready[scale];
     end
   end
+
+  // scales take turns by row when both can start
+  always_comb begin
+    if (can_start[1] && can_start[2]) begin
+      start_scale = ~last_scale_q;
+    end else begin
+      start_scale = can_start[2];
+    end
+    rs_row_start[1] = can_start[1] & ~start_scale;
+    rs_row_start[2] = can_start[2] & start_scale;
+  end
+
+  assign row_index = 2'(row_scale_q) + 2'd1;
+  assign cell_last = (x_q + 7'd1 == width[row_index]);
 
   assign rs_release0 = active_q & (held_rows_q != 4'd0) & (release_row_q != octave_rows)
                      & may_release[1] & may_release[2];
-  assign rs_oct_pop = active_q & scale_done[1] & scale_done[2] & (release_row_q == octave_rows);
 
-  // CELL SEQUENCE
-  typedef enum logic [2:0] {
-    S_IDLE,
-    S_READ,
-    S_WAIT,
-    S_CALC,
-    S_DRAIN,
-    S_WRITE
-  } state_t;
+  // CELL FETCH
+  // A cell is fetched as four groups of two channels. Each group reads the source cells a, b, c
+  // and d (x0 and x0 + 1 of rows y0 and y0 + 1) and keeps the group's two bytes of each.
+  typedef enum logic [1:0] {
+    SOURCE_EMPTY,
+    SOURCE_FILLING,
+    SOURCE_FULL,
+    SOURCE_IN_USE
+  } source_state_t;
 
-  state_t      state_q;
-  logic        cell_scale_q;           // 0 for scale 1, 1 for scale 2
-  logic        last_scale_q;
-  logic [1:0]  read_count_q;
-  logic [2:0]  response_count_q;
-  logic [2:0]  channel_q;
-  logic [3:0]  output_count_q;
-  logic [8:0]  addr_top_q;
-  logic [8:0]  addr_bottom_q;
-  logic        bank_top_q;
-  logic [7:0]  fx_q;
-  logic [7:0]  fy_q;
-  logic [15:0] gain_q;
-  logic [63:0] source_q [4];           // cells a, b, c, d
-  logic [63:0] out_word_q;
-  logic        pick;
-  logic        pick_scale;
-  logic        out_valid;
-  logic        cell_last;
-  logic        write_done;
-  logic [1:0]  y0_step;
-  logic [17:0] v_next;
+  source_state_t source_state_q;
+  logic [1:0]    fetch_group_q;
+  logic [1:0]    request_word_q;
+  logic [1:0]    response_word_q;
+  logic [15:0]   source_q [4];          // a, b, c, d
+  logic          read_request;
+  logic          read_taken;
+  logic          group_arrived;
+  logic          cell_fetched;
+  logic          write_pending_q;
+
+  assign read_request = row_open_q & ~write_pending_q
+                      & (source_state_q == SOURCE_EMPTY
+                         || (source_state_q == SOURCE_FILLING && request_word_q != 2'd0));
+  assign read_taken = read_request & rs_req_ready;
+  assign group_arrived = rs_rsp_valid & (response_word_q == 2'd3);
+  assign cell_fetched = group_arrived & (fetch_group_q == 2'd3);
+
+  // row y0 + 1 is in the same slot pair when y0 sits in an even slot
+  logic [3:0] fetch_source_slot;
+  logic [2:0] bottom_pair;
+  logic [8:0] top_addr;
+  logic [8:0] bottom_addr;
+  logic [8:0] read_addr;
+
+  assign fetch_source_slot = source_slot_q[row_index];
 
   always_comb begin
-    if (row_open_q[1] && row_open_q[2]) begin
-      pick_scale = ~last_scale_q;
+    if (!fetch_source_slot[0]) begin
+      bottom_pair = fetch_source_slot[3:1];
+    end else if (fetch_source_slot[3:1] == 3'd5) begin
+      bottom_pair = 3'd0;
     end else begin
-      pick_scale = row_open_q[2];
+      bottom_pair = fetch_source_slot[3:1] + 3'd1;
     end
   end
 
-  assign pick = (state_q == S_IDLE) & (row_open_q[1] | row_open_q[2]);
-  assign cell_last = (x_q[2'(cell_scale_q) + 2'd1] + 7'd1 == width[2'(cell_scale_q) + 2'd1]);
-  assign write_done = (state_q == S_WRITE) & rs_req_ready;
-  assign v_next = v_q[2'(cell_scale_q) + 2'd1] + (cell_scale_q ? 18'(STEP_2) : 18'(STEP_1));
-  assign y0_step = 2'(v_next[17:12] - y0[2'(cell_scale_q) + 2'd1]);
+  assign top_addr = pair_base(fetch_source_slot[3:1]) + 9'(u_q[18:12]);
+  assign bottom_addr = pair_base(bottom_pair) + 9'(u_q[18:12]);
+  assign read_addr = (request_word_q[1] ? bottom_addr : top_addr) + 9'(request_word_q[0]);
 
-  always_comb begin
-    for (int scale = 1; scale <= 2; scale++) begin
-      rs_row_done[scale] = write_done & cell_last & (cell_scale_q == 1'(scale - 1));
+  // COMPUTE WHEEL
+  // Each channel takes six passes through the one multiplier. A six-cycle turn starts a channel
+  // with p1, p2 and p3 in slots 0, 1 and 4, and finishes the previous turn's channel with p4, p5
+  // and p6 in slots 2, 3 and 5. The wheel never stops, which keeps every operand at a fixed
+  // distance in the delay line.
+  logic [5:0] wheel_q;                 // one-hot slot of the turn
+  logic       cell_open_q;             // a cell has started and its word is not yet written
+  logic       channels_left_q;         // the open cell has channels still to start
+  logic [2:0] channel_q;               // next channel of the open cell
+  logic       channel_busy_q;          // a channel started in this turn
+  logic       busy_last_q;
+  logic       channel_finish_q;        // the channel of the previous turn finishes in this turn
+  logic       finish_last_q;
+  logic       byte_due_q;              // p6 issued, its byte enters the word at slot 2
+  logic       byte_last_q;
+  logic       start_cell;
+  logic       start_channel;
+
+  assign start_cell = wheel_q[0] & ~cell_open_q & (source_state_q == SOURCE_FULL);
+  assign start_channel = start_cell
+                       | (wheel_q[0] & cell_open_q & channels_left_q
+                          & (channel_q[0] | source_state_q == SOURCE_FULL));
+
+  // CELL PARAMETERS
+  logic       cell_scale_q;
+  logic [7:0] cell_fx_q;
+  logic [7:0] cell_fy_q;
+  logic [8:0] cell_addr_q;
+  logic       cell_bank_q;
+  logic       cell_row_last_q;
+
+  always_ff @(posedge clk) begin
+    if (start_cell) begin
+      cell_scale_q <= row_scale_q;
+      cell_fx_q <= u_q[11:4];
+      cell_fy_q <= v_q[row_index][11:4];
+      cell_addr_q <= pair_base(slot_q[row_index][3:1]) + 9'(x_q);
+      cell_bank_q <= slot_q[row_index][0];
+      cell_row_last_q <= cell_last;
     end
   end
 
   // BANK REQUESTS
+  // The finished word goes first, because the next cell cannot start before it is written.
+  logic [63:0] out_word_q;
+  logic        write_done;
+
+  assign write_done = write_pending_q & rs_req_ready;
+  assign rs_req_valid = write_pending_q | read_request;
+  assign rs_req_write = write_pending_q;
+  assign rs_req_wdata = out_word_q;
+
   always_comb begin
-    rs_req_valid = 1'b0;
-    rs_req_write = 1'b0;
-    rs_req_bank = {2'b00, bank_top_q ^ read_count_q[1]};
-    rs_req_addr = (read_count_q[1] ? addr_bottom_q : addr_top_q) + 9'(read_count_q[0]);
-    rs_req_wdata = out_word_q;
-    if (state_q == S_READ) begin
-      rs_req_valid = 1'b1;
-    end else if (state_q == S_WRITE) begin
-      rs_req_valid = 1'b1;
-      rs_req_write = 1'b1;
-      rs_req_bank = {cell_scale_q, ~cell_scale_q, slot_q[2'(cell_scale_q) + 2'd1][0]};
-      rs_req_addr = pair_base(slot_q[2'(cell_scale_q) + 2'd1][3:1]) + 9'(x_q[2'(cell_scale_q) + 2'd1]);
+    if (write_pending_q) begin
+      rs_req_bank = {cell_scale_q, ~cell_scale_q, cell_bank_q};
+      rs_req_addr = cell_addr_q;
+    end else begin
+      rs_req_bank = {2'b00, fetch_source_slot[0] ^ request_word_q[1]};
+      rs_req_addr = read_addr;
     end
   end
 
+  always_comb begin
+    for (int scale = 1; scale <= 2; scale++) begin
+      rs_row_done[scale] = write_done & cell_row_last_q & (cell_scale_q == 1'(scale - 1));
+    end
+  end
+
+  assign rs_oct_pop = active_q & scale_done[1] & scale_done[2] & (release_row_q == octave_rows);
+
   // CONTROL
+  logic [12:0] step;
+  logic [18:0] u_next;
+  logic [17:0] v_next;
+  logic [1:0]  y0_step;
+
+  // y0 moves by one or two rows, and two bits of it give the step
+  assign step = row_scale_q ? 13'(STEP_2) : 13'(STEP_1);
+  assign u_next = u_q + 19'(step);
+  assign v_next = v_q[row_index] + 18'(step);
+  assign y0_step = v_next[13:12] - v_q[row_index][13:12];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q <= S_IDLE;
       active_q <= 1'b0;
       octave_q <= 2'd0;
       release_row_q <= 6'd0;
       held_rows_q <= 4'd0;
       source_base_q <= 4'd0;
       last_scale_q <= 1'b0;
-      cell_scale_q <= 1'b0;
-      read_count_q <= 2'd0;
-      response_count_q <= 3'd0;
-      channel_q <= 3'd0;
-      output_count_q <= 4'd0;
+      row_open_q <= 1'b0;
+      row_scale_q <= 1'b0;
+      x_q <= 7'd0;
+      u_q <= 19'd0;
+      fetch_group_q <= 2'd0;
+      request_word_q <= 2'd0;
+      response_word_q <= 2'd0;
+      source_state_q <= SOURCE_EMPTY;
+      write_pending_q <= 1'b0;
       for (int scale = 1; scale <= 2; scale++) begin
         row_q[scale] <= 6'd0;
-        row_open_q[scale] <= 1'b0;
-        x_q[scale] <= 7'd0;
-        u_q[scale] <= 19'd0;
         v_q[scale] <= 18'd0;
         slot_q[scale] <= 4'd0;
         source_slot_q[scale] <= 4'd0;
       end
     end else if (ctl_clear) begin
-      state_q <= S_IDLE;
       active_q <= 1'b0;
       release_row_q <= 6'd0;
       held_rows_q <= 4'd0;
       source_base_q <= 4'd0;
+      row_open_q <= 1'b0;
+      x_q <= 7'd0;
+      u_q <= 19'd0;
+      fetch_group_q <= 2'd0;
+      request_word_q <= 2'd0;
+      response_word_q <= 2'd0;
+      source_state_q <= SOURCE_EMPTY;
+      write_pending_q <= 1'b0;
       for (int scale = 1; scale <= 2; scale++) begin
-        row_open_q[scale] <= 1'b0;
         slot_q[scale] <= 4'd0;
         source_slot_q[scale] <= 4'd0;
       end
@@ -232,8 +321,6 @@ module hog_resampler (
         release_row_q <= 6'd0;
         for (int scale = 1; scale <= 2; scale++) begin
           row_q[scale] <= 6'd0;
-          x_q[scale] <= 7'd0;
-          u_q[scale] <= 19'd0;
           v_q[scale] <= 18'd0;
           source_slot_q[scale] <= source_base_q;
         end
@@ -248,199 +335,257 @@ module hog_resampler (
       end
       held_rows_q <= held_rows_q + 4'(in_row_done) - 4'(rs_release0);
 
-      for (int scale = 1; scale <= 2; scale++) begin
-        if (rs_row_start[scale]) begin
-          row_open_q[scale] <= 1'b1;
-        end
+      if (rs_row_start[1] || rs_row_start[2]) begin
+        row_open_q <= 1'b1;
+        row_scale_q <= start_scale;
+        last_scale_q <= start_scale;
       end
 
-      case (state_q)
-        S_IDLE: begin
-          if (pick) begin
-            state_q <= S_READ;
-            cell_scale_q <= pick_scale;
-            last_scale_q <= pick_scale;
-            read_count_q <= 2'd0;
+      // requests and responses of a group
+      if (read_taken) begin
+        request_word_q <= request_word_q + 2'd1;
+      end
+      if (rs_rsp_valid) begin
+        response_word_q <= response_word_q + 2'd1;
+      end
+
+      case (source_state_q)
+        SOURCE_EMPTY: begin
+          if (read_taken) begin
+            source_state_q <= SOURCE_FILLING;
           end
         end
 
-        S_READ: begin
-          if (rs_req_ready) begin
-            read_count_q <= read_count_q + 2'd1;
-            if (read_count_q == 2'd3) begin
-              state_q <= S_WAIT;
-            end
+        SOURCE_FILLING: begin
+          if (group_arrived) begin
+            source_state_q <= SOURCE_FULL;
           end
         end
 
-        S_WAIT: begin
-          if (response_count_q == 3'd4) begin
-            state_q <= S_CALC;
-            channel_q <= 3'd0;
+        SOURCE_FULL: begin
+          if (start_channel) begin
+            source_state_q <= SOURCE_IN_USE;
           end
         end
 
-        S_CALC: begin
-          channel_q <= channel_q + 3'd1;
-          if (channel_q == 3'd7) begin
-            state_q <= S_DRAIN;
+        // A response arrives three cycles after its request. The next group is requested from
+        // slot 3 on, which lands a and b after the second channel's slot 0 and c and d after its
+        // slot 1.
+        default: begin
+          if (wheel_q[2]) begin
+            source_state_q <= SOURCE_EMPTY;
           end
         end
-
-        S_DRAIN: begin
-          if (output_count_q == 4'd8) begin
-            state_q <= S_WRITE;
-          end
-        end
-
-        S_WRITE: begin
-          if (rs_req_ready) begin
-            state_q <= S_IDLE;
-            for (int scale = 1; scale <= 2; scale++) begin
-              if (cell_scale_q == 1'(scale - 1)) begin
-                if (cell_last) begin
-                  row_open_q[scale] <= 1'b0;
-                  row_q[scale] <= row_q[scale] + 6'd1;
-                  x_q[scale] <= 7'd0;
-                  u_q[scale] <= 19'd0;
-                  v_q[scale] <= v_next;
-                  slot_q[scale] <= slot_add(slot_q[scale], 3'd1);
-                  source_slot_q[scale] <= slot_add(source_slot_q[scale], 3'(y0_step));
-                end else begin
-                  x_q[scale] <= x_q[scale] + 7'd1;
-                  u_q[scale] <= u_q[scale] + (scale == 1 ? 19'(STEP_1) : 19'(STEP_2));
-                end
-              end
-            end
-          end
-        end
-
-        default: state_q <= S_IDLE;
       endcase
 
-      // response and output counts
-      if (state_q == S_IDLE) begin
-        response_count_q <= 3'd0;
-      end else if (rs_rsp_valid) begin
-        response_count_q <= response_count_q + 3'd1;
+      // the scale moves to its next cell once the cell's last group has arrived
+      if (group_arrived) begin
+        fetch_group_q <= fetch_group_q + 2'd1;
       end
-      if (state_q == S_IDLE) begin
-        output_count_q <= 4'd0;
-      end else if (out_valid) begin
-        output_count_q <= output_count_q + 4'd1;
+      if (cell_fetched) begin
+        if (cell_last) begin
+          row_open_q <= 1'b0;
+          x_q <= 7'd0;
+          u_q <= 19'd0;
+        end else begin
+          x_q <= x_q + 7'd1;
+          u_q <= u_next;
+        end
+        for (int scale = 1; scale <= 2; scale++) begin
+          if (cell_last && row_scale_q == 1'(scale - 1)) begin
+            row_q[scale] <= row_q[scale] + 6'd1;
+            v_q[scale] <= v_next;
+            slot_q[scale] <= slot_add(slot_q[scale], 3'd1);
+            source_slot_q[scale] <= slot_add(source_slot_q[scale], 3'(y0_step));
+          end
+        end
+      end
+
+      // write of the finished word
+      if (write_done) begin
+        write_pending_q <= 1'b0;
+      end else if (wheel_q[2] && byte_due_q && byte_last_q) begin
+        write_pending_q <= 1'b1;
       end
     end
   end
 
-  // CELL PARAMETERS
-  logic [1:0]  pick_index;
-  logic [6:0]  pick_x0;
-  logic [3:0]  pick_source_slot;
-  logic [2:0]  pick_bottom_pair;
+  // SOURCE CELLS
+  logic [15:0] response_slice;
 
-  assign pick_index = 2'(pick_scale) + 2'd1;
-  assign pick_x0 = u_q[pick_index][18:12];
-  assign pick_source_slot = source_slot_q[pick_index];
-
-  // row y0 + 1 is in the same slot pair when y0 sits in an even slot
-  always_comb begin
-    if (!pick_source_slot[0]) begin
-      pick_bottom_pair = pick_source_slot[3:1];
-    end else if (pick_source_slot[3:1] == 3'd5) begin
-      pick_bottom_pair = 3'd0;
-    end else begin
-      pick_bottom_pair = pick_source_slot[3:1] + 3'd1;
-    end
-  end
+  assign response_slice = rs_rsp_data[16 * fetch_group_q +: 16];
 
   always_ff @(posedge clk) begin
-    if (pick) begin
-      addr_top_q <= pair_base(pick_source_slot[3:1]) + 9'(pick_x0);
-      addr_bottom_q <= pair_base(pick_bottom_pair) + 9'(pick_x0);
-      bank_top_q <= pick_source_slot[0];
-      fx_q <= u_q[pick_index][11:4];
-      fy_q <= v_q[pick_index][11:4];
-      gain_q <= pick_scale ? cfg_gain2 : cfg_gain1;
-    end
-
-    if (rs_rsp_valid) begin
-      source_q[0] <= source_q[1];
-      source_q[1] <= source_q[2];
-      source_q[2] <= source_q[3];
-      source_q[3] <= rs_rsp_data;
-    end else if (state_q == S_CALC) begin
-      for (int index = 0; index < 4; index++) begin
-        source_q[index] <= {8'd0, source_q[index][63:8]};
+    for (int word = 0; word < 4; word++) begin
+      if (rs_rsp_valid && response_word_q == 2'(word)) begin
+        source_q[word] <= response_slice;
       end
     end
   end
 
-  // CHANNEL PIPELINE
-  // One channel a cycle, in the difference form top = 256a + (b - a)fx and
-  // v = 256 top + (bottom - top)fy, which is exact. The gain product is taken as four
-  // 24 x 4 slices and summed with the rounding constant in the next stage.
-  logic [5:0]         stage_valid_q;
-  logic signed [16:0] top_step_q;       // (b - a) * fx
-  logic signed [16:0] bottom_step_q;    // (d - c) * fx
-  logic [7:0]         a_q;
-  logic [7:0]         c_q;
-  logic [15:0]        top_q;
-  logic signed [16:0] span_q;           // bottom - top
-  logic [15:0]        top_delay_q;
-  logic signed [20:0] span_low_q;       // span * fy[3:0]
-  logic signed [20:0] span_high_q;      // span * fy[7:4]
-  logic [23:0]        blend_q;
-  logic [27:0]        gain_slice_q [4];
-  logic [10:0]        rounded_q;        // (g + 2^29) >> 30
-  logic [7:0]         saturated;
-  logic [15:0]        top_next;
-  logic [15:0]        bottom_next;
-  logic [23:0]        blend_next;
-
-  assign out_valid = stage_valid_q[5];
-  assign top_next = 16'({a_q, 8'd0} + 17'(top_step_q));
-  assign bottom_next = 16'({c_q, 8'd0} + 17'(bottom_step_q));
-
-  // modulo 2^24, since the blend itself always lies in [0, 2^24)
-  assign blend_next = {top_delay_q, 8'd0} + 24'(span_low_q) + (24'(span_high_q) << 4);
-  assign saturated = (rounded_q[10:8] != 3'd0) ? 8'd255 : rounded_q[7:0];
-
+  // WHEEL CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid_q <= 6'd0;
+      wheel_q <= 6'b000001;
+      cell_open_q <= 1'b0;
+      channels_left_q <= 1'b0;
+      channel_q <= 3'd0;
+      channel_busy_q <= 1'b0;
+      busy_last_q <= 1'b0;
+      channel_finish_q <= 1'b0;
+      finish_last_q <= 1'b0;
+      byte_due_q <= 1'b0;
+      byte_last_q <= 1'b0;
     end else if (ctl_clear) begin
-      stage_valid_q <= 6'd0;
+      cell_open_q <= 1'b0;
+      channels_left_q <= 1'b0;
+      channel_q <= 3'd0;
+      channel_busy_q <= 1'b0;
+      busy_last_q <= 1'b0;
+      channel_finish_q <= 1'b0;
+      finish_last_q <= 1'b0;
+      byte_due_q <= 1'b0;
+      byte_last_q <= 1'b0;
     end else begin
-      stage_valid_q <= {stage_valid_q[4:0], state_q == S_CALC};
+      wheel_q <= {wheel_q[4:0], ~|wheel_q[4:0]};
+
+      if (start_cell) begin
+        cell_open_q <= 1'b1;
+        channels_left_q <= 1'b1;
+      end else if (write_done) begin
+        cell_open_q <= 1'b0;
+      end
+
+      // the channel number moves after slot 1, so that p1 and p2 both see it
+      if (wheel_q[0]) begin
+        channel_busy_q <= start_channel;
+        busy_last_q <= start_channel & (channel_q == 3'd7);
+      end
+      if (wheel_q[1] && channel_busy_q) begin
+        channel_q <= channel_q + 3'd1;
+        if (channel_q == 3'd7) begin
+          channels_left_q <= 1'b0;
+        end
+      end
+
+      if (wheel_q[5]) begin
+        channel_finish_q <= channel_busy_q;
+        finish_last_q <= busy_last_q;
+        byte_due_q <= channel_finish_q;
+        byte_last_q <= finish_last_q;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    top_step_q <= 17'($signed({1'b0, source_q[1][7:0]}) - $signed({1'b0, source_q[0][7:0]}))
-                * $signed({9'd0, fx_q});
-    bottom_step_q <= 17'($signed({1'b0, source_q[3][7:0]}) - $signed({1'b0, source_q[2][7:0]}))
-                   * $signed({9'd0, fx_q});
-    a_q <= source_q[0][7:0];
-    c_q <= source_q[2][7:0];
+  // OPERAND STAGE
+  // Slot 0: p1 = (b - a) * fx.  Slot 1: p2 = (d - c) * fx.  Slot 4: p3 = (bottom - top) * fy.
+  // Slots 2, 3, 5: p4, p5, p6 = gain * byte 0, 1, 2 of v.
+  logic [24:0]        line_q [1:2];    // pass results, one cycle apart
+  logic [23:0]        line_tail_q [3:4];
+  logic [7:0]         line_last_q;     // byte 2 of line_tail_q[4], a cycle later
+  logic [7:0]         channel_byte [4];
+  logic signed [16:0] minuend;
+  logic signed [16:0] subtrahend;
+  logic signed [16:0] difference;
+  logic [15:0]        gain;
+  logic               gain_pass;
+  logic [7:0]         digit;
+  logic signed [16:0] operand_q;
+  logic [7:0]         digit_q;
+  logic [7:0]         base_q;
 
-    top_q <= top_next;
-    span_q <= $signed({1'b0, bottom_next}) - $signed({1'b0, top_next});
-
-    span_low_q <= 21'(span_q) * $signed({17'd0, fy_q[3:0]});
-    span_high_q <= 21'(span_q) * $signed({17'd0, fy_q[7:4]});
-    top_delay_q <= top_q;
-
-    blend_q <= blend_next;
-
-    for (int slice = 0; slice < 4; slice++) begin
-      gain_slice_q[slice] <= 28'(blend_q) * 28'(gain_q[4 * slice +: 4]);
+  always_comb begin
+    for (int word = 0; word < 4; word++) begin
+      channel_byte[word] = channel_q[0] ? source_q[word][15:8] : source_q[word][7:0];
     end
 
-    rounded_q <= 11'((41'(gain_slice_q[0]) + (41'(gain_slice_q[1]) << 4) + (41'(gain_slice_q[2]) << 8)
-                    + (41'(gain_slice_q[3]) << 12) + 41'(1 << 29)) >> 30);
+    if (wheel_q[0]) begin
+      minuend = 17'(channel_byte[1]);
+      subtrahend = 17'(channel_byte[0]);
+    end else if (wheel_q[1]) begin
+      minuend = 17'(channel_byte[3]);
+      subtrahend = 17'(channel_byte[2]);
+    end else begin
+      minuend = 17'(line_q[1][15:0]);
+      subtrahend = 17'(line_q[2][15:0]);
+    end
 
-    if (out_valid) begin
-      out_word_q <= {saturated, out_word_q[63:8]};
+    // the first channel of a cell starts in the cycle that loads the cell's parameters
+    digit = 8'd0;
+    if (wheel_q[0] && start_cell) begin
+      digit = u_q[11:4];
+    end else if (wheel_q[0] && start_channel) begin
+      digit = cell_fx_q;
+    end else if (wheel_q[1] && channel_busy_q) begin
+      digit = cell_fx_q;
+    end else if (wheel_q[2] && channel_finish_q) begin
+      digit = line_q[2][7:0];
+    end else if (wheel_q[3] && channel_finish_q) begin
+      digit = line_tail_q[3][15:8];
+    end else if (wheel_q[4] && channel_busy_q) begin
+      digit = cell_fy_q;
+    end else if (wheel_q[5] && channel_finish_q) begin
+      digit = line_last_q;
+    end
+  end
+
+  assign difference = minuend - subtrahend;
+  assign gain = cell_scale_q ? cfg_gain2 : cfg_gain1;
+  assign gain_pass = wheel_q[2] | wheel_q[3] | wheel_q[5];
+
+  always_ff @(posedge clk) begin
+    operand_q <= gain_pass ? signed'({1'b0, gain}) : difference;
+    digit_q <= digit;
+    base_q <= wheel_q[0] ? channel_byte[0] : channel_byte[2];
+  end
+
+  // MULTIPLY STAGE
+  // The digit is split into halves and the sum stage adds both products, because a whole 17 x 8
+  // product fills the cycle at the slow corner.
+  logic signed [20:0] product_low_q;
+  logic signed [20:0] product_high_q;
+  logic [7:0]         product_base_q;
+
+  always_ff @(posedge clk) begin
+    product_low_q <= operand_q * signed'({1'b0, digit_q[3:0]});
+    product_high_q <= operand_q * signed'({1'b0, digit_q[7:4]});
+    product_base_q <= base_q;
+  end
+
+  // SUM STAGE
+  // The sum stage runs two slots behind the operand stage. The rounding constant 2^29 enters at
+  // p5 as 2^21. p5 and p6 add to the previous sum shifted right by eight bits, because the bits
+  // dropped there never carry into the result.
+  logic [24:0] addend;
+  logic [24:0] sum;
+  logic [7:0]  out_byte_q;             // p6 result, taken at slot 2
+
+  always_comb begin
+    if (wheel_q[2] || wheel_q[3]) begin
+      addend = {9'd0, product_base_q, 8'd0};                             // p1, p2
+    end else if (wheel_q[5]) begin
+      addend = {3'd0, 1'b1, 5'd0, line_q[1][23:8]};                      // p5
+    end else if (wheel_q[0]) begin
+      addend = {1'b0, line_tail_q[4][15:0], 8'd0};                       // p3
+    end else if (wheel_q[1]) begin
+      addend = {8'd0, line_q[2][24:8]};                                  // p6
+    end else begin
+      addend = 25'd0;                                                    // p4
+    end
+  end
+
+  assign sum = addend + {{4{product_low_q[20]}}, product_low_q} + {product_high_q, 4'd0};
+
+  always_ff @(posedge clk) begin
+    line_q[1] <= sum;
+    line_q[2] <= line_q[1];
+    line_tail_q[3] <= line_q[2][23:0];
+    line_tail_q[4] <= line_tail_q[3];
+    line_last_q <= line_tail_q[4][23:16];
+    out_byte_q <= (sum[24:22] != 3'd0) ? 8'd255 : sum[21:14];
+
+    if (wheel_q[2] && byte_due_q) begin
+      out_word_q <= {out_byte_q, out_word_q[63:8]};
     end
   end
 
