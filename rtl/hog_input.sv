@@ -136,48 +136,28 @@ module hog_input (
   logic [8:0]  slot_base_q;
   logic [6:0]  width;
   logic [5:0]  height;
-  logic [6:0]  start_width;
   logic        rows_complete;
   logic        octave_complete;
 
   assign width = octave_width(octave_q);
   assign height = octave_height(octave_q);
-  assign start_width = octave_width(head_q.octave);
   assign rows_complete = (y_q == height);
   assign octave_complete = rows_complete & (x_q != width);
   assign st_frame = frame_count_q;
 
-  // WRITE QUEUE
-  // Two entries, so that a beat is decided without waiting for this cycle's bank grant.
-  typedef struct packed {
-    logic        bank;
-    logic [8:0]  addr;
-    logic [63:0] data;
-    logic        last;
-  } cell_write_t;
-
-  cell_write_t write_q;                // offered to the bank
-  cell_write_t spare_write_q;
-  cell_write_t new_write;
-  logic        write_valid_q;
-  logic        spare_write_valid_q;
-  logic        write_taken;
-  logic        advance;
-
-  assign write_taken = write_valid_q & in_wr_ready;
-  assign advance = ctl_run & ~spare_write_valid_q;
-  assign in_wr_valid = write_valid_q;
-  assign in_wr_bank = write_q.bank;
-  assign in_wr_addr = write_q.addr;
-  assign in_wr_data = write_q.data;
-
   // BEAT DECISION
+  // A cell write is offered straight from the decision, which takes effect only in a cycle in
+  // which the bank accepts the write. A refused write is decided again, unchanged.
+  logic       offer;                   // a cell write is wanted
+  logic       offer_zero;
+  logic       open_octave;             // the head beat starts an octave
+  logic       drop;                    // the head beat leaves the buffer
+  logic       commit;
   logic       store;
-  logic       store_zero;
   logic       start_octave;
   logic       new_octave;
   logic [6:0] store_x;
-  logic [6:0] store_width;
+  logic       row_end;
   logic       store_last;
   logic       event_long;
   logic       event_short;
@@ -188,15 +168,17 @@ module hog_input (
   logic [6:0] x_next;
 
   assign new_octave = ~synced_q | head_q.frame_first | (head_q.octave != octave_q);
-  assign store_x = start_octave ? 7'd0 : x_q;
-  assign store_width = start_octave ? start_width : width;
-  assign store_last = (store_x + 7'd1 == store_width);
+  assign store_x = open_octave ? 7'd0 : x_q;
+  assign row_end = (x_q + 7'd1 == width);
+
+  // the first cell of an octave never ends its row, since no octave is one cell wide
+  assign store_last = ~open_octave & row_end;
 
   always_comb begin
-    store = 1'b0;
-    store_zero = 1'b0;
-    start_octave = 1'b0;
-    pop = 1'b0;
+    offer = 1'b0;
+    offer_zero = 1'b0;
+    open_octave = 1'b0;
+    drop = 1'b0;
     event_long = 1'b0;
     event_short = 1'b0;
     event_octave_short = 1'b0;
@@ -207,30 +189,30 @@ module hog_input (
 
     case (mode_q)
       M_PAD_ROW: begin
-        if (advance) begin
-          store = 1'b1;
-          store_zero = 1'b1;
+        if (ctl_run) begin
+          offer = 1'b1;
+          offer_zero = 1'b1;
         end
       end
 
       M_PAD_OCTAVE: begin
-        if (advance) begin
+        if (ctl_run) begin
           if (x_q == width) begin
             x_next = 7'd0;
           end else if (x_q != 7'd0 || ring_free) begin
-            store = 1'b1;
-            store_zero = 1'b1;
+            offer = 1'b1;
+            offer_zero = 1'b1;
           end
         end
       end
 
       default: begin
-        if (head_valid_q && advance) begin
+        if (head_valid_q && ctl_run) begin
           if (head_q.octave == 2'd3) begin
-            pop = 1'b1;
+            drop = 1'b1;
             event_bad = 1'b1;
           end else if (!synced_q && !head_q.frame_first) begin
-            pop = 1'b1;
+            drop = 1'b1;
           end else if (new_octave) begin
             // the beat waits in the buffer until the octave is closed
             if (synced_q && !rows_complete) begin
@@ -240,28 +222,28 @@ module hog_input (
               x_next = 7'd0;
               event_octave_short = 1'b1;
             end else if (oct_space && ring_free) begin
-              start_octave = 1'b1;
-              store = 1'b1;
-              pop = 1'b1;
+              open_octave = 1'b1;
+              offer = 1'b1;
+              drop = 1'b1;
             end
           end else if (x_q == width) begin
-            pop = 1'b1;
+            drop = 1'b1;
             event_long = 1'b1;
             if (head_q.row_last) begin
               x_next = 7'd0;
             end
           end else if (x_q == 7'd0 && rows_complete) begin
-            pop = 1'b1;
+            drop = 1'b1;
             event_extra = 1'b1;
           end else if (x_q != 7'd0 || ring_free) begin
-            store = 1'b1;
-            pop = 1'b1;
+            offer = 1'b1;
+            drop = 1'b1;
           end
         end
       end
     endcase
 
-    if (store) begin
+    if (offer) begin
       case (mode_q)
         M_PAD_ROW: begin
           x_next = store_last ? 7'd0 : store_x + 7'd1;
@@ -279,7 +261,7 @@ module hog_input (
 
         default: begin
           if (store_last) begin
-            x_next = head_q.row_last ? 7'd0 : store_width;
+            x_next = head_q.row_last ? 7'd0 : width;
           end else begin
             x_next = store_x + 7'd1;
             if (head_q.row_last) begin
@@ -292,6 +274,15 @@ module hog_input (
     end
   end
 
+  assign commit = ~offer | in_wr_ready;
+  assign store = offer & commit;
+  assign start_octave = open_octave & commit;
+  assign pop = drop & commit;
+
+  assign in_wr_valid = offer;
+  assign in_wr_bank = slot_q[0];
+  assign in_wr_addr = slot_base_q + 9'(store_x);
+  assign in_wr_data = offer_zero ? 64'd0 : head_q.data;
   assign in_row_start = store & (store_x == 7'd0);
   assign oct_push = start_octave;
   assign oct_push_octave = head_q.octave;
@@ -309,8 +300,6 @@ module hog_input (
       y_q <= 6'd0;
       slot_q <= 4'd0;
       slot_base_q <= 9'd0;
-      write_valid_q <= 1'b0;
-      spare_write_valid_q <= 1'b0;
       in_row_done <= 1'b0;
     end else if (ctl_clear) begin
       mode_q <= M_BEATS;
@@ -319,13 +308,13 @@ module hog_input (
       y_q <= 6'd0;
       slot_q <= 4'd0;
       slot_base_q <= 9'd0;
-      write_valid_q <= 1'b0;
-      spare_write_valid_q <= 1'b0;
       in_row_done <= 1'b0;
     end else begin
-      mode_q <= mode_next;
-      x_q <= x_next;
-      in_row_done <= write_taken & write_q.last;
+      if (commit) begin
+        mode_q <= mode_next;
+        x_q <= x_next;
+      end
+      in_row_done <= store & store_last;
 
       if (start_octave) begin
         synced_q <= 1'b1;
@@ -338,7 +327,7 @@ module hog_input (
       end
 
       if (store && store_last) begin
-        y_q <= (start_octave ? 6'd0 : y_q) + 6'd1;
+        y_q <= y_q + 6'd1;
         slot_q <= (slot_q == 4'(RING_ROWS - 1)) ? 4'd0 : slot_q + 4'd1;
         if (slot_q == 4'(RING_ROWS - 1)) begin
           slot_base_q <= 9'd0;
@@ -346,29 +335,6 @@ module hog_input (
           slot_base_q <= slot_base_q + 9'(ROW_WORDS);
         end
       end
-
-      if (write_taken) begin
-        write_valid_q <= spare_write_valid_q | store;
-        spare_write_valid_q <= 1'b0;
-      end else if (store && write_valid_q) begin
-        spare_write_valid_q <= 1'b1;
-      end else if (store) begin
-        write_valid_q <= 1'b1;
-      end
-    end
-  end
-
-  assign new_write = '{bank: slot_q[0], addr: slot_base_q + 9'(store_x),
-                       data: store_zero ? 64'd0 : head_q.data, last: store_last};
-
-  always_ff @(posedge clk) begin
-    if (write_taken && spare_write_valid_q) begin
-      write_q <= spare_write_q;
-    end else if (store && (write_taken || !write_valid_q)) begin
-      write_q <= new_write;
-    end
-    if (store) begin
-      spare_write_q <= new_write;
     end
   end
 
@@ -382,7 +348,7 @@ module hog_input (
       st_octave_bad <= 1'b0;
     end else begin
       st_row_long <= event_long;
-      st_row_short <= event_short;
+      st_row_short <= event_short & commit;
       st_octave_short <= event_octave_short;
       st_rows_extra <= event_extra;
       st_octave_bad <= event_bad;
