@@ -307,6 +307,32 @@ module tb_front;
     end
   end
 
+  // RESAMPLER PACE
+  // Cycles between successive cell writes of one row, which leaves out the waits for source
+  // rows and ring slots before a row starts.
+  localparam int PACE_LIMIT = 64;
+
+  longint last_write [1:2];
+  bit     row_first [1:2] = '{1'b1, 1'b1};
+  longint pace_cycles = 0;
+  longint pace_cells = 0;
+
+  always @(posedge clk) begin
+    if (ctl_clear) begin
+      row_first[1] = 1'b1;
+      row_first[2] = 1'b1;
+    end else if (rs_req_valid && rs_req_ready && rs_req_write) begin
+      int scale;
+      scale = rs_req_bank[2] ? 2 : 1;
+      if (!row_first[scale]) begin
+        pace_cycles += cycle - last_write[scale];
+        pace_cells++;
+      end
+      last_write[scale] = cycle;
+      row_first[scale] = rs_row_done[scale];
+    end
+  end
+
   // RING COUNTS AND FULL FLAGS
   int written [3];
   int released [3];
@@ -768,9 +794,21 @@ module tb_front;
       end
     end
 
-    $display("%s: %0d octaves, %0d reads, events %0d/%0d/%0d/%0d/%0d, %0d cycles", test,
-             octaves_done, responses, seen_events[0], seen_events[1], seen_events[2],
-             seen_events[3], seen_events[4], cycle);
+    if (test == "model" || test == "frames") begin
+      if (pace_cells == 0) begin
+        $error("no resampled cells to time");
+        errors++;
+      end else if (pace_cycles > longint'(PACE_LIMIT) * pace_cells) begin
+        $error("resampler takes %0.1f cycles a cell, limit %0d", real'(pace_cycles) / pace_cells,
+               PACE_LIMIT);
+        errors++;
+      end
+    end
+
+    $display("%s: %0d octaves, %0d reads, events %0d/%0d/%0d/%0d/%0d, %0.1f cycles a resampled cell, %0d cycles",
+             test, octaves_done, responses, seen_events[0], seen_events[1], seen_events[2],
+             seen_events[3], seen_events[4], pace_cells == 0 ? 0.0 : real'(pace_cycles) / pace_cells,
+             cycle);
     if (errors == 0) begin
       $display("TEST PASS");
     end else begin
