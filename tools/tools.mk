@@ -71,3 +71,8 @@ $(SIM_EXE) sim -f $(1)/files.f --top scan_tb +notimingchecks --seed 1 > $(1)/sim
   grep -h '^chain\|^ERROR\|scan shift passed' $(1)/sim.log | head -n 30; \
   [ $$status -eq 0 ] && grep -q '^scan shift passed' $(1)/sim.log
 endef
+
+# FOUR-STATE SIMULATION
+# file list, top, random-start seed (empty for unknown registers), module to randomize, extra options
+FOUR_STATE_SIM = poppy sim -f $(1) --top $(2) --seed 1 --threads 1 --timescale 1ns/1ps -nospecify \
+  $(if $(3),--two-state=random:$(3) --two-state-module $(4)) $(5)
