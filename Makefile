@@ -138,7 +138,7 @@ model-check:
 bench:
 	signoff run signoff/hog.toml --only lock,design,bench,mutants
 
-test: model-check bench ci-flow gate-share gate-share-bad
+test: model-check bench xcheck ci-flow gate-share gate-share-bad
 
 .PHONY: gate-share gate-share-bad
 
@@ -172,3 +172,36 @@ scan-sim-bad:
 	python3 scripts/scan_sim/scan_sim.py --netlist $(BUILD)/scan_sim_bad/cut.v --pdk $(IHP_PDK) --out $(BUILD)/scan_sim_bad
 	! ( $(call scan_simulation,$(BUILD)/scan_sim_bad) )
 	grep -q 'passed no marker' $(BUILD)/scan_sim_bad/sim.log
+
+# CLOCK TREES AND ROUTING
+CTS_DB := $(RESULTS)/4_cts.odb
+GRT_DB := $(RESULTS)/5_1_grt.odb
+ROUTED_DB := $(RESULTS)/5_route.odb
+
+.PHONY: cts global-route route report-cts
+
+$(FLOW_DIR)/hooks.stamp: flow/cts_repair.tcl
+
+cts: floorplan
+	$(ORFS) $(ORFS_KEEP) cts
+
+global-route: floorplan
+	$(ORFS) $(ORFS_KEEP) $(abspath $(GRT_DB))
+
+route: floorplan
+	$(ORFS) $(ORFS_KEEP) route
+
+report-cts:
+	rm -f $(FLOW_DIR)/clock_tree.rpt
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_ODB=$(CTS_DB) CLOCK_SDC=$(SDC_FUNC) \
+	    CLOCK_REPORT=$(FLOW_DIR)/clock_tree.rpt PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) flow/clock_report.tcl \
+	    > $(FLOW_DIR)/clock_tree_$$corner.log 2>&1 || { tail -n 20 $(FLOW_DIR)/clock_tree_$$corner.log; exit 1; }; \
+	done
+	cat $(FLOW_DIR)/clock_tree.rpt
+
+.PHONY: xcheck
+
+xcheck:
+	python3 scripts/xcheck
