@@ -99,8 +99,9 @@ if {$chain_count == 0} {
 }
 
 # STRIPES
-# Equal counts in stripes from west to east balance the chains. The hclk flops of a stripe follow its clk flops
-# behind a lockup latch.
+# Equal counts in stripes from west to east balance the chains. The hclk flops of a stripe sit between two lockup
+# latches beside the nearest clk flop of the chain, so that both ends of every chain are clocked by clk and the
+# scan ports stay in that domain.
 set flops [lsort -integer -index 1 $flops]
 set total [llength $flops]
 set buffer_master [$db findMaster sg13g2_buf_2]
@@ -120,7 +121,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       lappend tail $flop
     }
   }
-  set order [concat [scan_order $main $band_height] [scan_order $tail $band_height]]
+  set order [scan_order $main $band_height]
+  if {[llength $tail]} {
+    set tail [scan_order $tail $band_height]
+    lassign [lrange [lindex $tail 0] 1 2] x y
+    set nearest 0
+    set best -1
+    for {set index 0} {$index < [llength $order]} {incr index} {
+      set distance [expr {abs([lindex $order $index 1] - $x) + abs([lindex $order $index 2] - $y)}]
+      if {$best < 0 || $distance < $best} {
+        set best $distance
+        set nearest $index
+      }
+    }
+    set nearest [expr {min($nearest, [llength $order] - 2)}]
+    set order [concat [lrange $order 0 $nearest] $tail [lrange $order [expr {$nearest + 1}] end]]
+  }
 
   # A chain may pass through a synchronizer's first stage but never ends on one.
   for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
