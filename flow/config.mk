@@ -41,3 +41,20 @@ export TNS_END_PERCENT = 100
 # SCAN
 # Chains are stitched by location once the cells have their first places.
 export POST_GLOBAL_PLACE_TCL = $(HOG_ROOT)/flow/scan_stitch.tcl
+
+# CLOCK TREES
+# The Liberty fanout limit of 8 binds the clock nets too, so no leaf cluster is larger. The skew bound keeps the
+# tree builder from spending skew on data paths, which put the SRAMs' clocks up to 0.8 ns away from their read
+# registers. A bound of 0.15 ns balanced clk at 3.8 ns of insertion delay, and 0.3 ns at 1.9 ns.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -max_skew 0.3
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HOG_ROOT)/flow/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,119 @@
+set corner $::env(CLOCK_CORNER)
+foreach library $::env(CLOCK_LIBS) {
+  read_liberty $library
+}
+read_db $::env(CLOCK_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set out [open $::env(CLOCK_REPORT) a]
+
+proc latency {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc summary {values} {
+  set values [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list [llength $values] [lindex $values 0] $mean [lindex $values end]]
+}
+
+# Whether a clock pin is reached through a clock gate.
+proc behind_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      if {[string match *slgcp* [[$driver getMaster] getName]]} {
+        return 1
+      }
+      set input [$driver findITerm A]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
+# Registers that a macro's outputs reach through buffers alone.
+proc read_registers {inst} {
+  set found {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[$load findITerm CLK] ne "NULL"} {
+        dict set found [$load getName] 1
+      } elseif {[string match sg13g2_buf* $master]} {
+        lappend nets [[$load findITerm X] getNet]
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# REGISTERS
+puts $out "corner $corner"
+puts $out [format "%-6s %-12s %6s %8s %8s %8s %8s" clock group count min mean max spread]
+foreach clock {clk hclk} {
+  set groups [dict create all {} gated {} free {}]
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set inst [$block findInst [get_property [get_cells -of_objects $pin] full_name]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set value [latency $pin]
+    dict lappend groups all $value
+    dict lappend groups [expr {[behind_gate $inst] ? "gated" : "free"}] $value
+  }
+  dict for {group values} $groups {
+    if {![llength $values]} {
+      continue
+    }
+    lassign [summary $values] count low mean high
+    puts $out [format "%-6s %-12s %6d %8.3f %8.3f %8.3f %8.3f" $clock $group $count $low $mean $high \
+      [expr {$high - $low}]]
+  }
+}
+
+# SRAMS
+puts $out [format "%-40s %8s %8s %8s %8s" macro clock first_reg last_reg lead]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set clock_pin [latency $name/A_CLK]
+  set values {}
+  foreach register [read_registers $inst] {
+    lappend values [latency $register/CLK]
+  }
+  if {![llength $values]} {
+    puts $out [format "%-40s %8.3f %8s" $name $clock_pin "no read registers found"]
+    continue
+  }
+  lassign [summary $values] count low mean high
+  puts $out [format "%-40s %8.3f %8.3f %8.3f %8.3f" $name $clock_pin $low $high [expr {$low - $clock_pin}]]
+}
+puts $out ""
+close $out
