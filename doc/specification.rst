@@ -166,9 +166,15 @@ carries ``hist_frame_first``.
   ``hist_row_last`` counts as incomplete. An octave that ends inside a row sets
   ``OCTAVE_SHORT`` only.
 
-Padding runs at one cell per cycle while ``hist_ready`` is low. Every octave
-therefore reaches the rings at full size, so every ring row that is written is
-later released, and the rings cannot deadlock on a malformed stream.
+Padding runs at one cell per cycle. The input holds at most two beats that it
+has taken and not yet processed, and ``hist_ready`` is high in a cycle exactly
+when at most one was held at the end of the previous cycle. Padding processes
+no beat, so after the last beat of a short row at most two more beats are
+taken, and after a beat that ends an octave early at most one more, before
+``hist_ready`` stays low for the rest of the padding. The held beats are then
+processed in order. Every octave reaches the rings at full size, so every ring
+row that is written is later released, and the rings cannot deadlock on a
+malformed stream.
 
 Data flow
 ---------
