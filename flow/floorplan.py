@@ -242,6 +242,10 @@ def main():
         (channel[0] - HALO, band_a_bottom + HALO, channel[1] + HALO, band_a_bottom + HALO + MOUTH_DEPTH),
         (channel[0] - HALO, scale2_y - HALO - MOUTH_DEPTH, channel[1] + HALO, scale2_y - HALO),
     ]
+    # Scale 2's data and the normalizer's lanes turn from the east strip into band A at its bottom edge, where
+    # cells left global routing a few tracks short.
+    east_x = right_x + macro_width + HALO
+    mouths.append((east_x, band_a_bottom - MOUTH_DEPTH, core_right, band_a_bottom + HALO + MOUTH_DEPTH))
 
     # PINS
     # The histogram input enters band A from the west, where the gradient block sits. Detection output and

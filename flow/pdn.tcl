@@ -11,12 +11,13 @@ set_voltage_domain -power VDD -ground VSS
 # CORE GRID
 # Rails on Metal1 reach TopMetal1 through via stacks at each crossing. Metal5 carries no core straps, because a strap
 # over a rail joins it by a row of vias along its whole length, which closes Metal2 to Metal4 to every upright wire
-# that crosses it.
+# that crosses it. The stacks are two cuts wide, since a stack as wide as the 6 um strap took over a quarter of the
+# upright tracks on Metal2 to Metal4.
 define_pdn_grid -name core -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 40.0 -offset 10.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 40.0 -offset 10.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM GRID
