@@ -47,6 +47,8 @@ Port                 Dir Width Clock   Function
 Both streams follow the usual valid/ready rules: a source never waits for
 ready before raising valid, and holds valid and its data until the transfer.
 ``hog`` keeps ``det_valid`` and ``det_data`` stable until the record is taken.
+While ``det_valid`` is low, ``det_data`` keeps the last record offered (zero
+after ``rst_n``), also across a drain.
 
 Detection record
 ----------------
