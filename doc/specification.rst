@@ -297,3 +297,77 @@ octave about 1,000 each. The sustained workload of the testbench measures
 ``frame_cycles``, from a frame's first input beat to its last record, against
 the limit of 4,000,000, and ``window_cycles`` over the full groups of an
 octave-0 row (352 to 357 with five columns).
+
+Physical plan
+-------------
+
+Size
+~~~~
+
+The seven macros are 784.48 x 191.34 um each, 1,050,717 um2 together. The
+first synthesis at four columns gave 787,361 um2 of standard cells with every
+flop counted as a scan flop. At the starting utilization of 52% over cells and
+macros the core needs 3.53 mm2, and at 1.25:1 the die is 2,126.40 x
+1,704.78 um with a 10 um margin round the core. The die is fixed from the
+synthesized area by ``flow/floorplan.py``, so it follows the netlist until the
+outline is frozen.
+
+Floorplan
+~~~~~~~~~
+
+.. code-block:: text
+
+   +--------------------------------------------------------------+-------+
+   | ch | bank0 (scale 0, R0)     ch | bank1 (scale 0, R0)     |   | keep- |
+   |    |                           |                         |   |  out  |
+   |----+---------- band A: input, resampler, normalizer, ---------+-------|
+   W    |              scale-0 and scale-1 read registers            east  |
+   |    | bank2 (scale 1, MX)     ch | bank3 (scale 1, MX)     |    strip |
+   |    | bank4 (scale 2, R0)     ch | bank5 (scale 2, R0)     |          |
+   |----+---- band B: columns | operand RF | columns, weights, detect ----|
+   |          | weight SRAM (MX) |       AHB slave, registers            |
+   +----------------------------------------------------------------------+
+              S: clk, test pins   |   S: det_*, ahb_*
+
+Every macro has its pins on one long edge and faces a logic band. The top row
+(scale 0) faces band A from above and the scale-1 row faces it from below;
+the scale-2 row faces band B from above and the weight SRAM faces it from
+below, so each bank's read register sits at its pins. The register file is in
+the middle of band B with the columns on both sides, and the weight broadcast
+runs up from the weight SRAM's pins. An 80 um channel on the west edge and
+one between the two macro columns carry wires between the bands; the east
+strip, 377 um wide, carries scale 2's read data up and its write data,
+addresses and the normalizer's lanes down. Macro halos are 40 um, and soft
+blockages keep the channel mouths open. The north-east keep-out is 200 x
+200 um with a hard placement blockage and a routing blockage on every layer
+but TopMetal2.
+
+``hist_*`` pins are on the west edge at band A. ``det_*`` and ``ahb_*`` pins
+are on the south edge right of the weight SRAM, where the output register and
+the AHB slave are placed; ``clk``, its reset and the test pins are on the south
+edge left of it, under band B.
+
+Clocks and timing budget
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM read path sets the compute clock. At the slow corner the macro's
+clock to output is 6.42 to 6.66 ns, 6.99 ns with the 5% late derate, against
+8.08 ns left of the 8.333 ns period after the 0.25 ns setup uncertainty. The
+scan flop's setup leaves about 0.8 ns for the wire and for clock skew, so each
+bank's read register is placed at its pins and the macros are clocked no later
+than their read registers (the tree puts each SRAM 5 to 240 ps ahead).
+
+The register file's read (address register, 160-to-1 multiplexer, data
+register) and each column's accumulate are single-cycle paths. The operand
+bus into the columns and the weight broadcast have one register stage on each
+side of the file. The AHB slave's outputs are registered, so the 4.5 ns output
+budget and the 5.5 ns input budget leave at least 4.5 ns of the 10 ns
+``hclk`` period inside the block.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails under the cells, Metal5 straps across the cells and the macros
+(joining the SRAMs' Metal4 supply pins VDD!, VDDARRAY! and VSS!), and
+TopMetal1 and TopMetal2 above. The supply pins are on TopMetal2, and only
+TopMetal2 crosses the keep-out. The limit is a static drop of 3% per rail.
