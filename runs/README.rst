@@ -1,0 +1,16 @@
+Runs
+====
+
+One row per run that decided something; the records beside this table give
+the paths, the cause and the fix. Slack figures are at the slow corner for
+setup and the fast corner for hold, in ns, with 5% OCV and the specification's
+uncertainty. Overflow is in global-route tracks (an estimate before routing).
+
+===== ================================ ========= ============ ======= ====== ========= ======== ===== =========================
+Run   What                             RTL       Stage        WNS     TNS    Hold WNS  Overflow DRC   Size
+===== ================================ ========= ============ ======= ====== ========= ======== ===== =========================
+R01   first synthesis, five columns    1fde77f   synthesis    --      --     --        --       --    47,166 cells
+R02   first placement, four columns    1808a64   placement    0.00    0.00   -0.60 (1) 37,925   --    52.7% utilization
+===== ================================ ========= ============ ======= ====== ========= ======== ===== =========================
+
+(1) Before the clock tree, with ideal clocks; left to hold repair after it.
