@@ -11,6 +11,7 @@ Run   What                             RTL       Stage        WNS     TNS    Hol
 ===== ================================ ========= ============ ======= ====== ========= ======== ===== =========================
 R01   first synthesis, five columns    1fde77f   synthesis    --      --     --        --       --    47,166 cells
 R02   first placement, four columns    1808a64   placement    0.00    0.00   -0.60 (1) 37,925   --    52.7% utilization
+R03   smaller resampler, normalizer    d27f708   synthesis    --      --     --        --       --    32,401 cells (29,863 logic)
 ===== ================================ ========= ============ ======= ====== ========= ======== ===== =========================
 
 (1) Before the clock tree, with ideal clocks; left to hold repair after it.
