@@ -10,6 +10,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] sram_reads.tcl]
 set out [open $::env(CLOCK_REPORT) a]
 
 proc latency {pin} {
@@ -45,33 +46,6 @@ proc behind_gate {inst} {
   return 0
 }
 
-# Registers that a macro's outputs reach through buffers alone.
-proc read_registers {inst} {
-  set found {}
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set load [$iterm getInst]
-      set master [[$load getMaster] getName]
-      if {[$load findITerm CLK] ne "NULL"} {
-        dict set found [$load getName] 1
-      } elseif {[string match sg13g2_buf* $master]} {
-        lappend nets [[$load findITerm X] getNet]
-      }
-    }
-  }
-  return [dict keys $found]
-}
-
 # REGISTERS
 puts $out "corner $corner"
 puts $out [format "%-6s %-12s %6s %8s %8s %8s %8s" clock group count min mean max spread]
@@ -105,7 +79,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set clock_pin [latency $name/A_CLK]
   set values {}
-  foreach register [read_registers $inst] {
+  foreach register [sram_read_registers $inst] {
     lappend values [latency $register/CLK]
   }
   if {![llength $values]} {
