@@ -13,7 +13,7 @@ ROW_HEIGHT = 3.78
 MARGIN_X = 21 * SITE_WIDTH
 MARGIN_Y = 3 * ROW_HEIGHT
 HALO = 40.0
-CHANNEL = 80.0
+CHANNEL = 100.0
 WEST_CHANNEL = 80.0
 KEEP_OUT = 200.0
 MOUTH_DEPTH = 40.0
@@ -201,8 +201,9 @@ def main():
     core_width = core_right - core_left
 
     # COLUMNS
-    # A channel on the west edge as wide as the central one carries wires between the two bands there. With the left
-    # column flush to the core, global routing crowded them over the left macros.
+    # A channel on the west edge carries wires between the two bands there. With the left column flush to the core,
+    # global routing crowded them over the left macros. The central channel is wider, since it also takes the wires
+    # that turn round the inner corners of the scale 2 banks into band B.
     left_x = core_left + WEST_CHANNEL
     right_x = snap_up(left_x + macro_width + CHANNEL, SITE_WIDTH, core_left)
     channel = (left_x + macro_width, right_x)
