@@ -40,6 +40,14 @@ help:
 	@echo "early                early sign-off of the placed DEF"
 	@echo "eqcheck              equivalence of the placed netlist and the RTL"
 	@echo "scan-sim             scan shift simulation through every chain of $(SCAN_NETLIST)"
+	@echo "scan-sim-bad         the scan shift simulation on a copy with one link cut, which must fail"
+	@echo "cts                  clock trees and the repair after them"
+	@echo "report-cts           insertion delay and spread of the clock trees at both corners"
+	@echo "global-route         global route with repair and antenna diodes"
+	@echo "route                detailed route and fill cells"
+	@echo "finish               final reports and GDS, exported to $(ROUTED).def and .v"
+	@echo "image-routed         picture of the routed design in $(ROUTED_IMAGE)"
+	@echo "report-route         slack of the routed design in both modes at both corners, from its extraction"
 	@echo "ci-flow              synthesis through global placement, then the checks and equivalence"
 
 synth: $(SYNTH_DIR)/hog.v
@@ -180,7 +188,8 @@ ROUTED_DB := $(RESULTS)/5_route.odb
 
 .PHONY: cts global-route route report-cts
 
-$(FLOW_DIR)/hooks.stamp: flow/cts_repair.tcl
+$(FLOW_DIR)/hooks.stamp: flow/cts_repair.tcl flow/place_padding.tcl flow/sram_reads.tcl flow/pdn.tcl flow/rows.tcl \
+  flow/fastroute.tcl
 
 cts: floorplan
 	$(ORFS) $(ORFS_KEEP) cts
@@ -205,3 +214,31 @@ report-cts:
 
 xcheck:
 	python3 scripts/xcheck
+
+# FINAL LAYOUT
+ROUTED := $(FLOW_DIR)/hog_routed
+ROUTED_IMAGE := runs/img/hog_routed.png
+
+.PHONY: finish image-routed report-route
+
+finish: floorplan
+	$(ORFS) $(ORFS_KEEP) finish
+	$(call export_layout,$(RESULTS)/6_final.odb,$(ROUTED))
+
+image-routed:
+	mkdir -p $(dir $(ROUTED_IMAGE))
+	IMAGE_DEF=$(ROUTED).def IMAGE_PNG=$(ROUTED_IMAGE) IMAGE_LEFS="$(LEFS)" IMAGE_WIDTH=460 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/image.tcl > $(FLOW_DIR)/image_routed.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/image_routed.log; exit 1; }
+	ls -l $(ROUTED_IMAGE)
+
+report-route:
+	rm -f $(FLOW_DIR)/route_timing.txt
+	for mode in func shift; do for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  REPORT_LIBS="$$libs" REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SDC=constraints/hog_$$mode.sdc \
+	    REPORT_SPEF=$(RESULTS)/6_final.spef REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_FILE=$(FLOW_DIR)/route_timing.txt \
+	    $(PNR_RUN) flow/report_route.tcl > $(FLOW_DIR)/route_timing_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/route_timing_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	cat $(FLOW_DIR)/route_timing.txt

@@ -19,6 +19,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
 
 # FLOORPLAN
 include $(HOG_FLOORPLAN)/floorplan.mk

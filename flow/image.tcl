@@ -18,5 +18,6 @@ foreach row [$block getRows] {
 }
 
 set die [$block getDieArea]
-set microns [expr {([$die xMax] - [$die xMin]) / double([$block getDbUnitsPerMicron]) / 520.0}]
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 520}]
+set microns [expr {([$die xMax] - [$die xMin]) / double([$block getDbUnitsPerMicron]) / double($width)}]
 save_image -resolution $microns $::env(IMAGE_PNG)
