@@ -46,8 +46,8 @@ export POST_GLOBAL_PLACE_TCL = $(HOG_ROOT)/flow/scan_stitch.tcl
 
 # CLOCK TREES
 # The Liberty fanout limit of 8 binds the clock nets too, so no leaf cluster is larger. The skew bound keeps the
-# tree builder from spending skew on data paths, which put the SRAMs' clocks up to 0.8 ns away from their read
-# registers. A bound of 0.15 ns balanced clk at 3.8 ns of insertion delay, and 0.3 ns at 1.9 ns.
+# tree builder from spending skew on data paths, which without it spread the clk registers over 0.8 ns. A bound of
+# 0.15 ns balanced clk at 3.8 ns of insertion delay, and 0.3 ns at 1.9 ns.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
