@@ -107,6 +107,8 @@ set total [llength $flops]
 set buffer_master [$db findMaster sg13g2_buf_2]
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
+set and_master [$db findMaster sg13g2_and2_1]
+set scan_enable_net [[$block findBTerm scan_en] getNet]
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $total / $chain_count}]
@@ -189,7 +191,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set launch $inst
   }
 
-  # scan output buffer in place of the tie cell
+  # scan output gate in place of the tie cell
+  # The chain's end reaches scan_out only while scan_en is high, so the port stays at 0 in functional mode as the
+  # interface document and the RTL have it.
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   foreach iterm [$out_net getITerms] {
     set driver [$iterm getInst]
@@ -198,10 +202,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     odb::dbInst_destroy $driver
   }
-  set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  [$out_buffer findITerm A] connect $previous
-  [$out_buffer findITerm X] connect $out_net
-  scan_place_near $out_buffer [lindex $order end 0]
+  set out_gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+  [$out_gate findITerm A] connect $previous
+  [$out_gate findITerm B] connect $scan_enable_net
+  [$out_gate findITerm X] connect $out_net
+  scan_place_near $out_gate [lindex $order end 0]
 
   set head [[lindex $order 0 0] getName]
   set end [[lindex $order end 0] getName]
