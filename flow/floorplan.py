@@ -17,6 +17,7 @@ CHANNEL = 100.0
 WEST_CHANNEL = 80.0
 KEEP_OUT = 200.0
 MOUTH_DEPTH = 40.0
+STACK_GAP = ROW_HEIGHT
 PIN_EDGE_GAP = 10.0
 WEST_PIN_LAYER = "Metal3"
 SOUTH_PIN_LAYER = "Metal2"
@@ -213,7 +214,7 @@ def main():
 
     # BANDS
     # Band A gets its units' share of the free height. Band B also has the room beside the weight SRAM.
-    free_height = (core_top - core_bottom) - 4 * macro_height
+    free_height = (core_top - core_bottom) - 4 * macro_height - STACK_GAP
     beside_weights = (core_width - macro_width) * macro_height / core_width
     band_a = band_a_area / cell_area * (free_height + beside_weights)
     least_band = 2 * HALO + 40.0
@@ -221,7 +222,9 @@ def main():
     top_row_y = snap_down(core_top - macro_height, ROW_HEIGHT, core_bottom)
     band_a_bottom = snap_down(top_row_y - band_a, ROW_HEIGHT, core_bottom)
     scale1_y = band_a_bottom - macro_height
-    scale2_y = scale1_y - macro_height
+    # The scale 1 and scale 2 rows stand a row apart. Abutted, the SRAMs' Metal2 shapes on their shared edge lie
+    # 0.05 um apart, which breaks M2.b.
+    scale2_y = scale1_y - macro_height - STACK_GAP
     weight_y = core_bottom
     band_b = (weight_y + macro_height, scale2_y)
 
