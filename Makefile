@@ -242,3 +242,22 @@ report-route:
 	    || { tail -n 20 $(FLOW_DIR)/route_timing_$${mode}_$$corner.log; exit 1; }; \
 	done; done
 	cat $(FLOW_DIR)/route_timing.txt
+
+.PHONY: rf-ports rf-ports-bad
+
+# per-port slack of the register file's read ports at both corners, on the routed layout and its extraction
+rf-ports:
+	rm -f $(FLOW_DIR)/rf_ports.txt
+	status=0; for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  REPORT_LIBS="$$libs" REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SDC=$(SDC_FUNC) REPORT_SPEF=$(RESULTS)/6_final.spef \
+	    REPORT_CORNER=$$corner REPORT_FILE=$(FLOW_DIR)/rf_ports.txt \
+	    $(PNR_RUN) flow/report_rf_ports.tcl > $(FLOW_DIR)/rf_ports_$$corner.log 2>&1 || status=1; \
+	done; cat $(FLOW_DIR)/rf_ports.txt; exit $$status
+
+rf-ports-bad:
+	rm -f $(BUILD)/rf_ports_bad.txt
+	! REPORT_LIBS="$(SLOW_LIBS)" REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SDC=tests/cases/rf_ports/tight.sdc REPORT_SPEF= \
+	  REPORT_CORNER=slow REPORT_FILE=$(BUILD)/rf_ports_bad.txt $(PNR_RUN) flow/report_rf_ports.tcl > $(BUILD)/rf_ports_bad.log 2>&1
+	cat $(BUILD)/rf_ports_bad.txt
+	grep -q '^FAIL slow  *port 0' $(BUILD)/rf_ports_bad.txt
