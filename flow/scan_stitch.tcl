@@ -203,10 +203,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     odb::dbInst_destroy $driver
   }
   set out_gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
   [$out_gate findITerm A] connect $previous
   [$out_gate findITerm B] connect $scan_enable_net
-  [$out_gate findITerm X] connect $out_net
+  [$out_gate findITerm X] connect $gated_net
   scan_place_near $out_gate [lindex $order end 0]
+
+  # The port gets a buffer of its own, as every switching port does.
+  set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$out_buffer findITerm A] connect $gated_net
+  [$out_buffer findITerm X] connect $out_net
+  scan_place_near $out_buffer [lindex $order end 0]
 
   set head [[lindex $order 0 0] getName]
   set end [[lindex $order end 0] getName]
