@@ -305,12 +305,13 @@ Size
 ~~~~
 
 The seven macros are 784.48 x 191.34 um each, 1,050,717 um2 together. The
-first synthesis at four columns gave 787,361 um2 of standard cells with every
-flop counted as a scan flop. At the starting utilization of 52% over cells and
-macros the core needs 3.53 mm2, and at 1.25:1 the die is 2,126.40 x
-1,704.78 um with a 10 um margin round the core. The die is fixed from the
-synthesized area by ``flow/floorplan.py``, so it follows the netlist until the
-outline is frozen.
+synthesis at four columns gives 29,863 logic cells and 623,620 um2 of standard
+cells with every flop counted as a scan flop. At the starting utilization of
+52% over cells and macros the core needs 3.22 mm2, and at 1.25:1 the die is
+2,030.88 x 1,625.40 um with a 10 um margin round the core. The die is fixed
+from the synthesized area by ``flow/floorplan.py``, so it follows the netlist
+until the outline is frozen. The first synthesis, at 787,361 um2 of cells,
+gave a die of 2,126.40 x 1,704.78 um.
 
 Floorplan
 ~~~~~~~~~
@@ -334,9 +335,9 @@ Every macro has its pins on one long edge and faces a logic band. The top row
 the scale-2 row faces band B from above and the weight SRAM faces it from
 below, so each bank's read register sits at its pins. The register file is in
 the middle of band B with the columns on both sides, and the weight broadcast
-runs up from the weight SRAM's pins. An 80 um channel on the west edge and
-one between the two macro columns carry wires between the bands; the east
-strip, 377 um wide, carries scale 2's read data up and its write data,
+runs up from the weight SRAM's pins. An 80 um channel on the west edge and a
+100 um one between the two macro columns carry wires between the bands; the east
+strip carries scale 2's read data up and its write data,
 addresses and the normalizer's lanes down. Macro halos are 40 um, and soft
 blockages keep the channel mouths open. The north-east keep-out is 200 x
 200 um with a hard placement blockage and a routing blockage on every layer
@@ -355,7 +356,9 @@ clock to output is 6.42 to 6.66 ns, 6.99 ns with the 5% late derate, against
 8.08 ns left of the 8.333 ns period after the 0.25 ns setup uncertainty. The
 scan flop's setup leaves about 0.8 ns for the wire and for clock skew, so each
 bank's read register is placed at its pins and the macros are clocked no later
-than their read registers (the tree puts each SRAM 5 to 240 ps ahead).
+than their read registers (the tree puts each SRAM 46 to 272 ps ahead on
+the layout of run R04; a SRAM that the tree clocks late is moved up one level
+of the tree).
 
 The register file's read (address register, 160-to-1 multiplexer, data
 register) and each column's accumulate are single-cycle paths. The operand
@@ -367,7 +370,13 @@ budget and the 5.5 ns input budget leave at least 4.5 ns of the 10 ns
 Power grid
 ~~~~~~~~~~
 
-Metal1 rails under the cells, Metal5 straps across the cells and the macros
-(joining the SRAMs' Metal4 supply pins VDD!, VDDARRAY! and VSS!), and
-TopMetal1 and TopMetal2 above. The supply pins are on TopMetal2, and only
-TopMetal2 crosses the keep-out. The limit is a static drop of 3% per rail.
+Metal1 rails under the cells reach TopMetal1 and TopMetal2 straps (6 um wide
+at a 40 um pitch) through via stacks of at most two columns. Metal5 straps at
+a 20 um pitch run only over the SRAMs, where they join the macros' Metal4
+supply pins (VDD!, VDDARRAY! and VSS!) and reach TopMetal1. We dropped the
+Metal5 straps over the cells that the plan had: their via rows along the rails
+left Metal2 to Metal4 only vertical passages every 52.92 um, and global routing
+overflowed by 44,171 tracks (180 without them). The supply pins are on
+TopMetal2, and only TopMetal2 crosses the keep-out. The limit is a static drop
+of 3% per rail; the sign-off command measured 0.17% on VDD and 0.16% on VSS
+(run R04).

@@ -12,6 +12,8 @@ Run   What                             RTL       Stage        WNS     TNS    Hol
 R01   first synthesis, five columns    1fde77f   synthesis    --      --     --        --       --    47,166 cells
 R02   first placement, four columns    1808a64   placement    0.00    0.00   -0.60 (1) 37,925   --    52.7% utilization
 R03   smaller resampler, normalizer    d27f708   synthesis    --      --     --        --       --    32,401 cells (29,863 logic)
+R04   routed, full sign-off            8c986b2   GDS          +0.541  0.00   +0.026    0        open  54% utilization, 35.4 mW
+R04b  scan_out buffered                8c986b2   GDS          +0.112  0.00   -0.006    0        --    electrical passes
 ===== ================================ ========= ============ ======= ====== ========= ======== ===== =========================
 
 (1) Before the clock tree, with ideal clocks; left to hold repair after it.
