@@ -49,6 +49,7 @@ help:
 	@echo "image-routed         picture of the routed design in $(ROUTED_IMAGE)"
 	@echo "report-route         slack of the routed design in both modes at both corners, from its extraction"
 	@echo "ci-flow              synthesis through global placement, then the checks and equivalence"
+	@echo "signoff              the block to GDS, the project's own checks, then the sign-off command"
 
 synth: $(SYNTH_DIR)/hog.v
 
@@ -261,3 +262,11 @@ rf-ports-bad:
 	  REPORT_CORNER=slow REPORT_FILE=$(BUILD)/rf_ports_bad.txt $(PNR_RUN) flow/report_rf_ports.tcl > $(BUILD)/rf_ports_bad.log 2>&1
 	cat $(BUILD)/rf_ports_bad.txt
 	grep -q '^FAIL slow  *port 0' $(BUILD)/rf_ports_bad.txt
+
+.PHONY: signoff
+
+# the whole block from the RTL to GDS, the project's own checks on it, then the sign-off command
+signoff: finish
+	$(MAKE) --no-print-directory check-floorplan-bad gate-share gate-share-bad xcheck
+	$(MAKE) --no-print-directory rf-ports rf-ports-bad report-cts scan-sim scan-sim-bad SCAN_NETLIST=$(ROUTED).v
+	signoff run signoff/hog.toml
