@@ -145,7 +145,7 @@ model-check:
 	python3 model/refill_model.py
 
 bench:
-	signoff run signoff/hog.toml --only lock,design,bench,mutants
+	signoff run signoff/hog.toml --only lock,design,bench,coverage,mutants
 
 test: model-check bench xcheck ci-flow gate-share gate-share-bad
 

@@ -44,12 +44,13 @@ the full-size RTL at four columns, the self-checking testbench (nine runs,
 about 40 s), mutants and coverage, the four-state check of the control
 outputs, constraints for both modes, and the flow from synthesis to GDS with
 scan chains, clock trees and routing. CI (`make test`) holds the model, bench,
-mutants, four-state check and the flow through global placement with its
+coverage, mutants, four-state check and the flow through global placement with its
 equivalence, early sign-off and floorplan checks; a clean run took 15 minutes.
 
 Open: the 6 ps hold miss into an SRAM data pin after routing (a post-route
 hold ECO is not written yet), the kit's DRC deck on the final layout, the
-sign-off record (`runs/signoff.csv`), and the RTL freeze. The block is flat,
+and the sign-off record (`runs/signoff.csv`). The RTL is frozen at `8c986b2`
+(`runs/rtl_freeze.rst`). The block is flat,
 so the check of flat timing across a hierarchy does not apply.
 
 ## Use
