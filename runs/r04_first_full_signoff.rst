@@ -96,6 +96,7 @@ Excerpt of the run's report::
   PASS  corners      12 of 12 items passed, 449 s
   PASS  macros       7 of 7 items passed, 457 s
   PASS  constrained  19 of 19 items passed, 642 s
+  PASS  clocks       16 of 16 items passed, 644 s
   PASS  exceptions   3 of 3 items passed, 646 s
   PASS  sdc          21 of 21 items passed, 647 s
   PASS  routing      5 of 5 items passed, 728 s

@@ -45,7 +45,8 @@ about 40 s), mutants and coverage, the four-state check of the control
 outputs, constraints for both modes, and the flow from synthesis to GDS with
 scan chains, clock trees and routing. CI (`make test`) holds the model, bench,
 coverage, mutants, four-state check and the flow through global placement with its
-equivalence, early sign-off and floorplan checks; a clean run took 15 minutes.
+equivalence, early sign-off and floorplan checks; a run from a clean clone took
+9 minutes.
 
 Open: the 6 ps hold miss into an SRAM data pin after routing (a post-route
 hold ECO is not written yet), the kit's DRC deck on the final layout, the
