@@ -16,14 +16,14 @@ SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
 RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/hog/base
-EQ_DIR := $(BUILD)/eqcheck
+EQ_DIR := $(BUILD)/equivalence
 GLOBAL_PLACED := $(FLOW_DIR)/hog_global_placed
 PLACED := $(FLOW_DIR)/hog_placed
 IMAGE := runs/img/hog_placed.png
 
 include tools/tools.mk
 
-.PHONY: help synth floorplan global-place place report-place image early eqcheck check-design check-design-bad \
+.PHONY: help synth floorplan global-place place report-place image early equivalence check-design check-design-bad \
   check-floorplan check-floorplan-bad ci-flow
 
 help:
@@ -38,7 +38,7 @@ help:
 	@echo "check-floorplan      utilization, keep-out, pin sides, macro orientation and layers of the placement"
 	@echo "check-floorplan-bad  the floorplan check on a broken layout, which must fail"
 	@echo "early                early sign-off of the placed DEF"
-	@echo "eqcheck              equivalence of the placed netlist and the RTL"
+	@echo "equivalence          equivalence of the placed netlist and the RTL"
 	@echo "scan-sim             scan shift simulation through every chain of $(SCAN_NETLIST)"
 	@echo "scan-sim-bad         the scan shift simulation on a copy with one link cut, which must fail"
 	@echo "cts                  clock trees and the repair after them"
@@ -124,7 +124,7 @@ check-floorplan-bad:
 early:
 	signoff run signoff/hog.toml --early $(PLACED).def
 
-eqcheck:
+equivalence:
 	$(call equivalence,$(PLACED).v)
 
 ci-flow: synth global-place
