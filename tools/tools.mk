@@ -39,6 +39,16 @@ REPORT_ODB=$(1) REPORT_SDC=$(1:.odb=.sdc) REPORT_DIR=$(2) SLOW_LIBS="$(SLOW_LIBS
   $(PNR_RUN) flow/report_place.tcl > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
 endef
 
+# ROUTED REPAIR
+# routed database, repaired database
+define routed_repair
+ECO_ODB=$(1) ECO_OUT=$(2) ECO_SDC=$(SDC_FUNC) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="$(FILL_CELLS)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(PNR_RUN) tools/routed_repair.tcl > $(2).log 2>&1 \
+  || { tail -n 30 $(2).log; exit 1; }
+grep -h '^before\|^after\|RCX-09' $(2).log
+endef
+
 # EQUIVALENCE
 # The RTL ties scan_out low and the layout drives it from the chains, so both sides drop that output.
 # The checker refuses paths through links and inputs in its working folder, so it runs in the real folder with the
