@@ -4,7 +4,7 @@ SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef
-THREADS := 4
+THREADS := 8
 .DEFAULT_GOAL := help
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -45,7 +45,8 @@ help:
 	@echo "report-cts           insertion delay and spread of the clock trees at both corners"
 	@echo "global-route         global route with repair and antenna diodes"
 	@echo "route                detailed route and fill cells"
-	@echo "finish               final reports and GDS, exported to $(ROUTED).def and .v"
+	@echo "finish               final reports and GDS of the routed layout"
+	@echo "eco                  hold repair on the routed layout's extraction, GDS, exported to $(ROUTED).def and .v"
 	@echo "image-routed         picture of the routed design in $(ROUTED_IMAGE)"
 	@echo "report-route         slack of the routed design in both modes at both corners, from its extraction"
 	@echo "ci-flow              synthesis through global placement, then the checks and equivalence"
@@ -187,7 +188,7 @@ CTS_DB := $(RESULTS)/4_cts.odb
 GRT_DB := $(RESULTS)/5_1_grt.odb
 ROUTED_DB := $(RESULTS)/5_route.odb
 
-.PHONY: cts global-route route report-cts
+.PHONY: cts global-route route report-cts report-cts-bad
 
 $(FLOW_DIR)/hooks.stamp: flow/cts_repair.tcl flow/place_padding.tcl flow/sram_reads.tcl flow/pdn.tcl flow/rows.tcl \
   flow/fastroute.tcl
@@ -201,15 +202,24 @@ global-route: floorplan
 route: floorplan
 	$(ORFS) $(ORFS_KEEP) route
 
+# insertion delay, skew, clock net fanout and SRAM clock lead on the final layout and its extraction, one corner a session
 report-cts:
 	rm -f $(FLOW_DIR)/clock_tree.rpt
-	for corner in slow fast; do \
+	status=0; for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
-	  CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_ODB=$(CTS_DB) CLOCK_SDC=$(SDC_FUNC) \
-	    CLOCK_REPORT=$(FLOW_DIR)/clock_tree.rpt PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) flow/clock_report.tcl \
-	    > $(FLOW_DIR)/clock_tree_$$corner.log 2>&1 || { tail -n 20 $(FLOW_DIR)/clock_tree_$$corner.log; exit 1; }; \
-	done
-	cat $(FLOW_DIR)/clock_tree.rpt
+	  CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_ODB=$(FINAL)/6_final.odb CLOCK_SPEF=$(FINAL)/6_final.spef \
+	    CLOCK_SDC=$(SDC_FUNC) CLOCK_REPORT=$(FLOW_DIR)/clock_tree.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_RUN) flow/clock_report.tcl > $(FLOW_DIR)/clock_tree_$$corner.log 2>&1 || status=1; \
+	done; cat $(FLOW_DIR)/clock_tree.rpt; exit $$status
+
+# the placement before the tree has one clock net for every register, so the fanout limit must fail
+report-cts-bad:
+	rm -f $(BUILD)/clock_tree_bad.rpt
+	! CLOCK_CORNER=slow CLOCK_LIBS="$(SLOW_LIBS)" CLOCK_ODB=$(RESULTS)/3_place.odb CLOCK_SPEF= CLOCK_SDC=$(SDC_FUNC) \
+	  CLOCK_REPORT=$(BUILD)/clock_tree_bad.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_RUN) flow/clock_report.tcl > $(BUILD)/clock_tree_bad.log 2>&1
+	grep '^FAIL' $(BUILD)/clock_tree_bad.rpt | head -n 5
+	grep -q '^FAIL clock net clk drives' $(BUILD)/clock_tree_bad.rpt
 
 .PHONY: xcheck
 
@@ -224,7 +234,28 @@ ROUTED_IMAGE := runs/img/hog_routed.png
 
 finish: floorplan
 	$(ORFS) $(ORFS_KEEP) finish
-	$(call export_layout,$(RESULTS)/6_final.odb,$(ROUTED))
+
+# ROUTED REPAIR
+# Hold into the SRAM data pins erodes in detailed routing, so it is repaired once more on the extracted wires of the
+# routed layout, with the changes routed and filled again. The result is the flow's variant eco.
+FINAL := $(FLOW_DIR)/results/ihp-sg13g2/hog/eco
+ECO_HOLD_MARGIN := 0.05
+ECO_SETUP_MARGIN := 0.3
+FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
+
+.PHONY: eco
+
+eco: finish
+	$(MAKE) --no-print-directory $(FINAL)/6_final.gds
+	$(call export_layout,$(FINAL)/6_final.odb,$(ROUTED))
+
+$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb tools/routed_repair.tcl
+	rm -rf $(FINAL)
+	mkdir -p $(FINAL)
+	$(call routed_repair,$<,$(FINAL)/6_1_fill.odb)
+	cp $(<:.odb=.sdc) $(FINAL)/6_1_fill.sdc
+	cp $(<:.odb=.sdc) $(FINAL)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 image-routed:
 	mkdir -p $(dir $(ROUTED_IMAGE))
@@ -237,8 +268,8 @@ report-route:
 	rm -f $(FLOW_DIR)/route_timing.txt
 	for mode in func shift; do for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
-	  REPORT_LIBS="$$libs" REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SDC=constraints/hog_$$mode.sdc \
-	    REPORT_SPEF=$(RESULTS)/6_final.spef REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_FILE=$(FLOW_DIR)/route_timing.txt \
+	  REPORT_LIBS="$$libs" REPORT_ODB=$(FINAL)/6_final.odb REPORT_SDC=constraints/hog_$$mode.sdc \
+	    REPORT_SPEF=$(FINAL)/6_final.spef REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_FILE=$(FLOW_DIR)/route_timing.txt \
 	    $(PNR_RUN) flow/report_route.tcl > $(FLOW_DIR)/route_timing_$${mode}_$$corner.log 2>&1 \
 	    || { tail -n 20 $(FLOW_DIR)/route_timing_$${mode}_$$corner.log; exit 1; }; \
 	done; done
@@ -251,14 +282,14 @@ rf-ports:
 	rm -f $(FLOW_DIR)/rf_ports.txt
 	status=0; for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
-	  REPORT_LIBS="$$libs" REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SDC=$(SDC_FUNC) REPORT_SPEF=$(RESULTS)/6_final.spef \
+	  REPORT_LIBS="$$libs" REPORT_ODB=$(FINAL)/6_final.odb REPORT_SDC=$(SDC_FUNC) REPORT_SPEF=$(FINAL)/6_final.spef \
 	    REPORT_CORNER=$$corner REPORT_FILE=$(FLOW_DIR)/rf_ports.txt \
 	    $(PNR_RUN) flow/report_rf_ports.tcl > $(FLOW_DIR)/rf_ports_$$corner.log 2>&1 || status=1; \
 	done; cat $(FLOW_DIR)/rf_ports.txt; exit $$status
 
 rf-ports-bad:
 	rm -f $(BUILD)/rf_ports_bad.txt
-	! REPORT_LIBS="$(SLOW_LIBS)" REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SDC=tests/cases/rf_ports/tight.sdc REPORT_SPEF= \
+	! REPORT_LIBS="$(SLOW_LIBS)" REPORT_ODB=$(FINAL)/6_final.odb REPORT_SDC=tests/cases/rf_ports/tight.sdc REPORT_SPEF= \
 	  REPORT_CORNER=slow REPORT_FILE=$(BUILD)/rf_ports_bad.txt $(PNR_RUN) flow/report_rf_ports.tcl > $(BUILD)/rf_ports_bad.log 2>&1
 	cat $(BUILD)/rf_ports_bad.txt
 	grep -q '^FAIL slow  *port 0' $(BUILD)/rf_ports_bad.txt
@@ -266,7 +297,7 @@ rf-ports-bad:
 .PHONY: signoff
 
 # the whole block from the RTL to GDS, the project's own checks on it, then the sign-off command
-signoff: finish
+signoff: eco
 	$(MAKE) --no-print-directory check-floorplan-bad gate-share gate-share-bad xcheck
-	$(MAKE) --no-print-directory rf-ports rf-ports-bad report-cts scan-sim scan-sim-bad SCAN_NETLIST=$(ROUTED).v
+	$(MAKE) --no-print-directory rf-ports rf-ports-bad report-cts report-cts-bad scan-sim scan-sim-bad SCAN_NETLIST=$(ROUTED).v
 	signoff run signoff/hog.toml

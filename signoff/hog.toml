@@ -2,7 +2,7 @@ include = "signoff/hog.limits.toml"
 design = "design.json"
 
 [vars]
-layout = "build/flow/results/ihp-sg13g2/hog/base"
+layout = "build/flow/results/ihp-sg13g2/hog/eco"
 synth = "build/synth"
 
 [files]
