@@ -48,6 +48,8 @@ help:
 	@echo "finish               final reports and GDS, exported to $(ROUTED).def and .v"
 	@echo "image-routed         picture of the routed design in $(ROUTED_IMAGE)"
 	@echo "report-route         slack of the routed design in both modes at both corners, from its extraction"
+	@echo "handoff              GDS, LEF, Liberty at both corners, netlist, DEF, SPEF and SDC of HANDOFF_LAYOUT in $(HANDOFF_DIR)"
+	@echo "check-handoff        pins, directions and corners of the hand-off views"
 	@echo "ci-flow              synthesis through global placement, then the checks and equivalence"
 	@echo "signoff              the block to GDS, the project's own checks, then the sign-off command"
 
@@ -270,3 +272,41 @@ signoff: finish
 	$(MAKE) --no-print-directory check-floorplan-bad gate-share gate-share-bad xcheck
 	$(MAKE) --no-print-directory rf-ports rf-ports-bad report-cts scan-sim scan-sim-bad SCAN_NETLIST=$(ROUTED).v
 	signoff run signoff/hog.toml
+
+# HAND-OFF VIEWS
+HANDOFF_LAYOUT ?= $(RESULTS)
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_RUN := $(BUILD)/handoff_run
+
+.PHONY: handoff check-handoff
+
+# The timing models are written one corner a session, because with both corners loaded the fast model kept the slow
+# minimum period of each clock. They are written from a copy of the SDC without set_driving_cell, so that the level
+# above adds its own driver to the arcs and not the block's assumed one as well.
+handoff:
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_RUN)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_RUN)
+	cp $(HANDOFF_LAYOUT)/6_final.gds $(HANDOFF_DIR)/hog.gds
+	cp $(HANDOFF_LAYOUT)/6_final.spef $(HANDOFF_DIR)/hog.spef
+	cp $(SDC_FUNC) $(HANDOFF_DIR)/hog_func.sdc
+	cp $(SDC_SHIFT) $(HANDOFF_DIR)/hog_shift.sdc
+	sed '/^[[:space:]]*set_driving_cell/d' $(SDC_FUNC) > $(HANDOFF_RUN)/views.sdc
+	! grep -q set_driving_cell $(HANDOFF_RUN)/views.sdc
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; physical=1; else libs="$(FAST_LIBS)"; physical=0; fi; \
+	  VIEW_LIBS="$$libs" VIEW_CORNER=$$corner VIEW_PHYSICAL=$$physical VIEW_ODB=$(HANDOFF_LAYOUT)/6_final.odb \
+	    VIEW_SDC=$(HANDOFF_RUN)/views.sdc VIEW_SPEF=$(HANDOFF_LAYOUT)/6_final.spef VIEW_DIR=$(HANDOFF_DIR) \
+	    $(PNR_RUN) flow/handoff_views.tcl > $(HANDOFF_RUN)/views_$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_RUN)/views_$$corner.log; exit 1; }; \
+	done
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  REPORT_LIBS="$$libs" REPORT_ODB=$(HANDOFF_LAYOUT)/6_final.odb REPORT_SDC=$(SDC_FUNC) \
+	    REPORT_SPEF=$(HANDOFF_LAYOUT)/6_final.spef REPORT_CORNER=$$corner REPORT_FILE=$(HANDOFF_DIR)/rf_ports.txt \
+	    $(PNR_RUN) flow/report_rf_ports.tcl > $(HANDOFF_RUN)/rf_ports_$$corner.log 2>&1 \
+	    || echo "read port report at $$corner ended with an error, see $(HANDOFF_RUN)/rf_ports_$$corner.log"; \
+	done
+	$(MAKE) --no-print-directory check-handoff
+
+check-handoff:
+	python3 scripts/check_handoff.py $(HANDOFF_DIR)
