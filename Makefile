@@ -50,6 +50,7 @@ help:
 	@echo "report-route         slack of the routed design in both modes at both corners, from its extraction"
 	@echo "handoff              GDS, LEF, Liberty at both corners, netlist, DEF, SPEF and SDC of HANDOFF_LAYOUT in $(HANDOFF_DIR)"
 	@echo "check-handoff        pins, directions and corners of the hand-off views"
+	@echo "check-handoff-bad    the hand-off check on broken copies of the views, which must fail"
 	@echo "ci-flow              synthesis through global placement, then the checks and equivalence"
 	@echo "signoff              the block to GDS, the project's own checks, then the sign-off command"
 
@@ -278,7 +279,7 @@ HANDOFF_LAYOUT ?= $(RESULTS)
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_RUN := $(BUILD)/handoff_run
 
-.PHONY: handoff check-handoff
+.PHONY: handoff check-handoff check-handoff-bad
 
 # The timing models are written one corner a session, because with both corners loaded the fast model kept the slow
 # minimum period of each clock. They are written from a copy of the SDC without set_driving_cell, so that the level
@@ -310,3 +311,26 @@ handoff:
 
 check-handoff:
 	python3 scripts/check_handoff.py $(HANDOFF_DIR)
+
+# Two broken copies must fail. The first takes the slow model as its fast one and turns det_valid into an input in its
+# LEF. The second takes a fast model written in a session with both corners loaded.
+check-handoff-bad:
+	rm -rf $(BUILD)/handoff_bad $(BUILD)/handoff_bad_session
+	mkdir -p $(BUILD)/handoff_bad $(BUILD)/handoff_bad_session
+	ln -s $(abspath $(HANDOFF_DIR))/* $(BUILD)/handoff_bad/
+	ln -s $(abspath $(HANDOFF_DIR))/* $(BUILD)/handoff_bad_session/
+	rm $(BUILD)/handoff_bad/hog_fast.lib $(BUILD)/handoff_bad/hog.lef $(BUILD)/handoff_bad_session/hog_fast.lib
+	cp $(HANDOFF_DIR)/hog_slow.lib $(BUILD)/handoff_bad/hog_fast.lib
+	sed '/PIN det_valid$$/,/END det_valid$$/s/DIRECTION OUTPUT/DIRECTION INPUT/' $(HANDOFF_DIR)/hog.lef \
+	  > $(BUILD)/handoff_bad/hog.lef
+	! python3 scripts/check_handoff.py $(BUILD)/handoff_bad > $(BUILD)/handoff_bad.log
+	cat $(BUILD)/handoff_bad.log
+	grep -q '^FAIL clock-to-output: worst late' $(BUILD)/handoff_bad.log
+	grep -q '^FAIL direction of det_valid: output in hog.v, input in hog.lef' $(BUILD)/handoff_bad.log
+	VIEW_SLOW_LIBS="$(SLOW_LIBS)" VIEW_FAST_LIBS="$(FAST_LIBS)" VIEW_ODB=$(HANDOFF_LAYOUT)/6_final.odb \
+	  VIEW_SDC=$(HANDOFF_RUN)/views.sdc VIEW_SPEF=$(HANDOFF_LAYOUT)/6_final.spef \
+	  VIEW_LIB=$(BUILD)/handoff_bad_session/hog_fast.lib $(PNR_RUN) tests/cases/handoff/both_corners.tcl \
+	  > $(BUILD)/handoff_bad_session.log 2>&1 || { tail -n 20 $(BUILD)/handoff_bad_session.log; exit 1; }
+	! python3 scripts/check_handoff.py $(BUILD)/handoff_bad_session > $(BUILD)/handoff_bad_session.check.log
+	cat $(BUILD)/handoff_bad_session.check.log
+	grep -q '^FAIL minimum period of clk' $(BUILD)/handoff_bad_session.check.log
