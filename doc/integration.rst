@@ -50,3 +50,74 @@ Physical
 - The 200 x 200 um north-east corner is kept free for the SoC's process
   monitor: no cells and no routing except the TopMetal2 grid.
 - Supply pins are on TopMetal2. Signals use Metal1 to Metal5.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of one routed layout into ``build/handoff``
+and checks them. The layout is the flow's own result unless
+``HANDOFF_LAYOUT`` names the results folder of another run.
+
+================= ==================================== ==========================================
+File              Content                              Made by
+================= ==================================== ==========================================
+``hog.gds``       full layout, SRAMs merged            copy of the flow's final GDS
+``hog.lef``       abstract with pins and obstructions  written from the routed database
+``hog_slow.lib``  timing model at 1.08 V and 125 C     written from the routed database and SPEF
+``hog_fast.lib``  timing model at 1.32 V and -40 C     written from the routed database and SPEF
+``hog.v``         routed netlist                       written from the routed database, without
+                                                       fill cells and antenna diodes
+``hog.def``       routed layout                        written from the routed database
+``hog.spef``      parasitics                           copy of the flow's extraction
+``hog_func.sdc``  functional constraints               copy of ``constraints/hog_func.sdc``
+``hog_shift.sdc`` scan shift constraints               copy of ``constraints/hog_shift.sdc``
+``rf_ports.txt``  setup and hold slack of each read    ``flow/report_rf_ports.tcl`` at both
+                  port of the register file            corners on the routed database and SPEF
+================= ==================================== ==========================================
+
+The LEF blocks every layer from Metal1 to TopMetal2 over the whole block,
+because cells and signal wires fill Metal1 to Metal5 and the grid covers
+TopMetal1 and TopMetal2. Only the pins are open. Signal pins are on Metal2 and
+Metal3 with their antenna areas, and ``VDD`` and ``VSS`` are on TopMetal2.
+Note that the north-east keep-out is blocked as well, on every layer.
+
+The timing models describe functional mode. Each corner is written in a
+session of its own with only that corner's Liberty files loaded:
+
+- slow: ``sg13g2_stdcell_slow_1p08V_125C`` and the SRAM's
+  ``slow_1p08V_125C`` view
+- fast: ``sg13g2_stdcell_fast_1p32V_m40C`` and the SRAM's ``fast_1p32V_m55C``
+  view, which is the only fast view of the SRAM in the PDK
+
+The models are written from the functional SDC without its
+``set_driving_cell`` line, with propagated clocks and the routed extraction.
+Note the following when the block is timed from them:
+
+- The model leaves out exceptions that end at a pin. ``rst_n`` therefore
+  carries setup and hold checks against ``clk``, and ``hresetn`` against
+  ``clk`` besides ``hclk``. The block's own constraints replace the checks
+  against ``clk`` with an 8 ns bound from the port and no hold check, because
+  these paths end in reset synchronizers. Only the checks of ``hresetn``
+  against ``hclk`` hold.
+- ``scan_en`` and ``test_mode`` are held at 0 in this mode and have no arcs,
+  and ``scan_out`` is constant. Shift mode is timed from the netlist and
+  ``hog_shift.sdc``.
+- Both SDC files source the sign-off helper ``/opt/signoff/sdc.tcl``, which
+  places the port budgets at the mean clock arrival of the port registers.
+
+``make check-handoff`` runs at the end of ``make handoff`` and fails unless:
+
+- every file above exists and is not empty, the GDS starts with a GDS header,
+  and the DEF and SPEF name the design ``hog``
+- the LEF, both timing models and the netlist have the same signal pins with
+  the same directions, and the LEF and the models have the same supply pins
+- each model is characterized at the voltage and temperature of its corner
+- the largest late and the smallest early clock-to-output of the ``clk``
+  outputs, and the minimum period of each clock, are smaller in the fast model
+  than in the slow one
+- the read port report holds the same ports at both corners
+
+A fast model written with both corners loaded in one session kept the slow
+minimum period of each clock, and a fast model that carries slow delays hides
+hold misses at the level above. ``make check-handoff-bad`` shows the check
+failing on both cases.
