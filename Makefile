@@ -305,9 +305,10 @@ handoff:
 	  REPORT_LIBS="$$libs" REPORT_ODB=$(HANDOFF_LAYOUT)/6_final.odb REPORT_SDC=$(SDC_FUNC) \
 	    REPORT_SPEF=$(HANDOFF_LAYOUT)/6_final.spef REPORT_CORNER=$$corner REPORT_FILE=$(HANDOFF_DIR)/rf_ports.txt \
 	    $(PNR_RUN) flow/report_rf_ports.tcl > $(HANDOFF_RUN)/rf_ports_$$corner.log 2>&1 \
-	    || echo "read port report at $$corner ended with an error, see $(HANDOFF_RUN)/rf_ports_$$corner.log"; \
+	    || echo "read port report at $$corner: a negative slack or an error, see $(HANDOFF_RUN)/rf_ports_$$corner.log"; \
 	done
 	$(MAKE) --no-print-directory check-handoff
+	cat $(HANDOFF_DIR)/rf_ports.txt
 
 check-handoff:
 	python3 scripts/check_handoff.py $(HANDOFF_DIR)
