@@ -49,6 +49,9 @@ help:
 	@echo "eco                  hold repair on the routed layout's extraction, GDS, exported to $(ROUTED).def and .v"
 	@echo "image-routed         picture of the routed design in $(ROUTED_IMAGE)"
 	@echo "report-route         slack of the routed design in both modes at both corners, from its extraction"
+	@echo "handoff              GDS, LEF, Liberty at both corners, netlist, DEF, SPEF and SDC of HANDOFF_LAYOUT in $(HANDOFF_DIR)"
+	@echo "check-handoff        pins, directions and corners of the hand-off views"
+	@echo "check-handoff-bad    the hand-off check on broken copies of the views, which must fail"
 	@echo "ci-flow              synthesis through global placement, then the checks and equivalence"
 	@echo "signoff              the block to GDS, the project's own checks, then the sign-off command"
 
@@ -301,3 +304,65 @@ signoff: eco
 	$(MAKE) --no-print-directory check-floorplan-bad gate-share gate-share-bad xcheck
 	$(MAKE) --no-print-directory rf-ports rf-ports-bad report-cts report-cts-bad scan-sim scan-sim-bad SCAN_NETLIST=$(ROUTED).v
 	signoff run signoff/hog.toml
+
+# HAND-OFF VIEWS
+HANDOFF_LAYOUT ?= $(RESULTS)
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_RUN := $(BUILD)/handoff_run
+
+.PHONY: handoff check-handoff check-handoff-bad
+
+# The timing models are written one corner a session, because with both corners loaded the fast model kept the slow
+# minimum period of each clock. They are written from a copy of the SDC without set_driving_cell, so that the level
+# above adds its own driver to the arcs and not the block's assumed one as well.
+handoff:
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_RUN)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_RUN)
+	cp $(HANDOFF_LAYOUT)/6_final.gds $(HANDOFF_DIR)/hog.gds
+	cp $(HANDOFF_LAYOUT)/6_final.spef $(HANDOFF_DIR)/hog.spef
+	cp $(SDC_FUNC) $(HANDOFF_DIR)/hog_func.sdc
+	cp $(SDC_SHIFT) $(HANDOFF_DIR)/hog_shift.sdc
+	sed '/^[[:space:]]*set_driving_cell/d' $(SDC_FUNC) > $(HANDOFF_RUN)/views.sdc
+	! grep -q set_driving_cell $(HANDOFF_RUN)/views.sdc
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; physical=1; else libs="$(FAST_LIBS)"; physical=0; fi; \
+	  VIEW_LIBS="$$libs" VIEW_CORNER=$$corner VIEW_PHYSICAL=$$physical VIEW_ODB=$(HANDOFF_LAYOUT)/6_final.odb \
+	    VIEW_SDC=$(HANDOFF_RUN)/views.sdc VIEW_SPEF=$(HANDOFF_LAYOUT)/6_final.spef VIEW_DIR=$(HANDOFF_DIR) \
+	    $(PNR_RUN) flow/handoff_views.tcl > $(HANDOFF_RUN)/views_$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_RUN)/views_$$corner.log; exit 1; }; \
+	done
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  REPORT_LIBS="$$libs" REPORT_ODB=$(HANDOFF_LAYOUT)/6_final.odb REPORT_SDC=$(SDC_FUNC) \
+	    REPORT_SPEF=$(HANDOFF_LAYOUT)/6_final.spef REPORT_CORNER=$$corner REPORT_FILE=$(HANDOFF_DIR)/rf_ports.txt \
+	    $(PNR_RUN) flow/report_rf_ports.tcl > $(HANDOFF_RUN)/rf_ports_$$corner.log 2>&1 \
+	    || echo "read port report at $$corner: a negative slack or an error, see $(HANDOFF_RUN)/rf_ports_$$corner.log"; \
+	done
+	$(MAKE) --no-print-directory check-handoff
+	cat $(HANDOFF_DIR)/rf_ports.txt
+
+check-handoff:
+	python3 scripts/check_handoff.py $(HANDOFF_DIR)
+
+# Two broken copies must fail. The first takes the slow model as its fast one and turns det_valid into an input in its
+# LEF. The second takes a fast model written in a session with both corners loaded.
+check-handoff-bad:
+	rm -rf $(BUILD)/handoff_bad $(BUILD)/handoff_bad_session
+	mkdir -p $(BUILD)/handoff_bad $(BUILD)/handoff_bad_session
+	ln -s $(abspath $(HANDOFF_DIR))/* $(BUILD)/handoff_bad/
+	ln -s $(abspath $(HANDOFF_DIR))/* $(BUILD)/handoff_bad_session/
+	rm $(BUILD)/handoff_bad/hog_fast.lib $(BUILD)/handoff_bad/hog.lef $(BUILD)/handoff_bad_session/hog_fast.lib
+	cp $(HANDOFF_DIR)/hog_slow.lib $(BUILD)/handoff_bad/hog_fast.lib
+	sed '/PIN det_valid$$/,/END det_valid$$/s/DIRECTION OUTPUT/DIRECTION INPUT/' $(HANDOFF_DIR)/hog.lef \
+	  > $(BUILD)/handoff_bad/hog.lef
+	! python3 scripts/check_handoff.py $(BUILD)/handoff_bad > $(BUILD)/handoff_bad.log
+	cat $(BUILD)/handoff_bad.log
+	grep -q '^FAIL clock-to-output: worst late' $(BUILD)/handoff_bad.log
+	grep -q '^FAIL direction of det_valid: output in hog.v, input in hog.lef' $(BUILD)/handoff_bad.log
+	VIEW_SLOW_LIBS="$(SLOW_LIBS)" VIEW_FAST_LIBS="$(FAST_LIBS)" VIEW_ODB=$(HANDOFF_LAYOUT)/6_final.odb \
+	  VIEW_SDC=$(HANDOFF_RUN)/views.sdc VIEW_SPEF=$(HANDOFF_LAYOUT)/6_final.spef \
+	  VIEW_LIB=$(BUILD)/handoff_bad_session/hog_fast.lib $(PNR_RUN) tests/cases/handoff/both_corners.tcl \
+	  > $(BUILD)/handoff_bad_session.log 2>&1 || { tail -n 20 $(BUILD)/handoff_bad_session.log; exit 1; }
+	! python3 scripts/check_handoff.py $(BUILD)/handoff_bad_session > $(BUILD)/handoff_bad_session.check.log
+	cat $(BUILD)/handoff_bad_session.check.log
+	grep -q '^FAIL minimum period of clk' $(BUILD)/handoff_bad_session.check.log
