@@ -303,10 +303,11 @@ rf-ports-bad:
 signoff: eco
 	$(MAKE) --no-print-directory check-floorplan-bad gate-share gate-share-bad xcheck
 	$(MAKE) --no-print-directory rf-ports rf-ports-bad report-cts report-cts-bad scan-sim scan-sim-bad SCAN_NETLIST=$(ROUTED).v
+	$(MAKE) --no-print-directory handoff check-handoff-bad
 	signoff run signoff/hog.toml
 
 # HAND-OFF VIEWS
-HANDOFF_LAYOUT ?= $(RESULTS)
+HANDOFF_LAYOUT ?= $(FINAL)
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_RUN := $(BUILD)/handoff_run
 
@@ -336,7 +337,7 @@ handoff:
 	  REPORT_LIBS="$$libs" REPORT_ODB=$(HANDOFF_LAYOUT)/6_final.odb REPORT_SDC=$(SDC_FUNC) \
 	    REPORT_SPEF=$(HANDOFF_LAYOUT)/6_final.spef REPORT_CORNER=$$corner REPORT_FILE=$(HANDOFF_DIR)/rf_ports.txt \
 	    $(PNR_RUN) flow/report_rf_ports.tcl > $(HANDOFF_RUN)/rf_ports_$$corner.log 2>&1 \
-	    || echo "read port report at $$corner: a negative slack or an error, see $(HANDOFF_RUN)/rf_ports_$$corner.log"; \
+	    || { tail -n 20 $(HANDOFF_RUN)/rf_ports_$$corner.log; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory check-handoff
 	cat $(HANDOFF_DIR)/rf_ports.txt
