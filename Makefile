@@ -53,7 +53,8 @@ help:
 	@echo "check-handoff        pins, directions and corners of the hand-off views"
 	@echo "check-handoff-bad    the hand-off check on broken copies of the views, which must fail"
 	@echo "ci-flow              synthesis through global placement, then the checks and equivalence"
-	@echo "signoff              the block to GDS, the project's own checks, then the sign-off command"
+	@echo "signoff              the block to GDS, the project's own checks, then the sign-off command (SIGNOFF_ARGS=--record"
+	@echo "                     writes runs/signoff.csv)"
 
 synth: $(SYNTH_DIR)/hog.v
 
@@ -304,7 +305,7 @@ signoff: eco
 	$(MAKE) --no-print-directory check-floorplan-bad gate-share gate-share-bad xcheck
 	$(MAKE) --no-print-directory rf-ports rf-ports-bad report-cts report-cts-bad scan-sim scan-sim-bad SCAN_NETLIST=$(ROUTED).v
 	$(MAKE) --no-print-directory handoff check-handoff-bad
-	signoff run signoff/hog.toml
+	signoff run signoff/hog.toml $(SIGNOFF_ARGS)
 
 # HAND-OFF VIEWS
 HANDOFF_LAYOUT ?= $(FINAL)

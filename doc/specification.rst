@@ -360,6 +360,15 @@ than their read registers (the tree puts each SRAM 46 to 272 ps ahead on
 the layout of run R04; a SRAM that the tree clocks late is moved up one level
 of the tree).
 
+Hold is tightest into the SRAMs' data and address pins, whose library hold
+time is 0.36 ns at the fast corner, with the macro clocked ahead of the
+registers that write it. Hold is repaired after the clock tree with a 0.1 ns
+margin, and that margin wears away in detailed routing. A last repair
+therefore runs on the routed layout's own extraction with a 0.05 ns margin,
+and routes only the nets that it changes. The flow's extraction reads hold on
+these pins about 17 ps better than the sign-off command's, so the 0.05 ns
+margin leaves about 30 ps at sign-off.
+
 The register file's read (address register, 160-to-1 multiplexer, data
 register) and each column's accumulate are single-cycle paths. The operand
 bus into the columns and the weight broadcast have one register stage on each
