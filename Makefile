@@ -35,7 +35,7 @@ help:
 	@echo "image                picture of the placement in $(IMAGE)"
 	@echo "check-design         constraints, endpoints, macros, supplies and legality of the placement"
 	@echo "check-design-bad     the layout check on a broken layout and SDC, which must fail"
-	@echo "check-floorplan      utilization, keep-out, pin sides, macro orientation and layers of the placement"
+	@echo "check-floorplan      utilization, keep-out, pin sides, macro orientation, layers and scan chains of FLOORPLAN_DEF"
 	@echo "check-floorplan-bad  the floorplan check on a broken layout, which must fail"
 	@echo "early                early sign-off of the placed DEF"
 	@echo "equivalence          equivalence of the placed netlist and the RTL"
@@ -112,8 +112,10 @@ check-design-bad:
 	grep -q 'FAIL macro .* has orientation R180' $(BUILD)/broken_layout.odb.bad.sdc.check.log
 	grep -q 'FAIL supply pin .* is not on a POWER net' $(BUILD)/broken_layout.odb.bad.sdc.check.log
 
+FLOORPLAN_DEF ?= $(PLACED).def
+
 check-floorplan:
-	python3 scripts/check_floorplan.py --def $(PLACED).def --config flow/config.mk \
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --config flow/config.mk \
 	  --floorplan $(FLOORPLAN_DIR)/floorplan.json --lef $(LEFS)
 
 check-floorplan-bad:
@@ -125,6 +127,11 @@ check-floorplan-bad:
 	grep -q 'FAIL pin side' $(BUILD)/check_floorplan_bad.log
 	grep -q 'FAIL routing layers' $(BUILD)/check_floorplan_bad.log
 	grep -q 'FAIL utilization' $(BUILD)/check_floorplan_bad.log
+	grep -q 'FAIL chain 0: .* on hclk follows .* on clk with no lockup latch' $(BUILD)/check_floorplan_bad.log
+	grep -q 'FAIL chain 0: ends on the synchronizer' $(BUILD)/check_floorplan_bad.log
+	grep -q 'FAIL chain 0: scan_out\[0\] is not driven from its last flop' $(BUILD)/check_floorplan_bad.log
+	grep -q 'FAIL chain 1: scan_in\[1\] drives no net' $(BUILD)/check_floorplan_bad.log
+	grep -q 'FAIL chains: 1 scan flops are in no chain' $(BUILD)/check_floorplan_bad.log
 
 early:
 	signoff run signoff/hog.toml --early $(PLACED).def
@@ -302,6 +309,7 @@ rf-ports-bad:
 
 # the whole block from the RTL to GDS, the project's own checks on it, then the sign-off command
 signoff: eco
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(ROUTED).def
 	$(MAKE) --no-print-directory check-floorplan-bad gate-share gate-share-bad xcheck
 	$(MAKE) --no-print-directory rf-ports rf-ports-bad report-cts report-cts-bad scan-sim scan-sim-bad SCAN_NETLIST=$(ROUTED).v
 	$(MAKE) --no-print-directory handoff check-handoff-bad

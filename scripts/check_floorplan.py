@@ -12,6 +12,13 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 UTILIZATION = (0.50, 0.65)
 PIN_SIDES = {"hist_": "west", "det_": "south", "ahb_": "south"}
 PIN_EDGE_ORIENT = {"N": "south", "FS": "north", "S": "north", "FN": "south"}
+CHAINS = 4
+SCAN_FLOP = re.compile(r"^sg13g2_sdfrbp")
+LOCKUP_LATCH = re.compile(r"^sg13g2_dllrq")
+BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
+INVERTER = re.compile(r"^sg13g2_inv")
+CLOCK_CELL = {"sg13g2_slgcp_1": ("CLK", "GCLK"), "sg13g2_lgcp_1": ("CLK", "GCLK")}
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK"}
 
 
 # READERS
@@ -82,9 +89,13 @@ def read_def(path):
                 "box": [float(value) / units for value in rect],
             })
 
+    layout["nets"] = {}
     for section in ("SPECIALNETS", "NETS"):
         for item in statements(text, section):
             read_wiring(item, units, section == "SPECIALNETS", layout)
+            if section == "NETS":
+                head = item.split("+", 1)[0]
+                layout["nets"][head.split()[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
     return layout
 
 
@@ -132,7 +143,10 @@ def check(layout, settings, floorplan, sizes):
 
     # utilization
     area = 0.0
+    fill = set(settings.get("FILL_CELLS", "").split())
     for component in layout["components"]:
+        if component["master"] in fill:
+            continue
         if component["master"] not in sizes:
             failures.append(f"utilization: no size for master {component['master']}")
             continue
@@ -226,7 +240,127 @@ def check(layout, settings, floorplan, sizes):
         if pin["layer"] in order and order.index(pin["layer"]) > order.index(TOP_SIGNAL_LAYER) and \
                 not pin["name"].startswith(("VDD", "VSS")):
             failures.append(f"routing layers: signal pin {pin['name']} is on {pin['layer']}")
+
+    failures += check_chains(layout)
     return failures, utilization
+
+
+# SCAN CHAINS
+# Each chain is followed from scan_in through buffers to the next SCD pin or lockup latch, up to its last register,
+# which must reach scan_out through the gate that holds it low outside shift.
+def check_chains(layout):
+    failures = []
+    masters = {c["name"]: c["master"] for c in layout["components"]}
+    pin_net = {}
+    for net, pins in layout["nets"].items():
+        for pin in pins:
+            pin_net[pin] = net
+
+    # Repair builds buffers from pairs of inverters, so an odd count on a link means inverted scan data.
+    def loads(net, wanted):
+        found, nets, seen = [], [(net, 0)], set()
+        while nets:
+            current, inversions = nets.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for component, pin in layout["nets"].get(current, []):
+                master = masters.get(component, "")
+                if BUFFER.match(master) and pin == "A" and (component, "X") in pin_net:
+                    nets.append((pin_net[(component, "X")], inversions))
+                elif INVERTER.match(master) and pin == "A" and (component, "Y") in pin_net:
+                    nets.append((pin_net[(component, "Y")], inversions + 1))
+                elif wanted(master, pin):
+                    found.append((component, inversions % 2))
+        return found
+
+    def driver_through_buffers(net):
+        inversions = 0
+        for _ in range(64):
+            driver = next(((c, p) for c, p in layout["nets"].get(net, []) if p in OUTPUT_PINS), None)
+            master = masters.get(driver[0], "") if driver else ""
+            if not (BUFFER.match(master) or INVERTER.match(master)):
+                return (driver[0], inversions % 2) if driver else None
+            inversions += 1 if INVERTER.match(master) else 0
+            net = pin_net.get((driver[0], "A"))
+        return None
+
+    def clock_root(component):
+        net = pin_net.get((component, "CLK")) or pin_net.get((component, "GATE_N"))
+        for _ in range(64):
+            if net is None:
+                return None
+            if ("PIN", net) in layout["nets"].get(net, []):
+                return net
+            driver = next(((c, p) for c, p in layout["nets"].get(net, []) if p in OUTPUT_PINS), None)
+            if driver is None:
+                return None
+            master = masters.get(driver[0], "")
+            if master in CLOCK_CELL:
+                net = pin_net.get((driver[0], CLOCK_CELL[master][0]))
+            else:
+                net = pin_net.get((driver[0], "A"))
+        return None
+
+    def chain_load(master, pin):
+        return (SCAN_FLOP.match(master) and pin == "SCD") or (LOCKUP_LATCH.match(master) and pin == "D")
+
+    scan_flops = {name for name, master in masters.items() if SCAN_FLOP.match(master)}
+    stitched = set()
+    lengths = []
+    for index in range(CHAINS):
+        port = f"scan_in[{index}]"
+        net = pin_net.get(("PIN", port))
+        if net is None:
+            failures.append(f"chain {index}: {port} drives no net")
+            continue
+        flops, last, last_clock, latched = [], None, None, False
+        while True:
+            found = loads(net, chain_load)
+            if not found:
+                break
+            if len(found) > 1:
+                failures.append(f"chain {index}: {net} feeds {len(found)} scan inputs")
+                break
+            element, inverted = found[0]
+            if inverted:
+                failures.append(f"chain {index}: the link into {element} inverts the scan data")
+            if element in stitched:
+                failures.append(f"chain {index}: {element} is reached twice")
+                break
+            stitched.add(element)
+            if LOCKUP_LATCH.match(masters[element]):
+                latched = True
+            else:
+                clock = clock_root(element)
+                if last_clock and clock != last_clock and not latched:
+                    failures.append(f"chain {index}: {element} on {clock} follows {last} on {last_clock} with no "
+                                    f"lockup latch")
+                flops.append(element)
+                last, last_clock, latched = element, clock, False
+            net = pin_net.get((element, "Q"))
+            if net is None:
+                break
+        lengths.append(len(flops))
+        if not flops:
+            failures.append(f"chain {index}: {port} reaches no scan flop")
+            continue
+        if last.split("/")[-1].startswith("stage1"):
+            failures.append(f"chain {index}: ends on the synchronizer's first stage {last}")
+        out_net = pin_net.get(("PIN", f"scan_out[{index}]"))
+        gate = driver_through_buffers(out_net) if out_net else None
+        inputs = [pin_net.get((gate[0], pin)) for pin in ("A", "B")] if gate else []
+        sources = [driver_through_buffers(source) for source in inputs if source]
+        if not any(source and source == (last, 0) for source in sources):
+            failures.append(f"chain {index}: scan_out[{index}] is not driven from its last flop {last}")
+
+    missing = scan_flops - stitched
+    if missing:
+        failures.append(f"chains: {len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
+    if lengths and max(lengths) - min(lengths) > max(2, sum(lengths) // 100 // CHAINS):
+        failures.append(f"chains: lengths {lengths} are not balanced")
+    print(f"chains: {len(lengths)} with {lengths} scan flops")
+    return failures
 
 
 def main():
