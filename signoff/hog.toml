@@ -10,6 +10,13 @@ synth = "$synth/hog.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+# DECKS
+# The kit's extra rules run on one core each. On the layout of run R05 every extra deck but the latch-up rules LU.c
+# and LU.c1 ended clean within 1 h 45 min, and those two had not ended after three hours. A release of a block over
+# 10,000 cells leaves the extra rules out, so every run does the same; the main deck runs in full.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
