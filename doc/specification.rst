@@ -367,7 +367,8 @@ margin, and that margin wears away in detailed routing. A last repair
 therefore runs on the routed layout's own extraction with a 0.05 ns margin,
 and routes only the nets that it changes. The flow's extraction reads hold on
 these pins about 17 ps better than the sign-off command's, so the 0.05 ns
-margin leaves about 30 ps at sign-off.
+margin leaves at least 30 ps at sign-off. On the layout of run R05 the repair
+reached +0.096 ns in the flow and the sign-off command read +0.088 ns.
 
 The register file's read (address register, 160-to-1 multiplexer, data
 register) and each column's accumulate are single-cycle paths. The operand

@@ -14,6 +14,8 @@ R02   first placement, four columns    1808a64   placement    0.00    0.00   -0.
 R03   smaller resampler, normalizer    d27f708   synthesis    --      --     --        --       --    32,401 cells (29,863 logic)
 R04   routed, full sign-off            8c986b2   GDS          +0.541  0.00   +0.026    0        open  54% utilization, 35.4 mW
 R04b  scan_out buffered                8c986b2   GDS          +0.112  0.00   -0.006    0        --    electrical passes
+R05   hold repaired after routing      8c986b2   GDS          +0.112  0.00   +0.088    0        0 (2) 53.8% utilization, 35.5 mW
 ===== ================================ ========= ============ ======= ====== ========= ======== ===== =========================
 
 (1) Before the clock tree, with ideal clocks; left to hold repair after it.
+(2) The kit's main deck. The extra rules are left out, as at a release; see the record.
