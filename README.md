@@ -24,7 +24,7 @@ the figures recorded in `runs/signoff.csv`).
 | Compute clock `clk`, setup, slow corner with 5% OCV | 8.333 ns | +0.112 ns | R05 |
 | Hold, fast corner, both modes | 0 ns | +0.088 ns | R05 |
 | Scan shift at 40 ns, setup | 0 ns | +18.3 ns (clk), +16.8 ns (hclk) | R05 |
-| Register file read ports, one cycle, both corners | 0 ns | setup at least +0.54 ns, hold at least +0.32 ns per port | R05, `make rf-ports` |
+| Register file read ports, one cycle, both corners | 0 ns | setup at least +0.54 ns, hold at least +0.31 ns per port | R05, `make rf-ports` |
 | Register file clock-gate share | at least 95% | 99.8% | `make gate-share` |
 | Cells | about 30,000 | 29,863 logic cells (32,401 with buffers and ties) | R03 |
 | Outline | rectangle 1.25:1, 52% starting utilization | 2,030.88 x 1,625.40 um (1.249:1), 53% placed, 53.8% routed | R05 |
