@@ -15,7 +15,9 @@ Figures are from the runs named in the last column (records in `runs/`), on
 RTL commit `8c986b2` (four columns, frozen) and the layout that `make signoff`
 builds at commit `18f71b1`. The block is **signed off**: `make signoff` from a
 clean clone at `18f71b1` ended with SIGNOFF PASS in 34 minutes (run R05, with
-the figures recorded in `runs/signoff.csv`).
+the figures recorded in `runs/signoff.csv`). A second `make signoff` from a
+clean clone at `b8e8675` ended with SIGNOFF PASS in 32 minutes and the same
+figures, and CI (`.ci/run`, empty HOME) from a clean clone there took 9 minutes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
