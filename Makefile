@@ -53,6 +53,8 @@ help:
 	@echo "check-handoff        pins, directions and corners of the hand-off views"
 	@echo "check-handoff-bad    the hand-off check on broken copies of the views, which must fail"
 	@echo "ci-flow              synthesis through global placement, then the checks and equivalence"
+	@echo "units                unit harnesses of the front end, the control path and the scoring engine"
+	@echo "units-bad            the unit harnesses on an RTL copy with two ring checks broken, which must fail"
 	@echo "signoff              the block to GDS, the project's own checks, then the sign-off command (SIGNOFF_ARGS=--record"
 	@echo "                     writes runs/signoff.csv)"
 
@@ -159,7 +161,39 @@ model-check:
 bench:
 	signoff run signoff/hog.toml --only lock,design,bench,coverage,mutants
 
-test: model-check bench xcheck ci-flow gate-share gate-share-bad
+test: model-check bench units units-bad xcheck ci-flow gate-share gate-share-bad
+
+# UNIT HARNESSES
+UNITS_BAD := $(BUILD)/units_bad
+
+.PHONY: units units-bad
+
+units:
+	FRONT_BUILD=$(abspath $(BUILD))/front tests/units/front/run.sh
+	ENGINE_BUILD=$(abspath $(BUILD))/engine tests/units/engine/run.sh
+
+# The copy counts scale-1 ring rows down with an inverted release in the feature plane, and starts a
+# scale-2 item on the scale-0 ring's state in the sequencer. The top-level bench cannot see either.
+units-bad:
+	rm -rf $(UNITS_BAD)
+	mkdir -p $(UNITS_BAD)
+	cp -r rtl $(UNITS_BAD)/rtl
+	sed -i "s/- 4'(seq_release\[scale\]);/- 4'((scale == 1) ? ~seq_release[scale] : seq_release[scale]);/" \
+	  $(UNITS_BAD)/rtl/hog_feature_plane.sv
+	perl -0pi -e "s/if \(scale == 2'\(s\)\) begin(\s*)scale_ring_ok/if ({1'b0, scale[0]} == 2'(s)) begin\1scale_ring_ok/" \
+	  $(UNITS_BAD)/rtl/hog_sequencer.sv
+	grep -q '~seq_release\[scale\]' $(UNITS_BAD)/rtl/hog_feature_plane.sv
+	grep -q "{1'b0, scale\[0\]} == 2'(s)" $(UNITS_BAD)/rtl/hog_sequencer.sv
+	! UNIT_RTL=$(abspath $(UNITS_BAD))/rtl FRONT_BUILD=$(abspath $(UNITS_BAD))/front tests/units/front/run.sh \
+	  > $(UNITS_BAD)/front.log 2>&1
+	grep '^FAIL tb_front frames.1' $(UNITS_BAD)/front.log
+	grep -q 'fp_ring_full\[1\] is 1 with' $(UNITS_BAD)/front/tb_front.frames.1.log
+	! UNIT_RTL=$(abspath $(UNITS_BAD))/rtl ENGINE_BUILD=$(abspath $(UNITS_BAD))/engine ENGINE_COLUMNS=4 \
+	  tests/units/engine/run.sh > $(UNITS_BAD)/engine.log 2>&1
+	grep ': FAIL' $(UNITS_BAD)/engine.log
+	[ "$$(grep -c ': FAIL' $(UNITS_BAD)/engine.log)" -eq 1 ]
+	grep -q '^n4_slow_scales_oct2_oct1: FAIL' $(UNITS_BAD)/engine.log
+	grep -q 'read of scale 2 slot .* which holds no row' $(UNITS_BAD)/engine/run_n4_slow_scales_oct2_oct1.log
 
 .PHONY: gate-share gate-share-bad
 

@@ -15,6 +15,7 @@ module engine_tb;
   // SETTINGS
   string       vectors;
   int          row_cycles;
+  int          resampled_row_cycles;   // pace of the scale 1 and 2 writers
   int          fetch_hold_percent;
   int          det_hold_percent;
   int          run_gap_period;
@@ -318,7 +319,7 @@ module engine_tb;
       released[s] = 0;
       writer_octave[s] = 0;
       writer_row[s] = 0;
-      writer_wait[s] = row_cycles;
+      writer_wait[s] = (s == 0) ? row_cycles : resampled_row_cycles;
     end
     queue_pushed = 0;
     queue_head = 0;
@@ -385,7 +386,7 @@ module engine_tb;
             end
             written[s] = written[s] + 1;
             writer_row[s] = writer_row[s] + 1;
-            writer_wait[s] = row_cycles;
+            writer_wait[s] = (s == 0) ? row_cycles : resampled_row_cycles;
           end
         end
       end
@@ -532,6 +533,7 @@ module engine_tb;
       $fatal(1, "no +vectors folder given");
     end
     if (!$value$plusargs("row_cycles=%d", row_cycles)) row_cycles = 80;
+    if (!$value$plusargs("resampled_row_cycles=%d", resampled_row_cycles)) resampled_row_cycles = row_cycles;
     if (!$value$plusargs("fetch_hold=%d", fetch_hold_percent)) fetch_hold_percent = 0;
     if (!$value$plusargs("det_hold=%d", det_hold_percent)) det_hold_percent = 0;
     if (!$value$plusargs("run_gap=%d", run_gap_period)) run_gap_period = 0;

@@ -4,10 +4,11 @@ set -u
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 OUT=${ENGINE_BUILD:-$ROOT/build/engine}
 HERE=$ROOT/tests/units/engine
-RTL="$ROOT/rtl/hog_pkg.sv $ROOT/rtl/hog_clock_gate.sv $ROOT/rtl/hog_sram_512x64.sv
-     $ROOT/rtl/hog_rsqrt.sv $ROOT/rtl/hog_normalizer.sv $ROOT/rtl/hog_operand_rf.sv
-     $ROOT/rtl/hog_column.sv $ROOT/rtl/hog_weight_mem.sv $ROOT/rtl/hog_sequencer.sv
-     $ROOT/rtl/hog_detect.sv"
+SOURCES=${UNIT_RTL:-$ROOT/rtl}
+RTL="$SOURCES/hog_pkg.sv $SOURCES/hog_clock_gate.sv $SOURCES/hog_sram_512x64.sv
+     $SOURCES/hog_rsqrt.sv $SOURCES/hog_normalizer.sv $SOURCES/hog_operand_rf.sv
+     $SOURCES/hog_column.sv $SOURCES/hog_weight_mem.sv $SOURCES/hog_sequencer.sv
+     $SOURCES/hog_detect.sv"
 MODELS="$HERE/models/sg13g2_slgcp_1.sv $HERE/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"
 passed=0
 failed=0
@@ -58,6 +59,10 @@ for columns in ${ENGINE_COLUMNS:-4 5 6}; do
       run n${columns}_pause_oct2_pair "$binary" +vectors="$OUT/vectors/oct2_pair" +seed=3 +run_gap=5000 +det_hold=90
       run n${columns}_clear_oct2_oct1 "$binary" +vectors="$OUT/vectors/oct2_oct1" +seed=4 +clear_at=30000
       run n${columns}_fast_oct1_short "$binary" +vectors="$OUT/vectors/oct1_short" +seed=5 +row_cycles=0
+      # Scale 1 and 2 rows arrive far slower than scale 0 rows, so their items wait for their own rings
+      # while the scale-0 ring is full. At the top level the resampler always finishes first.
+      run n${columns}_slow_scales_oct2_oct1 "$binary" +vectors="$OUT/vectors/oct2_oct1" +seed=7 +row_cycles=0 \
+        +resampled_row_cycles=60000
       # one full frame, 2.9 million cycles at five columns and 3.7 million at four
       run n${columns}_vga "$binary" +vectors="$OUT/vectors/vga" +seed=6
     fi

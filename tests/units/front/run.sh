@@ -7,7 +7,7 @@ root=$(cd "$here/../../.." && pwd)
 build=${FRONT_BUILD:-$root/build/front}
 mkdir -p "$build"
 
-rtl="$root/rtl"
+rtl=${UNIT_RTL:-$root/rtl}
 models="$here/RM_IHPSG13_1P_512x64_c2_bm_bist.sv $here/sg13g2_slgcp_1.sv"
 passed=0
 failed=0
