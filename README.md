@@ -36,7 +36,7 @@ figures, and CI (`.ci/run`, empty HOME) from a clean clone there took 9 minutes.
 | Scan chains | four, balanced | 1,500 to 1,501 flops each, shift simulation passes | R05 |
 | Static IR drop | at most 3% per rail | 0.12% VDD, 0.13% VSS | R05 |
 | Power on the workload | -- | 35.5 mW (typical corner) | R05 |
-| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 27 of 30 (90%) and 20 of 20 of the control logic; 99.7% of lines, 99.2% of branches | R05 |
+| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 27 of 30 (90%) and 20 of 20 of the control logic; 99.7% of lines, 99.2% of branches. Of the 3 survivors, the unit harnesses catch 2 and 1 cannot change an output (`tb/README.rst`) | R05, `make units-bad` |
 | DRC (kit deck, no waiver), LVS | clean | main deck and LVS clean; extra rules see below | R05 |
 
 ## State
@@ -52,9 +52,10 @@ the project's own checks (floorplan and chains on the routed layout, clock
 trees, read ports, scan shift, hand-off views, each also on a broken input)
 and then the sign-off command. `make handoff` writes the GDS, LEF, Liberty at
 both corners, netlist, SPEF and SDC (`doc/integration.rst`). CI (`make test`)
-holds the model, bench, coverage, mutants, four-state check and the flow
-through global placement with its equivalence, early sign-off and floorplan
-checks; a run from a clean clone at `043431c` took 9 minutes.
+holds the model, bench, coverage, mutants, unit harnesses, four-state check
+and the flow through global placement with its equivalence, early sign-off and
+floorplan checks; a run from a clean clone at `043431c` took 9 minutes,
+before the unit harnesses joined it.
 
 Open: the kit's extra DRC rules. A release of a block over 10,000 cells
 leaves them out, and so does the sign-off configuration. On the R05 layout
@@ -68,7 +69,8 @@ across a hierarchy does not apply.
 
 ## Use
 
-    make test        # what CI runs (.ci/run): model, bench and mutants, four-state check, flow to global placement
+    make test        # what CI runs (.ci/run): model, bench and mutants, unit harnesses, four-state check, flow to global placement
+    make units       # the unit harnesses alone (make units-bad runs them on a broken RTL copy, which must fail)
     make signoff     # the block to GDS, the project's own checks, the hand-off views, then the sign-off command
     make handoff     # GDS, LEF, Liberty at both corners, netlist, SPEF and SDC of the final layout
     make help        # the flow's targets
