@@ -54,8 +54,7 @@ and then the sign-off command. `make handoff` writes the GDS, LEF, Liberty at
 both corners, netlist, SPEF and SDC (`doc/integration.rst`). CI (`make test`)
 holds the model, bench, coverage, mutants, unit harnesses, four-state check
 and the flow through global placement with its equivalence, early sign-off and
-floorplan checks; a run from a clean clone at `043431c` took 9 minutes,
-before the unit harnesses joined it.
+floorplan checks; a run from a clean clone at `d8c03eb` took 14 minutes.
 
 Open: the kit's extra DRC rules. A release of a block over 10,000 cells
 leaves them out, and so does the sign-off configuration. On the R05 layout
