@@ -308,10 +308,13 @@ The seven macros are 784.48 x 191.34 um each, 1,050,717 um2 together. The
 synthesis at four columns gives 29,863 logic cells and 623,620 um2 of standard
 cells with every flop counted as a scan flop. At the starting utilization of
 52% over cells and macros the core needs 3.22 mm2, and at 1.25:1 the die is
-2,030.88 x 1,625.40 um with a 10 um margin round the core. The die is fixed
-from the synthesized area by ``flow/floorplan.py``, so it follows the netlist
-until the outline is frozen. The first synthesis, at 787,361 um2 of cells,
-gave a die of 2,126.40 x 1,704.78 um.
+2,030.88 x 1,625.40 um with a 10 um margin round the core. Until the RTL
+freeze the floorplan script sized the die from each synthesis (the first, at
+787,361 um2 of cells, gave 2,126.40 x 1,704.78 um). The outline is now frozen
+at 2,030.88 x 1,625.40 um, or 3,300,992 um2 against the goal of at most
+3,301,000 um2 in the limits. The floorplan script places the frozen outline
+and prints the starting utilization that the netlist gives in it, and the
+floorplan check fails on any other outline.
 
 Floorplan
 ~~~~~~~~~
@@ -347,6 +350,26 @@ but TopMetal2.
 are on the south edge right of the weight SRAM, where the output register and
 the AHB slave are placed; ``clk``, its reset and the test pins are on the south
 edge left of it, under band B.
+
+.. figure:: ../runs/img/hog_units.png
+   :width: 100%
+
+   Standard cells of the routed layout, coloured by unit.
+
+The figure shows the routed layout of commit b8e8675, the layout of run R05,
+with each standard cell in the colour of the unit that contains it. The other
+cells (clock trees, repair buffers, the reset synchronizer and the result clock
+gate with their buffer trees, and fill) are grey, and the seven SRAMs are drawn
+as outlines. The data flow can be followed from the
+``hist_*`` pins on the west edge. The input (red) and the normalizer (orange)
+fill band A, the feature plane's cells (dark blue) line the pin edges of the
+six banks, and the resampler and the sequencer sit in the east strip. In band B
+the register file (purple) takes the west half and the four columns (greens
+and teal) lie east of it beside the weight memory (brown), so the operand bus
+runs east along the band instead of to both sides as planned. Detect and the
+AHB slave and registers are placed in the south-east corner at the ``det_*``
+and ``ahb_*`` pins. The figure is drawn by ``make image-units``, which stops
+when a unit has no cells.
 
 Clocks and timing budget
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -7,7 +7,6 @@ from pathlib import Path
 
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 TARGET_UTILIZATION = 0.52
-ASPECT = 1.25
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 MARGIN_X = 21 * SITE_WIDTH
@@ -24,7 +23,7 @@ SOUTH_PIN_LAYER = "Metal2"
 WEST_PIN_PITCH = 0.48
 SOUTH_PIN_PITCH = 0.42
 
-# Flops take these scan twins after the floorplan, so the outline is sized with them.
+# Flops take these scan twins after the floorplan, so the starting utilization counts them.
 SCAN_TWIN = {
     "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
     "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
@@ -126,16 +125,9 @@ def lef_sizes(paths):
 
 
 # OUTLINE
-def outline(area):
-    core_area = area / TARGET_UTILIZATION
-    # (ASPECT * height - 2 * MARGIN_X) * (height - 2 * MARGIN_Y) = core_area
-    a = ASPECT
-    b = -(2 * MARGIN_X + 2 * MARGIN_Y * ASPECT)
-    c = 4 * MARGIN_X * MARGIN_Y - core_area
-    height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-    core_width = snap_up(ASPECT * height - 2 * MARGIN_X, SITE_WIDTH)
-    core_height = snap_up(height - 2 * MARGIN_Y, ROW_HEIGHT)
-    return core_width + 2 * MARGIN_X, core_height + 2 * MARGIN_Y
+# Frozen with the RTL. The specification derives it from the four-column netlist at 52% starting utilization.
+DIE_WIDTH = 2030.88
+DIE_HEIGHT = 1625.40
 
 
 def spread(first, last, count, pitch):
@@ -196,7 +188,7 @@ def main():
         raise SystemExit(f"no macro for slots {missing}")
 
     # DIE AND CORE
-    die_width, die_height = outline(cell_area + macro_area)
+    die_width, die_height = DIE_WIDTH, DIE_HEIGHT
     core = (MARGIN_X, MARGIN_Y, die_width - MARGIN_X, die_height - MARGIN_Y)
     core_left, core_bottom, core_right, core_top = core
     core_width = core_right - core_left
@@ -344,6 +336,7 @@ def main():
     }
     (out / "floorplan.json").write_text(json.dumps(summary, indent=2) + "\n")
     print(f"die {die_width:.2f} x {die_height:.2f} um, cells {cell_area:.0f} um2 with {flops} scan flops, "
+          f"starting utilization {(cell_area + macro_area) / ((core[2] - core[0]) * (core[3] - core[1])):.3f}, "
           f"macros {macro_area:.0f} um2, band A {top_row_y - band_a_bottom:.1f} um, "
           f"band B {band_b[1] - band_b[0]:.1f} um")
 

@@ -5,6 +5,7 @@ import re
 import sys
 from pathlib import Path
 
+DIE = (2030.88, 1625.40)
 KEEP_OUT = 200.0
 KEEP_OUT_LAYER = "TopMetal2"
 TOP_SIGNAL_LAYER = "Metal5"
@@ -140,6 +141,11 @@ def check(layout, settings, floorplan, sizes):
     die = layout["die"]
     core = floorplan["core"]
     keep_out = [round(die[2] - KEEP_OUT, 3), round(die[3] - KEEP_OUT, 3), die[2], die[3]]
+
+    # outline
+    if [round(value, 3) for value in die] != [0.0, 0.0, *DIE]:
+        failures.append(f"outline ({die[0]:.2f}, {die[1]:.2f}) to ({die[2]:.2f}, {die[3]:.2f}) is not the frozen "
+                        f"{DIE[0]:.2f} x {DIE[1]:.2f} um")
 
     # utilization
     area = 0.0
