@@ -146,8 +146,20 @@ module hog_detect
   assign empty = !busy && !det_valid;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n || clear) group_valid |-> !busy);
+`ifndef SYNTHESIS
+  // From a random start the synchronized reset can read released at the first edges, so the checks wait until this
+  // block has seen its reset.
+  logic reset_seen = 1'b0;
 
-  assert property (@(posedge clk) disable iff (!rst_n || clear) det_valid && !det_ready |=> det_valid && $stable(det_data));
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || clear) group_valid |-> !busy);
+
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || clear) det_valid && !det_ready |=> det_valid && $stable(det_data));
+`endif
 
 endmodule

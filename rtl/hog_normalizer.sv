@@ -432,11 +432,23 @@ module hog_normalizer (
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // From a random start the synchronized reset can read released at the first edges, so the checks wait until this
+  // block has seen its reset.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n || clear)
+    assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || clear)
       take_cell[lane] |-> fp_rsp_tag[1:0] == prep_count[lane]);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || clear) !((take_cell != 2'b00) && upper_valid));
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || clear) !((take_cell != 2'b00) && upper_valid));
+`endif
 
 endmodule

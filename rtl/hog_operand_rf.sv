@@ -178,20 +178,32 @@ module hog_operand_rf #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // From a random start the synchronized reset can read released at the first edges, so the checks wait until this
+  // block has seen its reset.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
     !(stage_valid[0] && stage_valid[1] && (stage_slot[0] == stage_slot[1])));
 
   // Each port writes a block's entries 0 to 31 on consecutive cycles.
   for (genvar port = 0; port < 2; port++) begin : g_write_check
-    assert property (@(posedge clk) disable iff (!rst_n || clear)
+    assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || clear)
       stage_valid[port] && (stage_entry[port] != 5'd31) |=>
         stage_valid[port] && (stage_entry[port] == $past(stage_entry[port]) + 5'd1) && (stage_slot[port] == $past(stage_slot[port])));
 
-    assert property (@(posedge clk) disable iff (!rst_n || clear)
+    assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || clear)
       stage_valid[port] && !($past(stage_valid[port]) && ($past(stage_entry[port]) != 5'd31)) |-> stage_entry[port] == 5'd0);
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
       stage_valid[port] |-> int'(stage_slot[port]) < SLOTS);
   end
+`endif
 
 endmodule

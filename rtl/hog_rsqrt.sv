@@ -146,6 +146,18 @@ module hog_rsqrt (
   assign out_scale = product[22:7];
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n || clear) in_valid |-> step[3:0] == '0);
+`ifndef SYNTHESIS
+  // From a random start the synchronized reset can read released at the first edges, so the checks wait until this
+  // block has seen its reset.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || clear) in_valid |-> step[3:0] == '0);
+`endif
 
 endmodule

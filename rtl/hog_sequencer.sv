@@ -716,26 +716,39 @@ module hog_sequencer
     end
   end
 
+  // CHECKS
+`ifndef SYNTHESIS
+  // From a random start the synchronized reset can read released at the first edges, so the checks wait until this
+  // block has seen its reset.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A write starts only into a slot whose previous block has begun its last read step.
   for (genvar k = 0; k < 2; k++) begin : g_write_check
-    assert property (@(posedge clk) disable iff (!rst_n || clear)
+    assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || clear)
       (k < int'(start_count)) |-> check_free[(check_written + k) % SLOTS]);
   end
 
   // A step reads only blocks that have started writing and not yet been replaced.
   for (genvar c = 0; c < NUM_COLUMNS; c++) begin : g_read_check
-    assert property (@(posedge clk) disable iff (!rst_n || clear)
+    assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || clear)
       step_begin |-> (check_row_first + c + int'(step_column) < check_written + int'(start_count))
                      && ((check_block[(check_row_first + c + int'(step_column)) % SLOTS] == check_row_first + c + int'(step_column))
                          || (check_row_first + c + int'(step_column) >= check_written)));
   end
 
   // Refill stalls at a block row change while the rows are present.
-  assert property (@(posedge clk) disable iff (!rst_n || clear)
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || clear)
     step_begin && (step_column == 3'd0) && !check_excused |-> check_stalls <= REFILL_STALL_LIMIT);
 
-  assert property (@(posedge clk) disable iff (!rst_n || clear) queue_push |-> queue_count != 2'd2);
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || clear) queue_push |-> queue_count != 2'd2);
 
-  assert property (@(posedge clk) disable iff (!rst_n || clear) write_credit <= 4'(SLOTS));
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || clear) write_credit <= 4'(SLOTS));
+`endif
 
 endmodule

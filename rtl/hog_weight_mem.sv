@@ -230,8 +230,20 @@ module hog_weight_mem (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n || clear) advance |-> current_valid);
+`ifndef SYNTHESIS
+  // From a random start the synchronized reset can read released at the first edges, so the checks wait until this
+  // block has seen its reset.
+  logic reset_seen = 1'b0;
 
-  assert property (@(posedge clk) disable iff (!rst_n || clear) consume_word |-> have_fetched);
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || clear) advance |-> current_valid);
+
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || clear) consume_word |-> have_fetched);
+`endif
 
 endmodule
