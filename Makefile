@@ -35,7 +35,7 @@ help:
 	@echo "image                picture of the placement in $(IMAGE)"
 	@echo "check-design         constraints, endpoints, macros, supplies and legality of the placement"
 	@echo "check-design-bad     the layout check on a broken layout and SDC, which must fail"
-	@echo "check-floorplan      utilization, keep-out, pin sides, macro orientation, layers and scan chains of FLOORPLAN_DEF"
+	@echo "check-floorplan      outline, utilization, keep-out, pin sides, macro orientation, layers and scan chains of FLOORPLAN_DEF"
 	@echo "check-floorplan-bad  the floorplan check on a broken layout, which must fail"
 	@echo "early                early sign-off of the placed DEF"
 	@echo "equivalence          equivalence of the placed netlist and the RTL"
@@ -48,7 +48,9 @@ help:
 	@echo "finish               final reports and GDS of the routed layout"
 	@echo "eco                  hold repair on the routed layout's extraction, GDS, exported to $(ROUTED).def and .v"
 	@echo "image-routed         picture of the routed design in $(ROUTED_IMAGE)"
-	@echo "report-route         slack of the routed design in both modes at both corners, from its extraction"
+	@echo "image-units          picture of the routed design's cells coloured by unit in $(UNITS_IMAGE)"
+	@echo "report-route         slack of the routed design in both modes at both corners, from its corner extraction"
+	@echo "correlation          worst endpoints of the flow's timing against the sign-off run in SIGNOFF_OUT"
 	@echo "handoff              GDS, LEF, Liberty at both corners, netlist, DEF, SPEF and SDC of HANDOFF_LAYOUT in $(HANDOFF_DIR)"
 	@echo "check-handoff        pins, directions and corners of the hand-off views"
 	@echo "check-handoff-bad    the hand-off check on broken copies of the views, which must fail"
@@ -124,6 +126,7 @@ check-floorplan-bad:
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan/bad.def --config tests/cases/floorplan/bad_config.mk \
 	  --floorplan tests/cases/floorplan/bad_floorplan.json --lef $(LEFS) > $(BUILD)/check_floorplan_bad.log
 	cat $(BUILD)/check_floorplan_bad.log
+	grep -q 'FAIL outline (0.00, 0.00) to (2000.00, 1600.00) is not the frozen' $(BUILD)/check_floorplan_bad.log
 	grep -q 'FAIL keep-out' $(BUILD)/check_floorplan_bad.log
 	grep -q 'FAIL orientation' $(BUILD)/check_floorplan_bad.log
 	grep -q 'FAIL pin side' $(BUILD)/check_floorplan_bad.log
@@ -252,7 +255,7 @@ report-cts:
 	rm -f $(FLOW_DIR)/clock_tree.rpt
 	status=0; for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
-	  CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_ODB=$(FINAL)/6_final.odb CLOCK_SPEF=$(FINAL)/6_final.spef \
+	  CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_ODB=$(FINAL)/6_final.odb CLOCK_SPEF=$(FINAL)/6_final_$$corner.spef \
 	    CLOCK_SDC=$(SDC_FUNC) CLOCK_REPORT=$(FLOW_DIR)/clock_tree.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(PNR_RUN) flow/clock_report.tcl > $(FLOW_DIR)/clock_tree_$$corner.log 2>&1 || status=1; \
 	done; cat $(FLOW_DIR)/clock_tree.rpt; exit $$status
@@ -285,8 +288,21 @@ finish: floorplan
 # routed layout, with the changes routed and filled again. The result is the flow's variant eco.
 FINAL := $(FLOW_DIR)/results/ihp-sg13g2/hog/eco
 ECO_HOLD_MARGIN := 0.05
-ECO_SETUP_MARGIN := 0.3
+ECO_SETUP_MARGIN := 0.5
 FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
+
+# CORNER PARASITICS
+# Sign-off times the slow corner on 1.12 times the extracted capacitance and the fast corner on 0.88 times it. The
+# repair extracts with rules scaled alike, and every report of the final layout reads the SPEF of its own corner.
+RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+SLOW_CAP_SCALE := 1.12
+FAST_CAP_SCALE := 0.88
+CORNER_RULES := $(BUILD)/corner_rules
+
+$(CORNER_RULES)/slow.rules $(CORNER_RULES)/fast.rules: $(RC_RULES) flow/corner_parasitics.py Makefile
+	mkdir -p $(CORNER_RULES)
+	python3 flow/corner_parasitics.py rules $(RC_RULES) $(CORNER_RULES)/slow.rules $(SLOW_CAP_SCALE)
+	python3 flow/corner_parasitics.py rules $(RC_RULES) $(CORNER_RULES)/fast.rules $(FAST_CAP_SCALE)
 
 .PHONY: eco
 
@@ -294,13 +310,15 @@ eco: finish
 	$(MAKE) --no-print-directory $(FINAL)/6_final.gds
 	$(call export_layout,$(FINAL)/6_final.odb,$(ROUTED))
 
-$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb tools/routed_repair.tcl
+$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb tools/routed_repair.tcl $(CORNER_RULES)/slow.rules $(CORNER_RULES)/fast.rules
 	rm -rf $(FINAL)
 	mkdir -p $(FINAL)
 	$(call routed_repair,$<,$(FINAL)/6_1_fill.odb)
 	cp $(<:.odb=.sdc) $(FINAL)/6_1_fill.sdc
 	cp $(<:.odb=.sdc) $(FINAL)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	python3 flow/corner_parasitics.py spef $(FINAL)/6_final.spef $(FINAL)/6_final_slow.spef $(SLOW_CAP_SCALE)
+	python3 flow/corner_parasitics.py spef $(FINAL)/6_final.spef $(FINAL)/6_final_fast.spef $(FAST_CAP_SCALE)
 
 image-routed:
 	mkdir -p $(dir $(ROUTED_IMAGE))
@@ -309,25 +327,53 @@ image-routed:
 	  || { tail -n 20 $(FLOW_DIR)/image_routed.log; exit 1; }
 	ls -l $(ROUTED_IMAGE)
 
+UNITS_IMAGE := runs/img/hog_units.png
+
+.PHONY: image-units
+
+image-units:
+	python3 flow/image_units.py --def $(ROUTED).def --lef $(LEFS) --png $(UNITS_IMAGE)
+	ls -l $(UNITS_IMAGE)
+
 report-route:
 	rm -f $(FLOW_DIR)/route_timing.txt
 	for mode in func shift; do for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
 	  REPORT_LIBS="$$libs" REPORT_ODB=$(FINAL)/6_final.odb REPORT_SDC=constraints/hog_$$mode.sdc \
-	    REPORT_SPEF=$(FINAL)/6_final.spef REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_FILE=$(FLOW_DIR)/route_timing.txt \
+	    REPORT_SPEF=$(FINAL)/6_final_$$corner.spef REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_FILE=$(FLOW_DIR)/route_timing.txt \
 	    $(PNR_RUN) flow/report_route.tcl > $(FLOW_DIR)/route_timing_$${mode}_$$corner.log 2>&1 \
 	    || { tail -n 20 $(FLOW_DIR)/route_timing_$${mode}_$$corner.log; exit 1; }; \
 	done; done
 	cat $(FLOW_DIR)/route_timing.txt
 
+.PHONY: correlation
+
+# the 20 worst setup endpoints at the slow corner and hold endpoints at the fast corner in functional mode, the flow's
+# timing of the final layout against that of a sign-off run in SIGNOFF_OUT
+SIGNOFF_OUT ?= $(BUILD)/signoff/hog
+CORRELATION := $(FLOW_DIR)/correlation
+
+correlation:
+	rm -rf $(CORRELATION)
+	mkdir -p $(CORRELATION)
+	for check in setup hold; do \
+	  if [ $$check = setup ]; then corner=slow; libs="$(SLOW_LIBS)"; so=slow_1p08V_125C; \
+	  else corner=fast; libs="$(FAST_LIBS)"; so=fast_1p32V_m40C; fi; \
+	  REPORT_LIBS="$$libs" REPORT_ODB=$(FINAL)/6_final.odb REPORT_SDC=$(SDC_FUNC) REPORT_SPEF=$(FINAL)/6_final_$$corner.spef \
+	    REPORT_CHECK=$$check REPORT_COUNT=3000 REPORT_FILE=$(CORRELATION)/$$check.tsv \
+	    $(PNR_RUN) flow/endpoint_slack.tcl > $(CORRELATION)/$$check.log 2>&1 || { tail -n 20 $(CORRELATION)/$$check.log; exit 1; }; \
+	  python3 scripts/correlation.py --check $$check --flow $(CORRELATION)/$$check.tsv \
+	    --signoff $(SIGNOFF_OUT)/timing/func/$$so/sta.tsv --title "$$check, $$corner corner" || exit 1; \
+	done
+
 .PHONY: rf-ports rf-ports-bad
 
-# per-port slack of the register file's read ports at both corners, on the routed layout and its extraction
+# per-port slack of the register file's read ports at both corners, on the routed layout and its corner extraction
 rf-ports:
 	rm -f $(FLOW_DIR)/rf_ports.txt
 	status=0; for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
-	  REPORT_LIBS="$$libs" REPORT_ODB=$(FINAL)/6_final.odb REPORT_SDC=$(SDC_FUNC) REPORT_SPEF=$(FINAL)/6_final.spef \
+	  REPORT_LIBS="$$libs" REPORT_ODB=$(FINAL)/6_final.odb REPORT_SDC=$(SDC_FUNC) REPORT_SPEF=$(FINAL)/6_final_$$corner.spef \
 	    REPORT_CORNER=$$corner REPORT_FILE=$(FLOW_DIR)/rf_ports.txt \
 	    $(PNR_RUN) flow/report_rf_ports.tcl > $(FLOW_DIR)/rf_ports_$$corner.log 2>&1 || status=1; \
 	done; cat $(FLOW_DIR)/rf_ports.txt; exit $$status
