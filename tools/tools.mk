@@ -44,7 +44,8 @@ endef
 define routed_repair
 ECO_ODB=$(1) ECO_OUT=$(2) ECO_SDC=$(SDC_FUNC) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
   MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="$(FILL_CELLS)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(PNR_RUN) tools/routed_repair.tcl > $(2).log 2>&1 \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLOW_RULES=$(CORNER_RULES)/slow.rules ECO_FAST_RULES=$(CORNER_RULES)/fast.rules \
+  $(PNR_RUN) tools/routed_repair.tcl > $(2).log 2>&1 \
   || { tail -n 30 $(2).log; exit 1; }
 grep -h '^before\|^after\|RCX-09' $(2).log
 endef
