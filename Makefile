@@ -59,6 +59,7 @@ help:
 	@echo "units-bad            the unit harnesses on an RTL copy with two ring checks broken, which must fail"
 	@echo "signoff              the block to GDS, the project's own checks, then the sign-off command (SIGNOFF_ARGS=--record"
 	@echo "                     writes runs/signoff.csv)"
+	@echo "release              make signoff under the release bars, recording the figures in runs/signoff.csv"
 
 synth: $(SYNTH_DIR)/hog.v
 
@@ -385,7 +386,7 @@ rf-ports-bad:
 	cat $(BUILD)/rf_ports_bad.txt
 	grep -q '^FAIL slow  *port 0' $(BUILD)/rf_ports_bad.txt
 
-.PHONY: signoff
+.PHONY: signoff release
 
 # the whole block from the RTL to GDS, the project's own checks on it, then the sign-off command
 signoff: eco
@@ -395,64 +396,123 @@ signoff: eco
 	$(MAKE) --no-print-directory handoff check-handoff-bad
 	signoff run signoff/hog.toml $(SIGNOFF_ARGS)
 
+# the release: make signoff under the release bars, with the figures written to runs/signoff.csv
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release --record"
+
 # HAND-OFF VIEWS
 HANDOFF_LAYOUT ?= $(FINAL)
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_RUN := $(BUILD)/handoff_run
+HANDOFF_BAD := $(BUILD)/handoff_bad
+HANDOFF_CHECK = python3 scripts/check_handoff.py --libs $(SLOW_LIBS) --constraints $(dir $(SDC_FUNC))
+LIMITS := signoff/hog.limits.toml
 
 .PHONY: handoff check-handoff check-handoff-bad
 
 # The timing models are written one corner a session, because with both corners loaded the fast model kept the slow
 # minimum period of each clock. They are written from a copy of the SDC without set_driving_cell, so that the level
 # above adds its own driver to the arcs and not the block's assumed one as well.
+# The stand-alone SDC of each mode takes the clock arrivals of its reference registers at the fast corner from a first
+# session and those at the slow corner from a second one, which writes the file.
 handoff:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_RUN)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_RUN)
 	cp $(HANDOFF_LAYOUT)/6_final.gds $(HANDOFF_DIR)/hog.gds
 	cp $(HANDOFF_LAYOUT)/6_final.spef $(HANDOFF_DIR)/hog.spef
-	cp $(SDC_FUNC) $(HANDOFF_DIR)/hog_func.sdc
-	cp $(SDC_SHIFT) $(HANDOFF_DIR)/hog_shift.sdc
+	cp $(HANDOFF_LAYOUT)/6_final_slow.spef $(HANDOFF_DIR)/hog_slow.spef
+	cp $(HANDOFF_LAYOUT)/6_final_fast.spef $(HANDOFF_DIR)/hog_fast.spef
 	sed '/^[[:space:]]*set_driving_cell/d' $(SDC_FUNC) > $(HANDOFF_RUN)/views.sdc
 	! grep -q set_driving_cell $(HANDOFF_RUN)/views.sdc
 	for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; physical=1; else libs="$(FAST_LIBS)"; physical=0; fi; \
 	  VIEW_LIBS="$$libs" VIEW_CORNER=$$corner VIEW_PHYSICAL=$$physical VIEW_ODB=$(HANDOFF_LAYOUT)/6_final.odb \
-	    VIEW_SDC=$(HANDOFF_RUN)/views.sdc VIEW_SPEF=$(HANDOFF_LAYOUT)/6_final.spef VIEW_DIR=$(HANDOFF_DIR) \
-	    $(PNR_RUN) flow/handoff_views.tcl > $(HANDOFF_RUN)/views_$$corner.log 2>&1 \
+	    VIEW_SDC=$(HANDOFF_RUN)/views.sdc VIEW_SPEF=$(HANDOFF_LAYOUT)/6_final_$$corner.spef VIEW_DIR=$(HANDOFF_DIR) \
+	    VIEW_RUN=$(HANDOFF_RUN) $(PNR_RUN) flow/handoff_views.tcl > $(HANDOFF_RUN)/views_$$corner.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_RUN)/views_$$corner.log; exit 1; }; \
 	done
+	grep -h '^keep-out' $(HANDOFF_RUN)/views_slow.log
+	for mode in func shift; do for corner in fast slow; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  SDC_LIBS="$$libs" SDC_CORNER=$$corner SDC_ODB=$(HANDOFF_LAYOUT)/6_final.odb \
+	    SDC_SPEF=$(HANDOFF_LAYOUT)/6_final_$$corner.spef SDC_SOURCE=constraints/hog_$$mode.sdc \
+	    SDC_LATENCY=$(HANDOFF_RUN)/latency_$$mode.txt SDC_OUT=$(HANDOFF_DIR)/hog_$$mode.sdc \
+	    $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_RUN)/sdc_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_RUN)/sdc_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 	for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
 	  REPORT_LIBS="$$libs" REPORT_ODB=$(HANDOFF_LAYOUT)/6_final.odb REPORT_SDC=$(SDC_FUNC) \
-	    REPORT_SPEF=$(HANDOFF_LAYOUT)/6_final.spef REPORT_CORNER=$$corner REPORT_FILE=$(HANDOFF_DIR)/rf_ports.txt \
+	    REPORT_SPEF=$(HANDOFF_LAYOUT)/6_final_$$corner.spef REPORT_CORNER=$$corner REPORT_FILE=$(HANDOFF_DIR)/rf_ports.txt \
 	    $(PNR_RUN) flow/report_rf_ports.tcl > $(HANDOFF_RUN)/rf_ports_$$corner.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_RUN)/rf_ports_$$corner.log; exit 1; }; \
+	  for mode in func shift; do \
+	    REPORT_LIBS="$$libs" REPORT_ODB=$(HANDOFF_LAYOUT)/6_final.odb REPORT_SDC=constraints/hog_$$mode.sdc \
+	      REPORT_SPEF=$(HANDOFF_LAYOUT)/6_final_$$corner.spef REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+	      REPORT_FILE=$(HANDOFF_RUN)/ports.tsv $(PNR_RUN) flow/report_ports.tcl \
+	      > $(HANDOFF_RUN)/ports_$${mode}_$$corner.log 2>&1 || { tail -n 20 $(HANDOFF_RUN)/ports_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done
-	$(MAKE) --no-print-directory check-handoff
 	cat $(HANDOFF_DIR)/rf_ports.txt
+	python3 flow/port_table.py $(HANDOFF_RUN)/ports.tsv --limits $(LIMITS) --out $(HANDOFF_DIR)/ports.txt
+	$(MAKE) --no-print-directory check-handoff
 
 check-handoff:
-	python3 scripts/check_handoff.py $(HANDOFF_DIR)
+	$(HANDOFF_CHECK) $(HANDOFF_DIR)
 
-# Two broken copies must fail. The first takes the slow model as its fast one and turns det_valid into an input in its
-# LEF. The second takes a fast model written in a session with both corners loaded.
+# The first broken copy takes the slow model as its fast one, turns det_valid into an input and blocks the keep-out
+# in its LEF, keeps the block's own functional SDC, and drops the output delays on clk and misnames a pin in its shift
+# SDC. The second takes a fast model written in a session with both corners loaded. The port report must fail on an
+# SDC that asks 7.5 ns for the histogram inputs and leaves the detection outputs without a delay.
 check-handoff-bad:
-	rm -rf $(BUILD)/handoff_bad $(BUILD)/handoff_bad_session
-	mkdir -p $(BUILD)/handoff_bad $(BUILD)/handoff_bad_session
-	ln -s $(abspath $(HANDOFF_DIR))/* $(BUILD)/handoff_bad/
+	rm -rf $(HANDOFF_BAD) $(BUILD)/handoff_bad_session $(BUILD)/handoff_bad_ports
+	mkdir -p $(HANDOFF_BAD) $(BUILD)/handoff_bad_session $(BUILD)/handoff_bad_ports
+	ln -s $(abspath $(HANDOFF_DIR))/* $(HANDOFF_BAD)/
 	ln -s $(abspath $(HANDOFF_DIR))/* $(BUILD)/handoff_bad_session/
-	rm $(BUILD)/handoff_bad/hog_fast.lib $(BUILD)/handoff_bad/hog.lef $(BUILD)/handoff_bad_session/hog_fast.lib
-	cp $(HANDOFF_DIR)/hog_slow.lib $(BUILD)/handoff_bad/hog_fast.lib
-	sed '/PIN det_valid$$/,/END det_valid$$/s/DIRECTION OUTPUT/DIRECTION INPUT/' $(HANDOFF_DIR)/hog.lef \
-	  > $(BUILD)/handoff_bad/hog.lef
-	! python3 scripts/check_handoff.py $(BUILD)/handoff_bad > $(BUILD)/handoff_bad.log
-	cat $(BUILD)/handoff_bad.log
-	grep -q '^FAIL clock-to-output: worst late' $(BUILD)/handoff_bad.log
-	grep -q '^FAIL direction of det_valid: output in hog.v, input in hog.lef' $(BUILD)/handoff_bad.log
+	rm $(HANDOFF_BAD)/hog_fast.lib $(HANDOFF_BAD)/hog.lef $(HANDOFF_BAD)/hog_func.sdc $(HANDOFF_BAD)/hog_shift.sdc
+	rm $(BUILD)/handoff_bad_session/hog_fast.lib
+	cp $(HANDOFF_DIR)/hog_slow.lib $(HANDOFF_BAD)/hog_fast.lib
+	sed '/PIN det_valid$$/,/END det_valid$$/s/DIRECTION OUTPUT/DIRECTION INPUT/' $(HANDOFF_RUN)/hog_abstract.lef \
+	  > $(HANDOFF_BAD)/hog.lef
+	cp $(SDC_FUNC) $(HANDOFF_BAD)/hog_func.sdc
+	sed -e '/^set_output_delay .*scan_out/d' -e 's/u_sync_ack/u_sync_acknowledge/' $(HANDOFF_DIR)/hog_shift.sdc \
+	  > $(HANDOFF_BAD)/hog_shift.sdc
+	grep -q u_sync_acknowledge $(HANDOFF_BAD)/hog_shift.sdc
+	! grep -q '^set_output_delay .*scan_out' $(HANDOFF_BAD)/hog_shift.sdc
+	! $(HANDOFF_CHECK) $(HANDOFF_BAD) > $(HANDOFF_BAD).log
+	cat $(HANDOFF_BAD).log
+	grep -q '^FAIL clock-to-output: worst late' $(HANDOFF_BAD).log
+	grep -q '^FAIL direction of det_valid: output in hog.v, input in hog.lef' $(HANDOFF_BAD).log
+	grep -q '^FAIL hog.lef obstructs Metal1 inside the north-east keep-out' $(HANDOFF_BAD).log
+	grep -q '^FAIL hog.lef obstructs TopMetal1 inside the north-east keep-out' $(HANDOFF_BAD).log
+	grep -q '^FAIL hog.lef obstructs TopMetal2 inside the north-east keep-out beyond its supply grid' $(HANDOFF_BAD).log
+	grep -q "^FAIL hog_func.sdc needs more than the netlist and the Liberty files .* 'source " $(HANDOFF_BAD).log
+	grep -q '^FAIL hog_func.sdc gives [0-9]* port delays that are not numbers' $(HANDOFF_BAD).log
+	grep -q '^FAIL hog_shift.sdc: warning in a fresh session: .*u_sync_acknowledge' $(HANDOFF_BAD).log
+	grep -q '^FAIL hog_shift.sdc: [0-9]* unconstrained endpoints in a fresh session' $(HANDOFF_BAD).log
 	VIEW_SLOW_LIBS="$(SLOW_LIBS)" VIEW_FAST_LIBS="$(FAST_LIBS)" VIEW_ODB=$(HANDOFF_LAYOUT)/6_final.odb \
-	  VIEW_SDC=$(HANDOFF_RUN)/views.sdc VIEW_SPEF=$(HANDOFF_LAYOUT)/6_final.spef \
-	  VIEW_LIB=$(BUILD)/handoff_bad_session/hog_fast.lib $(PNR_RUN) tests/cases/handoff/both_corners.tcl \
-	  > $(BUILD)/handoff_bad_session.log 2>&1 || { tail -n 20 $(BUILD)/handoff_bad_session.log; exit 1; }
-	! python3 scripts/check_handoff.py $(BUILD)/handoff_bad_session > $(BUILD)/handoff_bad_session.check.log
+	  VIEW_SDC=$(HANDOFF_RUN)/views.sdc VIEW_SLOW_SPEF=$(HANDOFF_LAYOUT)/6_final_slow.spef \
+	  VIEW_FAST_SPEF=$(HANDOFF_LAYOUT)/6_final_fast.spef VIEW_LIB=$(BUILD)/handoff_bad_session/hog_fast.lib \
+	  $(PNR_RUN) tests/cases/handoff/both_corners.tcl > $(BUILD)/handoff_bad_session.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/handoff_bad_session.log; exit 1; }
+	! $(HANDOFF_CHECK) $(BUILD)/handoff_bad_session > $(BUILD)/handoff_bad_session.check.log
 	cat $(BUILD)/handoff_bad_session.check.log
 	grep -q '^FAIL minimum period of clk' $(BUILD)/handoff_bad_session.check.log
+	sed -e 's/-max 3.300 $$hist_inputs/-max 7.500 $$hist_inputs/' -e '/^set_output_delay .*$$det_outputs$$/d' $(SDC_FUNC) \
+	  > $(BUILD)/handoff_bad_ports/tight.sdc
+	grep -q -- '-max 7.500 $$hist_inputs' $(BUILD)/handoff_bad_ports/tight.sdc
+	! grep -q '^set_output_delay .*$$det_outputs$$' $(BUILD)/handoff_bad_ports/tight.sdc
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  REPORT_LIBS="$$libs" REPORT_ODB=$(HANDOFF_LAYOUT)/6_final.odb REPORT_SDC=$(BUILD)/handoff_bad_ports/tight.sdc \
+	    REPORT_SPEF=$(HANDOFF_LAYOUT)/6_final_$$corner.spef REPORT_MODE=func REPORT_CORNER=$$corner \
+	    REPORT_FILE=$(BUILD)/handoff_bad_ports/ports.tsv $(PNR_RUN) flow/report_ports.tcl \
+	    > $(BUILD)/handoff_bad_ports/ports_$$corner.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/handoff_bad_ports/ports_$$corner.log; exit 1; }; \
+	done
+	! python3 flow/port_table.py $(BUILD)/handoff_bad_ports/ports.tsv --limits $(LIMITS) \
+	  --out $(BUILD)/handoff_bad_ports/ports.txt > /dev/null
+	grep '^FAIL' $(BUILD)/handoff_bad_ports/ports.txt | head -n 8
+	grep -q '^FAIL func hist_valid: setup slack -' $(BUILD)/handoff_bad_ports/ports.txt
+	grep -q '^FAIL func det_valid: no timed setup path' $(BUILD)/handoff_bad_ports/ports.txt
+	grep -q '^FAIL func det_valid: no constrained delay against the 4.200 ns budget' $(BUILD)/handoff_bad_ports/ports.txt

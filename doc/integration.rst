@@ -2,8 +2,10 @@ Integration notes
 =================
 
 ``hog`` is delivered as a hard block with GDS, LEF, Liberty at the slow and
-fast corners, its netlist, its SDC by mode, SPEF and a per-port slack report
-of the register file. These notes are for the team that places it in the SoC.
+fast corners, its netlist, a stand-alone SDC for each mode, SPEF at the
+extracted capacitance and at each corner, and slack reports of every port and
+of the register file's read ports. These notes are for the team that places it
+in the SoC.
 
 Clocks and resets
 -----------------
@@ -37,10 +39,45 @@ Port timing
 The block's port budgets follow the specification's I/O delays: histogram
 input 3.3 ns outside the block (the gradient block sits next to the west
 edge), detection output 4.2 ns (the consumer is across the die), AHB-Lite
-5.5 ns in and 4.5 ns out. The budgets count from the mean clock arrival at the
-block's port registers, so the SoC's clock tree should deliver ``clk`` and
-``hclk`` to the block's clock pins with the latency that its own registers on
-these paths see.
+5.5 ns in and 4.5 ns out. The resets and the test ports get half a period in
+functional mode, and every port gets 10 ns in scan shift. The budgets count
+from the mean clock arrival at the block's port registers, so the SoC's clock
+tree should deliver ``clk`` and ``hclk`` to the block's clock pins with the
+latency that its own registers on these paths see.
+
+The block's own constraints place each budget at a reference register near the
+mean of its clock's tree. The hand-off SDC files count every port delay from
+the clock edge at the block's clock pin instead, with the clocks propagated
+through the block's own trees, so each delay holds the budget and the clock
+arrival at that register:
+
+- an input delay is the budget plus the late arrival (``-max``) or the early
+  arrival (``-min``)
+- an output delay is the budget less the early arrival (``-max``) or the late
+  arrival (``-min``)
+
+A ``-max`` delay takes the arrival at the slow corner and a ``-min`` delay the
+one at the fast corner, where each check binds. On the R05 layout the
+reference registers see:
+
+===== ================= =================
+Clock Slow corner       Fast corner
+===== ================= =================
+clk   1.704 to 1.884 ns 0.674 to 0.745 ns
+hclk  0.491 to 0.543 ns 0.195 to 0.216 ns
+===== ================= =================
+
+The histogram inputs therefore get ``-max 5.184`` and ``-min 0.674``. Each SDC
+file names the reference registers of its own layout and states their
+arrivals in a comment above its port delays.
+
+Timed on the R05 layout with its extraction, the hand-off files leave no port
+more slack than the block's own constraints at the binding corner. Outputs
+lose up to 0.126 ns of setup slack, because a number cannot carry the credit
+for the clock path that the reference register shares with the output's own
+register. At the other corner (setup at fast, hold at slow) the delays are off
+by the change of the tree latency between the corners, up to 1.1 ns either
+way, so these two checks should not be read from the same file.
 
 Physical
 --------
@@ -48,7 +85,9 @@ Physical
 - ``hist_*`` pins are on the west edge, ``det_*`` and ``ahb_*`` on the south
   edge.
 - The 200 x 200 um north-east corner is kept free for the SoC's process
-  monitor: no cells and no routing except the TopMetal2 grid.
+  monitor: no cells and no routing except the TopMetal2 grid. The LEF leaves
+  it open on Metal1 to TopMetal1 and blocks only the grid's nine TopMetal2
+  straps across it.
 - Supply pins are on TopMetal2. Signals use Metal1 to Metal5.
 
 Hand-off views
@@ -62,24 +101,49 @@ and checks them. The layout is the flow's own result unless
 File              Content                              Made by
 ================= ==================================== ==========================================
 ``hog.gds``       full layout, SRAMs merged            copy of the flow's final GDS
-``hog.lef``       abstract with pins and obstructions  written from the routed database
-``hog_slow.lib``  timing model at 1.08 V and 125 C     written from the routed database and SPEF
-``hog_fast.lib``  timing model at 1.32 V and -40 C     written from the routed database and SPEF
+``hog.lef``       abstract with pins and obstructions  written from the routed database, with the
+                                                       keep-out opened
+``hog_slow.lib``  timing model at 1.08 V and 125 C     written from the routed database and
+                                                       ``hog_slow.spef``
+``hog_fast.lib``  timing model at 1.32 V and -40 C     written from the routed database and
+                                                       ``hog_fast.spef``
 ``hog.v``         routed netlist                       written from the routed database, without
                                                        fill cells and antenna diodes
 ``hog.def``       routed layout                        written from the routed database
 ``hog.spef``      parasitics                           copy of the flow's extraction
-``hog_func.sdc``  functional constraints               copy of ``constraints/hog_func.sdc``
-``hog_shift.sdc`` scan shift constraints               copy of ``constraints/hog_shift.sdc``
+``hog_slow.spef`` parasitics, capacitance x 1.12       the extraction scaled as sign-off times the
+                                                       slow corner
+``hog_fast.spef`` parasitics, capacitance x 0.88       the extraction scaled as sign-off times the
+                                                       fast corner
+``hog_func.sdc``  functional constraints, stand-alone  ``flow/handoff_sdc.tcl`` from
+                                                       ``constraints/hog_func.sdc`` and the clock
+                                                       arrivals of the routed layout
+``hog_shift.sdc`` scan shift constraints, stand-alone  the same from ``constraints/hog_shift.sdc``
+``ports.txt``     budget, setup and hold slack of      ``flow/report_ports.tcl`` in both modes at
+                  every port                           both corners, ``flow/port_table.py``
 ``rf_ports.txt``  setup and hold slack of each read    ``flow/report_rf_ports.tcl`` at both
-                  port of the register file            corners on the routed database and SPEF
+                  port of the register file            corners
 ================= ==================================== ==========================================
 
-The LEF blocks every layer from Metal1 to TopMetal2 over the whole block,
-because cells and signal wires fill Metal1 to Metal5 and the grid covers
-TopMetal1 and TopMetal2. Only the pins are open. Signal pins are on Metal2 and
-Metal3 with their antenna areas, and ``VDD`` and ``VSS`` are on TopMetal2.
-Note that the north-east keep-out is blocked as well, on every layer.
+Every timing view and report is made on the routed database in one session
+for each corner, with only that corner's Liberty files and that corner's SPEF
+loaded. The corner SPEF files differ from ``hog.spef`` only in their
+capacitance unit.
+
+The LEF blocks every layer from Metal1 to TopMetal2 over the whole block but
+the keep-out, because cells and signal wires fill Metal1 to Metal5 and the
+grid covers TopMetal1 and TopMetal2. Only the pins are open. Signal pins are on
+Metal2 and Metal3 with their antenna areas, and ``VDD`` and ``VSS`` are on
+TopMetal2. The keep-out is taken from the routed database (the hard placement
+blockage under the routing obstructions) and is blocked only where the layout
+has shapes of its own there, which are the TopMetal2 straps of ``VDD`` and
+``VSS``.
+
+The SDC files need nothing but ``hog.v`` and the Liberty files of the cells
+and the SRAM. They keep every command of the block's own constraints,
+exceptions with their reasons included, and write the port delays as numbers
+(see "Port timing"). Both set the clocks propagated, because their port
+delays count from the clock pins.
 
 The timing models describe functional mode. Each corner is written in a
 session of its own with only that corner's Liberty files loaded:
@@ -89,9 +153,9 @@ session of its own with only that corner's Liberty files loaded:
 - fast: ``sg13g2_stdcell_fast_1p32V_m40C`` and the SRAM's ``fast_1p32V_m55C``
   view, which is the only fast view of the SRAM in the PDK
 
-The models are written from the functional SDC without its
-``set_driving_cell`` line, with propagated clocks and the routed extraction.
-Note the following when the block is timed from them:
+The models are written from the block's functional constraints without
+their ``set_driving_cell`` line, with propagated clocks and the corner's
+extraction. Note the following when the block is timed from them:
 
 - The model leaves out exceptions that end at a pin. ``rst_n`` therefore
   carries setup and hold checks against ``clk``, and ``hresetn`` against
@@ -102,22 +166,76 @@ Note the following when the block is timed from them:
 - ``scan_en`` and ``test_mode`` are held at 0 in this mode and have no arcs,
   and ``scan_out`` is constant. Shift mode is timed from the netlist and
   ``hog_shift.sdc``.
-- Both SDC files source the sign-off helper ``/opt/signoff/sdc.tcl``, which
-  places the port budgets at the mean clock arrival of the port registers.
+- Exceptions between the block's own registers do not touch the model's
+  arcs.
+
+Port slack report
+-----------------
+
+``ports.txt`` has a row for each port, or for the bits of a bus that end
+alike, in functional mode, and a row for each test port in scan shift. It is
+timed with the block's own constraints, as sign-off times them.
+
+=========== ==================================================================
+Column      Meaning
+=========== ==================================================================
+budget      the specification's I/O delay where it names the port (``spec``),
+            otherwise the delay of the block's constraints (``SDC``)
+setup slow  worst setup slack at the slow corner of the paths from an input
+            or to an output, with the bus bit that has it
+hold fast   worst hold slack at the fast corner, with its bit
+=========== ==================================================================
+
+A row without a slack gives the reason: ``clock``, ``constant`` (held by the
+mode's case analysis, or tied inside the block), ``unconnected`` (an input
+that no logic reads) or ``false path`` (named by an exception of the block's
+constraints). On the R05 layout these are ``ahb_hburst``, ``ahb_hprot`` and
+``ahb_htrans[0]`` (unconnected), ten ``det_data`` bits and ``scan_out`` in
+functional mode (constant 0), and the hold of ``rst_n`` (false path). The least
+slacks are:
+
+================= ============================ ============================
+Mode, ports       Setup, slow corner           Hold, fast corner
+================= ============================ ============================
+func, inputs      +0.836 ns (``rst_n``)        +0.126 ns (``scan_in[1]``)
+func, outputs     +2.377 ns (``hist_ready``)   +0.119 ns (``det_data[56]``)
+shift, test ports +27.509 ns (``scan_out[1]``) +0.126 ns (``scan_in[1]``)
+================= ============================ ============================
+
+The report prints a FAIL line and exits non-zero on a negative slack, on a
+port that has no timed path and none of the reasons above, and on a
+constrained delay below the specification's budget. ``make check-handoff-bad``
+shows it failing on constraints that give the histogram inputs 7.5 ns and the
+detection outputs no delay.
 
 ``make check-handoff`` runs at the end of ``make handoff`` and fails unless:
 
 - every file above exists and is not empty, the GDS starts with a GDS header,
-  and the DEF and SPEF name the design ``hog``
+  the DEF and the three SPEF files name the design ``hog``, and the
+  capacitance unit rises from ``hog_fast.spef`` to ``hog.spef`` to
+  ``hog_slow.spef``
 - the LEF, both timing models and the netlist have the same signal pins with
   the same directions, and the LEF and the models have the same supply pins
 - each model is characterized at the voltage and temperature of its corner
 - the largest late and the smallest early clock-to-output of the ``clk``
   outputs, and the minimum period of each clock, are smaller in the fast model
   than in the slow one
-- the read port report holds the same ports at both corners
+- the LEF blocks Metal1 to TopMetal2 over all of the die outside the
+  200 x 200 um north-east corner, nothing below TopMetal2 inside it, and on
+  TopMetal2 inside it nothing beyond the shapes of the supply pins
+- each SDC file sources nothing and calls no helper, gives its port delays as
+  numbers, states the clock arrivals of each clock in a comment, and keeps
+  every exception of the block's constraints with the comment above it
+- each SDC file, read with ``hog.v`` and the slow Liberty files of the cells
+  and the SRAM in a fresh OpenSTA session, gives no warning, no error and no
+  unconstrained endpoint
+- the read port report holds the same ports at both corners, and the port
+  report has a functional row for every port of the netlist and a shift row
+  for every test port
 
 A fast model written with both corners loaded in one session kept the slow
 minimum period of each clock, and a fast model that carries slow delays hides
 hold misses at the level above. ``make check-handoff-bad`` shows the check
-failing on both cases.
+failing on both cases, and on a copy whose LEF blocks the keep-out, whose
+functional SDC is the block's own and whose shift SDC drops the output delays
+on ``clk`` and names a pin that does not exist.

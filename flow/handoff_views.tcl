@@ -6,8 +6,112 @@ read_db $::env(VIEW_ODB)
 # PHYSICAL VIEWS
 if {$::env(VIEW_PHYSICAL)} {
   # Metal1 to Metal5 carry cells and signals and TopMetal1 and TopMetal2 the grid, all across the die, so every layer
-  # is blocked whole and only the pins are left open to the level above.
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/hog.lef
+  # is blocked whole and only the pins are left open to the level above. The keep-out is opened below.
+  set abstract $::env(VIEW_RUN)/hog_abstract.lef
+  write_abstract_lef -bloat_occupied_layers $abstract
+
+  # KEEP-OUT
+  # The keep-out is the hard placement blockage under the routing obstructions. The SoC places its own cells there,
+  # so the LEF blocks it only where the layout has shapes of its own, which is the TopMetal2 grid.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  proc box_of {shape} {
+    list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+  }
+  proc overlap {first second} {
+    lassign $first x0 y0 x1 y1
+    lassign $second u0 v0 u1 v1
+    set box [list [expr {max($x0, $u0)}] [expr {max($y0, $v0)}] [expr {min($x1, $u1)}] [expr {min($y1, $v1)}]]
+    expr {[lindex $box 0] < [lindex $box 2] && [lindex $box 1] < [lindex $box 3] ? $box : {}}
+  }
+
+  set obstructed {}
+  foreach obstruction [$block getObstructions] {
+    set shape [$obstruction getBBox]
+    dict lappend obstructed [box_of $shape] [[$shape getTechLayer] getName]
+  }
+  set keep_out {}
+  foreach blockage [$block getBlockages] {
+    set box [box_of [$blockage getBBox]]
+    if {![$blockage isSoft] && [dict exists $obstructed $box]} {
+      lappend keep_out $box
+    }
+  }
+  if {[llength $keep_out] != 1} {
+    error "expected one hard placement blockage under routing obstructions as the keep-out, found [llength $keep_out]"
+  }
+  set keep_out [lindex $keep_out 0]
+
+  foreach inst [$block getInsts] {
+    if {[overlap [box_of [$inst getBBox]] $keep_out] ne {}} {
+      error "instance [$inst getName] lies in the keep-out"
+    }
+  }
+
+  # shapes of the layout in the keep-out, by layer
+  set inside {}
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        set parts [expr {[$shape isVia] ? [$shape getViaBoxes] : [list $shape]}]
+        foreach part $parts {
+          set box [overlap [box_of $part] $keep_out]
+          if {$box ne {}} {
+            dict lappend inside [[$part getTechLayer] getName] $box
+          }
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach shape [$bpin getBoxes] {
+        set box [overlap [box_of $shape] $keep_out]
+        if {$box ne {}} {
+          dict lappend inside [[$shape getTechLayer] getName] $box
+        }
+      }
+    }
+  }
+
+  # The die less the keep-out is cut into at most four rectangles around it.
+  set die [box_of [$block getDieArea]]
+  lassign $die x0 y0 x1 y1
+  lassign $keep_out k0 l0 k1 l1
+  set around {}
+  foreach box [list [list $x0 $y0 $x1 $l0] [list $x0 $l1 $x1 $y1] [list $x0 $l0 $k0 $l1] [list $k1 $l0 $x1 $l1]] {
+    if {[overlap $box $die] ne {}} {
+      lappend around $box
+    }
+  }
+
+  proc microns {value dbu} {
+    string trimright [string trimright [format %.4f [expr {double($value) / $dbu}]] 0] .
+  }
+  set file [open $abstract]
+  set lines [split [read -nonewline $file] "\n"]
+  close $file
+  set first [lsearch -regexp $lines {^\s*OBS\s*$}]
+  set last [lsearch -start $first -regexp $lines {^\s*END\s*$}]
+  if {$first < 0 || $last < 0} {
+    error "no obstruction section in $abstract"
+  }
+  set obstructions [list "  OBS"]
+  foreach line [lrange $lines $first $last] {
+    if {![regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      continue
+    }
+    lappend obstructions "    LAYER $layer ;"
+    set shapes [expr {[dict exists $inside $layer] ? [lsort -unique [dict get $inside $layer]] : {}}]
+    foreach box [concat $around $shapes] {
+      lappend obstructions "     RECT  [join [lmap value $box { microns $value $dbu }] " "] ;"
+    }
+    puts "keep-out $layer: [llength $shapes] shapes of the layout blocked"
+  }
+  lappend obstructions "  END"
+  set file [open $::env(VIEW_DIR)/hog.lef w]
+  puts $file [join [concat [lrange $lines 0 $first-1] $obstructions [lrange $lines $last+1 end]] "\n"]
+  close $file
 
   # physical-only cells
   set physical_only {}
