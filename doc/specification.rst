@@ -387,11 +387,29 @@ Hold is tightest into the SRAMs' data and address pins, whose library hold
 time is 0.36 ns at the fast corner, with the macro clocked ahead of the
 registers that write it. Hold is repaired after the clock tree with a 0.1 ns
 margin, and that margin wears away in detailed routing. A last repair
-therefore runs on the routed layout's own extraction with a 0.05 ns margin,
-and routes only the nets that it changes. The flow's extraction reads hold on
-these pins about 17 ps better than the sign-off command's, so the 0.05 ns
-margin leaves at least 30 ps at sign-off. On the layout of run R05 the repair
-reached +0.096 ns in the flow and the sign-off command read +0.088 ns.
+therefore runs on the routed layout's own extraction and routes only the nets
+that it changes.
+
+Routed timing is read the way sign-off reads it. Sign-off extracts the
+layout once and times the slow corner on 1.12 times the extracted
+capacitance and the fast corner on 0.88 times it (the unit line of its corner
+SPEF files). Until run R06 the flow timed both corners on the nominal
+extraction, which read setup on the register file's read path 0.39 to 0.51 ns
+better than sign-off and hold into the SRAMs up to 45 ps better. The routed
+repair now extracts with rules whose capacitance is scaled the same way, once
+for each corner, and the reports of the final layout read a SPEF for each
+corner. What remains is the difference between the two extractors, about 4%
+of wire capacitance on long nets (0.0443 against 0.0462 pF on one read
+multiplexer net). Over the 20 worst endpoints of the R05 layout after the
+repair, the flow reads setup at the slow corner between 0.031 ns worse and
+0.070 ns better than sign-off, and hold at the fast corner within 0.011 ns
+(``make correlation``, run R06).
+
+The repair margins cover that difference. The hold margin of 0.05 ns leaves
+at least 39 ps at sign-off. The setup aim of 0.5 ns is the 0.07 ns by which
+the flow can read the read path better, plus at least 0.3 ns that we keep at
+sign-off for the long read multiplexer nets, whose delay grows fastest with
+any change in wire load, plus room that the repair does not always reach.
 
 The register file's read (address register, 160-to-1 multiplexer, data
 register) and each column's accumulate are single-cycle paths. The operand
