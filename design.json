@@ -64,7 +64,9 @@
       "+test=reset_core +seed=6",
       "+test=reset_fabric +seed=7",
       "+test=reset_both +seed=8",
-      "+test=enable +seed=9"
+      "+test=enable +seed=9",
+      "+test=wait_states +seed=10",
+      "+test=random_start +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/specification.rst",
