@@ -239,3 +239,14 @@ hold misses at the level above. ``make check-handoff-bad`` shows the check
 failing on both cases, and on a copy whose LEF blocks the keep-out, whose
 functional SDC is the block's own and whose shift SDC drops the output delays
 on ``clk`` and names a pin that does not exist.
+
+Checks left to the SoC
+----------------------
+
+The block's layout passes the PDK's main DRC deck (front end, back end and
+wells) without a waiver, and LVS. The PDK's extra rules are not part of the
+block's sign-off. A release of a block of over 10,000 cells leaves them out,
+and on the R05 layout all extra decks but the latch-up rules LU.c and LU.c1
+ended clean, while those two had not ended after three hours on one core.
+The latch-up rules and the density rules must therefore be run on the chip.
+The SRAMs are black boxes to the block's DRC and LVS.
