@@ -66,7 +66,8 @@
       "+test=reset_both +seed=8",
       "+test=enable +seed=9",
       "+test=wait_states +seed=10",
-      "+test=random_start +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=random_start +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=random_start_both +seed=14 +verilator+rand+reset+2 +verilator+seed+13"
     ]
   },
   "spec": "doc/specification.rst",
