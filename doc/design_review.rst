@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second round of cases
-(R2) came later. Each row gives the failing case, its severity, the fix or the
+(R2) came later, and a third (R3) from the closure of the block. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Bench runs are the
 ``+test=`` runs of the top-level testbench (tb/hog_tb.sv).
 
@@ -137,3 +137,21 @@ reason for none, and the test or run that covers it. Bench runs are the
      - Rows beyond the octave's height are dropped until ``hist_octave``
        changes or ``hist_frame_first`` arrives; sticky ``ROWS_EXTRA``.
      - Run ``rows`` (case ``rows_bad``).
+   * - R3-1
+     - The bench tied ``ahb_hready`` to ``ahb_hreadyout``, so a slave that
+       took an address phase while another slave held the bus in a wait
+       state would have passed every run.
+     - medium
+     - None needed in the RTL: the run below passes, so the slave samples an
+       address phase only with ``ahb_hready`` high.
+     - Run ``wait_states`` (a second slave with 0 to 8 wait states, transfers
+       to the block shown and replaced while ``ahb_hready`` is low).
+   * - R3-2
+     - From random register values the RTL's checks, guarded by the
+       synchronized reset, fired at the first ``clk`` edge before any reset
+       had reached their block.
+     - low
+     - The checks start once their block has seen its reset; they are
+       simulation-only code, and the netlist is unchanged.
+     - Runs ``random_start`` and ``random_start_both`` (random start, each
+       reset at its 100 ns minimum, alone and together).
