@@ -400,13 +400,14 @@ repair now extracts with rules whose capacitance is scaled the same way, once
 for each corner, and the reports of the final layout read a SPEF for each
 corner. What remains is the difference between the two extractors, about 4%
 of wire capacitance on long nets (0.0443 against 0.0462 pF on one read
-multiplexer net). Over the 20 worst endpoints of the R05 layout after the
-repair, the flow reads setup at the slow corner between 0.031 ns worse and
-0.070 ns better than sign-off, and hold at the fast corner within 0.011 ns
-(``make correlation``, run R06).
+multiplexer net). Over the 20 worst endpoints of the R06 layout, the flow
+reads setup at the slow corner between 0.117 ns worse and 0.029 ns better
+than sign-off, and hold at the fast corner within 0.012 ns (``make
+correlation``). On the R05 layout after a repair with a 0.3 ns aim it read
+the read ports up to 0.070 ns better.
 
 The repair margins cover that difference. The hold margin of 0.05 ns leaves
-at least 39 ps at sign-off. The setup aim of 0.5 ns is the 0.07 ns by which
+at least 38 ps at sign-off. The setup aim of 0.5 ns is the 0.07 ns by which
 the flow can read the read path better, plus at least 0.3 ns that we keep at
 sign-off for the long read multiplexer nets, whose delay grows fastest with
 any change in wire load, plus room that the repair does not always reach.

@@ -15,7 +15,14 @@ R03   smaller resampler, normalizer    d27f708   synthesis    --      --     -- 
 R04   routed, full sign-off            8c986b2   GDS          +0.541  0.00   +0.026    0        open  54% utilization, 35.4 mW
 R04b  scan_out buffered                8c986b2   GDS          +0.112  0.00   -0.006    0        --    electrical passes
 R05   hold repaired after routing      8c986b2   GDS          +0.112  0.00   +0.088    0        0 (2) 53.8% utilization, 35.5 mW
+R06a  register file fenced (3)         7582165   routed       -0.834  --     +0.051    (4)      --    rejected
+R06   corner timing, outline frozen    7582165   GDS          +0.472  0.00   +0.064    0        0 (2) 53.8% utilization, 35.5 mW
 ===== ================================ ========= ============ ======= ====== ========= ======== ===== =========================
 
 (1) Before the clock tree, with ideal clocks; left to hold repair after it.
 (2) The kit's main deck. The extra rules are left out, as at a release; see the record.
+(3) Flow figures of the routed repair on the corner timing; the run was not signed off.
+(4) The first global route overflowed by 33,564 tracks, against 17,928 without the fence.
+
+From R06 on, the RTL column gives the RTL's last change; its assertions changed at ``7582165`` with the synthesized
+netlist unchanged from ``8c986b2``.
