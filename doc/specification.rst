@@ -356,8 +356,7 @@ edge left of it, under band B.
 
    Standard cells of the routed layout, coloured by unit.
 
-The figure shows the routed layout of commit b8e8675, the layout of run R05,
-with each standard cell in the colour of the unit that contains it. The other
+The figure shows the routed layout of run R06 (commit 841eed4), with each standard cell in the colour of the unit that contains it. The other
 cells (clock trees, repair buffers, the reset synchronizer and the result clock
 gate with their buffer trees, and fill) are grey, and the seven SRAMs are drawn
 as outlines. The data flow can be followed from the
@@ -366,7 +365,9 @@ fill band A, the feature plane's cells (dark blue) line the pin edges of the
 six banks, and the resampler and the sequencer sit in the east strip. In band B
 the register file (purple) takes the west half and the four columns (greens
 and teal) lie east of it beside the weight memory (brown), so the operand bus
-runs east along the band instead of to both sides as planned. Detect and the
+runs east along the band instead of to both sides as planned, and the read
+multiplexers span several hundred microns. A fence that held the file above
+the weight SRAM overflowed in global routing (run R06a). Detect and the
 AHB slave and registers are placed in the south-east corner at the ``det_*``
 and ``ahb_*`` pins. The figure is drawn by ``make image-units``, which stops
 when a unit has no cells.
