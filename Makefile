@@ -59,7 +59,7 @@ help:
 	@echo "units-bad            the unit harnesses on an RTL copy with two ring checks broken, which must fail"
 	@echo "signoff              the block to GDS, the project's own checks, then the sign-off command (SIGNOFF_ARGS=--record"
 	@echo "                     writes runs/signoff.csv)"
-	@echo "release              make signoff under the release bars, recording the figures in runs/signoff.csv"
+	@echo "release              make signoff under the release bars, comparing the figures with runs/signoff.csv"
 
 synth: $(SYNTH_DIR)/hog.v
 
@@ -396,9 +396,9 @@ signoff: eco
 	$(MAKE) --no-print-directory handoff check-handoff-bad
 	signoff run signoff/hog.toml $(SIGNOFF_ARGS)
 
-# the release: make signoff under the release bars, with the figures written to runs/signoff.csv
+# the release: make signoff under the release bars, which compare the figures with those of runs/signoff.csv
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release --record"
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
 
 # HAND-OFF VIEWS
 HANDOFF_LAYOUT ?= $(FINAL)
