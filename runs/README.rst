@@ -17,6 +17,7 @@ R04b  scan_out buffered                8c986b2   GDS          +0.112  0.00   -0.
 R05   hold repaired after routing      8c986b2   GDS          +0.112  0.00   +0.088    0        0 (2) 53.8% utilization, 35.5 mW
 R06a  register file fenced (3)         7582165   routed       -0.834  --     +0.051    (4)      --    rejected
 R06   corner timing, outline frozen    7582165   GDS          +0.472  0.00   +0.064    0        0 (2) 53.8% utilization, 35.5 mW
+1.0   release, twelve bench runs       7582165   GDS          +0.472  0.00   +0.064    0        0 (2) same figures as R06
 ===== ================================ ========= ============ ======= ====== ========= ======== ===== =========================
 
 (1) Before the clock tree, with ideal clocks; left to hold repair after it.

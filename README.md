@@ -11,71 +11,111 @@ second. This repository holds the block `hog`, hardened flat in IHP SG13G2 at
 
 ## Targets and results
 
-Figures are from the runs named in the last column (records in `runs/`), on
-RTL commit `8c986b2` (four columns, frozen) and the layout that `make signoff`
-builds at commit `18f71b1`. The block is **signed off**: `make signoff` from a
-clean clone at `18f71b1` ended with SIGNOFF PASS in 34 minutes (run R05, with
-the figures recorded in `runs/signoff.csv`). A second `make signoff` from a
-clean clone at `b8e8675` ended with SIGNOFF PASS in 32 minutes and the same
-figures, and CI (`.ci/run`, empty HOME) from a clean clone there took 9 minutes.
+Figures are from the runs named in the last column (records in `runs/`). The
+RTL is frozen at four columns; its last change (`7582165`) touched only
+simulation checks, and the synthesized netlist is the same as at `8c986b2`.
+The block is **signed off**: `make signoff` from a clean clone at `841eed4`,
+beside the locked limits, ended with SIGNOFF PASS in 37 minutes (run R06, with
+the lock compared and the figures recorded in `runs/signoff.csv`). Release 1.0
+is described below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Frame of the VGA pyramid (octaves 0 to 2) | at most 4,000,000 cycles | 3,700,793 cycles | bench `workload` |
 | Cycles per window, steady state | 440 to 445 at four columns | 443 | bench `workload` |
-| Compute clock `clk`, setup, slow corner with 5% OCV | 8.333 ns | +0.112 ns | R05 |
-| Hold, fast corner, both modes | 0 ns | +0.088 ns | R05 |
-| Scan shift at 40 ns, setup | 0 ns | +18.3 ns (clk), +16.8 ns (hclk) | R05 |
-| Register file read ports, one cycle, both corners | 0 ns | setup at least +0.54 ns, hold at least +0.31 ns per port | R05, `make rf-ports` |
+| Compute clock `clk`, setup, slow corner with 5% OCV | 8.333 ns | +0.472 ns | R06 |
+| Hold, fast corner, both modes | 0 ns | +0.064 ns | R06 |
+| Scan shift at 40 ns, setup | 0 ns | +16.8 ns on the chains (lockup latch into an hclk flop); +2.67 ns on the bounded reset and handshake crossings | R06 |
+| Register file read ports, one cycle, both corners | 0 ns | setup +0.514 to +0.755 ns (slow), hold +0.312 to +0.371 ns (fast), per port in `runs/r06_corner_timing.rst` | R06 |
+| I/O budgets (3.3, 4.2, 5.5 and 4.5 ns) | 0 ns | every port met at both corners, `ports.txt` of the hand-off | R06, `make handoff` |
 | Register file clock-gate share | at least 95% | 99.8% | `make gate-share` |
-| Cells | about 30,000 | 29,863 logic cells (32,401 with buffers and ties) | R03 |
-| Outline | rectangle 1.25:1, 52% starting utilization | 2,030.88 x 1,625.40 um (1.249:1), 53% placed, 53.8% routed | R05 |
-| North-east keep-out 200 x 200 um | no cells, only TopMetal2 | held | R05, `make check-floorplan` |
-| Pin edges | `hist_*` west, `det_*` and `ahb_*` south | held | R05, `make check-floorplan` |
-| Signal layers | Metal1 to Metal5 | held; routed with 0 overflow and 0 router faults | R05 |
-| Scan chains | four, balanced | 1,500 to 1,501 flops each, shift simulation passes | R05 |
-| Static IR drop | at most 3% per rail | 0.12% VDD, 0.13% VSS | R05 |
-| Power on the workload | -- | 35.5 mW (typical corner) | R05 |
-| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 27 of 30 (90%) and 20 of 20 of the control logic; 99.7% of lines, 99.2% of branches. Of the 3 survivors, the unit harnesses catch 2 and 1 cannot change an output (`tb/README.rst`) | R05, `make units-bad` |
-| DRC (kit deck, no waiver), LVS | clean | main deck and LVS clean; extra rules see below | R05 |
+| Cells | about 30,000 | 29,863 logic cells (32,394 with buffers and ties) | R03, R06 |
+| Outline | rectangle 1.25:1, 52% starting utilization; die at most 3,301,000 um2 | frozen at 2,030.88 x 1,625.40 um (1.249:1, 3,300,992 um2), 52.0% starting, 53.8% routed | R06, `make check-floorplan` |
+| North-east keep-out 200 x 200 um | no cells, only TopMetal2 | held, and left open in the LEF below TopMetal2 | R06, `make check-floorplan`, `make check-handoff` |
+| Pin edges | `hist_*` west, `det_*` and `ahb_*` south | held | R06, `make check-floorplan` |
+| Signal layers | Metal1 to Metal5 | held; routed with 0 overflow and 0 router faults | R06 |
+| Scan chains | four, balanced | 1,500 to 1,501 flops each, shift simulation passes | R06 |
+| Static IR drop | at most 3% per rail | 0.12% VDD, 0.13% VSS | R06 |
+| Power on the workload | -- | 35.5 mW (typical corner) | R06 |
+| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 27 of 30 (90%) and 20 of 20 of the control logic; 99.7% of lines, 99.2% of branches. Of the 3 survivors, the unit harnesses catch 2 and 1 cannot change an output (`tb/README.rst`) | R06, `make units-bad` |
+| DRC (kit deck, no waiver), LVS | clean | main deck and LVS clean; extra rules see below | R06 |
+
+The flow now times the routed layout on each corner's own capacitance, as
+sign-off does. On the 20 worst setup endpoints of R06 it reads at most
+0.029 ns better than sign-off (and up to 0.117 ns worse, on the normalizer's
+sum), and hold within 0.012 ns (`make correlation`). Until R05 it read
+the register file's read path 0.39 ns better than sign-off.
+
+## Release 1.0
+
+Release 1.0 is commit `7a06142`: the code of R06 with the bench run
+`random_start_both` added, and the record of R06 in `runs/signoff.csv`.
+`make release` (`signoff run signoff/hog.toml --release` after the project's
+own checks) from a clean clone at that commit, beside the locked limits,
+ended with SIGNOFF PASS in 38 minutes: 30 checks passed, the lock and the
+goals among them, and every figure equal to R06's record. `make handoff` and
+`make check-handoff` passed on the same layout (`runs/release_1_0.rst`).
+`signoff/pending` is empty.
+
+`make handoff` writes the views to `build/handoff/`: GDS, an abstract LEF
+that leaves the keep-out open below TopMetal2, Liberty at the slow and fast
+corners, the netlist, DEF, SPEF at nominal and at each corner's capacitance,
+a stand-alone SDC for `func` and `shift`, and the slack of every port and of
+each read port. `make check-handoff` checks them, and the integration notes
+(`doc/integration.rst`) say how to use them and what they leave out.
+
+What stays open at the release:
+
+- The kit's extra DRC rules are not run. A release of a block over 10,000
+  cells leaves them out, and so does the sign-off configuration. On the R05
+  layout all of them but the latch-up rules LU.c and LU.c1 ended clean, and
+  those two had not ended when the sign-off command's 180-minute time-out
+  stopped them. Density rules were not run either.
+- The read multiplexer still has weak single-drive stages on long wires,
+  because the register file is spread over the west half of band B
+  (`runs/img/hog_units.png`). A fence around it overflowed in global routing
+  (R06a) and was taken out; the read ports keep at least 0.514 ns at sign-off.
+- The flow's extraction gives about 4% less wire capacitance than sign-off's
+  on long nets; the repair's 0.5 ns aim covers it.
+- The sign-off command counts mutants on the top-level bench only (27 of 30);
+  the unit harnesses catch two of the survivors.
+- The bench list takes about 55 s under load, over its 40 s budget, which
+  slows the gate-level and mutant runs; it holds twelve runs, the most that
+  the command takes.
 
 ## State
 
 Closed: the specification and interface document, the review table
 (`doc/design_review.rst`), the bit-exact reference model and its vector cases,
-the full-size RTL at four columns, the self-checking testbench (nine runs,
-about 40 s), mutants and coverage, the four-state check of the control
-outputs, constraints for both modes, and the flow from synthesis to GDS with
-scan chains, clock trees, routing and a hold repair on the routed layout
-(`make eco`). `make signoff` rebuilds the block from a clean checkout, runs
-the project's own checks (floorplan and chains on the routed layout, clock
-trees, read ports, scan shift, hand-off views, each also on a broken input)
-and then the sign-off command. `make handoff` writes the GDS, LEF, Liberty at
-both corners, netlist, SPEF and SDC (`doc/integration.rst`). CI (`make test`)
-holds the model, bench, coverage, mutants, unit harnesses, four-state check
-and the flow through global placement with its equivalence, early sign-off and
-floorplan checks; a run from a clean clone at `d8c03eb` took 14 minutes.
+the full-size RTL at four columns, the self-checking testbench (twelve runs,
+among them AHB-Lite wait states from another slave and random starts with each
+reset at its minimum length), mutants and coverage, the four-state check of
+the control outputs, constraints for both modes, and the flow from synthesis
+to GDS with scan chains, clock trees, routing and a repair on the routed
+layout's corner timing (`make eco`). `make signoff` rebuilds the block from a
+clean checkout, runs the project's own checks (floorplan, outline and chains
+on the routed layout, clock trees, read ports, scan shift, hand-off views, each
+also on a broken input) and then the sign-off command. CI (`make test`) holds
+the model, bench, coverage, mutants, unit harnesses, four-state check and the
+flow through global placement with its equivalence, early sign-off and
+floorplan checks; a run from a clean clone at `78759fa`, with an empty HOME, passed in 15 minutes.
 
-Open: the kit's extra DRC rules. A release of a block over 10,000 cells
-leaves them out, and so does the sign-off configuration. On the R05 layout
-all of them but the latch-up rules LU.c and LU.c1 ended clean, and those two
-had not ended when the sign-off command's 180-minute time-out stopped them.
-The flow's own timer reads setup about 0.39 ns better than the sign-off
-command on the register file's read path, so setup changes are judged at
-sign-off (`runs/r05_routed_repair.rst`). The RTL is frozen at `8c986b2`
-(`runs/rtl_freeze.rst`). The block is flat, so the check of flat timing
-across a hierarchy does not apply.
+Open: the items listed under the release. The block is flat, so the check of
+flat timing across a hierarchy does not apply.
 
 ## Use
 
     make test        # what CI runs (.ci/run): model, bench and mutants, unit harnesses, four-state check, flow to global placement
     make units       # the unit harnesses alone (make units-bad runs them on a broken RTL copy, which must fail)
     make signoff     # the block to GDS, the project's own checks, the hand-off views, then the sign-off command
-    make handoff     # GDS, LEF, Liberty at both corners, netlist, SPEF and SDC of the final layout
+    make release     # make signoff under the release bars, its figures compared with runs/signoff.csv
+    make handoff     # GDS, LEF, Liberty, netlist, DEF, SPEF, stand-alone SDC and port reports of the final layout
+    make correlation # the flow's 20 worst endpoints beside a sign-off run's
+    make image-units # picture of the routed layout coloured by unit
     make help        # the flow's targets
 
-The project needs the `signoff` command, Verilator, OpenROAD and
-OpenROAD-flow-scripts, Python 3 with NumPy, the IHP SG13G2 kit in
+The project needs the `signoff` command, Verilator, OpenROAD with OpenSTA and
+OpenROAD-flow-scripts, KLayout, Python 3 with NumPy, the IHP SG13G2 kit in
 `$PDK_ROOT`, and the synthesis, layout, equivalence and simulation tools listed
 in `tools/README.rst`, which also says which tool runs each step.
 
