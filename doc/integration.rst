@@ -223,7 +223,7 @@ detection outputs no delay.
 - the LEF blocks Metal1 to TopMetal2 over all of the die outside the
   200 x 200 um north-east corner, nothing below TopMetal2 inside it, and on
   TopMetal2 inside it nothing beyond the shapes of the supply pins
-- each SDC file sources nothing and calls no helper, gives its port delays as
+- each SDC file sources nothing and calls no procedure of the build machine, gives its port delays as
   numbers, states the clock arrivals of each clock in a comment, and keeps
   every exception of the block's constraints with the comment above it
 - each SDC file, read with ``hog.v`` and the slow Liberty files of the cells
