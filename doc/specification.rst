@@ -269,7 +269,7 @@ written as zero without fetching.
 The register file has one clock gate per slot, and each entry loads through
 its own write enable. A port writes a slot's entries in order, so the slot's
 gate opens for the 32 cycles of one block, and 99.8% of the unit's flops are
-behind gates. We chose this over one gate per entry because every gate
+behind gates. This is preferred over one gate per entry because every gate
 instance costs the same simulation time whatever it drives, and 192 of them
 tripled the run time of the sustained workload.
 
@@ -409,7 +409,7 @@ the read ports up to 0.070 ns better.
 
 The repair margins cover that difference. The hold margin of 0.05 ns leaves
 at least 38 ps at sign-off. The setup aim of 0.5 ns is the 0.07 ns by which
-the flow can read the read path better, plus at least 0.3 ns that we keep at
+the flow can read the read path better, plus at least 0.3 ns kept at
 sign-off for the long read multiplexer nets, whose delay grows fastest with
 any change in wire load, plus room that the repair does not always reach.
 
@@ -426,8 +426,8 @@ Power grid
 Metal1 rails under the cells reach TopMetal1 and TopMetal2 straps (6 um wide
 at a 40 um pitch) through via stacks of at most two columns. Metal5 straps at
 a 20 um pitch run only over the SRAMs, where they join the macros' Metal4
-supply pins (VDD!, VDDARRAY! and VSS!) and reach TopMetal1. We dropped the
-Metal5 straps over the cells that the plan had: their via rows along the rails
+supply pins (VDD!, VDDARRAY! and VSS!) and reach TopMetal1. The Metal5 straps
+over the cells that the plan had were dropped: their via rows along the rails
 left Metal2 to Metal4 only vertical passages every 52.92 um, and global routing
 overflowed by 44,171 tracks (180 without them). The supply pins are on
 TopMetal2, and only TopMetal2 crosses the keep-out. The limit is a static drop

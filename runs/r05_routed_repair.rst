@@ -94,7 +94,7 @@ path (flow +0.50 ns, sign-off +0.11 ns). The total wire capacitance of the two
 extractions agrees within 3%, so the wires are not the cause. Most of the gap
 lies in two weak stages near the end of the read multiplexer (a ``nand4_1``
 driving 54 fF and a ``nor2_1`` driving 70 fF), which sign-off reads about 12%
-slower. Setup still passes at sign-off, so we leave it, and a future change
+slower. Setup still passes at sign-off, so it is left as it is, and a future change
 that costs setup must be judged at sign-off rather than in the flow.
 
 The kit's fast SRAM view writes the ``max_capacitance`` of the read data pins

@@ -9,7 +9,7 @@ report gave figures that sign-off could not confirm.
 Cause
 -----
 
-We read the sign-off run's own scripts and files in its build folder. Its
+The sign-off run's own scripts and files in its build folder were read. Its
 extraction uses the same rules file as the flow and sets the via resistances
 to the values of the technology LEF, so resistance matches. The difference
 lies in the corner files: the slow corner's SPEF carries ``*C_UNIT 1.12 PF``
