@@ -454,7 +454,8 @@ handoff:
 	  done; \
 	done
 	cat $(HANDOFF_DIR)/rf_ports.txt
-	python3 flow/port_table.py $(HANDOFF_RUN)/ports.tsv --limits $(LIMITS) --out $(HANDOFF_DIR)/ports.txt
+	python3 flow/port_table.py $(HANDOFF_RUN)/ports.tsv --limits $(LIMITS) --interface doc/interface.rst \
+	  --out $(HANDOFF_DIR)/ports.txt
 	$(MAKE) --no-print-directory check-handoff
 
 check-handoff:
@@ -463,7 +464,8 @@ check-handoff:
 # The first broken copy takes the slow model as its fast one, turns det_valid into an input and blocks the keep-out
 # in its LEF, keeps the block's own functional SDC, and drops the output delays on clk and misnames a pin in its shift
 # SDC. The second takes a fast model written in a session with both corners loaded. The port report must fail on an
-# SDC that asks 7.5 ns for the histogram inputs and leaves the detection outputs without a delay.
+# SDC that asks 7.5 ns for the histogram inputs and leaves the detection outputs without a delay, and on an interface
+# document without the row of ahb_htrans[0].
 check-handoff-bad:
 	rm -rf $(HANDOFF_BAD) $(BUILD)/handoff_bad_session $(BUILD)/handoff_bad_ports
 	mkdir -p $(HANDOFF_BAD) $(BUILD)/handoff_bad_session $(BUILD)/handoff_bad_ports
@@ -511,8 +513,17 @@ check-handoff-bad:
 	    || { tail -n 20 $(BUILD)/handoff_bad_ports/ports_$$corner.log; exit 1; }; \
 	done
 	! python3 flow/port_table.py $(BUILD)/handoff_bad_ports/ports.tsv --limits $(LIMITS) \
-	  --out $(BUILD)/handoff_bad_ports/ports.txt > /dev/null
+	  --interface doc/interface.rst --out $(BUILD)/handoff_bad_ports/ports.txt > /dev/null
 	grep '^FAIL' $(BUILD)/handoff_bad_ports/ports.txt | head -n 8
 	grep -q '^FAIL func hist_valid: setup slack -' $(BUILD)/handoff_bad_ports/ports.txt
 	grep -q '^FAIL func det_valid: no timed setup path' $(BUILD)/handoff_bad_ports/ports.txt
 	grep -q '^FAIL func det_valid: no constrained delay against the 4.200 ns budget' $(BUILD)/handoff_bad_ports/ports.txt
+	sed '/^``ahb_htrans\[0\]``/,/bit 1 alone decides$$/d' doc/interface.rst > $(BUILD)/handoff_bad_ports/interface.rst
+	! grep -q '^``ahb_htrans\[0\]' $(BUILD)/handoff_bad_ports/interface.rst
+	test "$$(diff doc/interface.rst $(BUILD)/handoff_bad_ports/interface.rst | grep -c '^<')" -eq 3
+	! python3 flow/port_table.py $(HANDOFF_RUN)/ports.tsv --limits $(LIMITS) \
+	  --interface $(BUILD)/handoff_bad_ports/interface.rst --out $(BUILD)/handoff_bad_ports/unlisted.txt > /dev/null
+	grep '^FAIL' $(BUILD)/handoff_bad_ports/unlisted.txt
+	test "$$(grep -c '^FAIL' $(BUILD)/handoff_bad_ports/unlisted.txt)" -eq 2
+	grep -q '^FAIL func ahb_htrans\[0\]: unconnected, not listed among the unused and constant ports' \
+	  $(BUILD)/handoff_bad_ports/unlisted.txt

@@ -191,7 +191,9 @@ mode's case analysis, or tied inside the block), ``unconnected`` (an input
 that no logic reads) or ``false path`` (named by an exception of the block's
 constraints). On the R05 layout these are ``ahb_hburst``, ``ahb_hprot`` and
 ``ahb_htrans[0]`` (unconnected), ten ``det_data`` bits and ``scan_out`` in
-functional mode (constant 0), and the hold of ``rst_n`` (false path). The least
+functional mode (constant 0), and the hold of ``rst_n`` (false path). Every
+unconnected and constant port of each mode is listed with its reason in the
+interface document (doc/interface.rst, "Unused and constant ports"). The least
 slacks are:
 
 ================= ============================ ============================
@@ -203,10 +205,12 @@ shift, test ports +27.509 ns (``scan_out[1]``) +0.126 ns (``scan_in[1]``)
 ================= ============================ ============================
 
 The report prints a FAIL line and exits non-zero on a negative slack, on a
-port that has no timed path and none of the reasons above, and on a
-constrained delay below the specification's budget. ``make check-handoff-bad``
-shows it failing on constraints that give the histogram inputs 7.5 ns and the
-detection outputs no delay.
+port that has no timed path and none of the reasons above, on a constrained
+delay below the specification's budget, on an unconnected or constant port
+that the interface document does not list, and on a listed port that is timed.
+``make check-handoff-bad`` shows it failing on constraints that give the
+histogram inputs 7.5 ns and the detection outputs no delay, and on a copy of
+the interface document without the row of ``ahb_htrans[0]``.
 
 ``make check-handoff`` runs at the end of ``make handoff`` and fails unless:
 

@@ -50,6 +50,39 @@ ready before raising valid, and holds valid and its data until the transfer.
 While ``det_valid`` is low, ``det_data`` keeps the last record offered (zero
 after ``rst_n``), also across a drain.
 
+Unused and constant ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports below are not read, or do not switch, in functional mode
+(``func``), in scan shift (``shift``) or in ``both``. A value of ``-`` marks
+an input that no logic reads, and 0 or 1 an output that stays at that value or
+an input that the mode holds there. Every other port but the two clocks is
+timed in both modes. The port report of the hand-off views fails on any port
+that is unread or constant and missing here, and on any port listed here that
+it finds timed.
+
+=================== ===== ===== ==============================================
+Port                Mode  Value Reason
+=================== ===== ===== ==============================================
+``ahb_hburst``      both  -     every beat is served alone, whatever burst it
+                                belongs to
+``ahb_hprot``       both  -     accesses are not told apart by their
+                                protection
+``ahb_htrans[0]``   both  -     a transfer starts on NONSEQ and SEQ alike, and
+                                IDLE and BUSY get the same zero-wait OKAY, so
+                                bit 1 alone decides
+``det_data[31:29]`` both  0     reserved bits of the detection record, tied
+                                low
+``det_data[55:49]`` both  0     reserved bits of the detection record, tied
+                                low
+``scan_out``        func  0     each chain end reaches its ``scan_out`` through
+                                a gate enabled by ``scan_en``
+``scan_en``         func  0     held low in functional mode
+``scan_en``         shift 1     held high in scan shift
+``test_mode``       func  0     held low in functional mode
+``test_mode``       shift 1     held high in scan shift
+=================== ===== ===== ==============================================
+
 Detection record
 ----------------
 

@@ -8,6 +8,9 @@ from pathlib import Path
 
 TEST_PORTS = ["scan_*", "test_mode"]
 CHECKS = {"setup": "slow", "hold": "fast"}
+MODES = {"func": ["func"], "shift": ["shift"], "both": ["func", "shift"]}
+SECTION = "Unused and constant ports"
+COLUMNS = ["Port", "Mode", "Value", "Reason"]
 
 
 def read_records(paths):
@@ -38,6 +41,107 @@ def specified_budget(entries, port, mode, direction):
     return None
 
 
+# UNUSED AND CONSTANT PORTS
+# The simple table below the section title of the interface document, one entry a row; a row whose first column is
+# empty continues the row above.
+def read_listed_ports(path):
+    lines = path.read_text().splitlines()
+    if SECTION not in lines:
+        raise ValueError(f"{path}: no section {SECTION!r}")
+    start = lines.index(SECTION) + 2
+    borders = []
+    for index in range(start, len(lines)):
+        if re.fullmatch(r"=+( +=+)+", lines[index]):
+            borders.append(index)
+            if len(borders) == 3:
+                break
+        elif not borders and re.fullmatch(r"([-=~^])\1{2,}", lines[index]):
+            break
+    if len(borders) != 3:
+        raise ValueError(f"{path}: no table below {SECTION!r}")
+    spans = [match.span() for match in re.finditer(r"=+", lines[borders[0]])]
+    if lines[borders[1]] != lines[borders[0]] or lines[borders[2]] != lines[borders[0]]:
+        raise ValueError(f"{path}: the borders of the table below {SECTION!r} differ")
+
+    def cells(line):
+        ends = [span[0] for span in spans[1:]] + [len(line)]
+        return [line[begin:end].strip() for (begin, _), end in zip(spans, ends)]
+
+    if cells(lines[borders[0] + 1]) != COLUMNS:
+        raise ValueError(f"{path}: the table below {SECTION!r} has the columns {cells(lines[borders[0] + 1])}, "
+                         f"not {COLUMNS}")
+    rows = []
+    for line in lines[borders[1] + 1:borders[2]]:
+        if not line.strip():
+            continue
+        row = cells(line)
+        if any(line[begin:end].strip() for begin, end in zip([span[1] for span in spans[:-1]],
+                                                            [span[0] for span in spans[1:]])):
+            raise ValueError(f"{path}: text between the columns of the table below {SECTION!r}: {line!r}")
+        if row[0]:
+            rows.append(row)
+        elif rows and not any(row[1:-1]):
+            rows[-1][-1] = f"{rows[-1][-1]} {row[-1]}".strip()
+        else:
+            raise ValueError(f"{path}: cannot read the row {line!r} below {SECTION!r}")
+
+    entries = []
+    for port, mode, value, reason in rows:
+        match = re.fullmatch(r"``(\w+)(?:\[(\d+)(?::(\d+))?\])?``", port)
+        if not match or mode not in MODES or value not in ("-", "0", "1") or not reason:
+            raise ValueError(f"{path}: cannot read the row {[port, mode, value, reason]} below {SECTION!r}")
+        base, high, low = match.groups()
+        bits = None
+        if high is not None:
+            high, low = int(high), int(low if low is not None else high)
+            bits = range(min(high, low), max(high, low) + 1)
+        entries.append({"text": port.strip("`"), "base": base, "bits": bits, "modes": MODES[mode], "value": value})
+    if not entries:
+        raise ValueError(f"{path}: the table below {SECTION!r} is empty")
+    return entries
+
+
+def listed_entry(entries, mode, port):
+    match = re.fullmatch(r"(.+)\[(\d+)\]", port)
+    base, bit = (match.group(1), int(match.group(2))) if match else (port, None)
+    for entry in entries:
+        if mode not in entry["modes"] or entry["base"] != base:
+            continue
+        if entry["bits"] is None or (bit is not None and bit in entry["bits"]):
+            return entry
+    return None
+
+
+def check_listed_ports(records, entries):
+    failures = []
+    matched = set()
+    modes = {mode for mode, _ in records}
+    for (mode, port), entry in sorted(records.items()):
+        texts = [text for key, text in entry.items() if isinstance(key, tuple)]
+        untimed = sorted({"-" if text == "unconnected" else text.split()[1] for text in texts
+                          if text == "unconnected" or re.fullmatch(r"constant [01]", text)})
+        listed = listed_entry(entries, mode, port)
+        if listed is not None:
+            matched.add(id(listed))
+        state = "unconnected" if untimed == ["-"] else f"constant {' and '.join(untimed)}"
+        if untimed and listed is None:
+            failures.append(f"{mode} {port}: {state}, not listed among the unused and constant ports of the "
+                            f"interface document")
+        elif untimed and untimed != [listed["value"]]:
+            failures.append(f"{mode} {port}: {state}, listed with the value {listed['value']} in the interface "
+                            f"document")
+        elif listed is not None and not untimed:
+            timed = sorted(value for value in (slack_value(text) for text in texts) if value is not None)
+            found = f"connected and timed, setup and hold slack from {timed[0]:.3f} ns" if timed else \
+                f"reported as {', '.join(sorted(set(texts)))}"
+            failures.append(f"{mode} {port}: listed as {'unread' if listed['value'] == '-' else 'constant'} in the "
+                            f"interface document, but {found}")
+    for entry in entries:
+        if id(entry) not in matched and modes & set(entry["modes"]):
+            failures.append(f"{entry['text']}: listed in the interface document, but no such port is reported")
+    return failures
+
+
 def slack_value(text):
     try:
         return float(text)
@@ -59,6 +163,8 @@ def main():
     parser = argparse.ArgumentParser(description="Tabulates the slack of every port of the block")
     parser.add_argument("records", nargs="+", type=Path)
     parser.add_argument("--limits", type=Path, required=True)
+    parser.add_argument("--interface", type=Path, required=True, help="interface document with the unused and "
+                        "constant ports")
     parser.add_argument("--out", type=Path, required=True)
     arguments = parser.parse_args()
 
@@ -66,6 +172,10 @@ def main():
     records = read_records(arguments.records)
     if not records:
         sys.exit("FAIL no port records")
+    try:
+        listed = read_listed_ports(arguments.interface)
+    except (OSError, ValueError) as error:
+        sys.exit(f"FAIL {error}")
 
     # ROWS
     # Bits of a bus share a row when they end alike: timed, or untimed for the same reason.
@@ -109,6 +219,8 @@ def main():
                 group["worst"][check] = (None, results[check], port)
             elif held is None or value < held[0]:
                 group["worst"][check] = (value, results[check], port)
+
+    failures += check_listed_ports(records, listed)
 
     # TABLE
     order = {"func": 0, "shift": 1}
