@@ -52,7 +52,7 @@ help:
 	@echo "report-route         slack of the routed design in both modes at both corners, from its corner extraction"
 	@echo "correlation          worst endpoints of the flow's timing against the sign-off run in SIGNOFF_OUT"
 	@echo "handoff              GDS, LEF, Liberty at both corners, netlist, DEF, SPEF and SDC of HANDOFF_LAYOUT in $(HANDOFF_DIR)"
-	@echo "check-handoff        pins, directions and corners of the hand-off views"
+	@echo "check-handoff        pins, directions, corners and stand-alone SDC of the hand-off views"
 	@echo "check-handoff-bad    the hand-off check on broken copies of the views, which must fail"
 	@echo "ci-flow              synthesis through global placement, then the checks and equivalence"
 	@echo "units                unit harnesses of the front end, the control path and the scoring engine"
@@ -405,7 +405,10 @@ HANDOFF_LAYOUT ?= $(FINAL)
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_RUN := $(BUILD)/handoff_run
 HANDOFF_BAD := $(BUILD)/handoff_bad
+HANDOFF_BAD_SDC := $(BUILD)/handoff_bad_sdc
 HANDOFF_CHECK = python3 scripts/check_handoff.py --libs $(SLOW_LIBS) --constraints $(dir $(SDC_FUNC))
+HANDOFF_COMPARE = python3 scripts/compare_sdc.py --odb $(HANDOFF_LAYOUT)/6_final.odb --slow-libs $(SLOW_LIBS) \
+  --fast-libs $(FAST_LIBS) --constraints $(dir $(SDC_FUNC)) --notes doc/integration.rst --runner "$(PNR_RUN)"
 LIMITS := signoff/hog.limits.toml
 
 .PHONY: handoff check-handoff check-handoff-bad
@@ -460,12 +463,15 @@ handoff:
 
 check-handoff:
 	$(HANDOFF_CHECK) $(HANDOFF_DIR)
+	$(HANDOFF_COMPARE) --work $(HANDOFF_RUN)/sdc_compare $(HANDOFF_DIR)
 
 # The first broken copy takes the slow model as its fast one, turns det_valid into an input and blocks the keep-out
 # in its LEF, keeps the block's own functional SDC, and drops the output delays on clk and misnames a pin in its shift
 # SDC. The second takes a fast model written in a session with both corners loaded. The port report must fail on an
 # SDC that asks 7.5 ns for the histogram inputs and leaves the detection outputs without a delay, and on an interface
-# document without the row of ahb_htrans[0].
+# document without the row of ahb_htrans[0]. The SDC comparison must fail on a functional SDC with the detection
+# outputs' -max delay 1 ns later, the hold exception of the acknowledge synchronizer dropped and no delay on
+# det_ready, on a shift SDC with a misspelled command, and on a missing shift SDC.
 check-handoff-bad:
 	rm -rf $(HANDOFF_BAD) $(BUILD)/handoff_bad_session $(BUILD)/handoff_bad_ports
 	mkdir -p $(HANDOFF_BAD) $(BUILD)/handoff_bad_session $(BUILD)/handoff_bad_ports
@@ -527,3 +533,33 @@ check-handoff-bad:
 	test "$$(grep -c '^FAIL' $(BUILD)/handoff_bad_ports/unlisted.txt)" -eq 2
 	grep -q '^FAIL func ahb_htrans\[0\]: unconnected, not listed among the unused and constant ports' \
 	  $(BUILD)/handoff_bad_ports/unlisted.txt
+	rm -rf $(HANDOFF_BAD_SDC)
+	mkdir -p $(HANDOFF_BAD_SDC)
+	ln -s $(abspath $(HANDOFF_DIR))/* $(HANDOFF_BAD_SDC)/
+	rm $(HANDOFF_BAD_SDC)/hog_func.sdc $(HANDOFF_BAD_SDC)/hog_shift.sdc
+	awk '/^set_output_delay -clock clk -max .*det_valid/ { $$5 = sprintf("%.3f", $$5 + 1) } 1' \
+	  $(HANDOFF_DIR)/hog_func.sdc | sed -e '/^set_false_path -hold -from \[get_cells u_regs\/ack_q\*\]/d' \
+	  -e '/^set_input_delay .*{det_ready}\]$$/d' \
+	  > $(HANDOFF_BAD_SDC)/hog_func.sdc
+	test "$$(diff $(HANDOFF_DIR)/hog_func.sdc $(HANDOFF_BAD_SDC)/hog_func.sdc | grep -c '^[<>]')" -eq 5
+	cp $(HANDOFF_DIR)/hog_shift.sdc $(HANDOFF_BAD_SDC)/hog_shift.sdc
+	echo 'set_ouput_delay -clock clk -max 1.000 [get_ports {det_valid}]' >> $(HANDOFF_BAD_SDC)/hog_shift.sdc
+	! $(HANDOFF_COMPARE) --work $(HANDOFF_BAD_SDC)/compare $(HANDOFF_BAD_SDC) > $(HANDOFF_BAD_SDC).log
+	cat $(HANDOFF_BAD_SDC).log
+	grep -q '^FAIL func: output delay -max against clk: [0-9.]* ns in hog_func.sdc, [0-9.]* ns from the block.s 4.200 ns' \
+	  $(HANDOFF_BAD_SDC).log
+	grep -q '^FAIL func: output delay -max .* and the slow arrival at .*, on 65 ports (det_data' $(HANDOFF_BAD_SDC).log
+	grep -q '^FAIL func: exception of the block.s constraints missing from hog_func.sdc: set_false_path -hold .*ack_q' \
+	  $(HANDOFF_BAD_SDC).log
+	grep -q '^FAIL func: input delay -max against clk is in the block.s constraints only, on 1 port (det_ready)' \
+	  $(HANDOFF_BAD_SDC).log
+	grep -q '^FAIL func: setup slack of det_ready: [0-9.]* ns with the block.s constraints, no path with hog_func.sdc' \
+	  $(HANDOFF_BAD_SDC).log
+	grep -q '^FAIL func: setup slack with hog_func.sdc less than with the block.s constraints beyond the 0.126 ns' \
+	  $(HANDOFF_BAD_SDC).log
+	grep -q '^FAIL shift: the session of shift_alone_slow ended with 1' $(HANDOFF_BAD_SDC).log
+	rm $(HANDOFF_BAD_SDC)/hog_shift.sdc
+	! $(HANDOFF_COMPARE) --modes shift --work $(HANDOFF_BAD_SDC)/compare $(HANDOFF_BAD_SDC) \
+	  > $(HANDOFF_BAD_SDC).missing.log
+	cat $(HANDOFF_BAD_SDC).missing.log
+	grep -q '^FAIL cannot compare the SDC files: missing .*/hog_shift.sdc' $(HANDOFF_BAD_SDC).missing.log

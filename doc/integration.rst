@@ -236,13 +236,24 @@ the interface document without the row of ``ahb_htrans[0]``.
 - the read port report holds the same ports at both corners, and the port
   report has a functional row for every port of the netlist and a shift row
   for every test port
+- each SDC file, read back by the router beside the block's own constraints
+  of the same mode on the routed database and the slow corner's SPEF, gives
+  the same clocks, exceptions and port settings, and every port delay moved by
+  the arrival at the register that the block's constraints count from, as
+  described under "Port timing". Every port has a setup slack with both files,
+  or is constant or unconnected with both, and loses no more slack than stated
+  there
 
 A fast model written with both corners loaded in one session kept the slow
 minimum period of each clock, and a fast model that carries slow delays hides
 hold misses at the level above. ``make check-handoff-bad`` shows the check
 failing on both cases, and on a copy whose LEF blocks the keep-out, whose
 functional SDC is the block's own and whose shift SDC drops the output delays
-on ``clk`` and names a pin that does not exist.
+on ``clk`` and names a pin that does not exist. The comparison with the
+block's constraints is shown failing on a functional SDC with the detection
+outputs' ``-max`` delay 1 ns later, one exception dropped and no delay on
+``det_ready``, on a shift SDC with a misspelled command, and on a missing SDC
+file.
 
 Checks left to the SoC
 ----------------------

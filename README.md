@@ -61,7 +61,8 @@ goals among them, and every figure equal to R06's record. `make handoff` and
 that leaves the keep-out open below TopMetal2, Liberty at the slow and fast
 corners, the netlist, DEF, SPEF at nominal and at each corner's capacitance,
 a stand-alone SDC for `func` and `shift`, and the slack of every port and of
-each read port. `make check-handoff` checks them, and the integration notes
+each read port. `make check-handoff` checks them and compares each stand-alone
+SDC with the block's own constraints of its mode, and the integration notes
 (`doc/integration.rst`) say how to use them and what they leave out.
 
 What stays open at the release:
