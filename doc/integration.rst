@@ -191,7 +191,9 @@ mode's case analysis, or tied inside the block), ``unconnected`` (an input
 that no logic reads) or ``false path`` (named by an exception of the block's
 constraints). On the R05 layout these are ``ahb_hburst``, ``ahb_hprot`` and
 ``ahb_htrans[0]`` (unconnected), ten ``det_data`` bits and ``scan_out`` in
-functional mode (constant 0), and the hold of ``rst_n`` (false path). The least
+functional mode (constant 0), and the hold of ``rst_n`` (false path). Every
+unconnected and constant port of each mode is listed with its reason in the
+interface document (doc/interface.rst, "Unused and constant ports"). The least
 slacks are:
 
 ================= ============================ ============================
@@ -203,10 +205,12 @@ shift, test ports +27.509 ns (``scan_out[1]``) +0.126 ns (``scan_in[1]``)
 ================= ============================ ============================
 
 The report prints a FAIL line and exits non-zero on a negative slack, on a
-port that has no timed path and none of the reasons above, and on a
-constrained delay below the specification's budget. ``make check-handoff-bad``
-shows it failing on constraints that give the histogram inputs 7.5 ns and the
-detection outputs no delay.
+port that has no timed path and none of the reasons above, on a constrained
+delay below the specification's budget, on an unconnected or constant port
+that the interface document does not list, and on a listed port that is timed.
+``make check-handoff-bad`` shows it failing on constraints that give the
+histogram inputs 7.5 ns and the detection outputs no delay, and on a copy of
+the interface document without the row of ``ahb_htrans[0]``.
 
 ``make check-handoff`` runs at the end of ``make handoff`` and fails unless:
 
@@ -232,13 +236,24 @@ detection outputs no delay.
 - the read port report holds the same ports at both corners, and the port
   report has a functional row for every port of the netlist and a shift row
   for every test port
+- each SDC file, read back by the router beside the block's own constraints
+  of the same mode on the routed database and the slow corner's SPEF, gives
+  the same clocks, exceptions and port settings, and every port delay moved by
+  the arrival at the register that the block's constraints count from, as
+  described under "Port timing". Every port has a setup slack with both files,
+  or is constant or unconnected with both, and loses no more slack than stated
+  there
 
 A fast model written with both corners loaded in one session kept the slow
 minimum period of each clock, and a fast model that carries slow delays hides
 hold misses at the level above. ``make check-handoff-bad`` shows the check
 failing on both cases, and on a copy whose LEF blocks the keep-out, whose
 functional SDC is the block's own and whose shift SDC drops the output delays
-on ``clk`` and names a pin that does not exist.
+on ``clk`` and names a pin that does not exist. The comparison with the
+block's constraints is shown failing on a functional SDC with the detection
+outputs' ``-max`` delay 1 ns later, one exception dropped and no delay on
+``det_ready``, on a shift SDC with a misspelled command, and on a missing SDC
+file.
 
 Checks left to the SoC
 ----------------------
