@@ -50,6 +50,7 @@ help:
 	@echo "image-routed         picture of the routed design in $(ROUTED_IMAGE)"
 	@echo "image-units          picture of the routed design's cells coloured by unit in $(UNITS_IMAGE)"
 	@echo "report-route         slack of the routed design in both modes at both corners, from its corner extraction"
+	@echo "rf-measure           wire and load of the read multiplexers, added cells and first-route congestion of MEASURE_ODB"
 	@echo "correlation          worst endpoints of the flow's timing against the sign-off run in SIGNOFF_OUT"
 	@echo "handoff              GDS, LEF, Liberty at both corners, netlist, DEF, SPEF and SDC of HANDOFF_LAYOUT in $(HANDOFF_DIR)"
 	@echo "check-handoff        pins, directions, corners and stand-alone SDC of the hand-off views"
@@ -65,6 +66,7 @@ synth: $(SYNTH_DIR)/hog.v
 
 $(FLOORPLAN_DIR)/floorplan.mk: $(SYNTH_DIR)/hog.v flow/floorplan.py
 	python3 flow/floorplan.py --netlist $< --platform $(PLATFORM_DIR) --out $(FLOORPLAN_DIR)
+	rm -f $(RESULTS)/2_1_floorplan.odb
 
 $(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/hog.v
 	mkdir -p $(RESULTS)
@@ -216,7 +218,7 @@ IHP_PDK ?= $(PDK_ROOT)/ihp-sg13g2
 
 .PHONY: scan-sim scan-sim-bad
 
-$(FLOW_DIR)/hooks.stamp: flow/scan_stitch.tcl
+$(FLOW_DIR)/hooks.stamp: flow/scan_stitch.tcl flow/global_place_post.tcl
 
 scan-sim:
 	python3 scripts/scan_sim/scan_sim.py --netlist $(SCAN_NETLIST) --pdk $(IHP_PDK) --out $(SCAN_SIM_DIR)
@@ -385,6 +387,30 @@ rf-ports-bad:
 	  REPORT_CORNER=slow REPORT_FILE=$(BUILD)/rf_ports_bad.txt $(PNR_RUN) flow/report_rf_ports.tcl > $(BUILD)/rf_ports_bad.log 2>&1
 	cat $(BUILD)/rf_ports_bad.txt
 	grep -q '^FAIL slow  *port 0' $(BUILD)/rf_ports_bad.txt
+
+.PHONY: rf-measure
+
+# wire length and load of the read multiplexers per port, cells added after synthesis against their regions, and
+# the first global route's congestion, on MEASURE_ODB (with its SPEF, or estimated wires where none is given)
+MEASURE_DIR ?= $(FLOW_DIR)/rf_measure
+MEASURE_ODB ?= $(FINAL)/6_final.odb
+MEASURE_SPEF ?= $(FINAL)/6_final_slow.spef
+MEASURE_ROUTE_ODB ?= $(RESULTS)/4_cts.odb
+MEASURE_TITLE ?= routed layout
+
+rf-measure:
+	rm -rf $(MEASURE_DIR)
+	mkdir -p $(MEASURE_DIR)
+	MEASURE_LIBS="$(SLOW_LIBS)" MEASURE_ODB=$(MEASURE_ODB) MEASURE_SDC=$(SDC_FUNC) MEASURE_SPEF=$(MEASURE_SPEF) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MEASURE_OUT=$(MEASURE_DIR)/read_ports.tsv $(PNR_RUN) flow/rf_measure.tcl \
+	  > $(MEASURE_DIR)/read_ports.log 2>&1 || { tail -n 20 $(MEASURE_DIR)/read_ports.log; exit 1; }
+	ROUTE_ODB=$(MEASURE_ROUTE_ODB) ROUTE_REPORT=$(MEASURE_DIR)/first_route.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  HOG_ROOT=$(CURDIR) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 $(PNR_RUN) flow/first_route.tcl \
+	  > $(MEASURE_DIR)/first_route.log 2>&1 || { tail -n 20 $(MEASURE_DIR)/first_route.log; exit 1; }
+	python3 flow/rf_measure.py --measurement $(MEASURE_DIR)/read_ports.tsv --netlist $(SYNTH_DIR)/hog.v \
+	  --congestion $(MEASURE_DIR)/first_route.rpt --route-log $(MEASURE_DIR)/first_route.log \
+	  --floorplan $(FLOORPLAN_DIR)/floorplan.json --title "$(MEASURE_TITLE)" --report $(MEASURE_DIR)/read_ports.txt \
+	  --png $(MEASURE_DIR)/read_nets.png
 
 .PHONY: signoff release
 

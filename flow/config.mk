@@ -41,8 +41,8 @@ export TNS_END_PERCENT = 100
 export PRE_GLOBAL_PLACE_TCL = $(HOG_ROOT)/flow/place_padding.tcl
 
 # SCAN
-# Chains are stitched by location once the cells have their first places.
-export POST_GLOBAL_PLACE_TCL = $(HOG_ROOT)/flow/scan_stitch.tcl
+# Chains are stitched by location once the cells have their first places, and the band B regions are then removed.
+export POST_GLOBAL_PLACE_TCL = $(HOG_ROOT)/flow/global_place_post.tcl
 
 # CLOCK TREES
 # The Liberty fanout limit of 8 binds the clock nets too, so no leaf cluster is larger. The skew bound keeps the

@@ -34,6 +34,18 @@ SCAN_TWIN = {
 # Units whose cells sit in band A, between the top macro row and the scale 1 row.
 BAND_A_UNITS = ("u_input/", "u_feature_plane/", "u_resampler/", "u_normalizer/")
 
+# BAND B REGIONS
+# Global placement holds the register file above the weight SRAM and two columns on each side of it. The densities
+# are derived in the specification's floorplan section from the wire that the read multiplexers need.
+RF_DENSITY = 0.36
+COLUMN_DENSITY = 0.6
+PIN_STRIP = 20.0
+REGION_GAP = 20.0
+WING_GAP = 40.0   # room above the south pins
+RF_PATTERN = r"^u_operand_rf/"
+PORT_REGISTER = r"^u_operand_rf/g_read\[(\d+)\]\.data\["
+COLUMN_PATTERN = r"^g_column\[(\d+)\]\.u_column/"
+
 # slot, instance path pattern, orientation
 MACRO_SLOTS = [
     ("bank0", r"^u_feature_plane/u_bank0/", "R0"),
@@ -130,6 +142,16 @@ DIE_WIDTH = 2030.88
 DIE_HEIGHT = 1625.40
 
 
+# A read port's data register goes with its column, so that it sits on the file's side that faces the column.
+def region_group(path):
+    match = re.match(PORT_REGISTER, path) or re.match(COLUMN_PATTERN, path)
+    if match:
+        return f"column_{match.group(1)}"
+    if re.match(RF_PATTERN, path):
+        return "operand_rf"
+    return None
+
+
 def spread(first, last, count, pitch):
     if count == 1:
         return [snap_down((first + last) / 2, pitch)]
@@ -159,6 +181,7 @@ def main():
     cell_area = 0.0
     band_a_area = 0.0
     flops = 0
+    group_area = {}
     for path, master in leaves:
         if master == SRAM:
             continue
@@ -171,6 +194,9 @@ def main():
         cell_area += width * height
         if path.startswith(BAND_A_UNITS):
             band_a_area += width * height
+        group = region_group(path)
+        if group:
+            group_area[group] = group_area.get(group, 0.0) + width * height
     macro_width, macro_height = sizes[SRAM]
     macro_area = len(macros) * macro_width * macro_height
 
@@ -243,6 +269,39 @@ def main():
     east_x = right_x + macro_width + HALO
     mouths.append((east_x, band_a_bottom - MOUTH_DEPTH, core_right, band_a_bottom + HALO + MOUTH_DEPTH))
 
+    # BAND B REGIONS
+    # The register file sits above the weight SRAM, clear of the SRAMs' pin edges, which keep their halo and a strip
+    # of rows for their read, address and data registers, and below the central channel's mouth. Two wings reach down
+    # beside the weight SRAM's halo, so that the file keeps its density on a band no wider than the columns allow.
+    # The columns stand beside it, two on each side, a gap away so that wires can pass between the regions.
+    rf_bottom = snap_up(weight_y + macro_height + HALO + PIN_STRIP, ROW_HEIGHT, core_bottom)
+    rf_top = snap_down(scale2_y - HALO - MOUTH_DEPTH, ROW_HEIGHT, core_bottom)
+    rf_height = rf_top - rf_bottom
+    wing_bottom = snap_up(core_bottom + WING_GAP, ROW_HEIGHT, core_bottom)
+    wing_height = rf_bottom - wing_bottom
+    span = macro_width + 2 * HALO
+    wing_width = max(0.0, (group_area["operand_rf"] / RF_DENSITY - span * rf_height) / (2 * (rf_height + wing_height)))
+    rf_width = snap_up(span + 2 * wing_width, SITE_WIDTH)
+    rf_left = snap_down(weight_x + macro_width / 2 - rf_width / 2, SITE_WIDTH, core_left)
+    rf_right = rf_left + rf_width
+    rf_boxes = [(rf_left, rf_bottom, rf_right, rf_top)]
+    if rf_left < weight_x - HALO:
+        rf_boxes += [(rf_left, wing_bottom, weight_x - HALO, rf_bottom),
+                     (weight_x + macro_width + HALO, wing_bottom, rf_right, rf_bottom)]
+    regions = {"operand_rf": {"unit": "u_operand_rf/", "boxes": rf_boxes}}
+    columns = sorted(int(group.split("_")[1]) for group in group_area if group.startswith("column_"))
+    column_height = snap_down((rf_height - REGION_GAP) / 2, ROW_HEIGHT)
+    for index, column in enumerate(columns):
+        west = index < len(columns) // 2
+        upper = index % 2 == 0 if west else index % 2 == 1
+        width = snap_up(group_area[f"column_{column}"] / (column_height * COLUMN_DENSITY), SITE_WIDTH)
+        left = rf_left - REGION_GAP - width if west else rf_right + REGION_GAP
+        bottom = rf_top - column_height if upper else rf_bottom
+        if left < core_left or left + width > core_right:
+            raise SystemExit(f"column {column} region does not fit beside the register file")
+        regions[f"column_{column}"] = {"unit": f"g_column[{column}].u_column/",
+                                       "boxes": [(left, bottom, left + width, bottom + column_height)]}
+
     # PINS
     # The histogram input enters band A from the west, where the gradient block sits. Detection output and
     # AHB-Lite leave south, right of the weight SRAM, where the detection FIFO and the AHB slave are placed.
@@ -311,6 +370,25 @@ def main():
     for box in mouths:
         lines.append(f"[odb::dbBlockage_create $block {{*}}[dbu_box $dbu {{{box[0]:.2f} {box[1]:.2f} "
                      f"{box[2]:.2f} {box[3]:.2f}}}]] setSoft")
+    lines += ["", "# BAND B REGIONS",
+              "# They bind global placement only. The hook after it removes them, so that the cells added later",
+              "# are placed beside their nets.",
+              "proc plain_name {inst} { string map {\\\\ {}} [$inst getName] }"]
+    for name, region in regions.items():
+        lines.append(f"set region [odb::dbRegion_create $block {name}]")
+        for box in region["boxes"]:
+            lines.append(f"odb::dbBox_create $region {{*}}[dbu_box $dbu {{{box[0]:.2f} {box[1]:.2f} {box[2]:.2f} "
+                         f"{box[3]:.2f}}}]")
+        lines += ["$region setRegionType EXCLUSIVE",
+                  f"odb::dbGroup_create $region {name}"]
+    lines += ["foreach inst [$block getInsts] {",
+              "  set name [plain_name $inst]",
+              f"  if {{[regexp {{{PORT_REGISTER}}} $name -> column] || [regexp {{{COLUMN_PATTERN}}} $name -> column]}} {{",
+              "    [$block findGroup column_$column] addInst $inst",
+              f"  }} elseif {{[regexp {{{RF_PATTERN}}} $name]}} {{",
+              "    [$block findGroup operand_rf] addInst $inst",
+              "  }",
+              "}"]
     (out / "macros.tcl").write_text("\n".join(lines) + "\n")
 
     lines = ["# Written by flow/floorplan.py from the synthesized netlist; do not edit."]
@@ -333,12 +411,21 @@ def main():
                                   "x": round(place[slot][0], 2), "y": round(place[slot][1], 2)}
                    for slot, _, _ in MACRO_SLOTS},
         "pin_sides": {"hist_*": "west", "det_*": "south", "ahb_*": "south"},
+        "regions": {name: {"unit": region["unit"],
+                           "boxes": [[round(value, 2) for value in box] for box in region["boxes"]],
+                           "cell_area_um2": round(group_area[name], 1)}
+                    for name, region in regions.items()},
     }
     (out / "floorplan.json").write_text(json.dumps(summary, indent=2) + "\n")
     print(f"die {die_width:.2f} x {die_height:.2f} um, cells {cell_area:.0f} um2 with {flops} scan flops, "
           f"starting utilization {(cell_area + macro_area) / ((core[2] - core[0]) * (core[3] - core[1])):.3f}, "
           f"macros {macro_area:.0f} um2, band A {top_row_y - band_a_bottom:.1f} um, "
           f"band B {band_b[1] - band_b[0]:.1f} um")
+    for name, region in regions.items():
+        area = sum((right - left) * (top - bottom) for left, bottom, right, top in region["boxes"])
+        shapes = ", ".join(f"{right - left:.1f} x {top - bottom:.1f} um at ({left:.1f}, {bottom:.1f})"
+                           for left, bottom, right, top in region["boxes"])
+        print(f"region {name}: {shapes}, cells {group_area[name]:.0f} um2, density {group_area[name] / area:.2f}")
 
 
 if __name__ == "__main__":

@@ -158,7 +158,7 @@ def main():
     # Regions come from the database where they are still in it, else from the floorplan that made them.
     planned = floorplan.get("regions", {})
     if not regions:
-        regions = [(name, tuple(region["box"])) for name, region in planned.items()]
+        regions = [(name, tuple(box)) for name, region in planned.items() for box in region["boxes"]]
 
     lines = [args.title, ""]
 
