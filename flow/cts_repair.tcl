@@ -1,6 +1,7 @@
 # Port budgets count from the mean clock arrival, so the SDC is read again once the tree stands.
 set ::clock_tree_built 1
 read_sdc $::env(HOG_SDC)
+source [file join [file dirname [info script]] read_port_aim.tcl]
 estimate_parasitics -placement
 
 # SRAM CLOCKS
