@@ -8,6 +8,7 @@ foreach library $::env(FAST_LIBS) {
 read_db $::env(ECO_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
+source [file join [file dirname [info script]] .. flow read_port_aim.tcl]
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
