@@ -241,7 +241,7 @@ ROUTED_DB := $(RESULTS)/5_route.odb
 
 .PHONY: cts global-route route report-cts report-cts-bad
 
-$(FLOW_DIR)/hooks.stamp: flow/cts_repair.tcl flow/place_padding.tcl flow/sram_reads.tcl flow/pdn.tcl flow/rows.tcl \
+$(FLOW_DIR)/hooks.stamp: flow/cts_repair.tcl flow/read_port_aim.tcl flow/sram_reads.tcl flow/pdn.tcl flow/rows.tcl \
   flow/fastroute.tcl
 
 cts: floorplan

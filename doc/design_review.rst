@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second round of cases
-(R2) came later, and a third (R3) from the closure of the block. Each row gives the failing case, its severity, the fix or the
+(R2) came later, a third (R3) from the closure of the block, and a fourth
+(J1) with release 1.1, which places band B by the data flow. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Bench runs are the
 ``+test=`` runs of the top-level testbench (tb/hog_tb.sv).
 
@@ -155,3 +156,49 @@ reason for none, and the test or run that covers it. Bench runs are the
        simulation-only code, and the netlist is unchanged.
      - Runs ``random_start`` and ``random_start_both`` (random start, each
        reset at its 100 ns minimum, alone and together).
+   * - J1-1
+     - Cells that the flow adds after placement (repair, hold and port
+       buffers, clock tree leaves, scan lockup latches) join no group, so an
+       exclusive region keeps them out, far from their nets. The R06a fence
+       left 1,330 of the file's 3,029 added cells outside it, up to 1,186 um
+       away, and one read port at -0.834 ns.
+     - high
+     - The band B regions bind global placement only. The hook after it
+       removes them, so that legalization, the clock tree and every repair
+       place new cells beside their nets.
+     - ``make rf-measure`` counts, for each unit, the added cells outside its
+       region and how far they lie (run R07 and its attempts).
+   * - J1-2
+     - A register file region over the pin edge of the weight SRAM or of
+       banks 4 and 5 pushes their read, address and data registers off the
+       pins and fails the SRAM read path, the block's worst.
+     - high
+     - Every region keeps the macro halo and a further 20 um strip of rows
+       clear in front of each SRAM pin edge, and stays below the mouth of the
+       central channel.
+     - The worst setup endpoint (an SRAM read register) and hold at the SRAM
+       pins in each attempt's figures (run R07).
+   * - J1-3
+     - One repair aim of 0.5 ns for the whole block cannot lift the read
+       ports to 1.0 ns at sign-off. Without a separate aim the routed read
+       ports of the R07 floorplan kept 0.676 to 0.843 ns.
+     - medium
+     - The flow's repairs, after the clock tree and on the routed layout,
+       time the read port data registers with 0.7 ns more setup uncertainty.
+       The constraints that sign-off and the hand-off read do not carry it.
+     - ``make rf-ports`` and the hand-off's read port report (run R07).
+   * - J1-4
+     - A change to the testbench after it was locked fails the lock check and
+       the release.
+     - medium
+     - The testbench stays as locked. Its run time (about 55 s under load,
+       over the 40 s guidance) is listed as open in the README.
+     - The lock check of ``make signoff``, ``make release`` and CI.
+   * - J1-5
+     - A rewritten register file passes the netlist checks, which compare a
+       netlist only with its own RTL, without being equal to release 1.0's.
+     - medium
+     - The register file was not rewritten: release 1.1 changes only the
+       floorplan and the flow, and the RTL is that of release 1.0.
+     - ``git diff --exit-code 7a06142 -- rtl/`` is empty at the commit of
+       run R07, so no equivalence run against release 1.0's module was needed.

@@ -328,8 +328,8 @@ Floorplan
    W    |              scale-0 and scale-1 read registers            east  |
    |    | bank2 (scale 1, MX)     ch | bank3 (scale 1, MX)     |    strip |
    |    | bank4 (scale 2, R0)     ch | bank5 (scale 2, R0)     |          |
-   |----+---- band B: columns | operand RF | columns, weights, detect ----|
-   |          | weight SRAM (MX) |       AHB slave, registers            |
+   |---- band B: columns 0, 1 | operand RF | columns 2, 3 -----------------|
+   |          | weight SRAM (MX) |  weights, detect, AHB slave, regs       |
    +----------------------------------------------------------------------+
               S: clk, test pins   |   S: det_*, ahb_*
 
@@ -345,6 +345,28 @@ addresses and the normalizer's lanes down. Macro halos are 40 um, and soft
 blockages keep the channel mouths open. The north-east keep-out is 200 x
 200 um with a hard placement blockage and a routing blockage on every layer
 but TopMetal2.
+
+The register file and the four columns are placed in regions of band B that
+the floorplan script finds by the instance names of their units. The file's
+region is 1,134 x 265 um above the weight SRAM, with 0.55 of its area in
+cells. Columns 0 and 1 stand west of it and columns 2 and 3 east, each in a
+340 x 121 um region at 0.50, 20 um away. Each read port's data register is
+placed in its column's region, so on the side of the file that faces the
+column. Every region keeps the macro halo and a further 20 um strip of rows
+clear in front of the pin edges of the weight SRAM and of banks 4 and 5, for
+their read, address and data registers, and stays below the mouth of the
+central channel. The regions bind global placement only. A hook removes them
+after it, so that the cells added later (repair, hold and port buffers, clock
+tree leaves and lockup latches) are placed beside their nets.
+
+The density comes from the R06 layout, where the file's nets took 733,000 um
+of routed wire for 166,000 um2 of cells, or 4.4 um per um2. Global routing
+offers about 5.9 um per um2 on Metal2 to Metal5 after its layer adjustments.
+At 0.55 the file's own wire takes 2.4 um per um2 of its region, about 41% of
+that, and leaves the rest for the weight broadcast, the operand buses, the
+select nets and the clock. Regions from 0.36 to 0.60 all routed without
+overflow (run R07). The lower densities cut the first global route's overflow
+only a little, while the wider file and its clock tree cost up to 1.9 mW.
 
 ``hist_*`` pins are on the west edge at band A. ``det_*`` and ``ahb_*`` pins
 are on the south edge right of the weight SRAM, where the output register and

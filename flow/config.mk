@@ -38,7 +38,6 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
-export PRE_GLOBAL_PLACE_TCL = $(HOG_ROOT)/flow/place_padding.tcl
 
 # SCAN
 # Chains are stitched by location once the cells have their first places, and the band B regions are then removed.

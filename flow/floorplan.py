@@ -37,11 +37,10 @@ BAND_A_UNITS = ("u_input/", "u_feature_plane/", "u_resampler/", "u_normalizer/")
 # BAND B REGIONS
 # Global placement holds the register file above the weight SRAM and two columns on each side of it. The densities
 # are derived in the specification's floorplan section from the wire that the read multiplexers need.
-RF_DENSITY = 0.36
-COLUMN_DENSITY = 0.6
+RF_DENSITY = 0.55
+COLUMN_DENSITY = 0.5
 PIN_STRIP = 20.0
 REGION_GAP = 20.0
-WING_GAP = 40.0   # room above the south pins
 RF_PATTERN = r"^u_operand_rf/"
 PORT_REGISTER = r"^u_operand_rf/g_read\[(\d+)\]\.data\["
 COLUMN_PATTERN = r"^g_column\[(\d+)\]\.u_column/"
@@ -271,23 +270,15 @@ def main():
 
     # BAND B REGIONS
     # The register file sits above the weight SRAM, clear of the SRAMs' pin edges, which keep their halo and a strip
-    # of rows for their read, address and data registers, and below the central channel's mouth. Two wings reach down
-    # beside the weight SRAM's halo, so that the file keeps its density on a band no wider than the columns allow.
-    # The columns stand beside it, two on each side, a gap away so that wires can pass between the regions.
+    # of rows for their read, address and data registers, and below the central channel's mouth. The columns stand
+    # beside it, two on each side, a gap away so that wires can pass between the regions.
     rf_bottom = snap_up(weight_y + macro_height + HALO + PIN_STRIP, ROW_HEIGHT, core_bottom)
     rf_top = snap_down(scale2_y - HALO - MOUTH_DEPTH, ROW_HEIGHT, core_bottom)
     rf_height = rf_top - rf_bottom
-    wing_bottom = snap_up(core_bottom + WING_GAP, ROW_HEIGHT, core_bottom)
-    wing_height = rf_bottom - wing_bottom
-    span = macro_width + 2 * HALO
-    wing_width = max(0.0, (group_area["operand_rf"] / RF_DENSITY - span * rf_height) / (2 * (rf_height + wing_height)))
-    rf_width = snap_up(span + 2 * wing_width, SITE_WIDTH)
+    rf_width = snap_up(group_area["operand_rf"] / (rf_height * RF_DENSITY), SITE_WIDTH)
     rf_left = snap_down(weight_x + macro_width / 2 - rf_width / 2, SITE_WIDTH, core_left)
     rf_right = rf_left + rf_width
     rf_boxes = [(rf_left, rf_bottom, rf_right, rf_top)]
-    if rf_left < weight_x - HALO:
-        rf_boxes += [(rf_left, wing_bottom, weight_x - HALO, rf_bottom),
-                     (weight_x + macro_width + HALO, wing_bottom, rf_right, rf_bottom)]
     regions = {"operand_rf": {"unit": "u_operand_rf/", "boxes": rf_boxes}}
     columns = sorted(int(group.split("_")[1]) for group in group_area if group.startswith("column_"))
     column_height = snap_down((rf_height - REGION_GAP) / 2, ROW_HEIGHT)
