@@ -52,6 +52,7 @@ help:
 	@echo "report-route         slack of the routed design in both modes at both corners, from its corner extraction"
 	@echo "rf-measure           wire and load of the read multiplexers, added cells and first-route congestion of MEASURE_ODB"
 	@echo "correlation          worst endpoints of the flow's timing against the sign-off run in SIGNOFF_OUT"
+	@echo "power-units          power of the sign-off run in SIGNOFF_OUT by unit, beside POWER_REFERENCE if given"
 	@echo "handoff              GDS, LEF, Liberty at both corners, netlist, DEF, SPEF and SDC of HANDOFF_LAYOUT in $(HANDOFF_DIR)"
 	@echo "check-handoff        pins, directions, corners and stand-alone SDC of the hand-off views"
 	@echo "check-handoff-bad    the hand-off check on broken copies of the views, which must fail"
@@ -368,6 +369,14 @@ correlation:
 	  python3 scripts/correlation.py --check $$check --flow $(CORRELATION)/$$check.tsv \
 	    --signoff $(SIGNOFF_OUT)/timing/func/$$so/sta.tsv --title "$$check, $$corner corner" || exit 1; \
 	done
+
+.PHONY: power-units
+
+# POWER_REFERENCE: the instances.tsv of an earlier run's power check
+POWER_REFERENCE ?=
+
+power-units:
+	python3 scripts/power_units.py $(SIGNOFF_OUT)/power/instances.tsv $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE))
 
 .PHONY: rf-ports rf-ports-bad
 
