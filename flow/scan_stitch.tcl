@@ -90,6 +90,31 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops by clock: $counts"
 
+# SYNCHRONIZER FIRST STAGES
+# A first stage may feed its second stage alone, so it is stitched directly ahead of it, wherever that lands, and
+# never ahead of a lockup latch, another flop or the chain's end. Its second stage is the other flop of its
+# synchronizer, found by name, because buffers can stand between the two.
+set first_stages [dict create]
+set kept {}
+foreach flop $flops {
+  if {![string match *stage1* [[lindex $flop 0] getName]]} {
+    lappend kept $flop
+  }
+}
+foreach flop $flops {
+  set name [[lindex $flop 0] getName]
+  if {![string match *stage1* $name]} {
+    continue
+  }
+  set prefix [string range $name 0 [expr {[string last stage1 $name] - 1}]]
+  set seconds [lsearch -all -inline -glob [lmap other $kept {[lindex $other 0] getName}] "$prefix*"]
+  if {[llength $seconds] != 1} {
+    error "synchronizer first stage $name has [llength $seconds] other flops in its synchronizer"
+  }
+  dict lappend first_stages [lindex $seconds 0] $flop
+}
+set flops $kept
+
 set chain_count 0
 while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
   incr chain_count
@@ -140,17 +165,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set order [concat [lrange $order 0 $nearest] $tail [lrange $order [expr {$nearest + 1}] end]]
   }
 
-  # A chain may pass through a synchronizer's first stage but never ends on one.
-  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-    if {![string match *stage1* [[lindex $order $index 0] getName]]} {
-      break
+  set stitched {}
+  foreach flop $order {
+    set name [[lindex $flop 0] getName]
+    if {[dict exists $first_stages $name]} {
+      lappend stitched {*}[dict get $first_stages $name]
+      dict unset first_stages $name
     }
+    lappend stitched $flop
   }
-  if {$index < 0} {
-    error "scan chain $chain holds only synchronizer first stages"
-  }
-  set order [concat [lrange $order 0 [expr {$index - 1}]] [lrange $order [expr {$index + 1}] end] \
-    [list [lindex $order $index]]]
+  set order $stitched
 
   # scan input buffer
   set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -218,6 +242,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set head [[lindex $order 0 0] getName]
   set end [[lindex $order end 0] getName]
   puts "scan chain $chain: [llength $order] flops, $latches lockup latches, from $head to $end"
+}
+
+if {[dict size $first_stages]} {
+  error "synchronizer first stages left out of every chain: [dict keys $first_stages]"
 }
 
 global_connect
