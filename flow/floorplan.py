@@ -38,7 +38,7 @@ BAND_A_UNITS = ("u_input/", "u_feature_plane/", "u_resampler/", "u_normalizer/")
 # Global placement holds the register file above the weight SRAM and two columns on each side of it. The densities
 # are derived in the specification's floorplan section from the wire that the read multiplexers need.
 RF_DENSITY = 0.55
-COLUMN_DENSITY = 0.5
+COLUMN_DENSITY = 0.6
 PIN_STRIP = 20.0
 REGION_GAP = 20.0
 RF_PATTERN = r"^u_operand_rf/"
