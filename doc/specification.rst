@@ -350,7 +350,7 @@ The register file and the four columns are placed in regions of band B that
 the floorplan script finds by the instance names of their units. The file's
 region is 1,134 x 265 um above the weight SRAM, with 0.55 of its area in
 cells. Columns 0 and 1 stand west of it and columns 2 and 3 east, each in a
-340 x 121 um region at 0.50, 20 um away. Each read port's data register is
+286 x 121 um region at 0.60, 20 um away. Each read port's data register is
 placed in its column's region, so on the side of the file that faces the
 column. Every region keeps the macro halo and a further 20 um strip of rows
 clear in front of the pin edges of the weight SRAM and of banks 4 and 5, for
@@ -378,18 +378,18 @@ edge left of it, under band B.
 
    Standard cells of the routed layout, coloured by unit.
 
-The figure shows the routed layout of run R06 (commit 841eed4), with each standard cell in the colour of the unit that contains it. The other
-cells (clock trees, repair buffers, the reset synchronizer and the result clock
-gate with their buffer trees, and fill) are grey, and the seven SRAMs are drawn
-as outlines. The data flow can be followed from the
-``hist_*`` pins on the west edge. The input (red) and the normalizer (orange)
-fill band A, the feature plane's cells (dark blue) line the pin edges of the
-six banks, and the resampler and the sequencer sit in the east strip. In band B
-the register file (purple) takes the west half and the four columns (greens
-and teal) lie east of it beside the weight memory (brown), so the operand bus
-runs east along the band instead of to both sides as planned, and the read
-multiplexers span several hundred microns. A fence that held the file above
-the weight SRAM overflowed in global routing (run R06a). Detect and the
+The figure shows the routed layout of run R07, with each standard cell in
+the colour of the unit that contains it. The other cells (clock trees, repair
+buffers, the reset synchronizer and the result clock gate with their buffer
+trees, and fill) are grey, and the seven SRAMs are drawn as outlines. The data
+flow can be followed from the ``hist_*`` pins on the west edge. The input
+(red) and the normalizer (orange) fill band A, the feature plane's cells (dark
+blue) line the pin edges of the six banks, and the sequencer sits in the east
+strip. The resampler (light blue) lies along the west channel and west of the
+weight SRAM. In band B the register file (purple) stands above the weight
+SRAM, with columns 0 and 1 (greens) west of it and columns 2 and 3 east, so
+each column's operand bus is at most about 180 um long. The weight memory
+(brown) lines the weight SRAM's pin edge and its east side, and detect and the
 AHB slave and registers are placed in the south-east corner at the ``det_*``
 and ``ahb_*`` pins. The figure is drawn by ``make image-units``, which stops
 when a unit has no cells.
@@ -434,6 +434,12 @@ at least 38 ps at sign-off. The setup aim of 0.5 ns is the 0.07 ns by which
 the flow can read the read path better, plus at least 0.3 ns kept at
 sign-off for the long read multiplexer nets, whose delay grows fastest with
 any change in wire load, plus room that the repair does not always reach.
+The read ports must keep 1.0 ns at sign-off, which that aim does not reach
+(0.68 to 0.84 ns on the R07 floorplan without more). The flow's repairs after
+the clock tree and on the routed layout therefore time the read port data
+registers with 0.7 ns more setup uncertainty, an aim of 1.2 ns that covers the
+1.0 ns and the up to 0.12 ns by which the flow can read better than sign-off.
+The constraints that sign-off and the hand-off read do not carry it.
 
 The register file's read (address register, 160-to-1 multiplexer, data
 register) and each column's accumulate are single-cycle paths. The operand
