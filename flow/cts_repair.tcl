@@ -6,8 +6,10 @@ estimate_parasitics -placement
 
 # SRAM CLOCKS
 # The SRAM read path sets the clock period, so no SRAM may be clocked after its read registers. The tree builder
-# balances the macros with the registers, and an SRAM that comes out late is moved up one level, onto the input of
-# its leaf buffer, if that net stays within the fanout limit of 8.
+# balances the macros with the registers, and an SRAM that comes out late, or less than 0.1 ns ahead, is moved up one
+# level, onto the input of its leaf buffer, if that net stays within the fanout limit of 8. The margin covers the
+# routed wires, which put bank 5 of the R07 floorplan 0.051 ns behind its registers after it had been ahead here.
+set sram_lead 0.1
 source [file join [file dirname [info script]] sram_reads.tcl]
 set block [ord::get_db_block]
 set macros {}
@@ -26,7 +28,7 @@ foreach inst $macros {
     get_property [get_pins $register/CLK] arrival_max_rise
   }]]
   set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
-  if {$arrival <= $earliest} {
+  if {$arrival <= $earliest - $sram_lead} {
     continue
   }
 
@@ -39,12 +41,12 @@ foreach inst $macros {
     }
   }
   if {$leaf eq "NULL" || [$leaf findITerm A] eq "NULL"} {
-    puts "SRAM $name is clocked [format %.3f [expr {$arrival - $earliest}]] ns after its read registers"
+    puts "SRAM $name is clocked [format %.3f [expr {$earliest - $arrival}]] ns ahead of its read registers"
     continue
   }
   set upper_net [[$leaf findITerm A] getNet]
   if {[llength [$upper_net getITerms]] > 8} {
-    puts "SRAM $name is clocked [format %.3f [expr {$arrival - $earliest}]] ns after its read registers, and\
+    puts "SRAM $name is clocked [format %.3f [expr {$earliest - $arrival}]] ns ahead of its read registers, and\
       [$upper_net getName] has no room"
     continue
   }
@@ -54,8 +56,8 @@ foreach inst $macros {
     odb::dbInst_destroy $leaf
     odb::dbNet_destroy $leaf_net
   }
-  puts "SRAM $name moved onto [$upper_net getName]: it was clocked [format %.3f [expr {$arrival - $earliest}]] ns\
-    after its read registers"
+  puts "SRAM $name moved onto [$upper_net getName]: it was clocked [format %.3f [expr {$earliest - $arrival}]] ns\
+    ahead of its read registers"
 }
 estimate_parasitics -placement
 
