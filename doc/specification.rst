@@ -403,8 +403,9 @@ clock to output is 6.42 to 6.66 ns, 6.99 ns with the 5% late derate, against
 scan flop's setup leaves about 0.8 ns for the wire and for clock skew, so each
 bank's read register is placed at its pins and the macros are clocked no later
 than their read registers (the tree puts each SRAM 46 to 272 ps ahead on
-the layout of run R04; a SRAM that the tree clocks late is moved up one level
-of the tree).
+the layout of run R04; a SRAM that the tree clocks late, or less than 0.1 ns
+ahead, is moved up one level of the tree, because the routed wires moved bank 5
+of run R07 from 0.002 ns ahead to 0.051 ns behind).
 
 Hold is tightest into the SRAMs' data and address pins, whose library hold
 time is 0.36 ns at the fast corner, with the macro clocked ahead of the

@@ -80,7 +80,8 @@ R07k    file 1,134 x 265 um at 0.55, columns 0.50,       33,455      1.226 to 1.
         read port aim
 R07l    R07k with the synchronizer stitching             34,201      1.242 to 1.273          35.60    rejected: power
 R07m    as R07l, file at 0.50                            28,579      1.292 to 1.399          35.97    rejected: power
-R07     as R07l, columns at 0.60                         29,007      1.247 to 1.303          35.43    kept
+R07n    as R07l, columns at 0.60                         29,007      1.247 to 1.303          35.43    clock tree report fails
+R07     R07n with a 0.1 ns SRAM clock lead               28,785      1.233 to 1.440          35.46    kept
 ======= ================================================ =========== ====================== ======== =============================
 
 The placer packs the multiplexers into the middle of whatever region holds
@@ -115,14 +116,25 @@ chain's run of ``hclk`` flops, so its output went on to a lockup latch. The
 stitching kept first stages only off the chain ends. It now stitches each
 first stage directly ahead of its own second stage, found by name, so a first
 stage feeds its second stage alone (chains of 1,499 to 1,504 flops). That
-changes the placement from global placement on, and the attempts R07l, R07m
-and R07 repeat the choice of densities with it.
+changes the placement from global placement on, and the attempts R07l to R07n
+repeat the choice of densities with it.
+
+R07n then stopped ``make signoff`` at the project's clock tree report::
+
+   u_feature_plane/u_bank5/u_macro             1.499    1.448    1.551   -0.051
+   FAIL u_feature_plane/u_bank5/u_macro is clocked 0.051 ns after its first read register
+
+After the tree bank 5 had been 0.002 ns ahead of its read registers, so the
+step that moves a late SRAM up one level of the tree left it, and the routed
+wires put it behind. The step now also moves an SRAM that is less than
+0.1 ns ahead. In R07 only bank 5 moved, and every SRAM leads its registers by
+0.08 to 0.23 ns at the slow corner.
 
 No attempt brought the first global route down to R06's 17,928 tracks. After
-one pass R07 leaves 1,859 gcell edges over: 804 in the channels and over the
-bank stacks (nets between band A and band B that the first pass takes
-straight over the macros), 798 in the register file and 164 beside the
-feature plane. Every attempt routed with no overflow in the end. The select
+one pass R07 leaves 1,543 gcell edges over: 743 in the register file, 511 in
+the channels and over the bank stacks (nets between band A and band B that
+the first pass takes straight over the macros) and 199 beside the feature
+plane. Every attempt routed with no overflow in the end. The select
 nets, at 1,800 to 2,800 um a port, are a small part of the file's wire, so the
 measurement gives no reason to restructure the multiplexer, and the RTL was
 left as it is.
@@ -137,34 +149,34 @@ command's power check):
 =============================================== ========================== ==========================
 Figure                                          R06                        R07
 =============================================== ========================== ==========================
-read port setup, slow (ports 0 to 3)            0.780 0.733 0.737 0.543    1.301 1.253 1.303 1.247
-read port hold, fast (ports 0 to 3)             0.308 0.368 0.347 0.323    0.399 0.407 0.436 0.445
-multiplexer wire a port                         80,560 to 84,456 um        70,546 to 76,561 um
-longest multiplexer net                         719 to 999 um              880 to 1,061 um
-select wire a port (longest net)                3,055 to 4,473 um (909)    1,810 to 2,764 um (719)
-operand wire a port                             505 to 596 um              126 to 182 um
-read path cells driving over 40 fF              710                        567
-first global route overflow                     17,928 tracks              29,007 tracks
-after one pass (in the file)                    235 edges (46)             1,859 edges (798)
+read port setup, slow (ports 0 to 3)            0.780 0.733 0.737 0.543    1.440 1.239 1.278 1.233
+read port hold, fast (ports 0 to 3)             0.308 0.368 0.347 0.323    0.405 0.404 0.452 0.436
+multiplexer wire a port                         80,560 to 84,456 um        66,786 to 76,939 um
+longest multiplexer net                         719 to 999 um              814 to 1,070 um
+select wire a port (longest net)                3,055 to 4,473 um (909)    1,814 to 2,578 um (612)
+operand wire a port                             505 to 596 um              125 to 182 um
+read path cells driving over 40 fF              710                        578
+first global route overflow                     17,928 tracks              28,785 tracks
+after one pass (in the file)                    235 edges (46)             1,543 edges (743)
 final global route overflow, router faults      0, 0                       0, 0
-worst setup, slow (endpoint)                    0.449 ns (bank 4 read)     0.348 ns (bank 5 read)
-worst hold, fast, functional and shift          0.067 ns, 0.067 ns         0.066 ns, 0.066 ns
-power on the workload (typical)                 35.45 mW                   35.43 mW
+worst setup, slow (endpoint)                    0.449 ns (bank 4 read)     0.420 ns (weight read)
+worst hold, fast, functional and shift          0.067 ns, 0.067 ns         0.077 ns, 0.077 ns
+power on the workload (typical)                 35.45 mW                   35.46 mW
 =============================================== ========================== ==========================
 
 Power by unit (``make power-units``), R06 to R07: clock tree buffers 9.308 to
-8.934 mW, resampler 2.633 to 2.702, weight memory 2.209 to 2.271, normalizer
-3.504 to 3.565, repair buffers at the top 0.309 to 0.446, every other unit
-within 0.03 mW. The compact file shortens its clock tree, and the weight
-broadcast, which now reaches columns at both ends of band B, takes more
-buffers and wire.
+8.935 mW, resampler 2.633 to 2.703, weight memory 2.209 to 2.274, normalizer
+3.504 to 3.568, repair buffers at the top 0.309 to 0.459, every other unit
+within 0.03 mW, 35.452 to 35.456 mW in all. The compact file shortens its
+clock tree, and the weight broadcast, which now reaches columns at both ends
+of band B, takes more buffers and wire.
 
-Of the 10,839 cells added after synthesis, 128 of the register file's 2,839
-lie outside its region (up to 621 um away), and 22 to 68 of each column's (up
-to 1,502 um away, on the paths from the columns to the detection output in
-the south-east). The SRAM read registers stay at their pins: the worst setup
-endpoint is ``bank_rdata_q[5][6]`` at +0.35 ns in the flow, and the worst
-hold endpoint an SRAM data pin at +0.07 ns.
+Of the 10,877 cells added after synthesis, 132 of the register file's 2,822
+lie outside its region (up to 621 um away), and 21 to 68 of each column's (up
+to 814 um away, on the paths from the columns to the detection output in the
+south-east). The SRAM read registers stay at their pins: the worst setup
+endpoint is the weight SRAM's read register ``fetched[27]`` at +0.42 ns in the
+flow, and the worst hold endpoint an SRAM input pin at +0.08 ns.
 
 Pictures: ``runs/img/hog_units.png`` (cells by unit), ``runs/img/hog_routed.png``
 and the read nets with the first pass's overflow in
@@ -173,9 +185,9 @@ and the read nets with the first pass's overflow in
 Open
 ----
 
-- The first global route overflows by 29,007 tracks, against 17,928 for R06.
+- The first global route overflows by 28,785 tracks, against 17,928 for R06.
   The lowest of the plan's arrangements, 26,924 (R07d), cost 1.9 mW.
-- The workload's power is 0.02 mW under release 1.0's, and placements of the
-  same floorplan differ by up to 0.5 mW.
-- The longest multiplexer nets are longer than R06's (up to 1,061 um), since
+- The workload's power is 35.456 mW, 0.044 mW under the 35.5 mW bar, and
+  placements of the same floorplan differ by up to 0.5 mW.
+- The longest multiplexer nets are longer than R06's (up to 1,070 um), since
   the file is 1,134 um wide.
