@@ -18,12 +18,17 @@ R05   hold repaired after routing      8c986b2   GDS          +0.112  0.00   +0.
 R06a  register file fenced (3)         7582165   routed       -0.834  --     +0.051    (4)      --    rejected
 R06   corner timing, outline frozen    7582165   GDS          +0.472  0.00   +0.064    0        0 (2) 53.8% utilization, 35.5 mW
 1.0   release, twelve bench runs       7582165   GDS          +0.472  0.00   +0.064    0        0 (2) same figures as R06
+R07a  band B attempts a to n (5)       7582165   tree, routed (5)     --     (5)       (6)      --    rejected
+R07k  band B, columns at 0.50          7582165   GDS          +0.436  0.00   +0.027    0        0 (2) crossings fail, 35.49 mW
+R07   band B by the data flow          7582165   GDS          +0.458  0.00   +0.072    0        0 (2) 53.9% utilization, 35.46 mW
 ===== ================================ ========= ============ ======= ====== ========= ======== ===== =========================
 
 (1) Before the clock tree, with ideal clocks; left to hold repair after it.
 (2) The kit's main deck. The extra rules are left out, as at a release; see the record.
 (3) Flow figures of the routed repair on the corner timing; the run was not signed off.
 (4) The first global route overflowed by 33,564 tracks, against 17,928 without the fence.
+(5) Flow figures of each attempt, in ``r07_band_b.rst``; the read ports kept 0.676 to 1.974 ns in the flow.
+(6) First global route 24,854 to 39,045 tracks; every routed attempt ended with 0 overflow.
 
 From R06 on, the RTL column gives the RTL's last change; its assertions changed at ``7582165`` with the synthesized
 netlist unchanged from ``8c986b2``.

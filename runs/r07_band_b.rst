@@ -182,6 +182,35 @@ Pictures: ``runs/img/hog_units.png`` (cells by unit), ``runs/img/hog_routed.png`
 and the read nets with the first pass's overflow in
 ``runs/img/r06_read_nets.png`` and ``runs/img/r07_read_nets.png``.
 
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone at ``1cd235a``,
+beside the locked limits, ended with SIGNOFF PASS in 40 minutes and wrote
+R07's figures to ``runs/signoff.csv`` (setup +0.458 ns, hold +0.072 ns,
+35.456 mW, cell area 686,349 um2, wire 3,067,680 um). The project's own checks
+passed before it (floorplan 0 failures at 53.9% utilization, chains of 1,499
+to 1,504 flops, clock trees, read ports, scan shift, hand-off views and SDC
+comparison, each also on a broken input)::
+
+  PASS  lock         3 of 3 items passed, 1 s
+  PASS  bench        16 of 16 items passed, 115 s
+          note: the runs took 52 s in all; over 40 s makes gatesim and mutants slow
+  PASS  crossings    10 of 10 items passed, 128 s
+  PASS  slack        42 of 42 items passed, 232 s
+  PASS  mutants      2 of 2 items passed, 991 s
+  PASS  power        4 of 4 items passed, 1048 s
+  PASS  ir           2 of 2 items passed, 1172 s
+  PASS  lvs          10 of 10 items passed, 1319 s
+  PASS  drc          3 of 3 items passed, 1370 s
+          note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF PASS hog: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The static drop is 0.19% on VDD and 0.20% on VSS. ``make rf-ports`` on that
+layout reads the read ports at +1.233 to +1.440 ns of setup (slow) and
++0.404 to +0.452 ns of hold (fast), the same as in the table above.
+
 Open
 ----
 

@@ -14,37 +14,83 @@ second. This repository holds the block `hog`, hardened flat in IHP SG13G2 at
 Figures are from the runs named in the last column (records in `runs/`). The
 RTL is frozen at four columns; its last change (`7582165`) touched only
 simulation checks, and the synthesized netlist is the same as at `8c986b2`.
-The block is **signed off**: `make signoff` from a clean clone at `841eed4`,
-beside the locked limits, ended with SIGNOFF PASS in 37 minutes (run R06, with
-the lock compared and the figures recorded in `runs/signoff.csv`). Release 1.0
-is described below.
+Release 1.1 changes only the floorplan and the flow. The block is **signed
+off**: `make signoff` from a clean clone at `1cd235a`, beside the locked limits,
+ended with SIGNOFF PASS in 40 minutes (run R07, with the lock compared and the
+figures recorded in `runs/signoff.csv`). Release 1.1 and release 1.0 are
+described below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Frame of the VGA pyramid (octaves 0 to 2) | at most 4,000,000 cycles | 3,700,793 cycles | bench `workload` |
 | Cycles per window, steady state | 440 to 445 at four columns | 443 | bench `workload` |
-| Compute clock `clk`, setup, slow corner with 5% OCV | 8.333 ns | +0.472 ns | R06 |
-| Hold, fast corner, both modes | 0 ns | +0.064 ns | R06 |
-| Scan shift at 40 ns, setup | 0 ns | +16.8 ns on the chains (lockup latch into an hclk flop); +2.67 ns on the bounded reset and handshake crossings | R06 |
-| Register file read ports, one cycle, both corners | 0 ns | setup +0.514 to +0.755 ns (slow), hold +0.312 to +0.371 ns (fast), per port in `runs/r06_corner_timing.rst` | R06 |
-| I/O budgets (3.3, 4.2, 5.5 and 4.5 ns) | 0 ns | every port met at both corners, `ports.txt` of the hand-off | R06, `make handoff` |
+| Compute clock `clk`, setup, slow corner with 5% OCV | 8.333 ns | +0.458 ns | R07 |
+| Hold, fast corner, both modes | 0 ns | +0.072 ns | R07 |
+| Register file read ports, one cycle, both corners | at least +1.0 ns setup (release 1.1) | setup +1.233 to +1.440 ns (slow), hold +0.404 to +0.452 ns (fast), from `make rf-ports` on the corner extraction, per port in `runs/r07_band_b.rst` | R07 |
+| Power on the workload, typical corner | at most 35.5 mW (release 1.0) | 35.456 mW (R06: 35.452 mW); by unit in `runs/r07_band_b.rst` | R07, `make power-units` |
+| Global routing | 0 overflow, 0 router faults; first route against R06's 17,928 tracks | 0 and 0; first route 28,785 tracks (open, see below) | R07 |
+| I/O budgets (3.3, 4.2, 5.5 and 4.5 ns) | 0 ns | every port met at both corners, `ports.txt` of the hand-off | R07, `make handoff` |
 | Register file clock-gate share | at least 95% | 99.8% | `make gate-share` |
-| Cells | about 30,000 | 29,863 logic cells (32,394 with buffers and ties) | R03, R06 |
-| Outline | rectangle 1.25:1, 52% starting utilization; die at most 3,301,000 um2 | frozen at 2,030.88 x 1,625.40 um (1.249:1, 3,300,992 um2), 52.0% starting, 53.8% routed | R06, `make check-floorplan` |
-| North-east keep-out 200 x 200 um | no cells, only TopMetal2 | held, and left open in the LEF below TopMetal2 | R06, `make check-floorplan`, `make check-handoff` |
-| Pin edges | `hist_*` west, `det_*` and `ahb_*` south | held | R06, `make check-floorplan` |
-| Signal layers | Metal1 to Metal5 | held; routed with 0 overflow and 0 router faults | R06 |
-| Scan chains | four, balanced | 1,500 to 1,501 flops each, shift simulation passes | R06 |
-| Static IR drop | at most 3% per rail | 0.12% VDD, 0.13% VSS | R06 |
-| Power on the workload | -- | 35.5 mW (typical corner) | R06 |
-| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 27 of 30 (90%) and 20 of 20 of the control logic; 99.7% of lines, 99.2% of branches. Of the 3 survivors, the unit harnesses catch 2 and 1 cannot change an output (`tb/README.rst`) | R06, `make units-bad` |
-| DRC (kit deck, no waiver), LVS | clean | main deck and LVS clean; extra rules see below | R06 |
+| Cells | about 30,000 | 29,863 logic cells (32,394 with buffers and ties) | R03, R07 |
+| Outline | rectangle 1.25:1, 52% starting utilization; die at most 3,301,000 um2 | frozen at 2,030.88 x 1,625.40 um (1.249:1, 3,300,992 um2), 52.0% starting, 53.9% routed | R07, `make check-floorplan` |
+| North-east keep-out 200 x 200 um | no cells, only TopMetal2 | held, and left open in the LEF below TopMetal2 | R07, `make check-floorplan`, `make check-handoff` |
+| Pin edges | `hist_*` west, `det_*` and `ahb_*` south | held | R07, `make check-floorplan` |
+| Signal layers | Metal1 to Metal5 | held | R07 |
+| Scan chains | four, balanced | 1,499 to 1,504 flops each, shift simulation passes | R07 |
+| Static IR drop | at most 3% per rail | 0.19% VDD, 0.20% VSS | R07 |
+| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 27 of 30 (90%) and 20 of 20 of the control logic; 99.7% of lines, 99.2% of branches. Of the 3 survivors, the unit harnesses catch 2 and 1 cannot change an output (`tb/README.rst`) | R07, `make units-bad` |
+| DRC (kit deck, no waiver), LVS | clean | main deck and LVS clean; extra rules see below | R07 |
 
-The flow now times the routed layout on each corner's own capacitance, as
-sign-off does. On the 20 worst setup endpoints of R06 it reads at most
+The flow times the routed layout on each corner's own capacitance, as
+sign-off does. On the 20 worst setup endpoints of R06 it read at most
 0.029 ns better than sign-off (and up to 0.117 ns worse, on the normalizer's
-sum), and hold within 0.012 ns (`make correlation`). Until R05 it read
-the register file's read path 0.39 ns better than sign-off.
+sum), and hold within 0.012 ns (`make correlation`).
+
+## Release 1.1
+
+Release 1.1 is the commit that adds R07's record to `runs/signoff.csv`, with
+the code of R07. It places band B as the specification draws it. The
+register file stands above the weight SRAM in a region at 0.55 density, with
+columns 0 and 1 west of it and 2 and 3 east, each read port's data register
+in its column's region, and every SRAM pin edge kept clear for its registers.
+The regions bind global placement only (`flow/floorplan.py`,
+`flow/global_place_post.tcl`). The flow's repairs aim 0.7 ns higher on the
+read port data registers than on the rest of the block
+(`flow/read_port_aim.tcl`), and the scan stitching keeps each synchronizer's
+first stage ahead of its own second stage. `runs/r07_band_b.rst` gives the
+measurement of R06 (`make rf-measure`), the attempts and the figures against
+R06. The hand-off check now compares each stand-alone SDC with the block's
+constraints of its mode, including the setup slack of every port, and the
+port report fails on an unused or constant port that the interface document
+does not list.
+
+The release run, `make release` from a clean clone of that commit, is
+recorded in `runs/release_1_1.rst` once it has run.
+
+What stays open at release 1.1:
+
+- The first global route overflows by 28,785 tracks, against 17,928 for
+  R06. No arrangement of the plan came down to R06's figure in 17 attempts
+  (lowest 26,924, at 1.9 mW more power); the overflow lies in the register
+  file and where nets between bands A and B first cross the bank stacks. The
+  router clears it, and the layout routes with no overflow.
+- The workload's power (35.456 mW) is only 0.044 mW under release 1.0's
+  35.5 mW, and placements of the same floorplan differ by up to 0.5 mW.
+- The kit's extra DRC rules are not run. A release of a block over 10,000
+  cells leaves them out, and so does the sign-off configuration. On the R05
+  layout all of them but the latch-up rules LU.c and LU.c1 ended clean, and
+  those two had not ended when the sign-off command's 180-minute time-out
+  stopped them. Density rules were not run either.
+- The read multiplexers still have cells driving over 40 fF (578, against
+  710 on R06), and their longest nets reach 1,070 um across the 1,134 um
+  wide file.
+- The flow's extraction gives about 4% less wire capacitance than sign-off's
+  on long nets; the repair's aims cover it.
+- The sign-off command counts mutants on the top-level bench only (27 of 30);
+  the unit harnesses catch two of the survivors.
+- The testbench is locked, and its twelve runs take 52 to 57 s under load, over
+  the sign-off command's 40 s guidance, which slows the gate-level and mutant
+  runs.
 
 ## Release 1.0
 
@@ -55,7 +101,9 @@ own checks) from a clean clone at that commit, beside the locked limits,
 ended with SIGNOFF PASS in 38 minutes: 30 checks passed, the lock and the
 goals among them, and every figure equal to R06's record. `make handoff` and
 `make check-handoff` passed on the same layout (`runs/release_1_0.rst`).
-`signoff/pending` is empty.
+Its figures: setup +0.472 ns, hold +0.064 ns, read ports +0.514 to +0.755 ns
+setup and +0.312 to +0.371 ns hold, 35.5 mW on the workload, IR drop 0.12%
+(VDD) and 0.13% (VSS), routed utilization 53.8%.
 
 `make handoff` writes the views to `build/handoff/`: GDS, an abstract LEF
 that leaves the keep-out open below TopMetal2, Liberty at the slow and fast
@@ -65,7 +113,7 @@ each read port. `make check-handoff` checks them and compares each stand-alone
 SDC with the block's own constraints of its mode, and the integration notes
 (`doc/integration.rst`) say how to use them and what they leave out.
 
-What stays open at the release:
+What stayed open at release 1.0:
 
 - The kit's extra DRC rules are not run. A release of a block over 10,000
   cells leaves them out, and so does the sign-off configuration. On the R05
@@ -74,7 +122,7 @@ What stays open at the release:
   stopped them. Density rules were not run either.
 - The read multiplexer still has weak single-drive stages on long wires,
   because the register file is spread over the west half of band B
-  (`runs/img/hog_units.png`). A fence around it overflowed in global routing
+  (`runs/img/r06_read_nets.png`). A fence around it overflowed in global routing
   (R06a) and was taken out; the read ports keep at least 0.514 ns at sign-off.
 - The flow's extraction gives about 4% less wire capacitance than sign-off's
   on long nets; the repair's 0.5 ns aim covers it.
@@ -99,9 +147,10 @@ on the routed layout, clock trees, read ports, scan shift, hand-off views, each
 also on a broken input) and then the sign-off command. CI (`make test`) holds
 the model, bench, coverage, mutants, unit harnesses, four-state check and the
 flow through global placement with its equivalence, early sign-off and
-floorplan checks; a run from a clean clone at `78759fa`, with an empty HOME, passed in 15 minutes.
+floorplan checks; a run from a clean clone at `54feab1`, with an empty HOME, passed in 24 minutes
+while layout runs shared the machine.
 
-Open: the items listed under the release. The block is flat, so the check of
+Open: the items listed under release 1.1. The block is flat, so the check of
 flat timing across a hierarchy does not apply.
 
 ## Use
@@ -112,6 +161,8 @@ flat timing across a hierarchy does not apply.
     make release     # make signoff under the release bars, its figures compared with runs/signoff.csv
     make handoff     # GDS, LEF, Liberty, netlist, DEF, SPEF, stand-alone SDC and port reports of the final layout
     make correlation # the flow's 20 worst endpoints beside a sign-off run's
+    make rf-measure  # wire, loads and first-route congestion of the read multiplexers (MEASURE_ODB)
+    make power-units # the workload's power of a sign-off run by unit
     make image-units # picture of the routed layout coloured by unit
     make help        # the flow's targets
 
