@@ -21,6 +21,7 @@ R06   corner timing, outline frozen    7582165   GDS          +0.472  0.00   +0.
 R07a  band B attempts a to n (5)       7582165   tree, routed (5)     --     (5)       (6)      --    rejected
 R07k  band B, columns at 0.50          7582165   GDS          +0.436  0.00   +0.027    0        0 (2) crossings fail, 35.49 mW
 R07   band B by the data flow          7582165   GDS          +0.458  0.00   +0.072    0        0 (2) 53.9% utilization, 35.46 mW
+1.1   release, band B                  7582165   GDS          +0.458  0.00   +0.072    0        0 (2) same figures as R07
 ===== ================================ ========= ============ ======= ====== ========= ======== ===== =========================
 
 (1) Before the clock tree, with ideal clocks; left to hold repair after it.

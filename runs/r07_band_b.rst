@@ -161,6 +161,7 @@ after one pass (in the file)                    235 edges (46)             1,543
 final global route overflow, router faults      0, 0                       0, 0
 worst setup, slow (endpoint)                    0.449 ns (bank 4 read)     0.420 ns (weight read)
 worst hold, fast, functional and shift          0.067 ns, 0.067 ns         0.077 ns, 0.077 ns
+utilization, routed                             53.8%                      53.9%
 power on the workload (typical)                 35.45 mW                   35.46 mW
 =============================================== ========================== ==========================
 

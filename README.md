@@ -11,7 +11,7 @@ second. This repository holds the block `hog`, hardened flat in IHP SG13G2 at
 
 ## Targets and results
 
-Figures are from the runs named in the last column (records in `runs/`). The
+Figures are from the runs named in the last column (records in `runs/`), of commit `6077c75` (release 1.1). The
 RTL is frozen at four columns; its last change (`7582165`) touched only
 simulation checks, and the synthesized netlist is the same as at `8c986b2`.
 Release 1.1 changes only the floorplan and the flow. The block is **signed
@@ -48,8 +48,8 @@ sum), and hold within 0.012 ns (`make correlation`).
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds R07's record to `runs/signoff.csv`, with
-the code of R07. It places band B as the specification draws it. The
+Release 1.1 is commit `6077c75`: the code of R07 and its record in
+`runs/signoff.csv`. It places band B as the specification draws it. The
 register file stands above the weight SRAM in a region at 0.55 density, with
 columns 0 and 1 west of it and 2 and 3 east, each read port's data register
 in its column's region, and every SRAM pin edge kept clear for its registers.
@@ -64,8 +64,12 @@ constraints of its mode, including the setup slack of every port, and the
 port report fails on an unused or constant port that the interface document
 does not list.
 
-The release run, `make release` from a clean clone of that commit, is
-recorded in `runs/release_1_1.rst` once it has run.
+`make release` from a clean clone at `6077c75`, beside the locked limits,
+ended with SIGNOFF PASS in 38 minutes: 30 checks passed, the lock, the goals
+and the record among them, with every figure equal to R07's. `make handoff`,
+`make check-handoff` (with the SDC comparison) and `make check-handoff-bad`
+passed on the same layout (`runs/release_1_1.rst`). `signoff/pending` is
+empty.
 
 What stays open at release 1.1:
 
@@ -147,8 +151,7 @@ on the routed layout, clock trees, read ports, scan shift, hand-off views, each
 also on a broken input) and then the sign-off command. CI (`make test`) holds
 the model, bench, coverage, mutants, unit harnesses, four-state check and the
 flow through global placement with its equivalence, early sign-off and
-floorplan checks; a run from a clean clone at `54feab1`, with an empty HOME, passed in 24 minutes
-while layout runs shared the machine.
+floorplan checks; a run from a clean clone at `6077c75`, with an empty HOME, passed in 15 minutes.
 
 Open: the items listed under release 1.1. The block is flat, so the check of
 flat timing across a hierarchy does not apply.
