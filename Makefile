@@ -590,7 +590,7 @@ check-handoff-bad:
 	  $(HANDOFF_BAD_SDC).log
 	grep -q '^FAIL func: setup slack of det_ready: [0-9.]* ns with the block.s constraints, no path with hog_func.sdc' \
 	  $(HANDOFF_BAD_SDC).log
-	grep -q '^FAIL func: setup slack with hog_func.sdc less than with the block.s constraints beyond the 0.126 ns' \
+	grep -q '^FAIL func: setup slack at the slow corner with hog_func.sdc less than with the block.s constraints beyond the 0.126 ns' \
 	  $(HANDOFF_BAD_SDC).log
 	grep -q '^FAIL shift: the session of shift_alone_slow ended with 1' $(HANDOFF_BAD_SDC).log
 	rm $(HANDOFF_BAD_SDC)/hog_shift.sdc

@@ -71,13 +71,19 @@ The histogram inputs therefore get ``-max 5.184`` and ``-min 0.674``. Each SDC
 file names the reference registers of its own layout and states their
 arrivals in a comment above its port delays.
 
-Timed on the R05 layout with its extraction, the hand-off files leave no port
-more slack than the block's own constraints at the binding corner. Outputs
-lose up to 0.126 ns of setup slack, because a number cannot carry the credit
+Timed on the R05 layout with its extraction, the hand-off files left no port
+more slack than the block's own constraints at the binding corner, and outputs
+lost up to 0.126 ns of setup slack, because a number cannot carry the credit
 for the clock path that the reference register shares with the output's own
-register. At the other corner (setup at fast, hold at slow) the delays are off
-by the change of the tree latency between the corners, up to 1.1 ns either
-way, so these two checks should not be read from the same file.
+register. The credit is the spread between the late and early arrival along
+that shared path, so it is smaller at the fast corner, where the trees are
+about 2.4 times faster. Ports, inputs as well as outputs, lose up to 0.126 ns
+of setup slack at the slow corner and of hold slack at the fast corner. On the
+R07 layout outputs lose up to 0.052 ns of setup slack and 0.027 ns of hold
+slack, and inputs no more than the 1 ps rounding of their delays. At the other
+corner (setup at fast, hold at slow) the delays are off by the change of the
+tree latency between the corners, up to 1.1 ns either way, so these two checks
+should not be read from the same file.
 
 Physical
 --------
@@ -240,9 +246,12 @@ the interface document without the row of ``ahb_htrans[0]``.
   of the same mode on the routed database and the slow corner's SPEF, gives
   the same clocks, exceptions and port settings, and every port delay moved by
   the arrival at the register that the block's constraints count from, as
-  described under "Port timing". Every port has a setup slack with both files,
-  or is constant or unconnected with both, and loses no more slack than stated
-  there
+  described under "Port timing"
+- every port has a setup slack at the slow corner and a hold slack at the fast
+  corner with both files, each with that corner's SPEF, or lacks the check
+  with both (constant, unconnected or named by a false path). With the SDC
+  file it loses no more slack than stated under "Port timing" and gains no
+  more than 1 ps. A port or corner without a slack report fails
 
 A fast model written with both corners loaded in one session kept the slow
 minimum period of each clock, and a fast model that carries slow delays hides

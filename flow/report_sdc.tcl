@@ -4,6 +4,28 @@ foreach library $::env(SESSION_LIBS) {
 read_db $::env(SESSION_ODB)
 set ::clock_tree_built 1
 
+# PORTS OF FALSE PATHS
+# A port that a false path names may rightly have no setup or no hold check left.
+set ::false_ports {}
+rename ::set_false_path ::set_false_path_recorded
+proc ::set_false_path {args} {
+  set checks [expr {"-hold" in $args ? "hold" : ("-setup" in $args ? "setup" : "setup hold")}]
+  foreach key {-from -to -through} {
+    set at [lsearch -exact $args $key]
+    if {$at < 0} {
+      continue
+    }
+    foreach object [lindex $args $at+1] {
+      if {![catch {get_full_name $object} name] && [llength [get_ports -quiet $name]]} {
+        foreach check $checks {
+          dict set ::false_ports $name $check 1
+        }
+      }
+    }
+  }
+  ::set_false_path_recorded {*}$args
+}
+
 # The extraction is read before the constraints, so that the block's own constraints choose their reference registers
 # on it, as the hand-off script did.
 read_spef $::env(SESSION_SPEF)
@@ -39,7 +61,7 @@ foreach reference [dict values $references] {
 set_propagated_clock [all_clocks]
 read_spef $::env(SESSION_SPEF)
 
-# WORST SETUP SLACK BY PORT
+# WORST SETUP AND HOLD SLACK BY PORT
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -52,26 +74,32 @@ foreach port [get_ports *] {
   if {$direction ni {input output} || $name in $clock_ports} {
     continue
   }
-  set key [expr {$direction eq "input" ? "-from" : "-to"}]
-  set worst ""
-  foreach path [find_timing_paths $key $port -path_delay max -group_path_count 1] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
 
   # ports without a path
-  set reason "-"
+  set untimed "-"
   set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
   if {$value in {0 1}} {
-    set reason "constant $value"
+    set untimed "constant $value"
   } elseif {![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
-    set reason "unconnected"
+    set untimed "unconnected"
   }
 
-  set slack [expr {$worst eq "" ? "none" : [format %.4f $worst]}]
-  puts $out [join [list slack $name [expr {$direction eq "input" ? "in" : "out"}] $slack $reason] "\t"]
+  set key [expr {$direction eq "input" ? "-from" : "-to"}]
+  foreach side {max min} check {setup hold} {
+    set worst ""
+    foreach path [find_timing_paths $key $port -path_delay $side -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    set reason $untimed
+    if {$reason eq "-" && [dict exists $::false_ports $name $check]} {
+      set reason "false path"
+    }
+    set slack [expr {$worst eq "" ? "none" : [format %.4f $worst]}]
+    puts $out [join [list slack $name [expr {$direction eq "input" ? "in" : "out"}] $check $slack $reason] "\t"]
+  }
 }
 puts $out "end"
 close $out

@@ -14,8 +14,11 @@ EXCEPTIONS = ("set_false_path", "set_multicycle_path", "set_max_delay", "set_min
               "set_clock_groups", "set_disable_timing", "set_data_check", "group_path")
 DELAYS = ("set_input_delay", "set_output_delay")
 OBJECT = r"\[get_\w+ (?:\{[^}]*\}|[^\s\[\]{}]+)\]"
-LOSS = re.compile(r"Outputs lose up to (\d+\.\d+) ns of setup slack")
-UNTIMED = ("constant 0", "constant 1", "unconnected")
+LOSS = re.compile(r"Ports, inputs as well as outputs, lose up to (\d+\.\d+) ns of setup slack at the slow corner and "
+                  r"of hold slack at the fast corner")
+UNTIMED = ("constant 0", "constant 1", "unconnected", "false path")
+# Each check is compared at the corner where it binds.
+CHECKS = (("setup", "slow"), ("hold", "fast"))
 
 # The stand-alone delays are rounded to 1 ps towards the harder check, and the arrivals in their comment to the
 # nearest ps.
@@ -29,7 +32,7 @@ def stated_loss(notes):
     text = " ".join(Path(notes).read_text().split())
     found = LOSS.findall(text)
     if len(found) != 1:
-        raise ValueError(f"{notes}: {len(found)} statements of the output setup slack lost to the stand-alone SDC, "
+        raise ValueError(f"{notes}: {len(found)} statements of the setup and hold slack lost to the stand-alone SDC, "
                          f"not one")
     return float(found[0])
 
@@ -140,17 +143,18 @@ def clocks(lines):
     return found
 
 
+# arrivals {pin: (clock, (early, late) or None)}, slacks {check: {port: (direction, slack or None, reason)}}
 def session_records(path):
     arrivals = {}
-    slacks = {}
+    slacks = {check: {} for check, _ in CHECKS}
     ended = False
     for line in Path(path).read_text().splitlines():
         fields = line.split("\t")
         if fields[0] == "arrival" and len(fields) == 5:
             timed = fields[3] != "-" and fields[4] != "-"
             arrivals[fields[2]] = (fields[1], (float(fields[3]), float(fields[4])) if timed else None)
-        elif fields[0] == "slack" and len(fields) == 5:
-            slacks[fields[1]] = (fields[2], None if fields[3] == "none" else float(fields[3]), fields[4])
+        elif fields[0] == "slack" and len(fields) == 6 and fields[3] in slacks:
+            slacks[fields[3]][fields[1]] = (fields[2], None if fields[4] == "none" else float(fields[4]), fields[5])
         elif fields == ["end"]:
             ended = True
         else:
@@ -210,7 +214,7 @@ def compare_mode(mode, arguments, loss):
     # sessions
     sessions = {}
     for which, sdc, corner in [("block", block_sdc, "slow"), ("alone", alone_sdc, "slow"),
-                               ("block", block_sdc, "fast")]:
+                               ("block", block_sdc, "fast"), ("alone", alone_sdc, "fast")]:
         prefix = work / f"{mode}_{which}_{corner}"
         environment = {"SESSION_LIBS": " ".join(str(Path(library).resolve())
                                                 for library in getattr(arguments, f"{corner}_libs")),
@@ -223,11 +227,13 @@ def compare_mode(mode, arguments, loss):
         return [f"{mode}: {failure}" for failure in failures]
     block_lines = commands(sessions[("block", "slow")].with_suffix(".sdc"))
     alone_lines = commands(sessions[("alone", "slow")].with_suffix(".sdc"))
-    block_arrivals, block_slacks = session_records(sessions[("block", "slow")].with_suffix(".tsv"))
-    alone_arrivals, alone_slacks = session_records(sessions[("alone", "slow")].with_suffix(".tsv"))
-    fast_arrivals, _ = session_records(sessions[("block", "fast")].with_suffix(".tsv"))
-    if alone_arrivals:
-        failures.append(f"{alone_name} still counts from the registers {sorted(alone_arrivals)}")
+    records = {key: session_records(prefix.with_suffix(".tsv")) for key, prefix in sessions.items()}
+    block_arrivals = records[("block", "slow")][0]
+    fast_arrivals = records[("block", "fast")][0]
+    for corner in ("slow", "fast"):
+        if records[("alone", corner)][0]:
+            failures.append(f"{alone_name} still counts from the registers {sorted(records[('alone', corner)][0])} "
+                            f"at the {corner} corner")
 
     # clocks
     block_clocks = clocks(block_lines)
@@ -316,58 +322,67 @@ def compare_mode(mode, arguments, loss):
         for line in sorted((alone_set - block_set).elements()):
             failures.append(f"{group} of {alone_name} not in the block's constraints: {short(line)}")
 
-    # SETUP SLACK BY PORT
+    # SLACK BY PORT
     # A number cannot carry the credit for the clock path that the reference register shares with the port's own
     # register, so the stand-alone file may give less slack, by at most the figure of the integration notes, and never
-    # more than its 1 ps rounding.
-    rows = []
-    untimed = 0
-    for port in sorted(set(block_slacks) | set(alone_slacks)):
-        if port not in alone_slacks or port not in block_slacks:
-            failures.append(f"port {port} is reported with "
-                            f"{'the block constraints' if port not in alone_slacks else alone_name} only")
-            continue
-        direction, block_slack, block_reason = block_slacks[port]
-        alone_slack, alone_reason = alone_slacks[port][1:]
-        if block_slack is None and alone_slack is None and block_reason == alone_reason and block_reason in UNTIMED:
-            untimed += 1
-            continue
-        if block_slack is None or alone_slack is None:
-            texts = [f"{slack:.3f} ns" if slack is not None else ("no path" if reason == "-" else reason)
-                     for slack, reason in ((block_slack, block_reason), (alone_slack, alone_reason))]
-            failures.append(f"setup slack of {port}: {texts[0]} with the block's constraints, {texts[1]} with "
-                            f"{alone_name}")
-            continue
-        rows.append((alone_slack - block_slack, port, direction, block_slack, alone_slack))
-    beyond = {"more": [row for row in rows if row[0] > STEP + EPSILON],
-              "less": [row for row in rows if row[0] < -loss - EPSILON]}
-    for word, picked in beyond.items():
-        if not picked:
-            continue
-        _, port, _, block, alone = max(picked, key=lambda row: abs(row[0]))
-        bound = f"its {STEP:.3f} ns rounding" if word == "more" else f"the {loss:.3f} ns of the integration notes"
-        failures.append(f"setup slack with {alone_name} {word} than with the block's constraints beyond {bound} on "
-                        f"{port_list(row[1] for row in picked)}, the most on {port}: {alone:.3f} ns against "
-                        f"{block:.3f} ns")
-    if not rows:
-        failures.append("no port has a setup slack")
+    # more than its 1 ps rounding. Setup is compared at the slow corner and hold at the fast one.
+    rows = {}
+    untimed = {}
+    for check, corner in CHECKS:
+        block_slacks = records[("block", corner)][1][check]
+        alone_slacks = records[("alone", corner)][1][check]
+        rows[check], untimed[check] = [], 0
+        for port in sorted(set(block_slacks) | set(alone_slacks)):
+            if port not in alone_slacks or port not in block_slacks:
+                failures.append(f"{check} slack of port {port} at the {corner} corner is reported with "
+                                f"{'the block constraints' if port not in alone_slacks else alone_name} only")
+                continue
+            direction, block_slack, block_reason = block_slacks[port]
+            alone_slack, alone_reason = alone_slacks[port][1:]
+            if block_slack is None and alone_slack is None and block_reason == alone_reason and \
+                    block_reason in UNTIMED:
+                untimed[check] += 1
+                continue
+            if block_slack is None or alone_slack is None:
+                texts = [f"{slack:.3f} ns" if slack is not None else ("no path" if reason == "-" else reason)
+                         for slack, reason in ((block_slack, block_reason), (alone_slack, alone_reason))]
+                failures.append(f"{check} slack of {port}: {texts[0]} with the block's constraints, {texts[1]} with "
+                                f"{alone_name}")
+                continue
+            rows[check].append((alone_slack - block_slack, port, direction, block_slack, alone_slack))
+        beyond = {"more": [row for row in rows[check] if row[0] > STEP + EPSILON],
+                  "less": [row for row in rows[check] if row[0] < -loss - EPSILON]}
+        for word, picked in beyond.items():
+            if not picked:
+                continue
+            _, port, _, block, alone = max(picked, key=lambda row: abs(row[0]))
+            bound = f"its {STEP:.3f} ns rounding" if word == "more" else f"the {loss:.3f} ns of the integration notes"
+            failures.append(f"{check} slack at the {corner} corner with {alone_name} {word} than with the block's "
+                            f"constraints beyond {bound} on {port_list(row[1] for row in picked)}, the most on "
+                            f"{port}: {alone:.3f} ns against {block:.3f} ns")
+        if not rows[check]:
+            failures.append(f"no port has a {check} slack at the {corner} corner")
 
     # REPORT
-    table = [f"{'port':20s} {'dir':3s} {'block':>8s} {'alone':>8s} {'alone-block':>11s}"]
-    table += [f"{port:20s} {direction:3s} {block:8.4f} {alone:8.4f} {difference:11.4f}"
-              for difference, port, direction, block, alone in sorted(rows)]
-    (work / f"{mode}_slack.txt").write_text("\n".join(table) + "\n")
+    for check, corner in CHECKS:
+        table = [f"{'port':20s} {'dir':3s} {'block':>8s} {'alone':>8s} {'alone-block':>11s}"]
+        table += [f"{port:20s} {direction:3s} {block:8.4f} {alone:8.4f} {difference:11.4f}"
+                  for difference, port, direction, block, alone in sorted(rows[check])]
+        (work / f"{mode}_{check}_slack.txt").write_text("\n".join(table) + "\n")
     counts = Counter(kind_of(line) for line in block_lines)
     delays = len({(port, side) for port, _, side, _, _, _ in block_delays})
     print(f"{mode}: read back {len(block_clocks)} clocks, {delays} port delays (by port and side), "
           f"{counts['exception']} exceptions and {counts['setting']} settings from each file")
-    for direction in ("in", "out"):
-        picked = [row for row in rows if row[2] == direction]
-        if picked:
-            least, most = min(picked), max(picked)
-            print(f"{mode}: setup slack of {len(picked)} {direction}puts with {alone_name} less the block's, from "
-                  f"{least[0]:+.4f} ns ({least[1]}) to {most[0]:+.4f} ns ({most[1]}), bound -{loss:.3f} ns")
-    print(f"{mode}: {untimed} ports constant or unconnected with both files")
+    for check, corner in CHECKS:
+        for direction in ("in", "out"):
+            picked = [row for row in rows[check] if row[2] == direction]
+            if picked:
+                least, most = min(picked), max(picked)
+                print(f"{mode}: {check} slack at the {corner} corner of {len(picked)} {direction}puts with "
+                      f"{alone_name} less the block's, from {least[0]:+.4f} ns ({least[1]}) to {most[0]:+.4f} ns "
+                      f"({most[1]}), bound -{loss:.3f} ns")
+        print(f"{mode}: {untimed[check]} ports without a {check} check with both files (constant, unconnected or "
+              f"false path)")
     return [f"{mode}: {failure}" for failure in failures]
 
 
