@@ -441,6 +441,7 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_RUN := $(BUILD)/handoff_run
 HANDOFF_BAD := $(BUILD)/handoff_bad
 HANDOFF_BAD_SDC := $(BUILD)/handoff_bad_sdc
+HANDOFF_BAD_HOLD := $(BUILD)/handoff_bad_hold
 HANDOFF_CHECK = python3 scripts/check_handoff.py --libs $(SLOW_LIBS) --constraints $(dir $(SDC_FUNC))
 HANDOFF_COMPARE = python3 scripts/compare_sdc.py --odb $(HANDOFF_LAYOUT)/6_final.odb --slow-libs $(SLOW_LIBS) \
   --fast-libs $(FAST_LIBS) --constraints $(dir $(SDC_FUNC)) --notes doc/integration.rst --runner "$(PNR_RUN)"
@@ -506,7 +507,9 @@ check-handoff:
 # SDC that asks 7.5 ns for the histogram inputs and leaves the detection outputs without a delay, and on an interface
 # document without the row of ahb_htrans[0]. The SDC comparison must fail on a functional SDC with the detection
 # outputs' -max delay 1 ns later, the hold exception of the acknowledge synchronizer dropped and no delay on
-# det_ready, on a shift SDC with a misspelled command, and on a missing shift SDC.
+# det_ready, on a shift SDC with a misspelled command, on a missing shift SDC, and on a functional SDC with the
+# histogram inputs' -min delay 0.2 ns earlier and the AHB outputs' 0.2 ns later, whose hold slack at the fast corner
+# moves by more than the bound of the integration notes while its setup slack does not.
 check-handoff-bad:
 	rm -rf $(HANDOFF_BAD) $(BUILD)/handoff_bad_session $(BUILD)/handoff_bad_ports
 	mkdir -p $(HANDOFF_BAD) $(BUILD)/handoff_bad_session $(BUILD)/handoff_bad_ports
@@ -598,3 +601,18 @@ check-handoff-bad:
 	  > $(HANDOFF_BAD_SDC).missing.log
 	cat $(HANDOFF_BAD_SDC).missing.log
 	grep -q '^FAIL cannot compare the SDC files: missing .*/hog_shift.sdc' $(HANDOFF_BAD_SDC).missing.log
+	rm -rf $(HANDOFF_BAD_HOLD)
+	mkdir -p $(HANDOFF_BAD_HOLD)
+	ln -s $(abspath $(HANDOFF_DIR))/* $(HANDOFF_BAD_HOLD)/
+	rm $(HANDOFF_BAD_HOLD)/hog_func.sdc
+	awk '/^set_input_delay -clock clk -min .*hist_valid/ { $$5 = sprintf("%.3f", $$5 - 0.2) } \
+	  /^set_output_delay -clock hclk -min .*ahb_hresp/ { $$5 = sprintf("%.3f", $$5 + 0.2) } 1' \
+	  $(HANDOFF_DIR)/hog_func.sdc > $(HANDOFF_BAD_HOLD)/hog_func.sdc
+	test "$$(diff $(HANDOFF_DIR)/hog_func.sdc $(HANDOFF_BAD_HOLD)/hog_func.sdc | grep -c '^[<>]')" -eq 4
+	! $(HANDOFF_COMPARE) --modes func --work $(HANDOFF_BAD_HOLD)/compare $(HANDOFF_BAD_HOLD) > $(HANDOFF_BAD_HOLD).log
+	cat $(HANDOFF_BAD_HOLD).log
+	grep -q '^FAIL func: hold slack at the fast corner with hog_func.sdc less than with the block.s constraints beyond the 0.126 ns of the integration notes on 69 ports (hist_data' \
+	  $(HANDOFF_BAD_HOLD).log
+	grep -q '^FAIL func: hold slack at the fast corner with hog_func.sdc more than with the block.s constraints beyond its 0.001 ns rounding on 34 ports (ahb_hrdata' \
+	  $(HANDOFF_BAD_HOLD).log
+	! grep -q '^FAIL func: setup slack' $(HANDOFF_BAD_HOLD).log

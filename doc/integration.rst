@@ -261,8 +261,10 @@ functional SDC is the block's own and whose shift SDC drops the output delays
 on ``clk`` and names a pin that does not exist. The comparison with the
 block's constraints is shown failing on a functional SDC with the detection
 outputs' ``-max`` delay 1 ns later, one exception dropped and no delay on
-``det_ready``, on a shift SDC with a misspelled command, and on a missing SDC
-file.
+``det_ready``, on a shift SDC with a misspelled command, on a missing SDC
+file, and on a functional SDC whose histogram inputs' ``-min`` delay is 0.2 ns
+earlier and AHB outputs' 0.2 ns later, which moves their hold slack at the
+fast corner beyond the bound while no setup slack moves.
 
 Checks left to the SoC
 ----------------------
