@@ -13,6 +13,7 @@ def main():
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--constant", action="append", default=[])
     parser.add_argument("--budget", type=int, default=3600)
+    parser.add_argument("--clock-gates", choices=["as_cells", "as_enables"])
     args = parser.parse_args()
 
     kinds = set()
@@ -38,6 +39,7 @@ def main():
         # Two clocks: glitches and crossings are left to the crossing check of sign-off.
         "control_rule: off",
         f"constants: {{{constants}}}",
+        *([f"clock_gates: {args.clock_gates}"] if args.clock_gates else []),
         "hints: ['in/stages']",
         f"budget_wall_s: {args.budget}",
         "threads: 4",

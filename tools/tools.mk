@@ -6,12 +6,17 @@ SIM_EXE ?= poppy
 PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 
 # SYNTHESIS
+# output folder, RTL files
+define synthesize
+rm -rf $(1)
+mkdir -p $(1)
+$(SYNTH_EXE) tools/synth.tcl $(1) $(PLATFORM_DIR) $(SDC_FUNC) $(2) > $(1)/synth.log 2>&1 \
+  || { tail -n 30 $(1)/synth.log; exit 1; }
+grep -h '^logic cells\|FLOW-040' $(1)/synth.log
+endef
+
 $(SYNTH_DIR)/hog.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl design.json
-	rm -rf $(SYNTH_DIR)
-	mkdir -p $(SYNTH_DIR)
-	$(SYNTH_EXE) tools/synth.tcl $(SYNTH_DIR) $(PLATFORM_DIR) $(SDC_FUNC) $(RTL_FILES) \
-	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -h '^logic cells\|FLOW-040' $(SYNTH_DIR)/synth.log
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
 
 # LAYOUT
 # The flow's own synthesis step is skipped: the netlist and SDC are copied into its results beforehand.
@@ -66,6 +71,37 @@ python3 tools/eqcheck_job.py --findings $(EQ_DIR)/in/ref.findings $(foreach lib,
   --clock clk --clock hclk --constant scan_en=0 > $(EQ_DIR)/job.yaml
 cd "$$(realpath $(EQ_DIR))" && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -n 5 eqcheck.log; \
   exit $$status
+endef
+
+# RELEASE EQUIVALENCE
+# The release's RTL, taken from git with its own file list, is the golden, and the netlist of the RTL files given is
+# the candidate. Clock gates count as the enables of their flip-flops, so a register group that moves behind a gate
+# with its old enable still proves. Registers that match a free pattern are cut into inputs of both designs, and
+# their next state is no longer compared.
+# RTL files, work folder, free register patterns
+define equivalence_release
+rm -rf $(2)
+mkdir -p $(2)/release $(2)/in
+git archive $(RELEASE) rtl design.json | tar -x -C $(2)/release
+cd $(2)/release && $(SYNTH_EXE) ref --top hog --lib $(word 1,$(SLOW_LIBS)) --lib $(word 2,$(SLOW_LIBS)) \
+  -o ../golden.v --findings ../in/ref.findings \
+  $$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") > ../ref.log 2>&1 \
+  || { tail -n 20 ../ref.log; exit 1; }
+$(call synthesize,$(2)/synth,$(1))
+$(if $(strip $(3)),python3 tools/cut_registers.py --golden $(2)/golden.v $(2)/in/ref.v \
+  --candidate $(2)/synth/hog.v $(2)/in/net.v --ladder $(2)/synth/stages/ladder.txt --top hog \
+  $(foreach pattern,$(3),--pattern '$(pattern)'),cp $(2)/golden.v $(2)/in/ref.v && cp $(2)/synth/hog.v $(2)/in/net.v)
+cp $(2)/golden.v.boxes $(2)/in/ref.v.boxes
+cp -r $(2)/synth/stages $(2)/in/stages
+python3 tools/eqcheck_job.py --findings $(2)/in/ref.findings $(foreach lib,$(SLOW_LIBS),--lib $(realpath $(lib))) \
+  --clock clk --clock hclk --constant scan_en=0 --constant test_mode=0 --clock-gates as_enables > $(2)/job.yaml
+echo "keys: golden release $(RELEASE), clock gates read as enables, scan_en=0, test_mode=0, free registers: $(or $(strip $(3)),none)"
+cd "$$(realpath $(2))" && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -n 1 eqcheck.log; \
+  case $$status in \
+    0) echo "release equivalence: PASS against $(RELEASE)" ;; \
+    1) echo "release equivalence: FAIL, not equivalent to $(RELEASE)" ;; \
+    *) echo "release equivalence: FAIL, no proof (exit $$status)" ;; \
+  esac; exit $$status
 endef
 
 # TOOL PRESENCE
