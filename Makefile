@@ -39,6 +39,9 @@ help:
 	@echo "check-floorplan-bad  the floorplan check on a broken layout, which must fail"
 	@echo "early                early sign-off of the placed DEF"
 	@echo "equivalence          equivalence of the placed netlist and the RTL"
+	@echo "equivalence-release  equivalence of RELEASE_RTL and the RTL of release RELEASE, with RELEASE_FREE registers cut"
+	@echo "equivalence-release-bad    the release equivalence on an RTL copy with one reset value changed, which must fail"
+	@echo "equivalence-release-gated  the release equivalence on an RTL copy with the parameters behind a clock gate"
 	@echo "scan-sim             scan shift simulation through every chain of $(SCAN_NETLIST)"
 	@echo "scan-sim-bad         the scan shift simulation on a copy with one link cut, which must fail"
 	@echo "cts                  clock trees and the repair after them"
@@ -147,6 +150,47 @@ early:
 
 equivalence:
 	$(call equivalence,$(PLACED).v)
+
+# RELEASE EQUIVALENCE
+RELEASE ?= 6077c75
+RELEASE_RTL ?= $(RTL_FILES)
+RELEASE_FREE ?=
+RELEASE_DIR ?= $(BUILD)/equivalence_release
+RELEASE_COPIES := $(BUILD)/release_copies
+
+.PHONY: equivalence-release equivalence-release-bad equivalence-release-gated
+
+equivalence-release:
+	$(call equivalence_release,$(RELEASE_RTL),$(RELEASE_DIR),$(RELEASE_FREE))
+
+# The copy resets cfg_gain1 to 0x4001, which a read of the register shows. A free pattern that names no register
+# must stop the check as well.
+equivalence-release-bad:
+	rm -rf $(RELEASE_COPIES)/bad
+	mkdir -p $(RELEASE_COPIES)/bad
+	cp -r rtl $(RELEASE_COPIES)/bad/rtl
+	sed -i "s/cfg_gain1 <= 16'h4000;/cfg_gain1 <= 16'h4001;/" $(RELEASE_COPIES)/bad/rtl/hog_regs.sv
+	test "$$(diff -r rtl $(RELEASE_COPIES)/bad/rtl | grep -c '^>')" -eq 1
+	! $(MAKE) --no-print-directory equivalence-release RELEASE_DIR=$(RELEASE_COPIES)/bad_check \
+	  RELEASE_RTL="$(patsubst rtl/%,$(RELEASE_COPIES)/bad/rtl/%,$(RTL_FILES))" > $(RELEASE_COPIES)/bad.log 2>&1
+	grep '^keys\|^release equivalence' $(RELEASE_COPIES)/bad.log
+	grep -q '^release equivalence: FAIL, not equivalent to $(RELEASE)' $(RELEASE_COPIES)/bad.log
+	! $(MAKE) --no-print-directory equivalence-release RELEASE_DIR=$(RELEASE_COPIES)/unmatched_check \
+	  RELEASE_FREE='u_regs/cfg_gain1* u_regs/no_such_register*' > $(RELEASE_COPIES)/unmatched.log 2>&1
+	grep '^FAIL' $(RELEASE_COPIES)/unmatched.log
+	grep -q '^FAIL free register pattern u_regs/no_such_register\* names no register' $(RELEASE_COPIES)/unmatched.log
+
+# The copy moves the parameter registers of hog_regs onto a clock gate whose enable is write_param, with the enable
+# taken out of their process. It must prove against the release.
+equivalence-release-gated:
+	rm -rf $(RELEASE_COPIES)/gated
+	mkdir -p $(RELEASE_COPIES)/gated
+	cp -r rtl $(RELEASE_COPIES)/gated/rtl
+	patch -s -p1 -d $(RELEASE_COPIES)/gated < tests/cases/equivalence/param_gate.patch
+	grep -q 'posedge param_clk' $(RELEASE_COPIES)/gated/rtl/hog_regs.sv
+	$(MAKE) --no-print-directory equivalence-release RELEASE_DIR=$(RELEASE_COPIES)/gated_check \
+	  RELEASE_RTL="$(patsubst rtl/%,$(RELEASE_COPIES)/gated/rtl/%,$(RTL_FILES))"
+	grep -q 'u_param_gate' $(RELEASE_COPIES)/gated_check/synth/hog.v
 
 ci-flow: synth global-place
 	$(call check_layout,$(RESULTS)/3_3_place_gp.odb,$(SDC_FUNC),0)
