@@ -51,6 +51,8 @@ help:
 	@echo "image-units          picture of the routed design's cells coloured by unit in $(UNITS_IMAGE)"
 	@echo "report-route         slack of the routed design in both modes at both corners, from its corner extraction"
 	@echo "rf-measure           wire and load of the read multiplexers, added cells and first-route congestion of MEASURE_ODB"
+	@echo "resampler-measure    cells, wire to the bank registers and first-route overflow share of the resampler in RESAMPLER_ODB"
+	@echo "resampler-measure-bad the resampler measurement on a copy without bank 1's read registers, which must fail"
 	@echo "correlation          worst endpoints of the flow's timing against the sign-off run in SIGNOFF_OUT"
 	@echo "power-units          power of the sign-off run in SIGNOFF_OUT by unit, beside POWER_REFERENCE if given"
 	@echo "handoff              GDS, LEF, Liberty at both corners, netlist, DEF, SPEF and SDC of HANDOFF_LAYOUT in $(HANDOFF_DIR)"
@@ -420,6 +422,39 @@ rf-measure:
 	  --congestion $(MEASURE_DIR)/first_route.rpt --route-log $(MEASURE_DIR)/first_route.log \
 	  --floorplan $(FLOORPLAN_DIR)/floorplan.json --title "$(MEASURE_TITLE)" --report $(MEASURE_DIR)/read_ports.txt \
 	  --png $(MEASURE_DIR)/read_nets.png
+
+.PHONY: resampler-measure resampler-measure-bad
+
+# where the resampler's cells lie, the wire of its nets and of its paths to each bank's registers, and its part in the
+# overflow of a global route stopped after its first pass, on RESAMPLER_ODB (a clock tree database); with
+# RESAMPLER_REFERENCE, the figures of an earlier layout beside them
+RESAMPLER_DIR ?= $(FLOW_DIR)/resampler_measure
+RESAMPLER_ODB ?= $(RESULTS)/4_cts.odb
+RESAMPLER_TITLE ?= clock tree layout
+RESAMPLER_REFERENCE ?=
+RESAMPLER_FIGURES = python3 flow/resampler_measure.py --wire $(RESAMPLER_DIR)/wire.csv \
+  --congestion $(RESAMPLER_DIR)/first_route.rpt --route-log $(RESAMPLER_DIR)/measure.log \
+  --floorplan $(FLOORPLAN_DIR)/floorplan.json --lef $(word 3,$(LEFS))
+
+resampler-measure:
+	rm -rf $(RESAMPLER_DIR)
+	mkdir -p $(RESAMPLER_DIR)
+	MEASURE_LIBS="$(SLOW_LIBS)" ROUTE_ODB=$(RESAMPLER_ODB) ROUTE_REPORT=$(RESAMPLER_DIR)/first_route.rpt \
+	  MEASURE_WIRE=$(RESAMPLER_DIR)/wire.csv MEASURE_OUT=$(RESAMPLER_DIR)/layout.tsv PLATFORM_DIR=$(PLATFORM_DIR) \
+	  HOG_ROOT=$(CURDIR) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 $(PNR_RUN) flow/resampler_measure.tcl \
+	  > $(RESAMPLER_DIR)/measure.log 2>&1 || { tail -n 20 $(RESAMPLER_DIR)/measure.log; exit 1; }
+	$(RESAMPLER_FIGURES) --layout $(RESAMPLER_DIR)/layout.tsv --title "$(RESAMPLER_TITLE)" \
+	  --json $(RESAMPLER_DIR)/figures.json --report $(RESAMPLER_DIR)/figures.txt \
+	  $(if $(RESAMPLER_REFERENCE),--reference $(RESAMPLER_REFERENCE))
+
+# a copy of the measured layout whose bank 1 read registers have lost their names must fail
+resampler-measure-bad:
+	sed 's/bank_rdata_q\\\[1\\\]/bank_rdata_saved\\[1\\]/g' $(RESAMPLER_DIR)/layout.tsv > $(BUILD)/resampler_bad.tsv
+	! cmp -s $(RESAMPLER_DIR)/layout.tsv $(BUILD)/resampler_bad.tsv
+	! $(RESAMPLER_FIGURES) --layout $(BUILD)/resampler_bad.tsv --title bad --json $(BUILD)/resampler_bad.json \
+	  --report $(BUILD)/resampler_bad.txt > $(BUILD)/resampler_bad.log 2>&1
+	cat $(BUILD)/resampler_bad.log
+	grep -q '^FAIL no registers match .*bank_rdata_q..1' $(BUILD)/resampler_bad.log
 
 .PHONY: signoff release
 
