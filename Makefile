@@ -67,8 +67,12 @@ help:
 
 synth: $(SYNTH_DIR)/hog.v
 
+# --resampler-region channel or west holds the resampler in band A during global placement. The floorplan does not
+# depend on this variable, so a change needs a fresh BUILD.
+FLOORPLAN_ARGS ?=
+
 $(FLOORPLAN_DIR)/floorplan.mk: $(SYNTH_DIR)/hog.v flow/floorplan.py
-	python3 flow/floorplan.py --netlist $< --platform $(PLATFORM_DIR) --out $(FLOORPLAN_DIR)
+	python3 flow/floorplan.py --netlist $< --platform $(PLATFORM_DIR) --out $(FLOORPLAN_DIR) $(FLOORPLAN_ARGS)
 	rm -f $(RESULTS)/2_1_floorplan.odb
 
 $(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/hog.v

@@ -45,6 +45,13 @@ RF_PATTERN = r"^u_operand_rf/"
 PORT_REGISTER = r"^u_operand_rf/g_read\[(\d+)\]\.data\["
 COLUMN_PATTERN = r"^g_column\[(\d+)\]\.u_column/"
 
+# RESAMPLER REGION
+# Optional, for global placement only, in band A under the scale 0 pin edges at the central channel or at band A's
+# west end. Neither is used, because both raised the first global route's overflow (run R08).
+RESAMPLER_PATTERN = r"^u_resampler/"
+RESAMPLER_DENSITY = 0.5
+RESAMPLER_HEIGHT = 128.52
+
 # slot, instance path pattern, orientation
 MACRO_SLOTS = [
     ("bank0", r"^u_feature_plane/u_bank0/", "R0"),
@@ -148,6 +155,8 @@ def region_group(path):
         return f"column_{match.group(1)}"
     if re.match(RF_PATTERN, path):
         return "operand_rf"
+    if re.match(RESAMPLER_PATTERN, path):
+        return "resampler"
     return None
 
 
@@ -165,6 +174,9 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--resampler-region", choices=("channel", "west"),
+                        help="hold the resampler in band A during global placement, at the central channel or at "
+                             "its west end")
     args = parser.parse_args()
 
     platform = Path(args.platform)
@@ -293,6 +305,24 @@ def main():
         regions[f"column_{column}"] = {"unit": f"g_column[{column}].u_column/",
                                        "boxes": [(left, bottom, left + width, bottom + column_height)]}
 
+    # RESAMPLER REGION
+    # At the central channel it is centred between the read registers of banks 0 and 1 and stays below the channel's
+    # mouth. At the west end it spans band A between the pin strips, so that the writes to scale 2 can run down the
+    # west channel.
+    if args.resampler_region == "channel":
+        top = snap_down(top_row_y - HALO - MOUTH_DEPTH, ROW_HEIGHT, core_bottom)
+        bottom = top - RESAMPLER_HEIGHT
+        width = snap_up(group_area["resampler"] / (RESAMPLER_HEIGHT * RESAMPLER_DENSITY), SITE_WIDTH)
+        left = snap_down((channel[0] + channel[1]) / 2 - width / 2, SITE_WIDTH, core_left)
+        if bottom < band_a_bottom + HALO + PIN_STRIP:
+            raise SystemExit("the resampler region does not fit in band A")
+        regions["resampler"] = {"unit": "u_resampler/", "boxes": [(left, bottom, left + width, top)]}
+    elif args.resampler_region == "west":
+        top = snap_down(top_row_y - HALO - PIN_STRIP, ROW_HEIGHT, core_bottom)
+        bottom = snap_up(band_a_bottom + HALO + PIN_STRIP, ROW_HEIGHT, core_bottom)
+        width = snap_up(group_area["resampler"] / ((top - bottom) * RESAMPLER_DENSITY), SITE_WIDTH)
+        regions["resampler"] = {"unit": "u_resampler/", "boxes": [(core_left, bottom, core_left + width, top)]}
+
     # PINS
     # The histogram input enters band A from the west, where the gradient block sits. Detection output and
     # AHB-Lite leave south, right of the weight SRAM, where the detection FIFO and the AHB slave are placed.
@@ -380,6 +410,10 @@ def main():
               "    [$block findGroup operand_rf] addInst $inst",
               "  }",
               "}"]
+    if "resampler" in regions:
+        lines[-1:-1] = [f"  if {{[regexp {{{RESAMPLER_PATTERN}}} $name]}} {{",
+                        "    [$block findGroup resampler] addInst $inst",
+                        "  }"]
     (out / "macros.tcl").write_text("\n".join(lines) + "\n")
 
     lines = ["# Written by flow/floorplan.py from the synthesized netlist; do not edit."]
