@@ -324,12 +324,12 @@ Floorplan
    +--------------------------------------------------------------+-------+
    | ch | bank0 (scale 0, R0)     ch | bank1 (scale 0, R0)     |   | keep- |
    |    |                           |                         |   |  out  |
-   |----+---------- band A: input, resampler, normalizer, ---------+-------|
+   |----+---------- band A: input, normalizer, --------------------+-------|
    W    |              scale-0 and scale-1 read registers            east  |
    |    | bank2 (scale 1, MX)     ch | bank3 (scale 1, MX)     |    strip |
    |    | bank4 (scale 2, R0)     ch | bank5 (scale 2, R0)     |          |
    |---- band B: columns 0, 1 | operand RF | columns 2, 3 -----------------|
-   |          | weight SRAM (MX) |  weights, detect, AHB slave, regs       |
+   |resampler | weight SRAM (MX) |  weights, detect, AHB slave, regs       |
    +----------------------------------------------------------------------+
               S: clk, test pins   |   S: det_*, ahb_*
 
@@ -393,6 +393,19 @@ each column's operand bus is at most about 180 um long. The weight memory
 AHB slave and registers are placed in the south-east corner at the ``det_*``
 and ``ahb_*`` pins. The figure is drawn by ``make image-units``, which stops
 when a unit has no cells.
+
+The resampler has no region. It reads the scale-0 read registers at the top
+of band A and writes the data registers of scales 1 and 2 at the pin edges of
+banks 2 to 5, and global placement puts it along the west channel and west
+of the weight SRAM. Held in band A for global placement (run R08), at the
+central channel or at the band's west end, its nets took 378,000 and
+365,000 um of global route instead of 494,000 um. Its 64 write data nets
+then crossed the bank stacks to the scale-2 registers, and the first global
+route overflowed by 41,934 and 49,780 tracks against 28,785, with 5% and 8%
+more wire in all. On the release 1.1 layout the resampler's nets carry only
+162 of the 1,935 tracks that the first global route leaves over after one
+pass, so a region has little to gain. The floorplan script keeps both regions
+behind its ``--resampler-region`` switch, which is off.
 
 Clocks and timing budget
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -22,6 +22,8 @@ R07a  band B attempts a to n (5)       7582165   tree, routed (5)     --     (5)
 R07k  band B, columns at 0.50          7582165   GDS          +0.436  0.00   +0.027    0        0 (2) crossings fail, 35.49 mW
 R07   band B by the data flow          7582165   GDS          +0.458  0.00   +0.072    0        0 (2) 53.9% utilization, 35.46 mW
 1.1   release, band B                  7582165   GDS          +0.458  0.00   +0.072    0        0 (2) same figures as R07
+R08a  resampler region, channel (7)    7582165   global route +0.49   0.00   --        165 (8)  --    rejected: first route
+R08b  resampler region, west (7)       7582165   global route +0.66   0.00   --        207 (8)  --    rejected: first route
 ===== ================================ ========= ============ ======= ====== ========= ======== ===== =========================
 
 (1) Before the clock tree, with ideal clocks; left to hold repair after it.
@@ -30,6 +32,8 @@ R07   band B by the data flow          7582165   GDS          +0.458  0.00   +0.
 (4) The first global route overflowed by 33,564 tracks, against 17,928 without the fence.
 (5) Flow figures of each attempt, in ``r07_band_b.rst``; the read ports kept 0.676 to 1.974 ns in the flow.
 (6) First global route 24,854 to 39,045 tracks; every routed attempt ended with 0 overflow.
+(7) Resampler held in band A for global placement. Flow figures at the global route, where 1.1 reads +0.31 ns (``r08_resampler.rst``).
+(8) After the global route's last round, against 30 for release 1.1. The first routes overflowed by 41,934 and 49,780 tracks against 28,785.
 
 From R06 on, the RTL column gives the RTL's last change; its assertions changed at ``7582165`` with the synthesized
 netlist unchanged from ``8c986b2``.
