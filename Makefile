@@ -58,6 +58,9 @@ help:
 	@echo "resampler-measure-bad the resampler measurement on a copy without bank 1's read registers, which must fail"
 	@echo "correlation          worst endpoints of the flow's timing against the sign-off run in SIGNOFF_OUT"
 	@echo "power-units          power of the sign-off run in SIGNOFF_OUT by unit, beside POWER_REFERENCE if given"
+	@echo "power-groups         power of the sign-off run in SIGNOFF_OUT by register group and clock gate, with the"
+	@echo "                     saving of each gate in POWER_CANDIDATES on the workload's activity"
+	@echo "power-groups-bad     the power measurement on a power table that lacks one flop, which must fail"
 	@echo "handoff              GDS, LEF, Liberty at both corners, netlist, DEF, SPEF and SDC of HANDOFF_LAYOUT in $(HANDOFF_DIR)"
 	@echo "check-handoff        pins, directions, corners and stand-alone SDC of the hand-off views"
 	@echo "check-handoff-bad    the hand-off check on broken copies of the views, which must fail"
@@ -427,6 +430,44 @@ POWER_REFERENCE ?=
 
 power-units:
 	python3 scripts/power_units.py $(SIGNOFF_OUT)/power/instances.tsv $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE))
+
+# POWER BY REGISTER GROUP
+# The workload runs once more on the RTL with every signal's activity written as SAIF, which gives the share of
+# cycles in which each candidate gate's enable is high. The stand-in models of the SRAM and the clock gate cell are
+# those of the unit harnesses.
+POWER_GROUPS_DIR := $(BUILD)/power_groups
+POWER_CANDIDATES ?= scripts/power_groups/candidates.csv
+WORKLOAD_SAIF := $(POWER_GROUPS_DIR)/workload.saif
+SAIF_MODELS := tests/units/front/RM_IHPSG13_1P_512x64_c2_bm_bist.sv tests/units/front/sg13g2_slgcp_1.sv
+
+.PHONY: power-groups power-groups-bad
+
+$(WORKLOAD_SAIF): $(RTL_FILES) tb/hog_tb.sv scripts/power_groups/saif_main.cpp
+	rm -rf $(POWER_GROUPS_DIR)/obj
+	mkdir -p $(POWER_GROUPS_DIR)
+	verilator --cc --exe --build -j $(THREADS) --timing --trace-saif --trace-underscore --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style --prefix Vbench --top-module hog_tb -o bench --Mdir $(POWER_GROUPS_DIR)/obj \
+	  $(SAIF_MODELS) $(RTL_FILES) tb/hog_tb.sv scripts/power_groups/saif_main.cpp \
+	  > $(POWER_GROUPS_DIR)/build.log 2>&1 || { tail -n 20 $(POWER_GROUPS_DIR)/build.log; exit 1; }
+	$(POWER_GROUPS_DIR)/obj/bench +test=workload +seed=1 +saif=$@.part > $(POWER_GROUPS_DIR)/workload.log 2>&1
+	grep -q '^BENCH PASS' $(POWER_GROUPS_DIR)/workload.log
+	mv $@.part $@
+
+power-groups: $(WORKLOAD_SAIF)
+	python3 scripts/power_groups/power_groups.py --instances $(SIGNOFF_OUT)/power/instances.tsv \
+	  --activity $(SIGNOFF_OUT)/activity/activity.tcl --netlist $(SIGNOFF_OUT)/layout/final.v --saif $< \
+	  --candidates $(POWER_CANDIDATES) --out $(POWER_GROUPS_DIR)/groups.txt
+
+# The copy of the power table lacks one flop of the sequencer's queue, so the measurement must stop.
+power-groups-bad: $(WORKLOAD_SAIF)
+	mkdir -p $(POWER_GROUPS_DIR)/bad
+	awk -F'\t' '!($$1 ~ /^u_sequencer\/queue/ && ++cut == 1)' $(SIGNOFF_OUT)/power/instances.tsv \
+	  > $(POWER_GROUPS_DIR)/bad/instances.tsv
+	! cmp -s $(SIGNOFF_OUT)/power/instances.tsv $(POWER_GROUPS_DIR)/bad/instances.tsv
+	! python3 scripts/power_groups/power_groups.py --instances $(POWER_GROUPS_DIR)/bad/instances.tsv \
+	  --activity $(SIGNOFF_OUT)/activity/activity.tcl --netlist $(SIGNOFF_OUT)/layout/final.v --saif $< \
+	  --candidates $(POWER_CANDIDATES) --out $(POWER_GROUPS_DIR)/bad/groups.txt > $(POWER_GROUPS_DIR)/bad/run.log
+	grep -q '^FAIL 1 cells of the netlist have no power' $(POWER_GROUPS_DIR)/bad/run.log
 
 .PHONY: rf-ports rf-ports-bad
 
