@@ -115,6 +115,7 @@ module hog #(
   hog_ahb_slave u_ahb_slave (
     .hclk          (hclk),
     .hresetn       (hresetn),
+    .scan_en       (scan_en),
     .core_rst_n    (core_rst_n),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
@@ -138,6 +139,7 @@ module hog #(
   hog_regs u_regs (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .hresetn         (hresetn),
     .req             (ahb_req),
     .hold_write      (ahb_hold_write),
@@ -207,6 +209,7 @@ module hog #(
   hog_input u_input (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .ctl_run          (ctl_run),
     .ctl_clear        (ctl_clear),
     .hist_valid       (hist_valid),
@@ -238,6 +241,7 @@ module hog #(
   hog_feature_plane u_feature_plane (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .ctl_clear       (ctl_clear),
     .in_wr_valid     (in_wr_valid),
     .in_wr_ready     (in_wr_ready),
@@ -285,6 +289,7 @@ module hog #(
   hog_resampler u_resampler (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .ctl_clear     (ctl_clear),
     .cfg_gain1     (cfg_gain1),
     .cfg_gain2     (cfg_gain2),
@@ -360,6 +365,7 @@ module hog #(
   ) u_sequencer (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .ctl_run        (ctl_run),
     .ctl_clear      (ctl_clear),
     .fp_ring_full   (fp_ring_full),
@@ -456,6 +462,7 @@ module hog #(
   hog_weight_mem u_weight_mem (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .clear      (ctl_clear),
     .advance    (weight_advance),
     .ready      (weight_ready),
@@ -499,6 +506,7 @@ module hog #(
   ) u_detect (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .clear         (ctl_clear),
     .group_valid   (group_valid),
     .group_x       (group_x),

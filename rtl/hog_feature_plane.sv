@@ -2,6 +2,7 @@
 module hog_feature_plane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        ctl_clear,
 
   // SCALE-0 WRITES FROM THE INPUT
@@ -89,15 +90,16 @@ module hog_feature_plane (
 
   // BANK INPUT REGISTERS
   // Every macro input comes straight from these, because the macros sit far from the logic.
-  // Address and data load in every cycle and need no enable, because a macro takes them only
-  // with its select. Each scale has one data register for its bank pair, since a single writer
-  // serves the scale one word at a time.
+  // Each scale has one data register for its bank pair, since a single writer serves the scale
+  // one word at a time.
   logic        bank_cs_q [6];
   logic        bank_we_q [6];
   logic [8:0]  bank_addr_q [6];
   logic [63:0] scale_wdata_q [3];
   logic [63:0] bank_rdata [6];
   logic [63:0] bank_rdata_q [6];
+  logic [5:0]  bank_hit;
+  logic [2:0]  scale_read_q;           // a bank of the scale was read at the last edge
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -105,27 +107,53 @@ module hog_feature_plane (
         bank_cs_q[bank] <= 1'b0;
         bank_we_q[bank] <= 1'b0;
       end
+      scale_read_q <= 3'd0;
     end else begin
       for (int bank = 0; bank < 6; bank++) begin
-        bank_cs_q[bank] <= ~ctl_clear & (nrm_hit[bank] | rs_hit[bank] | (bank < 2 && in_hit[bank % 2]));
+        bank_cs_q[bank] <= ~ctl_clear & bank_hit[bank];
         bank_we_q[bank] <= (rs_hit[bank] & rs_req_write) | (bank < 2 && in_hit[bank % 2]);
+      end
+      for (int scale = 0; scale < 3; scale++) begin
+        scale_read_q[scale] <= (bank_cs_q[2 * scale] & ~bank_we_q[2 * scale])
+                             | (bank_cs_q[2 * scale + 1] & ~bank_we_q[2 * scale + 1]);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int bank = 0; bank < 6; bank++) begin
-      if (nrm_hit[bank]) begin
-        bank_addr_q[bank] <= nrm_addr;
-      end else if (bank >= 2 || rs_hit[bank]) begin
-        bank_addr_q[bank] <= rs_req_addr;
-      end else begin
-        bank_addr_q[bank] <= in_wr_addr;
-      end
+      bank_hit[bank] = nrm_hit[bank] | rs_hit[bank] | (bank < 2 && in_hit[bank % 2]);
     end
-    scale_wdata_q[0] <= in_wr_data;
-    scale_wdata_q[1] <= rs_req_wdata;
-    scale_wdata_q[2] <= rs_req_wdata;
+  end
+
+  // BANK CLOCK GATES
+  // A scale's address, write data and read registers are clocked only in the cycle that selects
+  // one of its banks and in the cycle after a read. A macro ignores its address and data while it
+  // is not selected, and every reader takes a read register only in the cycle after its own read,
+  // so the values held in between reach no output.
+  for (genvar scale = 0; scale < 3; scale++) begin : g_scale
+    logic bank_clk;
+
+    hog_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (bank_hit[2 * scale] | bank_hit[2 * scale + 1] | scale_read_q[scale]),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        if (nrm_hit[2 * scale + pair]) begin
+          bank_addr_q[2 * scale + pair] <= nrm_addr;
+        end else if (scale > 0 || rs_hit[2 * scale + pair]) begin
+          bank_addr_q[2 * scale + pair] <= rs_req_addr;
+        end else begin
+          bank_addr_q[2 * scale + pair] <= in_wr_addr;
+        end
+        bank_rdata_q[2 * scale + pair] <= bank_rdata[2 * scale + pair];
+      end
+      scale_wdata_q[scale] <= (scale == 0) ? in_wr_data : rs_req_wdata;
+    end
   end
 
   // BANKS
@@ -189,14 +217,6 @@ module hog_feature_plane (
     .wmask ({64{1'b1}}),
     .rdata (bank_rdata[5])
   );
-
-  // READ REGISTERS
-  // Loaded every cycle with no enable, so nothing stands between macro and flop.
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 6; bank++) begin
-      bank_rdata_q[bank] <= bank_rdata[bank];
-    end
-  end
 
   // NORMALIZER RESPONSE
   // The bank select travels one-hot, so the final choice is an AND-OR of the read registers.

@@ -2,6 +2,7 @@
 module hog_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        ctl_run,
   input  logic        ctl_clear,
 
@@ -107,7 +108,17 @@ module hog_input (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The buffer's data is clocked only in a cycle that takes or pops a beat.
+  logic beat_clk;
+
+  hog_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (take | pop),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     if (pop) begin
       head_q <= spare_valid_q ? spare_q : incoming;
       spare_q <= incoming;

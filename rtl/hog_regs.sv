@@ -2,6 +2,7 @@
 module hog_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        hresetn,         // fabric reset pin, sampled here
 
   // HANDSHAKE FROM THE AHB SLAVE
@@ -145,7 +146,20 @@ module hog_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // ACCESS CLOCK GATE
+  // The response and parameter registers load only when an access starts or a weight access
+  // answers. The enable is built from compute clock registers alone, because the held address
+  // and data come from the fabric clock and are bounded only up to register data pins.
+  logic access_clk;
+
+  hog_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (start | wcpu_done | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (start && !(weight_access && !busy)) begin
       rsp_rdata_q <= read_data;
       rsp_error_q <= busy_refused;
@@ -160,7 +174,7 @@ module hog_regs (
   assign wcpu_wdata = hold_wdata;
 
   // PARAMETERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_gain1 <= 16'h4000;
       cfg_gain2 <= 16'h4000;

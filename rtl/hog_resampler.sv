@@ -2,6 +2,7 @@
 module hog_resampler (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        ctl_clear,
   input  logic [15:0] cfg_gain1,
   input  logic [15:0] cfg_gain2,
@@ -214,6 +215,20 @@ module hog_resampler (
                        | (wheel_q[0] & cell_open_q & channels_left_q
                           & (channel_q[0] | source_state_q == SOURCE_FULL));
 
+  // CELL CLOCK GATE
+  // The source cells, the cell parameters, the multiplier pipeline and the output word are clocked
+  // only while a cell is fetched or computed. Between cells the pipeline holds its last values
+  // where it used to run empty. A cell's first pass loads every operand it uses and its output
+  // word is written before the cell closes, so no output sees the held values.
+  logic cell_clk;
+
+  hog_clock_gate u_cell_gate (
+    .clk         (clk),
+    .enable      (cell_open_q | (source_state_q != SOURCE_EMPTY) | rs_rsp_valid),
+    .test_enable (scan_en),
+    .gated_clk   (cell_clk)
+  );
+
   // CELL PARAMETERS
   logic       cell_scale_q;
   logic [7:0] cell_fx_q;
@@ -222,7 +237,7 @@ module hog_resampler (
   logic       cell_bank_q;
   logic       cell_row_last_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cell_clk) begin
     if (start_cell) begin
       cell_scale_q <= row_scale_q;
       cell_fx_q <= u_q[11:4];
@@ -415,7 +430,7 @@ module hog_resampler (
 
   assign response_slice = rs_rsp_data[16 * fetch_group_q +: 16];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cell_clk) begin
     for (int word = 0; word < 4; word++) begin
       if (rs_rsp_valid && response_word_q == 2'(word)) begin
         source_q[word] <= response_slice;
@@ -533,7 +548,7 @@ module hog_resampler (
   assign gain = cell_scale_q ? cfg_gain2 : cfg_gain1;
   assign gain_pass = wheel_q[2] | wheel_q[3] | wheel_q[5];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cell_clk) begin
     operand_q <= gain_pass ? signed'({1'b0, gain}) : difference;
     digit_q <= digit;
     base_q <= wheel_q[0] ? channel_byte[0] : channel_byte[2];
@@ -546,7 +561,7 @@ module hog_resampler (
   logic signed [20:0] product_high_q;
   logic [7:0]         product_base_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cell_clk) begin
     product_low_q <= operand_q * signed'({1'b0, digit_q[3:0]});
     product_high_q <= operand_q * signed'({1'b0, digit_q[7:4]});
     product_base_q <= base_q;
@@ -576,7 +591,7 @@ module hog_resampler (
 
   assign sum = addend + {{4{product_low_q[20]}}, product_low_q} + {product_high_q, 4'd0};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cell_clk) begin
     line_q[1] <= sum;
     line_q[2] <= line_q[1];
     line_tail_q[3] <= line_q[2][23:0];

@@ -2,6 +2,7 @@
 module hog_weight_mem (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
 
   // SCORING STREAM
@@ -37,7 +38,19 @@ module hog_weight_mem (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The request and answer registers of a register access are clocked only when one arrives or
+  // its read data comes back.
+  logic capture_cpu;
+  logic access_clk;
+
+  hog_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (wcpu_req | capture_cpu | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       cpu_write <= 1'b0;
       cpu_addr <= '0;
@@ -62,7 +75,6 @@ module hog_weight_mem (
   logic [15:0] selected_pair;
 
   logic        capture_stream;
-  logic        capture_cpu;
   logic        consume_word;
   logic        have_fetched;
   logic        move_word;
@@ -220,12 +232,16 @@ module hog_weight_mem (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wcpu_done <= 1'b0;
-      wcpu_rdata <= '0;
     end else begin
       wcpu_done <= capture_cpu || (sram_cs && sram_we);
-      if (capture_cpu) begin
-        wcpu_rdata <= capture_upper ? fetched[63:32] : fetched[31:0];
-      end
+    end
+  end
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wcpu_rdata <= '0;
+    end else if (capture_cpu) begin
+      wcpu_rdata <= capture_upper ? fetched[63:32] : fetched[31:0];
     end
   end
 

@@ -112,6 +112,7 @@ module engine_tb;
   ) u_sequencer (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en          (scan_en),
     .ctl_run        (ctl_run),
     .ctl_clear      (ctl_clear),
     .fp_ring_full   (fp_ring_full),
@@ -208,6 +209,7 @@ module engine_tb;
   hog_weight_mem u_weight_mem (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en      (scan_en),
     .clear      (ctl_clear),
     .advance    (weight_advance),
     .ready      (weight_ready),
@@ -249,6 +251,7 @@ module engine_tb;
   ) u_detect (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en         (scan_en),
     .clear         (ctl_clear),
     .group_valid   (group_valid),
     .group_x       (group_x),

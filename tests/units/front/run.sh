@@ -46,9 +46,9 @@ run_bench() {
   fi
 }
 
-front_files="$rtl/hog_pkg.sv $rtl/hog_sync.sv $rtl/hog_sram_512x64.sv $models \
+front_files="$rtl/hog_pkg.sv $rtl/hog_sync.sv $rtl/hog_sram_512x64.sv $rtl/hog_clock_gate.sv $models \
   $rtl/hog_input.sv $rtl/hog_feature_plane.sv $rtl/hog_resampler.sv $here/tb_front.sv"
-control_files="$rtl/hog_pkg.sv $rtl/hog_sync.sv $rtl/hog_reset_sync.sv $rtl/hog_ahb_slave.sv \
+control_files="$rtl/hog_pkg.sv $rtl/hog_sync.sv $rtl/hog_reset_sync.sv $rtl/hog_clock_gate.sv $models $rtl/hog_ahb_slave.sv \
   $rtl/hog_regs.sv $here/tb_control.sv"
 
 if build_bench tb_front $front_files; then

@@ -68,7 +68,7 @@ module tb_control;
   logic [7:0]  st_frame = 8'h5A;
 
   hog_ahb_slave u_ahb_slave (
-    .hclk, .hresetn, .core_rst_n,
+    .hclk, .hresetn, .core_rst_n, .scan_en (1'b0),
     .ahb_hsel, .ahb_haddr, .ahb_htrans, .ahb_hwrite, .ahb_hsize, .ahb_hwdata,
     .ahb_hready (ahb_hreadyout), .ahb_hreadyout, .ahb_hresp, .ahb_hrdata,
     .req_q, .hold_write_q, .hold_addr_q, .hold_wdata_q,
@@ -76,7 +76,7 @@ module tb_control;
   );
 
   hog_regs u_regs (
-    .clk, .rst_n (core_rst_n), .hresetn,
+    .clk, .rst_n (core_rst_n), .hresetn, .scan_en (1'b0),
     .req (req_q), .hold_write (hold_write_q), .hold_addr (hold_addr_q), .hold_wdata (hold_wdata_q),
     .ack_q, .rsp_rdata_q, .rsp_error_q,
     .ctl_run, .ctl_clear, .eng_idle, .det_empty,

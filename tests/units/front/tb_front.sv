@@ -82,7 +82,7 @@ module tb_front;
   logic [7:0]  st_frame;
 
   hog_input u_input (
-    .clk, .rst_n, .ctl_run, .ctl_clear,
+    .clk, .rst_n, .scan_en (1'b0), .ctl_run, .ctl_clear,
     .hist_valid, .hist_ready, .hist_data, .hist_octave, .hist_row_last, .hist_frame_first,
     .in_wr_valid, .in_wr_ready, .in_wr_bank, .in_wr_addr, .in_wr_data,
     .ring_free (ring_free[0]), .in_row_start, .in_row_done,
@@ -91,7 +91,7 @@ module tb_front;
   );
 
   hog_feature_plane u_feature_plane (
-    .clk, .rst_n, .ctl_clear,
+    .clk, .rst_n, .scan_en (1'b0), .ctl_clear,
     .in_wr_valid, .in_wr_ready, .in_wr_bank, .in_wr_addr, .in_wr_data, .in_row_start, .in_row_done,
     .oct_push, .oct_push_octave, .oct_push_frame, .oct_space,
     .fp_oct_valid, .fp_oct_octave, .fp_oct_frame, .seq_oct_pop,
@@ -104,7 +104,7 @@ module tb_front;
   );
 
   hog_resampler u_resampler (
-    .clk, .rst_n, .ctl_clear, .cfg_gain1, .cfg_gain2,
+    .clk, .rst_n, .scan_en (1'b0), .ctl_clear, .cfg_gain1, .cfg_gain2,
     .rs_oct_valid, .rs_oct_octave, .rs_oct_pop,
     .in_row_done, .ring_free (ring_free[2:1]), .rs_row_start, .rs_row_done, .rs_release0,
     .rs_req_valid, .rs_req_ready, .rs_req_write, .rs_req_bank, .rs_req_addr, .rs_req_wdata,
