@@ -158,9 +158,28 @@ module hog_weight_mem (
     end
   end
 
-  // The macro holds its output until the next read, so this register follows it every cycle and
-  // keeps a word for as long as no new read is issued, with no enable in front of it.
+  // The register takes the macro's output with no enable in front of it, but is clocked only in
+  // the cycle after a read. The stream and the register accesses take it only then, and the
+  // gate's delay adds to the time that the macro's clock to output leaves.
+  logic sram_read;
+  logic fetch_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_read <= 1'b0;
+    end else begin
+      sram_read <= sram_cs && !sram_we;
+    end
+  end
+
+  hog_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (sram_read | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetched <= '0;
     end else begin
