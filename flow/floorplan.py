@@ -46,8 +46,9 @@ PORT_REGISTER = r"^u_operand_rf/g_read\[(\d+)\]\.data\["
 COLUMN_PATTERN = r"^g_column\[(\d+)\]\.u_column/"
 
 # RESAMPLER REGION
-# Optional, for global placement only, in band A under the scale 0 pin edges at the central channel or at band A's
-# west end. Neither is used, because both raised the first global route's overflow (run R08).
+# For global placement only. The resampler is held in band B west of the weight SRAM, where release 1.1's placement
+# put it, because in band A its writes to scale 2 cross the bank stacks (run R08). The two regions in band A, under the
+# scale 0 pin edges at the central channel or at band A's west end, are kept as options.
 RESAMPLER_PATTERN = r"^u_resampler/"
 RESAMPLER_DENSITY = 0.5
 RESAMPLER_HEIGHT = 128.52
@@ -174,9 +175,9 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--resampler-region", choices=("channel", "west"),
-                        help="hold the resampler in band A during global placement, at the central channel or at "
-                             "its west end")
+    parser.add_argument("--resampler-region", choices=("band-b", "channel", "west"), default="band-b",
+                        help="hold the resampler during global placement in band B west of the weight SRAM, or in "
+                             "band A at the central channel or at its west end")
     args = parser.parse_args()
 
     platform = Path(args.platform)
@@ -306,7 +307,7 @@ def main():
                                        "boxes": [(left, bottom, left + width, bottom + column_height)]}
 
     # RESAMPLER REGION
-    # At the central channel it is centred between the read registers of banks 0 and 1 and stays below the channel's
+    # In band B it fills the core's width west of the weight SRAM from the bottom up. At the central channel it is centred between the read registers of banks 0 and 1 and stays below the channel's
     # mouth. At the west end it spans band A between the pin strips, so that the writes to scale 2 can run down the
     # west channel.
     if args.resampler_region == "channel":
@@ -317,6 +318,12 @@ def main():
         if bottom < band_a_bottom + HALO + PIN_STRIP:
             raise SystemExit("the resampler region does not fit in band A")
         regions["resampler"] = {"unit": "u_resampler/", "boxes": [(left, bottom, left + width, top)]}
+    elif args.resampler_region == "band-b":
+        right = snap_down(weight_x - HALO, SITE_WIDTH, core_left)
+        height = snap_up(group_area["resampler"] / ((right - core_left) * RESAMPLER_DENSITY), ROW_HEIGHT)
+        if core_bottom + height > rf_bottom - REGION_GAP:
+            raise SystemExit("the resampler region does not fit beside the weight SRAM")
+        regions["resampler"] = {"unit": "u_resampler/", "boxes": [(core_left, core_bottom, right, core_bottom + height)]}
     elif args.resampler_region == "west":
         top = snap_down(top_row_y - HALO - PIN_STRIP, ROW_HEIGHT, core_bottom)
         bottom = snap_up(band_a_bottom + HALO + PIN_STRIP, ROW_HEIGHT, core_bottom)
