@@ -16,11 +16,15 @@ REPEATER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 SCAN_PINS = {"SCD", "SCE"}
 
 # group, register pattern, direction of the data between the resampler and the register
-BANK_GROUPS = [(f"address, bank {bank}", rf"^u_feature_plane/bank_addr_q\[{bank}\]\[", "write")
+# Release 1.1 names the bank registers by bank, release 1.2 by scale and bank of the pair.
+BANK_GROUPS = [(f"address, bank {bank}",
+                rf"^u_feature_plane/(bank_addr_q\[{bank}\]|g_scale\[{bank // 2}\]\.addr_q\[{bank % 2}\])\[", "write")
                for bank in range(6)]
-BANK_GROUPS += [(f"write data, scale {scale}", rf"^u_feature_plane/scale_wdata_q\[{scale}\]\[", "write")
+BANK_GROUPS += [(f"write data, scale {scale}",
+                 rf"^u_feature_plane/(scale_wdata_q\[{scale}\]|g_scale\[{scale}\]\.wdata_q)\[", "write")
                 for scale in (1, 2)]
-BANK_GROUPS += [(f"read data, bank {bank}", rf"^u_feature_plane/bank_rdata_q\[{bank}\]\[", "read")
+BANK_GROUPS += [(f"read data, bank {bank}",
+                 rf"^u_feature_plane/(bank_rdata_q\[{bank}\]|g_scale\[{bank // 2}\]\.rdata_q\[{bank % 2}\])\[", "read")
                 for bank in (0, 1)]
 
 

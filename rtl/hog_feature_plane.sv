@@ -131,8 +131,13 @@ module hog_feature_plane (
   // one of its banks and in the cycle after a read. A macro ignores its address and data while it
   // is not selected, and every reader takes a read register only in the cycle after its own read,
   // so the values held in between reach no output.
+  // The registers are declared per scale, because an array written under several clocks reads as
+  // a memory to some tools.
   for (genvar scale = 0; scale < 3; scale++) begin : g_scale
-    logic bank_clk;
+    logic        bank_clk;
+    logic [8:0]  addr_q [2];
+    logic [63:0] wdata_q;
+    logic [63:0] rdata_q [2];
 
     hog_clock_gate u_bank_gate (
       .clk         (clk),
@@ -144,16 +149,22 @@ module hog_feature_plane (
     always_ff @(posedge bank_clk) begin
       for (int pair = 0; pair < 2; pair++) begin
         if (nrm_hit[2 * scale + pair]) begin
-          bank_addr_q[2 * scale + pair] <= nrm_addr;
+          addr_q[pair] <= nrm_addr;
         end else if (scale > 0 || rs_hit[2 * scale + pair]) begin
-          bank_addr_q[2 * scale + pair] <= rs_req_addr;
+          addr_q[pair] <= rs_req_addr;
         end else begin
-          bank_addr_q[2 * scale + pair] <= in_wr_addr;
+          addr_q[pair] <= in_wr_addr;
         end
-        bank_rdata_q[2 * scale + pair] <= bank_rdata[2 * scale + pair];
+        rdata_q[pair] <= bank_rdata[2 * scale + pair];
       end
-      scale_wdata_q[scale] <= (scale == 0) ? in_wr_data : rs_req_wdata;
+      wdata_q <= (scale == 0) ? in_wr_data : rs_req_wdata;
     end
+
+    assign bank_addr_q[2 * scale] = addr_q[0];
+    assign bank_addr_q[2 * scale + 1] = addr_q[1];
+    assign bank_rdata_q[2 * scale] = rdata_q[0];
+    assign bank_rdata_q[2 * scale + 1] = rdata_q[1];
+    assign scale_wdata_q[scale] = wdata_q;
   end
 
   // BANKS
