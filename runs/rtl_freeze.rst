@@ -7,3 +7,23 @@ gate-level simulation, equivalence, crossings and every timing check, and
 none of its open items needs an RTL change. From here on an RTL change needs
 a reason from a report, a review finding or a failing test, and coverage is
 part of every CI run.
+
+Change after the freeze: clock gates for release 1.2
+----------------------------------------------------
+
+Reason: the power check of release 1.1 (run R07) read 35.456 mW on the
+workload, 0.044 mW under the 35.5 mW bar, while placements of one floorplan
+move it by 0.5 mW. ``make power-groups`` on that run traced every flop's clock
+through the netlist. 3,325 of the 6,003 flops had no clock gate, and each of
+them takes 4.3 uW of clock pin power at 120 MHz whether or not it loads
+(17.8 fJ a clock edge, fitted over every flop of the run). Half of them hold
+their value in more than three cycles out of four (the specification's power
+section lists the groups), so the RTL gets clock gates on those groups.
+
+The function is frozen. Every gate opens in every cycle in which one of its
+registers takes a new value (enable gates), or in which a reader can see its
+registers (activity gates, on the bank registers, the weight SRAM's read
+register and the resampler's pipeline). The bench passes with the same frame,
+window and idle cycle counts as before. ``make equivalence-release`` proves
+the new RTL equal to release 1.1's, with the activity-gated registers cut as
+free inputs on both sides.
