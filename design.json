@@ -58,6 +58,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=thresh +seed=2",
+      "+test=thresh +case=oct2_above +seed=15",
       "+test=program +seed=3",
       "+test=rows +seed=4",
       "+test=backpressure +seed=5",

@@ -79,6 +79,15 @@ def threshold_for(beats, gains, biases, weights, template, fraction):
     return raw(scores[count - 1])
 
 
+def threshold_above(beats, gains, biases, weights, template):
+    # one above an existing score, so that clearing any set bit of the threshold adds a record; of those
+    # thresholds, the one with the most bits set
+    records, _, _ = hm.run(beats, gains, biases, (MOST_NEGATIVE, MOST_NEGATIVE), weights)
+    scores = {hm.unpack_record(r)["score"] for r in records if (r >> hm.REC_TEMPLATE) & 1 == template}
+    above = [raw(score + 1) for score in scores if score + 1 not in scores]
+    return max(above, key=lambda value: (bin(value).count("1"), value))
+
+
 # CASE FILES
 
 def write_lines(path, lines):
@@ -184,6 +193,13 @@ def main():
     stream = octave_beats(random_octave(rng, 2), 2)
     thresholds = [threshold_for(stream, gains, biases, weights, t, 0.2) for t in range(2)]
     write_case("oct2_single", stream, gains, biases, thresholds, weights)
+
+    # octave-2 frame whose thresholds sit one above a window's score
+    rng = np.random.default_rng(2031)
+    weights = random_weights(rng)
+    stream = octave_beats(random_octave(rng, 2), 2)
+    thresholds = [threshold_above(stream, gains, biases, weights, t) for t in range(2)]
+    write_case("oct2_above", stream, gains, biases, thresholds, weights)
 
 
 if __name__ == "__main__":
