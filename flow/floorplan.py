@@ -46,9 +46,10 @@ PORT_REGISTER = r"^u_operand_rf/g_read\[(\d+)\]\.data\["
 COLUMN_PATTERN = r"^g_column\[(\d+)\]\.u_column/"
 
 # RESAMPLER REGION
-# For global placement only. The resampler is held in band B west of the weight SRAM, where release 1.1's placement
-# put it, because in band A its writes to scale 2 cross the bank stacks (run R08). The two regions in band A, under the
-# scale 0 pin edges at the central channel or at band A's west end, are kept as options.
+# For global placement only. The resampler is held in band A at the central channel, under the scale 0 pin edges,
+# so that only its writes to scale 2 cross the bank stacks. With the clock-gated netlist of release 1.2 the first
+# global route overflowed least there (run R08). Band B west of the weight SRAM, where release 1.1's placement put it,
+# and band A's west end are kept as options.
 RESAMPLER_PATTERN = r"^u_resampler/"
 RESAMPLER_DENSITY = 0.5
 RESAMPLER_HEIGHT = 128.52
@@ -175,9 +176,9 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--resampler-region", choices=("band-b", "channel", "west"), default="band-b",
-                        help="hold the resampler during global placement in band B west of the weight SRAM, or in "
-                             "band A at the central channel or at its west end")
+    parser.add_argument("--resampler-region", choices=("channel", "band-b", "west"), default="channel",
+                        help="hold the resampler during global placement in band A at the central channel, in "
+                             "band B west of the weight SRAM, or at band A's west end")
     args = parser.parse_args()
 
     platform = Path(args.platform)
