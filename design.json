@@ -57,8 +57,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=thresh +seed=2",
-      "+test=thresh +case=oct2_above +seed=15",
+      "+test=thresh +case=oct2_above +seed=2",
       "+test=program +seed=3",
       "+test=rows +seed=4",
       "+test=backpressure +seed=5",

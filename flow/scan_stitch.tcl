@@ -177,11 +177,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order $stitched
 
   # scan input buffer
-  # Buffers of the scan ports are kept from removal, because the repair after the clock tree took the one of a
-  # chain whose first flop sat beside it, and left the port driving logic directly.
   set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
-  $in_buffer setDoNotTouch 1
   [$in_buffer findITerm A] connect $in_net
   set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
   [$in_buffer findITerm X] connect $previous
@@ -238,7 +235,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # The port gets a buffer of its own, as every switching port does.
   set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  $out_buffer setDoNotTouch 1
   [$out_buffer findITerm A] connect $gated_net
   [$out_buffer findITerm X] connect $out_net
   scan_place_near $out_buffer [lindex $order end 0]
@@ -253,3 +249,13 @@ if {[dict size $first_stages]} {
 }
 
 global_connect
+
+# PORT BUFFERS
+# The scan ports' buffers are kept from removal, because the repair after the clock tree took the one of a chain
+# whose first flop sat beside it, and left the port driving logic directly. Set once every link is made, since a
+# kept cell takes no new connection.
+foreach inst [$block getInsts] {
+  if {[string match scan_in_buffer_* [$inst getName]] || [string match scan_out_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
