@@ -95,11 +95,11 @@ def read_netlist(path):
 
 
 def trace_clock(net, cells, driver):
-    """Gates and buffers from a clock pin back to the port."""
-    gates, buffers = [], []
+    """Gates and buffers from a clock pin back to the port, and the buffers below the first gate."""
+    gates, buffers, below = [], [], []
     for _ in range(64):
         if net not in driver:
-            return gates, buffers, net
+            return gates, buffers, below, net
         name, _pin = driver[net]
         cell, pins = cells[name]
         if GATE_CELLS.match(cell):
@@ -107,9 +107,11 @@ def trace_clock(net, cells, driver):
             net = pins["CLK"]
         elif CLOCK_CELLS.match(cell):
             buffers.append(name)
+            if not gates:
+                below.append(name)
             net = pins["A"]
         else:
-            return gates, buffers, f"logic {name}"
+            return gates, buffers, below, f"logic {name}"
     fail(f"clock of net {net} does not reach a port")
 
 
@@ -186,7 +188,7 @@ def main():
     for name, (cell, pins) in cells.items():
         if "CLK" not in pins or GATE_CELLS.match(cell) or cell.startswith("RM_"):
             continue
-        gates, buffers, root = trace_clock(pins["CLK"], cells, driver)
+        gates, buffers, below, root = trace_clock(pins["CLK"], cells, driver)
         if root not in ("clk", "hclk"):
             fail(f"clock of {name} comes from {root}")
         root_rate = activity[root][0]
@@ -198,7 +200,7 @@ def main():
         flops.append({
             "name": name, "cell": cell, "unit": unit_of(name), "register": register_of(name),
             "enable": enable, "gates": gates, "root": root, "root_rate": root_rate,
-            "clk_rate": clk_pin[0], "q_rate": q_pin[0], "power": power[name][3],
+            "clk_rate": clk_pin[0], "q_rate": q_pin[0], "power": power[name][3], "below": below,
         })
         for buffer in buffers:
             clock_buffers[buffer].add(name)
@@ -241,11 +243,7 @@ def main():
             entry = below[row["gates"][0]]
             entry[0] += 1
             entry[1] += row["clk_rate"] / row["root_rate"]
-    for buffer, sinks in clock_buffers.items():
-        gated = {tuple(row["gates"][:1]) for row in flops if row["name"] in sinks}
-        for key in gated:
-            if key:
-                below[key[0]][2].add(buffer)
+            entry[2].update(row["below"])
     for gate in sorted(below):
         count, share, buffers = below[gate]
         lines.append(f"  {gate:50s} {count:5d} flops  clock share {share / count:5.3f}  "
