@@ -125,8 +125,9 @@ def instance_at(text, module, name):
     return found
 
 
-def read_ladder(ladder, patterns):
+def read_ladder(ladder, patterns, renames):
     registers = {}
+    originals = set()
     for line in Path(ladder).read_text().splitlines():
         fields = line.split("\t")
         if line.startswith("#") or len(fields) < 5 or fields[0] in ("stage", "fate"):
@@ -137,12 +138,18 @@ def read_ladder(ladder, patterns):
         if fields[1] != "kept" or fields[3] != "Q" or fields[4] not in ("same", "inverted"):
             raise SystemExit(f"FAIL register {fields[0]} of the candidate is {fields[1]} on pin {fields[3]} "
                              f"with polarity {fields[4]}, and cannot be cut")
+        originals.add(key)
+        # A register that the candidate renamed is cut under its golden name, so both read one input.
+        for old, new in renames:
+            if key.startswith(old):
+                key = new + key[len(old):]
+                break
         registers[key] = (fields[2], fields[4] == "inverted")
-    return registers
+    return registers, originals
 
 
-def cut_candidate(text, ladder, patterns, top, inverter, buffer):
-    registers = read_ladder(ladder, patterns)
+def cut_candidate(text, ladder, patterns, renames, top, inverter, buffer):
+    registers, originals = read_ladder(ladder, patterns, renames)
     defined = set(re.findall(r"^module (\S+?)\s*\(", text, re.MULTILINE))
     uses = Counter(name for name in re.findall(r"^  (\S+) .*\($", text, re.MULTILINE) if name in defined)
 
@@ -192,7 +199,7 @@ def cut_candidate(text, ladder, patterns, top, inverter, buffer):
     for module, keys in list(inputs.items()) + [(top, sorted(registers))]:
         text = add_ports(text, module_span(text, module)[0], [port_name(key) for key in keys],
                          loose_wires.pop(module, ()))
-    return text, set(registers)
+    return text, set(registers), originals
 
 
 def main():
@@ -202,17 +209,25 @@ def main():
     parser.add_argument("--ladder", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--pattern", action="append", required=True)
+    parser.add_argument("--rename", action="append", default=[], metavar="CANDIDATE=GOLDEN",
+                        help="name prefix of candidate registers and the golden's name for them")
     parser.add_argument("--inverter", default="sg13g2_inv_1:A:Y", metavar="CELL:INPUT:OUTPUT")
     parser.add_argument("--buffer", default="sg13g2_buf_1:A:X", metavar="CELL:INPUT:OUTPUT")
     args = parser.parse_args()
     patterns = args.pattern
+    renames = []
+    for rename in args.rename:
+        old, separator, new = rename.partition("=")
+        if not separator or not old or not new:
+            raise SystemExit(f"FAIL rename {rename} is not CANDIDATE=GOLDEN")
+        renames.append((old.replace("/", "."), new.replace("/", ".")))
 
     golden, golden_cut = cut_golden(Path(args.golden[0]).read_text(), patterns)
-    candidate, candidate_cut = cut_candidate(Path(args.candidate[0]).read_text(), args.ladder, patterns, args.top,
-                                             args.inverter, args.buffer)
+    candidate, candidate_cut, candidate_names = cut_candidate(Path(args.candidate[0]).read_text(), args.ladder, patterns, renames,
+                                             args.top, args.inverter, args.buffer)
 
     for pattern in patterns:
-        if not any(matches(bit, [pattern]) for bit in golden_cut | candidate_cut):
+        if not any(matches(bit, [pattern]) for bit in golden_cut | candidate_names):
             raise SystemExit(f"FAIL free register pattern {pattern} names no register")
     if golden_cut != candidate_cut:
         alone = sorted(golden_cut - candidate_cut)[:5] + sorted(candidate_cut - golden_cut)[:5]

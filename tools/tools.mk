@@ -90,12 +90,12 @@ cd $(2)/release && $(SYNTH_EXE) ref --top hog --lib $(word 1,$(SLOW_LIBS)) --lib
 $(call synthesize,$(2)/synth,$(1))
 $(if $(strip $(3)),python3 tools/cut_registers.py --golden $(2)/golden.v $(2)/in/ref.v \
   --candidate $(2)/synth/hog.v $(2)/in/net.v --ladder $(2)/synth/stages/ladder.txt --top hog \
-  $(foreach pattern,$(3),--pattern '$(pattern)'),cp $(2)/golden.v $(2)/in/ref.v && cp $(2)/synth/hog.v $(2)/in/net.v)
+  $(foreach pattern,$(3),--pattern '$(pattern)') $(foreach rename,$(RELEASE_RENAME),--rename '$(rename)'),cp $(2)/golden.v $(2)/in/ref.v && cp $(2)/synth/hog.v $(2)/in/net.v)
 cp $(2)/golden.v.boxes $(2)/in/ref.v.boxes
 cp -r $(2)/synth/stages $(2)/in/stages
 python3 tools/eqcheck_job.py --findings $(2)/in/ref.findings $(foreach lib,$(SLOW_LIBS),--lib $(realpath $(lib))) \
   --clock clk --clock hclk --constant scan_en=0 --constant test_mode=0 --clock-gates as_enables > $(2)/job.yaml
-echo "keys: golden release $(RELEASE), clock gates read as enables, scan_en=0, test_mode=0, free registers: $(or $(strip $(3)),none)"
+echo "keys: golden release $(RELEASE), clock gates read as enables, scan_en=0, test_mode=0, free registers: $(or $(strip $(3)),none), renamed: $(or $(strip $(RELEASE_RENAME)),none)"
 cd "$$(realpath $(2))" && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -n 1 eqcheck.log; \
   case $$status in \
     0) echo "release equivalence: PASS against $(RELEASE)" ;; \
