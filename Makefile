@@ -60,6 +60,8 @@ help:
 	@echo "power-groups         power of the sign-off run in SIGNOFF_OUT by register group and clock gate, with the"
 	@echo "                     saving of each gate in POWER_CANDIDATES on the workload's activity"
 	@echo "power-groups-bad     the power measurement on a power table that lacks one flop, which must fail"
+	@echo "bench-time           CPU time of the bench runs of BENCH_CANDIDATE against BENCH_REFERENCE, at most 10% more"
+	@echo "bench-time-bad       the bench time comparison of one bench with itself under half the limit, which must fail"
 	@echo "handoff              GDS, LEF, Liberty at both corners, netlist, DEF, SPEF and SDC of HANDOFF_LAYOUT in $(HANDOFF_DIR)"
 	@echo "check-handoff        pins, directions, corners and stand-alone SDC of the hand-off views"
 	@echo "check-handoff-bad    the hand-off check on broken copies of the views, which must fail"
@@ -164,10 +166,12 @@ RELEASE ?= 6077c75
 RELEASE_RTL ?= $(RTL_FILES)
 # The activity-gated registers hold stale values while no reader can see them (the specification's power section),
 # so their next states are not compared. The bench covers their use.
-RELEASE_FREE ?= u_feature_plane/g_scale* \
+RELEASE_FREE ?= u_feature_plane/g_scale* u_feature_plane/bank_addr_q* u_feature_plane/bank_rdata_q* u_feature_plane/scale_wdata_q* \
   u_weight_mem/fetched* u_resampler/operand_q* u_resampler/digit_q* u_resampler/base_q* u_resampler/product_low_q* \
   u_resampler/product_high_q* u_resampler/product_base_q* u_resampler/line_q* u_resampler/line_tail_q* \
   u_resampler/line_last_q* u_resampler/out_byte_q*
+# Release 1.2 declares the bank registers per scale, so they are cut under release 1.1's names.
+RELEASE_RENAME ?= $(foreach scale,0 1 2,$(foreach pair,0 1,u_feature_plane/g_scale[$(scale)].addr_q[$(pair)]=u_feature_plane/bank_addr_q[$(shell echo $$((2 * $(scale) + $(pair))))] u_feature_plane/g_scale[$(scale)].rdata_q[$(pair)]=u_feature_plane/bank_rdata_q[$(shell echo $$((2 * $(scale) + $(pair))))]) u_feature_plane/g_scale[$(scale)].wdata_q=u_feature_plane/scale_wdata_q[$(scale)])
 RELEASE_DIR ?= $(BUILD)/equivalence_release
 RELEASE_COPIES := $(BUILD)/release_copies
 
@@ -431,6 +435,23 @@ POWER_GROUPS_DIR := $(BUILD)/power_groups
 POWER_CANDIDATES ?= scripts/power_groups/candidates.csv
 WORKLOAD_SAIF := $(POWER_GROUPS_DIR)/workload.saif
 SAIF_MODELS := tests/units/front/RM_IHPSG13_1P_512x64_c2_bm_bist.sv tests/units/front/sg13g2_slgcp_1.sv
+
+# BENCH TIME
+# CPU time of the bench runs of two sign-off outputs, one run at a time and alternating, so that both see the same
+# machine. BENCH_REFERENCE holds the earlier release's bench, BENCH_CANDIDATE this one's.
+BENCH_REFERENCE ?=
+BENCH_CANDIDATE ?= $(SIGNOFF_OUT)
+
+.PHONY: bench-time bench-time-bad
+
+bench-time:
+	python3 scripts/bench_time.py --reference $(BENCH_REFERENCE) --candidate $(BENCH_CANDIDATE) --repeats 3
+
+# A bench compared with itself under a limit of half its time must fail.
+bench-time-bad:
+	! python3 scripts/bench_time.py --reference $(BENCH_CANDIDATE) --candidate $(BENCH_CANDIDATE) --repeats 1 \
+	  --limit 0.5 > $(BUILD)/bench_time_bad.log
+	grep -q '^FAIL bench CPU time' $(BUILD)/bench_time_bad.log
 
 .PHONY: power-groups power-groups-bad
 
