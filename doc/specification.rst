@@ -324,12 +324,12 @@ Floorplan
    +--------------------------------------------------------------+-------+
    | ch | bank0 (scale 0, R0)     ch | bank1 (scale 0, R0)     |   | keep- |
    |    |                           |                         |   |  out  |
-   |----+---------- band A: input, normalizer, --------------------+-------|
+   |----+------ band A: input, normalizer, resampler at ch, ------+-------|
    W    |              scale-0 and scale-1 read registers            east  |
    |    | bank2 (scale 1, MX)     ch | bank3 (scale 1, MX)     |    strip |
    |    | bank4 (scale 2, R0)     ch | bank5 (scale 2, R0)     |          |
    |---- band B: columns 0, 1 | operand RF | columns 2, 3 -----------------|
-   |resampler | weight SRAM (MX) |  weights, detect, AHB slave, regs       |
+   |          | weight SRAM (MX) |  weights, detect, AHB slave, regs       |
    +----------------------------------------------------------------------+
               S: clk, test pins   |   S: det_*, ahb_*
 
@@ -378,34 +378,35 @@ edge left of it, under band B.
 
    Standard cells of the routed layout, coloured by unit.
 
-The figure shows the routed layout of run R07, with each standard cell in
-the colour of the unit that contains it. The other cells (clock trees, repair
-buffers, the reset synchronizer and the result clock gate with their buffer
-trees, and fill) are grey, and the seven SRAMs are drawn as outlines. The data
-flow can be followed from the ``hist_*`` pins on the west edge. The input
-(red) and the normalizer (orange) fill band A, the feature plane's cells (dark
-blue) line the pin edges of the six banks, and the sequencer sits in the east
-strip. The resampler (light blue) lies along the west channel and west of the
-weight SRAM. In band B the register file (purple) stands above the weight
+The figure shows the routed layout of run R08, with each standard cell in
+the colour of the unit that contains it. The other cells (clock trees and
+gates' buffer trees, repair buffers, the reset synchronizer and fill) are
+grey, and the seven SRAMs are drawn as outlines. The data flow can be
+followed from the ``hist_*`` pins on the west edge. The input (red) and the
+normalizer (orange) fill band A, with the resampler (light blue) in a strip
+under the scale-0 pin edges at the central channel. The feature plane's cells
+(dark blue) line the pin edges of the six banks, and the sequencer sits in
+the east strip. In band B the register file (purple) stands above the weight
 SRAM, with columns 0 and 1 (greens) west of it and columns 2 and 3 east, so
 each column's operand bus is at most about 180 um long. The weight memory
-(brown) lines the weight SRAM's pin edge and its east side, and detect and the
+(brown) lines the weight SRAM's pin edge and its sides, and detect and the
 AHB slave and registers are placed in the south-east corner at the ``det_*``
 and ``ahb_*`` pins. The figure is drawn by ``make image-units``, which stops
 when a unit has no cells.
 
-The resampler has no region. It reads the scale-0 read registers at the top
-of band A and writes the data registers of scales 1 and 2 at the pin edges of
-banks 2 to 5, and global placement puts it along the west channel and west
-of the weight SRAM. Held in band A for global placement (run R08), at the
-central channel or at the band's west end, its nets took 378,000 and
-365,000 um of global route instead of 494,000 um. Its 64 write data nets
-then crossed the bank stacks to the scale-2 registers, and the first global
-route overflowed by 41,934 and 49,780 tracks against 28,785, with 5% and 8%
-more wire in all. On the release 1.1 layout the resampler's nets carry only
-162 of the 1,935 tracks that the first global route leaves over after one
-pass, so a region has little to gain. The floorplan script keeps both regions
-behind its ``--resampler-region`` switch, which is off.
+The resampler reads the scale-0 read registers at the top of band A and
+writes the data registers of scales 1 and 2 at the pin edges of banks 2 to
+5, so some of its nets must cross the bank stacks wherever it stands. For
+global placement it is held in band A at the central channel, under the
+scale-0 pin edges (831 x 129 um at 0.50), so that only its 64 write data
+nets to scale 2 cross, and the region is removed with the others. On release
+1.1's netlist that region raised the first global route's overflow from
+28,785 to 41,934 tracks, because global placement had already put the
+resampler along the west channel and west of the weight SRAM (run R08a). On
+release 1.2's clock-gated netlist the placer moved it into band A east
+without a region (44,198 tracks), and held in band B it read scale 0's data
+across the stacks (42,240 tracks). At the central channel the first route
+overflowed by 37,459 tracks, the least of the arrangements tried (run R08).
 
 Clocks and timing budget
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -461,6 +462,174 @@ bus into the columns and the weight broadcast have one register stage on each
 side of the file. The AHB slave's outputs are registered, so the 4.5 ns output
 budget and the 5.5 ns input budget leave at least 4.5 ns of the 10 ns
 ``hclk`` period inside the block.
+
+Power
+~~~~~
+
+Power is judged on the testbench's workload run (one VGA pyramid frame,
+6,300 input beats and 16,220 records in 3,720,408 cycles of ``clk``) at the
+typical corner, from the gate-level activity that the sign-off command
+records on the routed netlist. That activity has no cell delays, so glitch
+power is not counted. Release 1.1 (run R07) used 35.456 mW:
+
+====================== ========= ==========================================
+Kind                   mW        Notes
+====================== ========= ==========================================
+Sequential             20.639    6,003 flops, 16.5 mW of it in clock pins
+Clock tree             8.982     buffers 4.010, clock nets and sink pin
+                                 loads 4.848, 14 gates 0.047
+Combinational          5.167
+SRAM macros            0.668
+Leakage                0.011     included above
+====================== ========= ==========================================
+
+A flop's power follows its clock pin. Fitted over every flop of R07, a
+``sg13g2_sdfrbpq_1`` takes 17.8 fJ per clock edge, or 4.3 uW at 120 MHz,
+and 66 fJ per output change. 3,325 flops had no gate in front of them, and
+each took 4.3 to 5.9 uW whether it loaded or not, against about 1.8 uW for a
+gated flop of the register file. ``make power-groups`` traces every flop's
+clock back through the netlist to a gate or a port, groups the flops by
+register, and prices a candidate gate from the share of workload cycles in
+which its enable is high. That share comes from an RTL run of the workload
+that writes every signal's activity.
+
+A group gets a gate when all of these hold:
+
+- Its flops load in at most a quarter of the workload's cycles.
+- The gate saves at least 0.3 mW after its own power, counting the flops'
+  clock pins and the share of the leaf buffers that drive them. Each gate
+  costs simulation time (about 0.35 s of the workload run in run R03), so a
+  smaller group does not pay for it.
+- Its enable is built from registers of its own clock, or from logic that
+  already drives the group's load enable.
+
+Groups that share an enable share one gate, except in the feature plane,
+where each scale's registers sit along its own pair of macros and get a gate
+each. Two kinds of gate result. An enable gate opens whenever one of its
+registers takes a new value, and the register keeps its load enable behind
+the gate. An activity gate opens only while a reader can see its registers,
+so a held value may differ from release 1.1 in cycles in which nothing reads
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 7 9 10 9 35
+
+   * - Gate
+     - Flops
+     - Kind
+     - Share
+     - Saving (mW)
+     - Opens on
+   * - ``u_feature_plane.g_scale[s].u_bank_gate``, one per scale
+     - 630
+     - activity
+     - 0.06 to 0.24
+     - 3.57
+     - a bank of the scale selected, or read at the last edge
+   * - ``u_resampler.u_cell_gate``
+     - 353
+     - activity
+     - 0.19
+     - 1.86
+     - a cell open, its source cells fetched, or a response arriving
+   * - ``u_regs.u_access_gate``
+     - 177
+     - enable
+     - 0.001
+     - 1.13
+     - an access starting or a weight access answering
+   * - ``u_input.u_beat_gate``
+     - 136
+     - enable
+     - 0.003
+     - 0.87
+     - a beat taken or popped
+   * - ``u_detect.u_record_gate``
+     - 88
+     - enable
+     - 0.009
+     - 0.55
+     - a group arriving, a scan, a record waiting, or clear
+   * - ``u_weight_mem.u_access_gate``
+     - 75
+     - enable
+     - 0.0003
+     - 0.47
+     - a register access or its read data
+   * - ``u_ahb_slave.u_hold_gate``
+     - 76
+     - enable
+     - 0.003
+     - 0.46
+     - a transfer accepted or waiting for its answer
+   * - ``u_weight_mem.u_fetch_gate``
+     - 64
+     - activity
+     - 0.25
+     - 0.36
+     - a read at the last edge
+   * - ``u_sequencer.u_queue_gate``
+     - 58
+     - enable
+     - 0.001
+     - 0.36
+     - a group queued, taken, or clear
+
+Left out: the weight memory's word register (0.31 mW, its enable decoded in
+the same cycle from the columns' advance), the columns' operand, product and
+accumulator registers (they load in every scoring cycle, 99% of the frame),
+and the sequencer's dispatch state (many small groups under different
+enables). The gates with an asynchronously reset register also open during
+reset, so that the registers see their reset in simulation from any start
+state. Every gate opens in scan shift through ``scan_en``.
+
+The activity gates are safe for these reasons:
+
+- A macro takes its address and write data only when it is selected, and
+  the bank gate opens in every cycle that selects a bank of its scale.
+- The normalizer and the resampler take a bank's read register only in the
+  cycle after their own read, and the bank gate opens in that cycle.
+- The weight stream and the register accesses take the weight SRAM's read
+  register only after their own read.
+- The resampler's pipeline runs from the cycle that starts a cell until the
+  cell's word is written. A cell's first pass loads every operand that its
+  channels use, so values held between cells reach no output.
+
+The estimate from R07's activity was 25.84 mW for release 1.2, and the
+sign-off run of release 1.2 (run R08) read 26.069 mW, 0.23 mW above it. The
+difference lies mostly in the register file (+0.17 mW) and the repair
+buffers (+0.07 mW), whose placement differs from R07's, which the estimate
+keeps as it was.
+
+====================== ========= ========= ==========================================
+Kind (mW)              R07       R08       Notes on R08
+====================== ========= ========= ==========================================
+Sequential             20.639    13.647    flop clock pins 10.1 mW
+Clock tree             8.982     6.291     buffers 2.920, clock nets 3.248, 25
+                                           gates 0.072
+Combinational          5.167     5.486
+SRAM macros            0.668     0.645
+Total                  35.456    26.069    leakage 0.012 included
+====================== ========= ========= ==========================================
+
+By unit the gates took 2.34 mW from the feature plane, 1.66 mW from the
+resampler, 0.92 mW from the registers, 0.55 mW from the input, 0.52 mW from
+the weight memory, 0.40 mW from detect, 0.33 mW from the AHB slave and
+0.29 mW from the sequencer, and 2.72 mW from the clock tree's buffers
+(``make power-units``). 4,335 of the 6,006 flops (72.2%) now sit behind a
+gate, against 2,678 (44.6%) in release 1.1.
+
+The clock tree is built by the flow's tree builder with a skew bound of
+0.25 ns. Each gate is placed among its flops and drives a tree of its own,
+from 13 buffers (the sequencer's queue) to 82 (the resampler). In R08 the
+gated ``clk`` registers are clocked 2.015 to 2.199 ns after the port at the
+slow corner and the free ones 1.976 to 2.135 ns, and every SRAM stays 0.147
+to 0.299 ns ahead of its read registers (``make report-cts``). A gate's
+enable is timed against the gate's own clock pin, which sits one gate delay
+and the gate's tree ahead of its flops. In R08 the tightest gate enable is
+the input buffer's, which includes the ``hist_valid`` input, at +2.09 ns at
+the slow corner, against the block's +0.466 ns.
 
 Power grid
 ~~~~~~~~~~
