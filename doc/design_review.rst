@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second round of cases
 (R2) came later, a third (R3) from the closure of the block, and a fourth
-(J1) with release 1.1, which places band B by the data flow. Each row gives the failing case, its severity, the fix or the
+(J1) with release 1.1, which places band B by the data flow, and a fifth (J2)
+with release 1.2, which gates the clocks of the registers that hold. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Bench runs are the
 ``+test=`` runs of the top-level testbench (tb/hog_tb.sv).
 
@@ -202,3 +203,40 @@ reason for none, and the test or run that covers it. Bench runs are the
        floorplan and the flow, and the RTL is that of release 1.0.
      - ``git diff --exit-code 7a06142 -- rtl/`` is empty at the commit of
        run R07, so no equivalence run against release 1.0's module was needed.
+   * - J2-1
+     - Counting the saving from every ungated flop overstates it. About half
+       of them load in every cycle with no enable, and the columns' result
+       registers are already gated from the top module, so load enables alone
+       reach about 7.2 mW, short of the 4.5 mW cut once the gates' own power
+       and partial loading are counted.
+     - high
+     - ``make power-groups`` measures by register group, with each flop's
+       clock traced through the netlist to its gate. Activity gates cover the
+       bank registers, the weight SRAM's read register and the resampler's
+       pipeline, each with its reason in the specification's power section.
+       The estimate (25.84 mW) was made before the RTL change.
+     - ``make power-groups`` on run R07. The bench, and ``make
+       equivalence-release`` with the activity-gated registers free. The
+       power of run R08.
+   * - J2-2
+     - The simulator evaluates every gate on every edge (R03: about 0.35 s of
+       the workload run per gate), so a gate per enable across nine units
+       lengthens the bench and the gate-level and mutant runs that repeat it.
+     - medium
+     - Eleven gates in nine units, each saving at least 0.3 mW. Groups that
+       share an enable share a gate.
+     - ``make bench-time``, the twelve runs of the testbench against release
+       1.1's, one run at a time on one machine.
+   * - J2-3
+     - Enables decoded from the held AHB address and data (``hclk``
+       registers) reach a gate's enable pin, which the held-request bound
+       does not cover, and are timed as a 1.67 ns ``clk`` path against the
+       early gate clock.
+     - high
+     - The configuration registers' gate opens when an access starts or a
+       weight access answers, from ``clk`` registers only. The held address
+       and data still decide the register's load enable behind the gate, on
+       its data pins. The AHB slave's gate is built from ``hclk`` state and
+       inputs only.
+     - The crossing check of sign-off and the slack of the gate enable pins
+       (run R08).
