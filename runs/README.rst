@@ -24,6 +24,11 @@ R07   band B by the data flow          7582165   GDS          +0.458  0.00   +0.
 1.1   release, band B                  7582165   GDS          +0.458  0.00   +0.072    0        0 (2) same figures as R07
 R08a  resampler region, channel (7)    7582165   global route +0.49   0.00   --        165 (8)  --    rejected: first route
 R08b  resampler region, west (7)       7582165   global route +0.66   0.00   --        207 (8)  --    rejected: first route
+R08c  ten clock gates, no region (9)   e567bd3   GDS          +0.370  0.00   +0.071    0        --    26.41 mW, first route 44,198
+R08d  weight read gated, band B (9)    b810c33   GDS          +0.395  0.00   +0.075    0        --    first route 45,458
+R08e  per-scale registers, band B (10) dbd708c   global route --      --     --        407 (8)  --    first route 42,240
+R08f  resampler at the channel         dbd708c   GDS          +0.496  0.00   +0.054    0        0 (2) 25.84 mW; fails, see (11)
+R08   clock gates, release 1.2 layout  dbd708c   GDS          +0.466  0.00   +0.072    0        0 (2) 54.4% utilization, 26.07 mW
 ===== ================================ ========= ============ ======= ====== ========= ======== ===== =========================
 
 (1) Before the clock tree, with ideal clocks; left to hold repair after it.
@@ -32,8 +37,11 @@ R08b  resampler region, west (7)       7582165   global route +0.66   0.00   -- 
 (4) The first global route overflowed by 33,564 tracks, against 17,928 without the fence.
 (5) Flow figures of each attempt, in ``r07_band_b.rst``; the read ports kept 0.676 to 1.974 ns in the flow.
 (6) First global route 24,854 to 39,045 tracks; every routed attempt ended with 0 overflow.
-(7) Resampler held in band A for global placement. Flow figures at the global route, where 1.1 reads +0.31 ns (``r08_resampler.rst``).
+(7) Resampler held in band A for global placement. Flow figures at the global route, where 1.1 reads +0.31 ns (``r08a_resampler.rst``).
 (8) After the global route's last round, against 30 for release 1.1. The first routes overflowed by 41,934 and 49,780 tracks against 28,785.
+(9) Flow figures of the routed repair; R08c's power is from a sign-off power check of its layout.
+(10) Band B region of R08d, with the bank registers declared per scale; stopped at the global route.
+(11) Sign-off figures; the run failed the design check (13 bench runs) and the port buffer check (``scan_in[3]``), see the record.
 
 From R06 on, the RTL column gives the RTL's last change; its assertions changed at ``7582165`` with the synthesized
 netlist unchanged from ``8c986b2``.

@@ -1,12 +1,14 @@
-R08: resampler placement
-========================
+R08a and R08b: resampler placement on release 1.1
+===================================================
 
 The specification's drawing puts the resampler in band A, between the scale-0
 banks that it reads and the scale-1 banks that it writes. In release 1.1
 (run R07) global placement leaves it along the west channel and in the
-south-west of band B instead. R08 measures that placement and tries two
-placement regions in band A. Neither is kept, and release 1.1's floorplan
-stays as it is. The RTL is that of release 1.0.
+south-west of band B instead. R08a and R08b measure that placement and try two
+placement regions in band A on release 1.1's netlist. Neither beat release
+1.1's own placement there. The RTL is that of release 1.0. With release
+1.2's clock-gated netlist the result turned around (run R08), and the central
+channel region is used from then on.
 
 Measurement
 -----------
