@@ -29,6 +29,7 @@ R08d  weight read gated, band B (9)    b810c33   GDS          +0.395  0.00   +0.
 R08e  per-scale registers, band B (10) dbd708c   global route --      --     --        407 (8)  --    first route 42,240
 R08f  resampler at the channel         dbd708c   GDS          +0.496  0.00   +0.054    0        0 (2) 25.84 mW; fails, see (11)
 R08   clock gates, release 1.2 layout  dbd708c   GDS          +0.466  0.00   +0.072    0        0 (2) 54.4% utilization, 26.07 mW
+1.2   release, clock gates             dbd708c   GDS          +0.466  0.00   +0.072    0        0 (2) same figures as R08
 ===== ================================ ========= ============ ======= ====== ========= ======== ===== =========================
 
 (1) Before the clock tree, with ideal clocks; left to hold repair after it.

@@ -11,40 +11,103 @@ second. This repository holds the block `hog`, hardened flat in IHP SG13G2 at
 
 ## Targets and results
 
-Figures are from the runs named in the last column (records in `runs/`), of commit `6077c75` (release 1.1). The
-RTL is frozen at four columns; its last change (`7582165`) touched only
-simulation checks, and the synthesized netlist is the same as at `8c986b2`.
-Release 1.1 changes only the floorplan and the flow. The block is **signed
-off**: `make signoff` from a clean clone at `1cd235a`, beside the locked limits,
-ended with SIGNOFF PASS in 40 minutes (run R07, with the lock compared and the
-figures recorded in `runs/signoff.csv`). Release 1.1 and release 1.0 are
-described below.
+Figures are from the runs named in the last column (records in `runs/`), of commit `25784ca` (release 1.2). The
+RTL's last change is `dbd708c`, which adds the clock gates of release 1.2 without changing the function. The block is
+**signed off**: `make signoff` from a clean clone at `123572c`, beside the locked limits, ended with SIGNOFF PASS in
+39 minutes (run R08, with the lock compared and the figures recorded in `runs/signoff.csv`). Releases 1.2, 1.1 and
+1.0 are described below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Frame of the VGA pyramid (octaves 0 to 2) | at most 4,000,000 cycles | 3,700,793 cycles | bench `workload` |
 | Cycles per window, steady state | 440 to 445 at four columns | 443 | bench `workload` |
-| Compute clock `clk`, setup, slow corner with 5% OCV | 8.333 ns | +0.458 ns | R07 |
-| Hold, fast corner, both modes | 0 ns | +0.072 ns | R07 |
-| Register file read ports, one cycle, both corners | at least +1.0 ns setup (release 1.1) | setup +1.233 to +1.440 ns (slow), hold +0.404 to +0.452 ns (fast), from `make rf-ports` on the corner extraction, per port in `runs/r07_band_b.rst` | R07 |
-| Power on the workload, typical corner | at most 35.5 mW (release 1.0) | 35.456 mW (R06: 35.452 mW); by unit in `runs/r07_band_b.rst` | R07, `make power-units` |
-| Global routing | 0 overflow, 0 router faults; first route against R06's 17,928 tracks | 0 and 0; first route 28,785 tracks (open, see below) | R07 |
-| I/O budgets (3.3, 4.2, 5.5 and 4.5 ns) | 0 ns | every port met at both corners, `ports.txt` of the hand-off | R07, `make handoff` |
-| Register file clock-gate share | at least 95% | 99.8% | `make gate-share` |
-| Cells | about 30,000 | 29,863 logic cells (32,394 with buffers and ties) | R03, R07 |
-| Outline | rectangle 1.25:1, 52% starting utilization; die at most 3,301,000 um2 | frozen at 2,030.88 x 1,625.40 um (1.249:1, 3,300,992 um2), 52.0% starting, 53.9% routed | R07, `make check-floorplan` |
-| North-east keep-out 200 x 200 um | no cells, only TopMetal2 | held, and left open in the LEF below TopMetal2 | R07, `make check-floorplan`, `make check-handoff` |
-| Pin edges | `hist_*` west, `det_*` and `ahb_*` south | held | R07, `make check-floorplan` |
-| Signal layers | Metal1 to Metal5 | held | R07 |
-| Scan chains | four, balanced | 1,499 to 1,504 flops each, shift simulation passes | R07 |
-| Static IR drop | at most 3% per rail | 0.19% VDD, 0.20% VSS | R07 |
-| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 27 of 30 (90%) and 20 of 20 of the control logic; 99.7% of lines, 99.2% of branches. Of the 3 survivors, the unit harnesses catch 2 and 1 cannot change an output (`tb/README.rst`) | R07, `make units-bad` |
-| DRC (kit deck, no waiver), LVS | clean | main deck and LVS clean; extra rules see below | R07 |
+| Compute clock `clk`, setup, slow corner with 5% OCV | at least +0.40 ns (release 1.2) | +0.466 ns | R08 |
+| Hold, fast corner, both modes | 0 ns | +0.072 ns | R08 |
+| Register file read ports, one cycle, both corners | at least +1.0 ns setup (release 1.1) | setup +1.662 to +2.019 ns (slow), hold +0.371 to +0.470 ns (fast), from `make rf-ports` on the corner extraction | R08 |
+| Power on the workload, typical corner | at most 31.0 mW (release 1.2) | 26.069 mW (R07: 35.456 mW; estimate 25.84 mW); by unit and kind in the specification's power section | R08, `make power-units`, `make power-groups` |
+| Global routing | 0 overflow, 0 router faults; first route not above R07's 28,785 tracks | 0 and 0; first route 37,828 tracks (open, see below) | R08 |
+| I/O budgets (3.3, 4.2, 5.5 and 4.5 ns) | 0 ns | every port met at both corners, `ports.txt` of the hand-off (244 ports, 0 failures) | R08, `make handoff` |
+| Register file clock-gate share | at least 95% | 99.8%; the block's share is 72.2% (4,335 of 6,006 flops, release 1.1: 44.6%) | `make gate-share`, `make power-groups` |
+| Cells | about 30,000 | 29,688 logic cells (32,252 with buffers and ties) | R08 |
+| Outline | rectangle 1.25:1, 52% starting utilization; die at most 3,301,000 um2 | frozen at 2,030.88 x 1,625.40 um (1.249:1, 3,300,992 um2), 52.0% starting, 54.4% routed | R08, `make check-floorplan` |
+| North-east keep-out 200 x 200 um | no cells, only TopMetal2 | held, and left open in the LEF below TopMetal2 | R08, `make check-floorplan`, `make check-handoff` |
+| Pin edges | `hist_*` west, `det_*` and `ahb_*` south | held | R08, `make check-floorplan` |
+| Signal layers | Metal1 to Metal5 | held | R08 |
+| Scan chains | four, balanced | 1,500 to 1,505 flops each, shift simulation passes | R08 |
+| Static IR drop | at most 3% per rail | 0.14% VDD, 0.17% VSS | R08 |
+| Mutants, coverage | 85% and 70% caught; 90% lines and branches | 26 of 30 (86.7%) and 19 of 20 of the control logic; 99.7% of lines, 99.2% of branches. Survivors and their causes in `tb/README.rst` | R08, `make units-bad` |
+| Bench time | the twelve runs at most 10% longer than release 1.1's (release 1.2) | 13.5% longer in CPU time, run by run beside release 1.1's bench (open, see below) | `make bench-time` |
+| DRC (kit deck, no waiver), LVS | clean | main deck and LVS clean; extra rules see below | R08 |
 
 The flow times the routed layout on each corner's own capacitance, as
 sign-off does. On the 20 worst setup endpoints of R06 it read at most
 0.029 ns better than sign-off (and up to 0.117 ns worse, on the normalizer's
 sum), and hold within 0.012 ns (`make correlation`).
+
+## Release 1.2
+
+Release 1.2 is commit `25784ca`: the code of R08 and its record in
+`runs/signoff.csv`. It lowers the workload's power from 35.456 to 26.069 mW
+with eleven clock gates on the register groups that hold their value, on the
+same function. `make power-groups` measured release 1.1's power by register
+group, with each flop's clock traced through the netlist to its gate, and
+priced each candidate gate from the share of workload cycles in which its
+enable is high (an RTL run of the workload that writes SAIF). The
+specification's power section gives the rule, the groups and why each
+activity gate is safe. `runs/rtl_freeze.rst` gives the reason for the RTL
+change and `runs/r08_clock_gates.rst` the attempts, the sign-off findings
+and the figures against R07.
+
+- Enable gates on the configuration and response registers (opened only by
+  `clk` registers), the input buffer, detect, the AHB hold and read data
+  registers, the weight memory's access registers and the sequencer's group
+  queue. Activity gates on each scale's bank address, write data and read
+  registers, the weight SRAM's read register and the resampler's pipeline.
+  Each opens in scan shift through `scan_en`.
+- `make equivalence-release` proves the RTL equal to release 1.1's, with the
+  gates read as enables, `scan_en` and `test_mode` at 0, and the
+  activity-gated registers cut free on both sides (`tools/README.rst`). The
+  bench, the unit harnesses, coverage, the gate-level runs and mutants pass.
+- A bench run on a new case, `oct2_above`, whose thresholds sit one above a
+  window's score, replaces the default case of the threshold run. It catches
+  a mutant of the detection threshold that every other run let through.
+- The floorplan holds the resampler at the central channel in band A for
+  global placement, the clock tree's skew bound is 0.25 ns, and the scan
+  port buffers are kept from removal.
+- `make check-handoff` also compares each port's hold slack at the fast
+  corner, and the integration notes state the 0.126 ns bound for inputs and
+  outputs alike.
+
+`make release` from a clean clone at `25784ca`, beside the locked limits,
+ended with SIGNOFF PASS in 40 minutes: 30 checks passed, the lock, the goals
+and the record among them, with every figure equal to R08's. `make handoff`,
+`make check-handoff` (with the setup and hold comparison of the stand-alone
+SDC) and `make check-handoff-bad` passed on the same layout
+(`runs/release_1_2.rst`). `signoff/pending` is empty.
+
+What stays open at release 1.2:
+
+- The bench's twelve runs take 13.5% more CPU time than release 1.1's
+  (56.8 s against 50.0 s, the median of three alternating passes on a
+  machine shared with layout runs; an earlier set of passes, with the
+  threshold run on its old case, read 13.7%). Every gate adds a
+  derived clock that the simulator evaluates at every edge, and the eleven
+  gates cost about 0.6 s each over the twelve runs. Fewer gates would give
+  back power; no attempt to lower the cost was completed.
+- The first global route overflows by 37,828 tracks, against 28,785 for
+  R07. Nets between bands A and B rose from 171 to 238 with the gated
+  netlist, and four arrangements of the resampler (none, band B, and the
+  central channel before and after the last RTL change) gave 37,459 to
+  45,458. The router clears it, and the layout routes with no overflow.
+- The kit's extra DRC rules and density are not run, as in releases 1.0 and
+  1.1.
+- The read multiplexers still have cells driving over 40 fF, and their
+  longest nets reach across the file.
+- The flow's extraction gives about 4% less wire capacitance than sign-off's
+  on long nets; the repair's aims cover it.
+- Mutant survivor 5 (the AHB read data load with the acknowledge inverted)
+  changes no output, by the handshake, but the one-clock prover cannot show
+  it.
 
 ## Release 1.1
 
@@ -71,7 +134,7 @@ and the record among them, with every figure equal to R07's. `make handoff`,
 passed on the same layout (`runs/release_1_1.rst`). `signoff/pending` is
 empty.
 
-What stays open at release 1.1:
+What stayed open at release 1.1:
 
 - The first global route overflows by 28,785 tracks, against 17,928 for
   R06. No arrangement of the plan came down to R06's figure in 17 attempts
@@ -151,9 +214,9 @@ on the routed layout, clock trees, read ports, scan shift, hand-off views, each
 also on a broken input) and then the sign-off command. CI (`make test`) holds
 the model, bench, coverage, mutants, unit harnesses, four-state check and the
 flow through global placement with its equivalence, early sign-off and
-floorplan checks; a run from a clean clone at `6077c75`, with an empty HOME, passed in 15 minutes.
+floorplan checks; a run from a clean clone at `25784ca`, with an empty HOME, passed in 14 minutes.
 
-Open: the items listed under release 1.1. The block is flat, so the check of
+Open: the items listed under release 1.2. The block is flat, so the check of
 flat timing across a hierarchy does not apply.
 
 ## Use
@@ -166,6 +229,9 @@ flat timing across a hierarchy does not apply.
     make correlation # the flow's 20 worst endpoints beside a sign-off run's
     make rf-measure  # wire, loads and first-route congestion of the read multiplexers (MEASURE_ODB)
     make power-units # the workload's power of a sign-off run by unit
+    make power-groups # the workload's power by register group and clock gate, with candidate gates priced
+    make equivalence-release # the RTL proved equal to release 1.1's, gates read as enables
+    make bench-time  # CPU time of the bench runs beside an earlier release's bench
     make image-units # picture of the routed layout coloured by unit
     make help        # the flow's targets
 
