@@ -132,5 +132,5 @@ of 488, the registers 177 of 196, the input 136 of 192, the weight memory
 registers as before.
 
 Not checked or still open: the kit's extra DRC rules and density, as in
-R07; the first global route above R07's figure; the bench's CPU time, 13.5%
-over release 1.1's (``make bench-time``).
+R07; the first global route above R07's figure; the bench's CPU time,
+11.8% and 13.5% over release 1.1's in two sets of passes (``make bench-time``).

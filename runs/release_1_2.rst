@@ -33,7 +33,8 @@ equal to R08's record::
 
 The bench's 70 s is the sum of its runs' times on a machine that was also
 running CI. ``make bench-time``, which times the runs one at a time beside
-release 1.1's, gives 13.5% more CPU time, which stays open (README).
+release 1.1's, gave 11.8% and 13.5% more CPU time in two sets of three
+passes, which stays open (README).
 
 Hand-off views on the same layout
 ---------------------------------
