@@ -8,10 +8,21 @@ THREADS := 8
 .DEFAULT_GOAL := help
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SDC_FUNC := constraints/hog_func.sdc
-SDC_SHIFT := constraints/hog_shift.sdc
-
 BUILD := build
+
+# CONSTRAINT FILES
+# The functional constraints are written once, and each grade's clock file gives them the compute clock. Reports read
+# the two joined, one folder a grade beside the shift constraints that both grades share. The flow closes to the
+# 135 MHz grade, and GRADE picks the grade of a report.
+GRADES := 120 135
+FLOW_GRADE := 135
+GRADE ?= $(FLOW_GRADE)
+CONSTRAINTS_DIR := $(BUILD)/constraints
+SDC_FUNC := $(CONSTRAINTS_DIR)/$(GRADE)/hog_func.sdc
+SDC_SHIFT := $(CONSTRAINTS_DIR)/$(GRADE)/hog_shift.sdc
+SDC_FLOW := $(CONSTRAINTS_DIR)/$(FLOW_GRADE)/hog_func.sdc
+SDC_ALL := $(foreach grade,$(GRADES),$(CONSTRAINTS_DIR)/$(grade)/hog_func.sdc $(CONSTRAINTS_DIR)/$(grade)/hog_shift.sdc)
+
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
@@ -22,6 +33,18 @@ PLACED := $(FLOW_DIR)/hog_placed
 IMAGE := runs/img/hog_placed.png
 
 include tools/tools.mk
+
+$(CONSTRAINTS_DIR)/%/hog_func.sdc: constraints/clocks_%.sdc constraints/hog_func.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
+
+$(CONSTRAINTS_DIR)/%/hog_shift.sdc: constraints/hog_shift.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: constraints
+
+constraints: $(SDC_ALL)
 
 .PHONY: help synth floorplan global-place place report-place image early equivalence check-design check-design-bad \
   check-floorplan check-floorplan-bad ci-flow
@@ -42,7 +65,8 @@ help:
 	@echo "check-spares-bad     the spare check on a copy of SPARE_DEF without the input's cluster, which must fail"
 	@echo "early                early sign-off of the placed DEF"
 	@echo "equivalence          equivalence of the placed netlist and the RTL"
-	@echo "equivalence-release  equivalence of RELEASE_RTL and the RTL of release RELEASE, with RELEASE_FREE registers cut"
+	@echo "equivalence-release  equivalence of RELEASE_RTL and the RTL of release RELEASE (with RELEASE_PATCH applied),"
+	@echo "                     with RELEASE_FREE registers cut"
 	@echo "equivalence-release-bad    the release equivalence on an RTL copy with one reset value changed, which must fail"
 	@echo "scan-sim             scan shift simulation through every chain of $(SCAN_NETLIST)"
 	@echo "scan-sim-bad         the scan shift simulation on a copy with one link cut, which must fail"
@@ -55,6 +79,7 @@ help:
 	@echo "image-routed         picture of the routed design in $(ROUTED_IMAGE)"
 	@echo "image-units          picture of the routed design's cells coloured by unit in $(UNITS_IMAGE)"
 	@echo "report-route         slack of the routed design in both modes at both corners, from its corner extraction"
+	@echo "report-groups        worst setup path of each endpoint group of GROUPS_ODB at the slow corner (GRADE 120 or 135)"
 	@echo "rf-measure           wire and load of the read multiplexers, added cells and first-route congestion of MEASURE_ODB"
 	@echo "resampler-measure    cells, wire to the bank registers and first-route overflow share of the resampler in RESAMPLER_ODB"
 	@echo "resampler-measure-bad the resampler measurement on a copy without bank 1's read registers, which must fail"
@@ -65,7 +90,8 @@ help:
 	@echo "power-groups-bad     the power measurement on a power table that lacks one flop, which must fail"
 	@echo "bench-time           CPU time of the bench runs of BENCH_CANDIDATE against BENCH_REFERENCE, at most 10% more"
 	@echo "bench-time-bad       the bench time comparison of one bench with itself under half the limit, which must fail"
-	@echo "handoff              GDS, LEF, Liberty at both corners, netlist, DEF, SPEF and SDC of HANDOFF_LAYOUT in $(HANDOFF_DIR)"
+	@echo "handoff              GDS, LEF, Liberty at both corners, netlist, DEF and SPEF of HANDOFF_LAYOUT in $(HANDOFF_VIEWS),"
+	@echo "                     and each grade's stand-alone SDC and port reports in $(HANDOFF_VIEWS)/grade_*"
 	@echo "check-handoff        pins, directions, corners and stand-alone SDC of the hand-off views"
 	@echo "check-handoff-bad    the hand-off check on broken copies of the views, which must fail"
 	@echo "ci-flow              synthesis through global placement, then the checks and equivalence"
@@ -73,16 +99,12 @@ help:
 	@echo "units-bad            the unit harnesses on an RTL copy with two ring checks broken, which must fail"
 	@echo "activity-bad         the unit harnesses on five RTL copies, each with one activity gate shut a cycle early,"
 	@echo "                     which must each report a stale read behind that gate"
-	@echo "signoff              the block to GDS, the project's own checks, then the sign-off command, and the same for the"
-	@echo "                     metal-only change on that layout (SIGNOFF_ARGS=--record writes runs/signoff.csv)"
-	@echo "metal-eco            the metal-only change of release 1.3 on the rebuilt layout, after its base-layer digest"
-	@echo "base-digest-bad      the base-layer digest of a start with one cell moved, which must stop the change"
-	@echo "eco-layers           layers whose shapes differ between the start and the changed GDS"
-	@echo "density              the kit's density rules on the changed layout, after make signoff"
+	@echo "signoff              the block to GDS, the project's own checks, then the sign-off command"
+	@echo "                     (SIGNOFF_ARGS=--record writes runs/signoff.csv)"
+	@echo "density              the kit's density rules on the routed layout, after make signoff"
 	@echo "release              make signoff under the release bars, comparing the figures with runs/signoff.csv"
-	@echo "eco-sources          rtl/, tb/ and model/ patched from eco/ into $(ECO_SRC), and the derived cases"
-	@echo "eco-bench            the sign-off bench of signoff/hog_eco.toml on the patched copy"
-	@echo "eco-bench-bad        the patched bench on three broken copies of the patched RTL, which must fail"
+	@echo "template-cases       the cases with CTRL.TEMPLATE_OFF set, derived by the model from oct2_single"
+	@echo "template-bad         the bench on three broken copies of the RTL's TEMPLATE_OFF, which must fail"
 
 synth: $(SYNTH_DIR)/hog.v
 
@@ -99,7 +121,7 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/hog.v
 	rm -f $(RESULTS)/1_synth.odb
 	cp -p $< $@
 
-$(RESULTS)/1_2_yosys.sdc: $(SDC_FUNC)
+$(RESULTS)/1_2_yosys.sdc: $(SDC_FLOW)
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/1_synth.odb
 	cp -p $< $@
@@ -145,7 +167,7 @@ image:
 	  openroad -no_init -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1 || { tail -n 20 $(FLOW_DIR)/image.log; exit 1; }
 	ls -l $(IMAGE)
 
-check-design:
+check-design: constraints
 	$(call check_layout,$(RESULTS)/3_place.odb,$(SDC_FUNC),1)
 	$(call check_layout,$(RESULTS)/3_place.odb,$(SDC_SHIFT),1)
 
@@ -212,23 +234,19 @@ equivalence:
 	$(call equivalence,$(PLACED).v)
 
 # RELEASE EQUIVALENCE
-RELEASE ?= 6077c75
+# Release 1.3 is the RTL of 6e42784 with that commit's change patch applied, which this RTL holds as logic. Registers
+# that a later change renames or retimes are listed in RELEASE_RENAME and RELEASE_FREE.
+RELEASE ?= 6e42784
+RELEASE_PATCH ?= eco/rtl.patch
 RELEASE_RTL ?= $(RTL_FILES)
-# The activity-gated registers hold stale values while no reader can see them (the specification's power section),
-# so their next states are not compared. The bench covers their use. The weight SRAM's read register is clocked in
-# every cycle again and is compared.
-RELEASE_FREE ?= u_feature_plane/g_scale* u_feature_plane/bank_addr_q* u_feature_plane/bank_rdata_q* u_feature_plane/scale_wdata_q* \
-  u_resampler/operand_q* u_resampler/digit_q* u_resampler/base_q* u_resampler/product_low_q* \
-  u_resampler/product_high_q* u_resampler/product_base_q* u_resampler/line_q* u_resampler/line_tail_q* \
-  u_resampler/line_last_q* u_resampler/out_byte_q*
-# Release 1.2 declares the bank registers per scale, so they are cut under release 1.1's names.
-RELEASE_RENAME ?= $(foreach scale,0 1 2,$(foreach pair,0 1,u_feature_plane/g_scale[$(scale)].addr_q[$(pair)]=u_feature_plane/bank_addr_q[$(shell echo $$((2 * $(scale) + $(pair))))] u_feature_plane/g_scale[$(scale)].rdata_q[$(pair)]=u_feature_plane/bank_rdata_q[$(shell echo $$((2 * $(scale) + $(pair))))]) u_feature_plane/g_scale[$(scale)].wdata_q=u_feature_plane/scale_wdata_q[$(scale)])
+RELEASE_FREE ?=
+RELEASE_RENAME ?=
 RELEASE_DIR ?= $(BUILD)/equivalence_release
 RELEASE_COPIES := $(BUILD)/release_copies
 
 .PHONY: equivalence-release equivalence-release-bad
 
-equivalence-release:
+equivalence-release: $(SDC_FLOW)
 	$(call equivalence_release,$(RELEASE_RTL),$(RELEASE_DIR),$(RELEASE_FREE))
 
 # The copy resets cfg_gain1 to 0x4001, which a read of the register shows. A free pattern that names no register
@@ -248,7 +266,7 @@ equivalence-release-bad:
 	grep '^FAIL' $(RELEASE_COPIES)/unmatched.log
 	grep -q '^FAIL free register pattern u_regs/no_such_register\* names no register' $(RELEASE_COPIES)/unmatched.log
 
-ci-flow: synth global-place
+ci-flow: constraints synth global-place
 	$(call check_layout,$(RESULTS)/3_3_place_gp.odb,$(SDC_FUNC),0)
 	$(call check_layout,$(RESULTS)/3_3_place_gp.odb,$(SDC_SHIFT),0)
 	python3 scripts/check_floorplan.py --def $(GLOBAL_PLACED).def --config flow/config.mk \
@@ -266,11 +284,16 @@ model-check:
 	python3 model/hog_model.py --selftest
 	python3 model/hog_model.py $(patsubst %/config.hex,%,$(wildcard tests/cases/*/config.hex))
 	python3 model/refill_model.py
+	$(MAKE) --no-print-directory template-cases TEMPLATE_CASES=$(BUILD)/template_cases
+	diff -r $(BUILD)/template_cases $(TEMPLATE_CASES_COMMITTED)
+	for value in $(TEMPLATE_VALUES); do \
+	  python3 model/hog_model.py --template-off $$value $(TEMPLATE_CASES_COMMITTED)/oct2_single_off$$value || exit 1; \
+	done
 
 bench:
 	signoff run signoff/hog.toml --only lock,design,bench,coverage,mutants
 
-test: model-check bench eco-bench eco-bench-bad units units-bad activity-bad xcheck ci-flow gate-share gate-share-bad
+test: model-check bench template-bad units units-bad activity-bad xcheck ci-flow gate-share gate-share-bad
 
 # UNIT HARNESSES
 UNITS_BAD := $(BUILD)/units_bad
@@ -409,7 +432,7 @@ route: floorplan
 	$(ORFS) $(ORFS_KEEP) route
 
 # insertion delay, skew, clock net fanout and SRAM clock lead on the final layout and its extraction, one corner a session
-report-cts:
+report-cts: constraints
 	rm -f $(FLOW_DIR)/clock_tree.rpt
 	status=0; for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
@@ -419,7 +442,7 @@ report-cts:
 	done; cat $(FLOW_DIR)/clock_tree.rpt; exit $$status
 
 # the placement before the tree has one clock net for every register, so the fanout limit must fail
-report-cts-bad:
+report-cts-bad: constraints
 	rm -f $(BUILD)/clock_tree_bad.rpt
 	! CLOCK_CORNER=slow CLOCK_LIBS="$(SLOW_LIBS)" CLOCK_ODB=$(RESULTS)/3_place.odb CLOCK_SPEF= CLOCK_SDC=$(SDC_FUNC) \
 	  CLOCK_REPORT=$(BUILD)/clock_tree_bad.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -493,11 +516,11 @@ image-units:
 	python3 flow/image_units.py --def $(ROUTED).def --lef $(LEFS) --png $(UNITS_IMAGE)
 	ls -l $(UNITS_IMAGE)
 
-report-route:
+report-route: constraints
 	rm -f $(FLOW_DIR)/route_timing.txt
 	for mode in func shift; do for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
-	  REPORT_LIBS="$$libs" REPORT_ODB=$(FINAL)/6_final.odb REPORT_SDC=constraints/hog_$$mode.sdc \
+	  REPORT_LIBS="$$libs" REPORT_ODB=$(FINAL)/6_final.odb REPORT_SDC=$(CONSTRAINTS_DIR)/$(GRADE)/hog_$$mode.sdc \
 	    REPORT_SPEF=$(FINAL)/6_final_$$corner.spef REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_FILE=$(FLOW_DIR)/route_timing.txt \
 	    $(PNR_RUN) flow/report_route.tcl > $(FLOW_DIR)/route_timing_$${mode}_$$corner.log 2>&1 \
 	    || { tail -n 20 $(FLOW_DIR)/route_timing_$${mode}_$$corner.log; exit 1; }; \
@@ -511,7 +534,7 @@ report-route:
 SIGNOFF_OUT ?= $(BUILD)/signoff/hog
 CORRELATION := $(FLOW_DIR)/correlation
 
-correlation:
+correlation: constraints
 	rm -rf $(CORRELATION)
 	mkdir -p $(CORRELATION)
 	for check in setup hold; do \
@@ -589,22 +612,50 @@ power-groups-bad: $(WORKLOAD_SAIF)
 
 .PHONY: rf-ports rf-ports-bad
 
-# per-port slack of the register file's read ports at both corners, on the routed layout and its corner extraction
-rf-ports:
-	rm -f $(FLOW_DIR)/rf_ports.txt
+# per-port slack of the register file's read ports at both corners, on the routed layout and its corner extraction,
+# against the setup that the grade's targets ask of every port
+RF_SETUP_TARGET_120 := 1.0
+RF_SETUP_TARGET_135 := 0.25
+RF_PORTS := $(FLOW_DIR)/rf_ports_$(GRADE).txt
+
+rf-ports: constraints
+	rm -f $(RF_PORTS)
 	status=0; for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
 	  REPORT_LIBS="$$libs" REPORT_ODB=$(FINAL)/6_final.odb REPORT_SDC=$(SDC_FUNC) REPORT_SPEF=$(FINAL)/6_final_$$corner.spef \
-	    REPORT_CORNER=$$corner REPORT_FILE=$(FLOW_DIR)/rf_ports.txt \
-	    $(PNR_RUN) flow/report_rf_ports.tcl > $(FLOW_DIR)/rf_ports_$$corner.log 2>&1 || status=1; \
-	done; cat $(FLOW_DIR)/rf_ports.txt; exit $$status
+	    REPORT_CORNER=$$corner REPORT_SETUP_TARGET=$(RF_SETUP_TARGET_$(GRADE)) REPORT_FILE=$(RF_PORTS) \
+	    $(PNR_RUN) flow/report_rf_ports.tcl > $(FLOW_DIR)/rf_ports_$(GRADE)_$$corner.log 2>&1 || status=1; \
+	done; cat $(RF_PORTS); exit $$status
 
-rf-ports-bad:
+rf-ports-bad: constraints
 	rm -f $(BUILD)/rf_ports_bad.txt
 	! REPORT_LIBS="$(SLOW_LIBS)" REPORT_ODB=$(FINAL)/6_final.odb REPORT_SDC=tests/cases/rf_ports/tight.sdc REPORT_SPEF= \
 	  REPORT_CORNER=slow REPORT_FILE=$(BUILD)/rf_ports_bad.txt $(PNR_RUN) flow/report_rf_ports.tcl > $(BUILD)/rf_ports_bad.log 2>&1
 	cat $(BUILD)/rf_ports_bad.txt
 	grep -q '^FAIL slow  *port 0' $(BUILD)/rf_ports_bad.txt
+
+.PHONY: report-groups report-groups-bad
+
+# worst setup path of each endpoint group at the slow corner, on GROUPS_ODB with its SPEF, or with placement estimates
+# where none is given; GROUPS_PROPAGATED=1 once the clock tree is built
+GROUPS_ODB ?= $(RESULTS)/3_place.odb
+GROUPS_SPEF ?=
+GROUPS_PROPAGATED ?= 0
+GROUPS_OUT ?= $(FLOW_DIR)/endpoint_groups_$(GRADE).tsv
+report_groups = GROUPS_ODB=$(GROUPS_ODB) GROUPS_SDC=$(SDC_FUNC) GROUPS_LIBS="$(SLOW_LIBS)" GROUPS_SPEF=$(GROUPS_SPEF) \
+  GROUPS_CORNER=slow GROUPS_PROPAGATED=$(GROUPS_PROPAGATED) GROUPS_OUT=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(PNR_RUN) flow/endpoint_groups.tcl > $(1:.tsv=.log) 2>&1
+
+report-groups: constraints
+	rm -f $(GROUPS_OUT)
+	$(call report_groups,$(GROUPS_OUT)) || { tail -n 20 $(GROUPS_OUT:.tsv=.log); exit 1; }
+	column -t -s "$$(printf '\t')" $(GROUPS_OUT)
+
+# a group whose registers the layout lacks must stop the report
+report-groups-bad: constraints
+	rm -f $(BUILD)/groups_bad.tsv
+	! GROUPS_EXTRA='{no_such_group {} {u_detect/no_such_register*}}' $(call report_groups,$(BUILD)/groups_bad.tsv)
+	grep -q 'group no_such_group: no register matches' $(BUILD)/groups_bad.log
 
 .PHONY: rf-measure
 
@@ -616,7 +667,7 @@ MEASURE_SPEF ?= $(FINAL)/6_final_slow.spef
 MEASURE_ROUTE_ODB ?= $(RESULTS)/4_cts.odb
 MEASURE_TITLE ?= routed layout
 
-rf-measure:
+rf-measure: constraints
 	rm -rf $(MEASURE_DIR)
 	mkdir -p $(MEASURE_DIR)
 	MEASURE_LIBS="$(SLOW_LIBS)" MEASURE_ODB=$(MEASURE_ODB) MEASURE_SDC=$(SDC_FUNC) MEASURE_SPEF=$(MEASURE_SPEF) \
@@ -666,91 +717,103 @@ resampler-measure-bad:
 
 .PHONY: signoff release
 
-# the whole block from the RTL to GDS, the project's own checks on it, then the sign-off command; then the metal-only
-# change of release 1.3 on that layout, its checks and hand-off views, and the sign-off command on its configuration
+# the whole block from the RTL to GDS, the project's own checks on it at both grades, then the sign-off command on the
+# 120 MHz grade (hog) and on the 135 MHz grade (hog_135) of the same layout
 signoff: eco
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(ROUTED).def
 	$(MAKE) --no-print-directory check-floorplan-bad gate-share gate-share-bad xcheck check-spares check-spares-bad
 	$(MAKE) --no-print-directory rf-ports rf-ports-bad report-cts report-cts-bad scan-sim scan-sim-bad SCAN_NETLIST=$(ROUTED).v
-	$(MAKE) --no-print-directory handoff check-handoff-bad
+	$(MAKE) --no-print-directory rf-ports GRADE=120
+	$(MAKE) --no-print-directory handoff
+	for grade in $(GRADES); do $(MAKE) --no-print-directory check-handoff-bad GRADE=$$grade || exit 1; done
 	signoff run signoff/hog.toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory metal-eco base-digest-bad eco-layers
-	$(MAKE) --no-print-directory check-spares SPARE_DEF=$(FLOW_DIR)/hog_metal_eco.def
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW_DIR)/hog_metal_eco.v
-	$(MAKE) --no-print-directory handoff check-handoff-bad HANDOFF_LAYOUT=$(METAL_ECO)
-	signoff run signoff/hog_eco.toml $(SIGNOFF_ARGS)
+	signoff run signoff/hog_135.toml $(SIGNOFF_ARGS)
 
 # the release: make signoff under the release bars, which compare the figures with those of runs/signoff.csv
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
 
 # HAND-OFF VIEWS
+# The layout's views serve both grades and stand in HANDOFF_VIEWS. Each grade's folder holds its stand-alone SDC and
+# port reports beside links to those views, and the checks read that folder.
 HANDOFF_LAYOUT ?= $(FINAL)
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_VIEWS := $(BUILD)/handoff
+HANDOFF_DIR := $(HANDOFF_VIEWS)/grade_$(GRADE)
 HANDOFF_RUN := $(BUILD)/handoff_run
+HANDOFF_GRADE_RUN := $(HANDOFF_RUN)/grade_$(GRADE)
 HANDOFF_BAD := $(BUILD)/handoff_bad
 HANDOFF_BAD_SDC := $(BUILD)/handoff_bad_sdc
 HANDOFF_BAD_HOLD := $(BUILD)/handoff_bad_hold
 HANDOFF_CHECK = python3 scripts/check_handoff.py --libs $(SLOW_LIBS) --constraints $(dir $(SDC_FUNC))
 HANDOFF_COMPARE = python3 scripts/compare_sdc.py --odb $(HANDOFF_LAYOUT)/6_final.odb --slow-libs $(SLOW_LIBS) \
   --fast-libs $(FAST_LIBS) --constraints $(dir $(SDC_FUNC)) --notes doc/integration.rst --runner "$(PNR_RUN)"
-LIMITS := signoff/hog.limits.toml
+LIMITS = $(if $(filter 120,$(GRADE)),signoff/hog.limits.toml,signoff/hog_$(GRADE).limits.toml)
 
-.PHONY: handoff check-handoff check-handoff-bad
+.PHONY: handoff handoff-grade check-handoff check-handoff-bad
 
 # The timing models are written one corner a session, because with both corners loaded the fast model kept the slow
 # minimum period of each clock. They are written from a copy of the SDC without set_driving_cell, so that the level
 # above adds its own driver to the arcs and not the block's assumed one as well.
+# The models are written with the constraints of the grade that the flow closes to, and serve both grades.
 # The stand-alone SDC of each mode takes the clock arrivals of its reference registers at the fast corner from a first
 # session and those at the slow corner from a second one, which writes the file.
-handoff:
-	rm -rf $(HANDOFF_DIR) $(HANDOFF_RUN)
-	mkdir -p $(HANDOFF_DIR) $(HANDOFF_RUN)
-	cp $(HANDOFF_LAYOUT)/6_final.gds $(HANDOFF_DIR)/hog.gds
-	cp $(HANDOFF_LAYOUT)/6_final.spef $(HANDOFF_DIR)/hog.spef
-	cp $(HANDOFF_LAYOUT)/6_final_slow.spef $(HANDOFF_DIR)/hog_slow.spef
-	cp $(HANDOFF_LAYOUT)/6_final_fast.spef $(HANDOFF_DIR)/hog_fast.spef
+handoff: constraints
+	rm -rf $(HANDOFF_VIEWS) $(HANDOFF_RUN)
+	mkdir -p $(HANDOFF_VIEWS) $(HANDOFF_RUN)
+	cp $(HANDOFF_LAYOUT)/6_final.gds $(HANDOFF_VIEWS)/hog.gds
+	cp $(HANDOFF_LAYOUT)/6_final.spef $(HANDOFF_VIEWS)/hog.spef
+	cp $(HANDOFF_LAYOUT)/6_final_slow.spef $(HANDOFF_VIEWS)/hog_slow.spef
+	cp $(HANDOFF_LAYOUT)/6_final_fast.spef $(HANDOFF_VIEWS)/hog_fast.spef
 	python3 scripts/check_spares.py --def $(HANDOFF_LAYOUT)/6_final.def --lef $(LEFS) --reach $(SPARE_REACH) \
-	  --map $(HANDOFF_DIR)/spares.txt > $(HANDOFF_RUN)/spares.log || { cat $(HANDOFF_RUN)/spares.log; exit 1; }
-	sed '/^[[:space:]]*set_driving_cell/d' $(SDC_FUNC) > $(HANDOFF_RUN)/views.sdc
+	  --map $(HANDOFF_VIEWS)/spares.txt > $(HANDOFF_RUN)/spares.log || { cat $(HANDOFF_RUN)/spares.log; exit 1; }
+	sed '/^[[:space:]]*set_driving_cell/d' $(SDC_FLOW) > $(HANDOFF_RUN)/views.sdc
 	! grep -q set_driving_cell $(HANDOFF_RUN)/views.sdc
 	for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; physical=1; else libs="$(FAST_LIBS)"; physical=0; fi; \
 	  VIEW_LIBS="$$libs" VIEW_CORNER=$$corner VIEW_PHYSICAL=$$physical VIEW_ODB=$(HANDOFF_LAYOUT)/6_final.odb \
-	    VIEW_SDC=$(HANDOFF_RUN)/views.sdc VIEW_SPEF=$(HANDOFF_LAYOUT)/6_final_$$corner.spef VIEW_DIR=$(HANDOFF_DIR) \
+	    VIEW_SDC=$(HANDOFF_RUN)/views.sdc VIEW_SPEF=$(HANDOFF_LAYOUT)/6_final_$$corner.spef VIEW_DIR=$(HANDOFF_VIEWS) \
 	    VIEW_RUN=$(HANDOFF_RUN) $(PNR_RUN) flow/handoff_views.tcl > $(HANDOFF_RUN)/views_$$corner.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_RUN)/views_$$corner.log; exit 1; }; \
 	done
 	grep -h '^keep-out' $(HANDOFF_RUN)/views_slow.log
+	for grade in $(GRADES); do $(MAKE) --no-print-directory handoff-grade GRADE=$$grade || exit 1; done
+
+# a grade's stand-alone SDC, port reports and checks, beside links to the views
+handoff-grade: constraints
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_GRADE_RUN)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_GRADE_RUN)
+	for file in $(HANDOFF_VIEWS)/*; do if [ -f $$file ]; then ln -s ../$$(basename $$file) $(HANDOFF_DIR)/; fi; done
 	for mode in func shift; do for corner in fast slow; do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
 	  SDC_LIBS="$$libs" SDC_CORNER=$$corner SDC_ODB=$(HANDOFF_LAYOUT)/6_final.odb \
-	    SDC_SPEF=$(HANDOFF_LAYOUT)/6_final_$$corner.spef SDC_SOURCE=constraints/hog_$$mode.sdc \
-	    SDC_LATENCY=$(HANDOFF_RUN)/latency_$$mode.txt SDC_OUT=$(HANDOFF_DIR)/hog_$$mode.sdc \
-	    $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_RUN)/sdc_$${mode}_$$corner.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF_RUN)/sdc_$${mode}_$$corner.log; exit 1; }; \
+	    SDC_SPEF=$(HANDOFF_LAYOUT)/6_final_$$corner.spef SDC_SOURCE=$(CONSTRAINTS_DIR)/$(GRADE)/hog_$$mode.sdc \
+	    SDC_LATENCY=$(HANDOFF_GRADE_RUN)/latency_$$mode.txt SDC_OUT=$(HANDOFF_DIR)/hog_$$mode.sdc \
+	    $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_GRADE_RUN)/sdc_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_GRADE_RUN)/sdc_$${mode}_$$corner.log; exit 1; }; \
 	done; done
 	for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
 	  REPORT_LIBS="$$libs" REPORT_ODB=$(HANDOFF_LAYOUT)/6_final.odb REPORT_SDC=$(SDC_FUNC) \
-	    REPORT_SPEF=$(HANDOFF_LAYOUT)/6_final_$$corner.spef REPORT_CORNER=$$corner REPORT_FILE=$(HANDOFF_DIR)/rf_ports.txt \
-	    $(PNR_RUN) flow/report_rf_ports.tcl > $(HANDOFF_RUN)/rf_ports_$$corner.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF_RUN)/rf_ports_$$corner.log; exit 1; }; \
+	    REPORT_SPEF=$(HANDOFF_LAYOUT)/6_final_$$corner.spef REPORT_CORNER=$$corner \
+	    REPORT_SETUP_TARGET=$(RF_SETUP_TARGET_$(GRADE)) REPORT_FILE=$(HANDOFF_DIR)/rf_ports.txt \
+	    $(PNR_RUN) flow/report_rf_ports.tcl > $(HANDOFF_GRADE_RUN)/rf_ports_$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_GRADE_RUN)/rf_ports_$$corner.log; exit 1; }; \
 	  for mode in func shift; do \
-	    REPORT_LIBS="$$libs" REPORT_ODB=$(HANDOFF_LAYOUT)/6_final.odb REPORT_SDC=constraints/hog_$$mode.sdc \
+	    REPORT_LIBS="$$libs" REPORT_ODB=$(HANDOFF_LAYOUT)/6_final.odb REPORT_SDC=$(CONSTRAINTS_DIR)/$(GRADE)/hog_$$mode.sdc \
 	      REPORT_SPEF=$(HANDOFF_LAYOUT)/6_final_$$corner.spef REPORT_MODE=$$mode REPORT_CORNER=$$corner \
-	      REPORT_FILE=$(HANDOFF_RUN)/ports.tsv $(PNR_RUN) flow/report_ports.tcl \
-	      > $(HANDOFF_RUN)/ports_$${mode}_$$corner.log 2>&1 || { tail -n 20 $(HANDOFF_RUN)/ports_$${mode}_$$corner.log; exit 1; }; \
+	      REPORT_FILE=$(HANDOFF_GRADE_RUN)/ports.tsv $(PNR_RUN) flow/report_ports.tcl \
+	      > $(HANDOFF_GRADE_RUN)/ports_$${mode}_$$corner.log 2>&1 \
+	      || { tail -n 20 $(HANDOFF_GRADE_RUN)/ports_$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done
 	cat $(HANDOFF_DIR)/rf_ports.txt
-	python3 flow/port_table.py $(HANDOFF_RUN)/ports.tsv --limits $(LIMITS) --interface doc/interface.rst \
+	python3 flow/port_table.py $(HANDOFF_GRADE_RUN)/ports.tsv --limits $(LIMITS) --interface doc/interface.rst \
 	  --out $(HANDOFF_DIR)/ports.txt
 	$(MAKE) --no-print-directory check-handoff
 
-check-handoff:
+check-handoff: constraints
 	$(HANDOFF_CHECK) $(HANDOFF_DIR)
-	$(HANDOFF_COMPARE) --work $(HANDOFF_RUN)/sdc_compare $(HANDOFF_DIR)
+	$(HANDOFF_COMPARE) --work $(HANDOFF_GRADE_RUN)/sdc_compare $(HANDOFF_DIR)
 
 # The first broken copy takes the slow model as its fast one, turns det_valid into an input and blocks the keep-out
 # in its LEF, keeps the block's own functional SDC, and drops the output delays on clk and misnames a pin in its shift
@@ -761,7 +824,7 @@ check-handoff:
 # det_ready, on a shift SDC with a misspelled command, on a missing shift SDC, and on a functional SDC with the
 # histogram inputs' -min delay 0.2 ns earlier and the AHB outputs' 0.2 ns later, whose hold slack at the fast corner
 # moves by more than the bound of the integration notes while its setup slack does not.
-check-handoff-bad:
+check-handoff-bad: constraints
 	rm -rf $(HANDOFF_BAD) $(BUILD)/handoff_bad_session $(BUILD)/handoff_bad_ports
 	mkdir -p $(HANDOFF_BAD) $(BUILD)/handoff_bad_session $(BUILD)/handoff_bad_ports
 	ln -s $(abspath $(HANDOFF_DIR))/* $(HANDOFF_BAD)/
@@ -820,7 +883,7 @@ check-handoff-bad:
 	sed '/^``ahb_htrans\[0\]``/,/bit 1 alone decides$$/d' doc/interface.rst > $(BUILD)/handoff_bad_ports/interface.rst
 	! grep -q '^``ahb_htrans\[0\]' $(BUILD)/handoff_bad_ports/interface.rst
 	test "$$(diff doc/interface.rst $(BUILD)/handoff_bad_ports/interface.rst | grep -c '^<')" -eq 3
-	! python3 flow/port_table.py $(HANDOFF_RUN)/ports.tsv --limits $(LIMITS) \
+	! python3 flow/port_table.py $(HANDOFF_GRADE_RUN)/ports.tsv --limits $(LIMITS) \
 	  --interface $(BUILD)/handoff_bad_ports/interface.rst --out $(BUILD)/handoff_bad_ports/unlisted.txt > /dev/null
 	grep '^FAIL' $(BUILD)/handoff_bad_ports/unlisted.txt
 	test "$$(grep -c '^FAIL' $(BUILD)/handoff_bad_ports/unlisted.txt)" -eq 2
@@ -872,122 +935,59 @@ check-handoff-bad:
 	  $(HANDOFF_BAD_HOLD).log
 	! grep -q '^FAIL func: setup slack' $(HANDOFF_BAD_HOLD).log
 
-# METAL-ONLY CHANGE
-# rtl/, tb/ and model/ stay as frozen for the base layout. The change of release 1.3 is the patches in eco/, applied
-# to a copy, and signoff/hog_eco.toml judges that copy. A hunk that would need fuzz or leaves a reject stops the
-# build. The derived cases hold the frozen oct2_single input with the patched model's records for each TEMPLATE_OFF
-# value that the bench runs.
-ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_CASES := $(ECO_DIR)/cases
-ECO_BAD := $(ECO_DIR)/bad
-ECO_CORES ?= 4
-ECO_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")
-ECO_MODELS := $(addprefix $(IHP_PDK)/libs.ref/,sg13g2_sram/verilog/$(SRAM).v \
+# TEMPLATE_OFF CASES
+# The bench checks CTRL.TEMPLATE_OFF against cases that hold the input of oct2_single with the model's records for each
+# value that it runs. They are committed in tests/cases/template_off, and model-check derives them again and compares.
+TEMPLATE_VALUES := 1 2
+TEMPLATE_CASES_COMMITTED := tests/cases/template_off
+TEMPLATE_CASES ?= $(TEMPLATE_CASES_COMMITTED)
+TEMPLATE_BAD := $(BUILD)/template_bad
+SIM_MODELS := $(addprefix $(IHP_PDK)/libs.ref/,sg13g2_sram/verilog/$(SRAM).v \
   sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v sg13g2_stdcell/verilog/sg13g2_udp.v \
   sg13g2_stdcell/verilog/sg13g2_stdcell.v)
 
-.PHONY: eco-sources eco-bench eco-bench-bad
+.PHONY: template-cases template-bad
 
-eco-sources:
-	rm -rf $(ECO_SRC) $(ECO_CASES)
-	mkdir -p $(ECO_SRC) $(ECO_CASES)
-	cp -r rtl tb model $(ECO_SRC)/
-	for part in rtl tb model; do \
-	  patch -d $(ECO_SRC) -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < eco/$$part.patch \
-	    || exit 1; \
+template-cases:
+	rm -rf $(TEMPLATE_CASES)
+	for value in $(TEMPLATE_VALUES); do \
+	  python3 model/hog_model.py --template-off $$value --derive $(TEMPLATE_CASES)/oct2_single_off$$value \
+	    tests/cases/oct2_single || exit 1; \
 	done
-	python3 $(ECO_SRC)/model/hog_model.py --selftest
-	python3 $(ECO_SRC)/model/hog_model.py $(patsubst %/config.hex,%,$(wildcard tests/cases/*/config.hex))
-	for value in 1 2; do \
-	  python3 $(ECO_SRC)/model/hog_model.py --template-off $$value --derive $(ECO_CASES)/oct2_single_off$$value \
-	    tests/cases/oct2_single && \
-	  python3 $(ECO_SRC)/model/hog_model.py --template-off $$value $(ECO_CASES)/oct2_single_off$$value || exit 1; \
-	done
-
-eco-bench: eco-sources
-	signoff run signoff/hog_eco.toml --only lock,design,bench -j $(ECO_CORES) --out $(BUILD)/sig_eco_bench
 
 # bad copy folder, plusargs, message that the run must print
-define eco_bad_bench
-{ echo +define+FUNCTIONAL; for file in $(ECO_MODELS) $(ECO_RTL_FILES:$(ECO_SRC)/%=$(1)/%) $(ECO_SRC)/tb/hog_tb.sv; do \
-  echo $$file; done; } > $(1)/files.f
-$(call FOUR_STATE_SIM,$(1)/files.f,hog_tb,,,$(2) +period_ns=8.333) > $(1)/bench.log 2>&1 || true
+define template_bad_bench
+{ echo +define+FUNCTIONAL; for file in $(SIM_MODELS) $(RTL_FILES:%=$(1)/%) tb/hog_tb.sv; do echo $$file; done; } \
+  > $(1)/files.f
+$(call FOUR_STATE_SIM,$(1)/files.f,hog_tb,,,$(2) +eco_cases=$(TEMPLATE_CASES_COMMITTED) +period_ns=8.333) \
+  > $(1)/bench.log 2>&1 || true
 grep '^BENCH FAIL' $(1)/bench.log | head -n 3
 grep -q '^BENCH FAIL: $(3)' $(1)/bench.log
 ! grep -q '^BENCH PASS' $(1)/bench.log
 endef
 
-ECO_BAD_READBACK := CTRL reads 00000000, expected 00000006
-ECO_BAD_TEMPLATE := record [0-9a-f]*, expected [0-9a-f]*
-ECO_BAD_WITHDRAWN := record [0-9a-f]* withdrawn or changed after TEMPLATE_OFF
+TEMPLATE_BAD_READBACK := CTRL reads 00000000, expected 00000006
+TEMPLATE_BAD_OTHER := record [0-9a-f]*, expected [0-9a-f]*
+TEMPLATE_BAD_WITHDRAWN := record [0-9a-f]* withdrawn or changed after TEMPLATE_OFF
 
-# Three broken copies of the patched RTL: CTRL reads without TEMPLATE_OFF, the field turns off the other template's
-# records, and a record on offer is withdrawn once its template is turned off. Each must fail the run that holds its
-# check.
-eco-bench-bad: eco-sources
-	rm -rf $(ECO_BAD)
-	for copy in readback other_template withdrawn; do mkdir -p $(ECO_BAD)/$$copy && cp -r $(ECO_SRC)/rtl $(ECO_BAD)/$$copy/; done
-	sed -i '/read_data\[2:1\] = template_off_q;/d' $(ECO_BAD)/readback/rtl/hog_regs.sv
-	! grep -q 'read_data\[2:1\]' $(ECO_BAD)/readback/rtl/hog_regs.sv
-	sed -i 's/!template_off\[scan_template\]/!template_off[!scan_template]/' $(ECO_BAD)/other_template/rtl/hog_detect.sv
-	grep -q '!template_off\[!scan_template\]' $(ECO_BAD)/other_template/rtl/hog_detect.sv
+# Three broken copies of the RTL: CTRL reads without TEMPLATE_OFF, the field turns off the other template's records,
+# and a record on offer is withdrawn once its template is turned off. Each must fail the run that holds its check.
+template-bad:
+	rm -rf $(TEMPLATE_BAD)
+	for copy in readback other_template withdrawn; do mkdir -p $(TEMPLATE_BAD)/$$copy && cp -r rtl $(TEMPLATE_BAD)/$$copy/; done
+	sed -i '/read_data\[2:1\] = template_off_q;/d' $(TEMPLATE_BAD)/readback/rtl/hog_regs.sv
+	! grep -q 'read_data\[2:1\]' $(TEMPLATE_BAD)/readback/rtl/hog_regs.sv
+	sed -i 's/!template_off\[scan_template\]/!template_off[!scan_template]/' $(TEMPLATE_BAD)/other_template/rtl/hog_detect.sv
+	grep -q '!template_off\[!scan_template\]' $(TEMPLATE_BAD)/other_template/rtl/hog_detect.sv
 	sed -i 's/end else if (det_ready) begin/end else if (det_ready || template_off[out_template]) begin/' \
-	  $(ECO_BAD)/withdrawn/rtl/hog_detect.sv
-	grep -q 'det_ready || template_off\[out_template\]' $(ECO_BAD)/withdrawn/rtl/hog_detect.sv
-	$(call eco_bad_bench,$(ECO_BAD)/readback,+test=reset_core +seed=6,$(ECO_BAD_READBACK))
-	$(call eco_bad_bench,$(ECO_BAD)/other_template,+test=reset_both +seed=8,$(ECO_BAD_TEMPLATE))
-	$(call eco_bad_bench,$(ECO_BAD)/withdrawn,+test=enable +seed=9,$(ECO_BAD_WITHDRAWN))
-
-# METAL-ONLY CHANGE ON THE LAYOUT
-# The change starts from the routed layout that make rebuilds from the frozen design, and stops when its placed
-# cells differ from the recorded start. It reconnects spare cells, routes the changed nets and writes the GDS as
-# the flow's variant metal_eco, which signoff/hog_eco.toml judges against the patched RTL.
-METAL_ECO := $(FLOW_DIR)/results/ihp-sg13g2/hog/metal_eco
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-BASE_DIGEST := runs/r09_base_layers.sha256
-BASE_DIGEST_BAD := $(BUILD)/base_digest_bad
-
-.PHONY: eco-synth metal-eco base-digest base-digest-bad eco-layers
-
-eco-synth: eco-sources
-	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
-
-base-digest:
-	python3 scripts/base_digest.py $(FINAL)/6_final.def --expect $(BASE_DIGEST)
-
-# A start with one cell moved by one site must stop the change.
-base-digest-bad:
-	rm -rf $(BASE_DIGEST_BAD)
-	mkdir -p $(BASE_DIGEST_BAD)
-	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
-	  moved = re.sub(r'(- u_detect/busy\S* \S+ \+ (?:PLACED|FIRM) \( )(\d+)', lambda m: m.group(1) + str(int(m.group(2)) + 480), text, count=1); \
-	  assert moved != text, 'no cell moved'; open(sys.argv[2], 'w').write(moved)" $(FINAL)/6_final.def $(BASE_DIGEST_BAD)/start.def
-	! python3 scripts/base_digest.py $(BASE_DIGEST_BAD)/start.def --expect $(BASE_DIGEST) > $(BASE_DIGEST_BAD)/check.log
-	grep -q '^FAIL base layers differ from the recorded start' $(BASE_DIGEST_BAD)/check.log
-
-metal-eco: eco eco-synth
-	$(MAKE) --no-print-directory base-digest
-	$(MAKE) --no-print-directory $(METAL_ECO)/6_final.gds
-	$(call export_layout,$(METAL_ECO)/6_final.odb,$(FLOW_DIR)/hog_metal_eco)
-
-$(METAL_ECO)/6_final.gds: $(FINAL)/6_final.odb $(BASE_DIGEST) flow/metal_eco.tcl tools/metal_eco_route.tcl \
-  $(CORNER_RULES)/slow.rules $(CORNER_RULES)/fast.rules
-	rm -rf $(METAL_ECO)
-	mkdir -p $(METAL_ECO)
-	$(call metal_eco_route,$<,$(METAL_ECO)/6_1_fill.odb)
-	cp $(FINAL)/6_final.sdc $(METAL_ECO)/6_1_fill.sdc
-	cp $(FINAL)/6_final.sdc $(METAL_ECO)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=metal_eco do-6_report do-gds
-	python3 flow/corner_parasitics.py spef $(METAL_ECO)/6_final.spef $(METAL_ECO)/6_final_slow.spef $(SLOW_CAP_SCALE)
-	python3 flow/corner_parasitics.py spef $(METAL_ECO)/6_final.spef $(METAL_ECO)/6_final_fast.spef $(FAST_CAP_SCALE)
-
-# layers whose top-level shapes or placed cells differ between the start and the changed layout
-eco-layers:
-	python3 scripts/gds_layer_diff.py $(FINAL)/6_final.gds $(METAL_ECO)/6_final.gds
+	  $(TEMPLATE_BAD)/withdrawn/rtl/hog_detect.sv
+	grep -q 'det_ready || template_off\[out_template\]' $(TEMPLATE_BAD)/withdrawn/rtl/hog_detect.sv
+	$(call template_bad_bench,$(TEMPLATE_BAD)/readback,+test=reset_core +seed=6,$(TEMPLATE_BAD_READBACK))
+	$(call template_bad_bench,$(TEMPLATE_BAD)/other_template,+test=reset_both +seed=8,$(TEMPLATE_BAD_OTHER))
+	$(call template_bad_bench,$(TEMPLATE_BAD)/withdrawn,+test=enable +seed=9,$(TEMPLATE_BAD_WITHDRAWN))
 
 # DENSITY
-# The kit's density rules on the changed layout, which has no fill. Sign-off leaves them out, so they run here from a
+# The kit's density rules on the routed layout, which has no fill. Sign-off leaves them out, so they run here from a
 # copy of its configuration. They fail until the layout is filled (runs/r10a_density.rst).
 DENSITY_DIR := $(BUILD)/density
 
@@ -996,6 +996,6 @@ DENSITY_DIR := $(BUILD)/density
 density:
 	rm -rf $(DENSITY_DIR)
 	mkdir -p $(DENSITY_DIR)
-	sed 's/^extra_rules = false$$/&\ndensity = true/' signoff/hog_eco.toml > $(DENSITY_DIR)/hog_eco.toml
-	grep -q '^density = true$$' $(DENSITY_DIR)/hog_eco.toml
-	signoff run $(DENSITY_DIR)/hog_eco.toml --only drc -j 4 --out $(DENSITY_DIR)/signoff
+	sed 's/^extra_rules = false$$/&\ndensity = true/' signoff/hog.toml > $(DENSITY_DIR)/hog.toml
+	grep -q '^density = true$$' $(DENSITY_DIR)/hog.toml
+	signoff run $(DENSITY_DIR)/hog.toml --only drc -j 4 --out $(DENSITY_DIR)/signoff

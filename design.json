@@ -61,10 +61,10 @@
       "+test=program +seed=3",
       "+test=rows +seed=4",
       "+test=backpressure +seed=5",
-      "+test=reset_core +seed=6",
+      "+test=reset_core +seed=6 +eco_cases=tests/cases/template_off",
       "+test=reset_fabric +seed=7",
-      "+test=reset_both +seed=8",
-      "+test=enable +seed=9",
+      "+test=reset_both +seed=8 +eco_cases=tests/cases/template_off",
+      "+test=enable +seed=9 +eco_cases=tests/cases/template_off",
       "+test=wait_states +seed=10",
       "+test=random_start +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
       "+test=random_start_both +seed=14 +verilator+rand+reset+2 +verilator+seed+13"
@@ -79,6 +79,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
+      "constraints/clocks_135.sdc",
       "constraints/hog_func.sdc"
     ]
   },

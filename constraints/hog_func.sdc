@@ -1,11 +1,11 @@
 # CLOCKS
-set clk_period 8.333
+# The grade's file, read first, sets clk_period and clk_setup_uncertainty.
 set hclk_period 10.000
 
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period $hclk_period [get_ports hclk]
 
-set_clock_uncertainty -setup 0.250 [get_clocks clk]
+set_clock_uncertainty -setup $clk_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -setup 0.300 [get_clocks hclk]
 set_clock_uncertainty -hold 0.050 [get_clocks {clk hclk}]
 

@@ -300,3 +300,40 @@ reason for none, and the test or run that covers it. Bench runs are the
        ``reset_core`` and ``reset_both``.
      - ``make units`` and ``make activity-bad``; the design and bench
        checks of ``hog_eco`` with twelve runs (run R10).
+   * - J4-1
+     - Release 1.3's ``make release`` compares its checkout with the locked
+       files beside it. Beside the lock of release 1.4 the bench differs and
+       the 135 MHz limits are missing, so release 1.3 fails its own sign-off.
+     - high
+     - The README gives the way to rebuild release 1.3 with the locked files
+       of its own commit, in a folder of its own.
+     - The rebuild of release 1.3 done once that way
+       (``runs/release_1_3_rebuild.rst``).
+   * - J4-2
+     - The starting figures of the 135 MHz plan were those of the 120 MHz
+       sign-off, which lacks release 1.3's term at the root of detect's
+       ``hit`` (about -0.18 ns at 135 MHz by the flow's figure), while the
+       flow still held ``hit`` from the repairs.
+     - high
+     - The plan starts from a placed run of the RTL with the change, at
+       7.407 ns, with detect's path as a row of its own. The taps are
+       released to the repairs.
+     - The plan's table in the specification (``make report-groups`` on the
+       placed, clock tree and routed layouts of run R11a).
+   * - J4-3
+     - Bounding a change's cost by the frame alone (about 143 cycles a group
+       free) allows one stall at each of a group's 11 block-row changes,
+       which makes 443 cycles a window into 446, outside 440 to 445.
+     - high
+     - A change may add latency, not stalls, and cycles per window stay at
+       440 to 445.
+     - The bench's ``FIGURE window_cycles`` of the workload run, at every
+       sign-off.
+   * - J4-4
+     - One loss of 0.926 ns for every port is wrong: the ``hclk`` ports do
+       not change, ``rst_n`` gains 0.463 ns under its 8 ns bound, the test
+       ports at half a period lose 0.435 ns, and ``hist_*`` and ``det_*``
+       lose 0.898 ns.
+     - medium
+     - The plan gives each port group its own change.
+     - The per-port slack report of each grade in the hand-off views.

@@ -115,15 +115,12 @@ spares have their inputs tied low and their outputs open.
   a clock pin and a scan link, so a level above sees them in the chain
   lengths.
 - A metal-only change starts from the routed database that ``make`` rebuilds
-  from the frozen design, and stops if the placed cells differ from the digest
-  recorded in ``runs/`` (``make base-digest``). A script reconnects spares,
-  routes the changed nets in metal and via layers, and writes the GDS. Its own
+  from the RTL of the release, reconnects spares in a script, routes the
+  changed nets in metal and via layers alone and writes the GDS. Its own
   sign-off configuration checks that cells, fill, pins, outline and the
-  TopMetal1 and TopMetal2 grid are unchanged. ``make metal-eco`` runs the
-  change of release 1.3 in this way.
-- The RTL keeps ``hit`` in detect and ``write_ctrl``, ``select_ctrl`` and
-  ``read_data`` in the register block as named nets, which the flow holds, so
-  that a change finds their roots on the routed layout.
+  TopMetal1 and TopMetal2 grid are unchanged. Release 1.3 made
+  ``CTRL.TEMPLATE_OFF`` in this way, and its commit ``6e42784`` holds the
+  scripts. From release 1.4 that field is part of the RTL.
 
 Hand-off views
 --------------

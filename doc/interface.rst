@@ -115,7 +115,7 @@ until the ``clk`` side has answered, typically 6 to 10 ``hclk`` cycles.
 Offset  Name        Type Reset      Fields
 ======= =========== ==== ========== ======================================================
 0x000   ID          RO   0x484F4701 block identifier and version
-0x004   CTRL        RW   0          bit 0 ENABLE; bits 2:1 TEMPLATE_OFF (release 1.3)
+0x004   CTRL        RW   0          bit 0 ENABLE; bits 2:1 TEMPLATE_OFF
 0x008   STATUS      RW1C 0          bit 0 BUSY (RO); sticky, write 1 to clear: bit 8
                                     ROW_LONG, 9 ROW_SHORT, 10 OCTAVE_SHORT, 11
                                     ROWS_EXTRA, 12 OCTAVE_BAD
@@ -133,7 +133,7 @@ Offset  Name        Type Reset      Fields
 
 Unused bits read 0 and are ignored on write. In CTRL these are bits 31:3.
 Bits 2:1 were unused up to release 1.2 and hold TEMPLATE_OFF from release 1.3
-on. ID is the same in both releases, so software tells them apart by writing
+on. ID is the same in these releases, so software tells them apart by writing
 TEMPLATE_OFF and reading it back. With the reset thresholds and ``|BIAS_t|``
 below 2^26 no window is detected.
 
@@ -171,15 +171,16 @@ during a drain takes effect when the drain ends.
 Template disable
 ----------------
 
-Release 1.3 adds ``CTRL.TEMPLATE_OFF`` as a metal-only change on spare cells
-of the release 1.2 layout. Bit 1 turns off the records of template 0 and bit
-2 those of template 1. The field resets to 0, which gives the records of
-release 1.2, and reads back as written.
+``CTRL.TEMPLATE_OFF`` turns off the records of a template. Bit 1 turns off
+the records of template 0 and bit 2 those of template 1. The field resets to
+0, which gives the records of both templates, and reads back as written.
+Release 1.3 added it in metal on spare cells, and from release 1.4 it is part
+of the RTL, with the same function.
 
 ====================== ====================================================
 TEMPLATE_OFF           Records on ``det_*``
 ====================== ====================================================
-0                      both templates, as in release 1.2
+0                      both templates
 1 (CTRL bit 1)         template 1 only
 2 (CTRL bit 2)         template 0 only
 3                      none
@@ -188,7 +189,7 @@ TEMPLATE_OFF           Records on ``det_*``
 Every window is still scored, and thresholds, timing and the frame counter
 are unchanged. A record is formed only when the window's score reaches its
 template's threshold and that template's bit is 0. The records that are kept
-leave in the same order as before, so the stream is the release 1.2 stream
+leave in the same order, so the stream is the stream of both templates
 without the records of the template that is turned off.
 
 The field is read when a record is formed. It applies from the first record

@@ -470,17 +470,14 @@ measures each register's distance to the nearest cluster, by unit. It fails
 on a layout without the input's cluster (``make check-spares-bad``).
 
 The spares are named ``spare_CLUSTER_N``, their tie cells
-``spare_CLUSTER_tieN`` and the tie nets ``spare_CLUSTER_lowN``. The RTL keeps
-detect's ``hit``, the register block's ``write_ctrl``, ``select_ctrl`` and
-``read_data`` as named nets, and the flow holds them dont_touch, so that a
-change finds their roots by name on the routed layout.
+``spare_CLUSTER_tieN`` and the tie nets ``spare_CLUSTER_lowN``.
 
-Release 1.3's change, ``CTRL.TEMPLATE_OFF``, is made on these spares (run
-R10). It takes two spare flops with their load muxes near the ``CTRL``
+Release 1.3's change, ``CTRL.TEMPLATE_OFF``, was made on these spares (run
+R10). It took two spare flops with their load muxes near the ``CTRL``
 register, two AND-OR gates at the roots of ``read_data[1]`` and ``[2]``, and
-a mux, an inverter and an AND-OR at ``hit``'s root in detect, each the spare
-of its kind nearest the logic it joins, and reroutes 27 nets in Metal1 to
-Metal5.
+a mux, an inverter and an AND-OR at ``hit``'s root in detect, and rerouted 27
+nets in Metal1 to Metal5. Release 1.4 is a new base layout that holds the
+field in its RTL, with the same spare-cell plan for later changes.
 
 Clocks and timing budget
 ~~~~~~~~~~~~~~~~~~~~~~~~

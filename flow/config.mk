@@ -10,8 +10,10 @@ export PLATFORM = ihp-sg13g2
 # SYNTHESIS
 export SYNTH_NETLIST_FILES = $(HOG_BUILD)/synth/hog.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
-export SDC_FILE = $(HOG_ROOT)/constraints/hog_func.sdc
-export HOG_SDC = $(SDC_FILE)
+# The joined functional constraints of the grade that the flow closes to (Makefile)
+HOG_SDC ?= $(HOG_BUILD)/constraints/135/hog_func.sdc
+export SDC_FILE = $(HOG_SDC)
+export HOG_SDC
 
 # LIBRARIES AND CORNERS
 export CORNERS = slow fast

@@ -25,6 +25,11 @@ if {[dict size $ports] == 0} {
   exit 1
 }
 
+# setup that each port must keep, by the targets of the grade (0 where none is given)
+set setup_target 0
+if {[info exists ::env(REPORT_SETUP_TARGET)] && $::env(REPORT_SETUP_TARGET) ne ""} {
+  set setup_target $::env(REPORT_SETUP_TARGET)
+}
 set out [open $::env(REPORT_FILE) a]
 set failures 0
 foreach port [lsort -integer [dict keys $ports]] {
@@ -38,8 +43,9 @@ foreach port [lsort -integer [dict keys $ports]] {
   }
   set setup [get_property [lindex $setup_paths 0] slack]
   set hold [get_property [lindex $hold_paths 0] slack]
-  set line [format "%-5s port %d  %2d bits  setup %7.3f ns  hold %7.3f ns" $::env(REPORT_CORNER) $port [llength $pins] $setup $hold]
-  if {$setup < 0 || $hold < 0} {
+  set line [format "%-5s port %d  %2d bits  setup %7.3f ns (at least %.2f)  hold %7.3f ns" $::env(REPORT_CORNER) $port \
+    [llength $pins] $setup $setup_target $hold]
+  if {$setup < $setup_target || $hold < 0} {
     set line "FAIL $line"
     incr failures
   }

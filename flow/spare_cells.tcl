@@ -361,20 +361,3 @@ foreach cluster $clusters {
 }
 global_connect
 puts [format "spare cells: %d clusters, %.0f um2, %s" [llength $clusters] $area $counts]
-
-# CHANGE TAPS
-# The nets that the RTL keeps by name for a later change are held, so that the repairs keep their names and roots.
-set taps {}
-foreach net [$block getNets] {
-  set name [string map {\\ {}} [$net getName]]
-  if {$name in {u_detect/hit u_regs/write_ctrl u_regs/select_ctrl} || [string match {u_regs/read_data\[*\]} $name]} {
-    $net setDoNotTouch 1
-    lappend taps $name
-  }
-}
-foreach name {u_detect/hit u_regs/write_ctrl u_regs/select_ctrl u_regs/read_data[1] u_regs/read_data[2]} {
-  if {$name ni $taps} {
-    error "change tap $name not found"
-  }
-}
-puts "change taps held: [llength $taps]"

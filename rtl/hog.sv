@@ -64,6 +64,7 @@ module hog #(
   logic [27:0] cfg_bias1;
   logic [27:0] cfg_thresh0;
   logic [27:0] cfg_thresh1;
+  logic [1:0]  cfg_template_off;
   logic        eng_idle;
   logic        det_empty;
 
@@ -158,6 +159,7 @@ module hog #(
     .cfg_bias1       (cfg_bias1),
     .cfg_thresh0     (cfg_thresh0),
     .cfg_thresh1     (cfg_thresh1),
+    .cfg_template_off (cfg_template_off),
     .wcpu_req        (wcpu_req),
     .wcpu_write      (wcpu_write),
     .wcpu_addr       (wcpu_addr),
@@ -519,6 +521,7 @@ module hog #(
     .result1       (col_result1),
     .thresh0       (cfg_thresh0),
     .thresh1       (cfg_thresh1),
+    .template_off  (cfg_template_off),
     .busy          (det_busy),
     .empty         (det_empty),
     .det_valid     (det_valid),

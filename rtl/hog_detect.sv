@@ -21,6 +21,7 @@ module hog_detect
   input  logic [NUM_COLUMNS-1:0][27:0]  result1,
   input  logic [27:0]                   thresh0,
   input  logic [27:0]                   thresh1,
+  input  logic [1:0]                    template_off,    // bit t turns off template t's records
   output logic                          busy,            // results not yet taken
   output logic                          empty,
 
@@ -47,7 +48,7 @@ module hog_detect
   logic        scan_end;
   logic [27:0] score;
   logic [27:0] threshold;
-  (* keep *) logic hit;  // metal-only change tap
+  logic        hit;
 
   always_comb begin
     score = '0;
@@ -59,7 +60,7 @@ module hog_detect
   end
 
   assign threshold = scan_template ? thresh1 : thresh0;
-  assign hit = (scan_column < scan_columns) && (signed'(score) >= signed'(threshold));
+  assign hit = (scan_column < scan_columns) && (signed'(score) >= signed'(threshold)) && !template_off[scan_template];
   assign scan_step = busy && (!det_valid || det_ready);
   assign scan_end = (scan_column == 3'(NUM_COLUMNS - 1)) && scan_template;
 

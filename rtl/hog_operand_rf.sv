@@ -192,10 +192,12 @@ module hog_operand_rf #(
   assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
     !(stage_valid[0] && stage_valid[1] && (stage_slot[0] == stage_slot[1])));
 
-  // Each port writes a block's entries 0 to 31 on consecutive cycles.
+  // Each port writes a block's entries 0 to 31 on consecutive cycles. A clear drops the staged writes, and it is
+  // one cycle long, so it is left out in the antecedent as well: disable iff reads its current value, which has
+  // fallen by the next edge.
   for (genvar port = 0; port < 2; port++) begin : g_write_check
     assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || clear)
-      stage_valid[port] && (stage_entry[port] != 5'd31) |=>
+      stage_valid[port] && !clear && (stage_entry[port] != 5'd31) |=>
         stage_valid[port] && (stage_entry[port] == $past(stage_entry[port]) + 5'd1) && (stage_slot[port] == $past(stage_slot[port])));
 
     assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || clear)

@@ -27,6 +27,7 @@ module hog_regs (
   output logic [27:0] cfg_bias1,
   output logic [27:0] cfg_thresh0,
   output logic [27:0] cfg_thresh1,
+  output logic [1:0]  cfg_template_off,
 
   // WEIGHT MEMORY
   output logic        wcpu_req,
@@ -69,13 +70,13 @@ module hog_regs (
   logic       weight_wait_q;    // weight access issued, answer not back
   logic       weight_answer_q;  // that access still has a requester
   logic       enable_q;
+  logic [1:0] template_off_q;
   logic       drain_q;
   logic       busy;
   logic       start;
   logic       weight_access;
   logic       busy_refused;
-  (* keep *) logic write_ctrl;    // metal-only change tap
-  (* keep *) logic select_ctrl;   // metal-only change tap
+  logic       write_ctrl;
   logic       write_status;
   logic       write_param;
   logic [3:0] index;
@@ -86,20 +87,22 @@ module hog_regs (
   assign busy = enable_q | drain_q | ctl_clear;
   assign busy_refused = busy & (weight_access | (hold_write & index[3:2] != 2'b00));
 
-  assign select_ctrl = (index == ADDR_CTRL[5:2]);
-  assign write_ctrl = start & hold_write & ~weight_access & select_ctrl;
+  assign write_ctrl = start & hold_write & ~weight_access & (index == ADDR_CTRL[5:2]);
   assign write_status = start & hold_write & ~weight_access & (index == ADDR_STATUS[5:2]);
   assign write_param = start & hold_write & ~weight_access & ~busy;
 
   // READ DATA
   logic [ST_OCTAVE_BAD:ST_ROW_LONG] sticky_q;
-  (* keep *) logic [31:0] read_data;  // metal-only change tap
+  logic [31:0] read_data;
 
   always_comb begin
     read_data = 32'd0;
     case (index)
       ADDR_ID[5:2]: read_data = ID_VALUE;
-      ADDR_CTRL[5:2]: read_data[0] = enable_q;
+      ADDR_CTRL[5:2]: begin
+        read_data[0] = enable_q;
+        read_data[2:1] = template_off_q;
+      end
       ADDR_STATUS[5:2]: begin
         read_data[ST_BUSY] = busy;
         read_data[ST_OCTAVE_BAD:ST_ROW_LONG] = sticky_q;
@@ -224,18 +227,21 @@ module hog_regs (
   logic [1:0] settle_q;
 
   assign enable_next = write_ctrl ? hold_wdata[0] : enable_q;
+  assign cfg_template_off = template_off_q;
 
   // The engine's idle flags are sampled only after ctl_run has been low for two cycles,
   // because a group may have been started in the cycle that ENABLE was cleared.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_q <= 1'b0;
+      template_off_q <= 2'b00;
       drain_q <= 1'b0;
       settle_q <= 2'd0;
       ctl_run <= 1'b0;
       ctl_clear <= 1'b0;
     end else begin
       enable_q <= enable_next;
+      if (write_ctrl) template_off_q <= hold_wdata[2:1];
       ctl_clear <= 1'b0;
 
       if (drain_q) begin

@@ -57,3 +57,44 @@ latch-up rules LU.c and LU.c1 had not ended within 180 minutes on the R05
 layout) and its density rules, the SRAMs' insides (black boxes to DRC and
 LVS), glitch power, and 237 of 20,077 compare points of the RTL check, which
 rest on 20,000 random cycles. ``signoff/pending`` is empty.
+
+Summary at the release
+----------------------
+
+Release 1.0 is commit ``7a06142``: the code of R06 with the bench run
+``random_start_both`` added, and the record of R06 in ``runs/signoff.csv``.
+``make release`` (``signoff run signoff/hog.toml --release`` after the project's
+own checks) from a clean clone at that commit, beside the locked limits,
+ended with SIGNOFF PASS in 38 minutes: 30 checks passed, the lock and the
+goals among them, and every figure equal to R06's record. ``make handoff`` and
+``make check-handoff`` passed on the same layout (``runs/release_1_0.rst``).
+Its figures: setup +0.472 ns, hold +0.064 ns, read ports +0.514 to +0.755 ns
+setup and +0.312 to +0.371 ns hold, 35.5 mW on the workload, IR drop 0.12%
+(VDD) and 0.13% (VSS), routed utilization 53.8%.
+
+``make handoff`` writes the views to ``build/handoff/``: GDS, an abstract LEF
+that leaves the keep-out open below TopMetal2, Liberty at the slow and fast
+corners, the netlist, DEF, SPEF at nominal and at each corner's capacitance,
+a stand-alone SDC for ``func`` and ``shift``, and the slack of every port and of
+each read port. ``make check-handoff`` checks them and compares each stand-alone
+SDC with the block's own constraints of its mode, and the integration notes
+(``doc/integration.rst``) say how to use them and what they leave out.
+
+What stayed open at release 1.0:
+
+- The kit's extra DRC rules are not run. A release of a block over 10,000
+  cells leaves them out, and so does the sign-off configuration. On the R05
+  layout all of them but the latch-up rules LU.c and LU.c1 ended clean, and
+  those two had not ended when the sign-off command's 180-minute time-out
+  stopped them. Density rules were not run either.
+- The read multiplexer still has weak single-drive stages on long wires,
+  because the register file is spread over the west half of band B
+  (``runs/img/r06_read_nets.png``). A fence around it overflowed in global routing
+  (R06a) and was taken out; the read ports keep at least 0.514 ns at sign-off.
+- The flow's extraction gives about 4% less wire capacitance than sign-off's
+  on long nets; the repair's 0.5 ns aim covers it.
+- The sign-off command counts mutants on the top-level bench only (27 of 30);
+  the unit harnesses catch two of the survivors.
+- The bench list takes about 55 s under load, over its 40 s budget, which
+  slows the gate-level and mutant runs; it holds twelve runs, the most that
+  the command takes.

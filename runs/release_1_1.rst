@@ -74,3 +74,54 @@ The release leaves out what release 1.0 left out: the kit's extra DRC rules
 and its density rules, the SRAMs' insides (black boxes to DRC and LVS) and
 glitch power. The setup slack of the stand-alone SDC is compared at the slow
 corner only. ``signoff/pending`` is empty.
+
+Summary at the release
+----------------------
+
+Release 1.1 is commit ``6077c75``: the code of R07 and its record in
+``runs/signoff.csv``. It places band B as the specification draws it. The
+register file stands above the weight SRAM in a region at 0.55 density, with
+columns 0 and 1 west of it and 2 and 3 east, each read port's data register
+in its column's region, and every SRAM pin edge kept clear for its registers.
+The regions bind global placement only (``flow/floorplan.py``,
+``flow/global_place_post.tcl``). The flow's repairs aim 0.7 ns higher on the
+read port data registers than on the rest of the block
+(``flow/read_port_aim.tcl``), and the scan stitching keeps each synchronizer's
+first stage ahead of its own second stage. ``runs/r07_band_b.rst`` gives the
+measurement of R06 (``make rf-measure``), the attempts and the figures against
+R06. The hand-off check now compares each stand-alone SDC with the block's
+constraints of its mode, including the setup slack of every port, and the
+port report fails on an unused or constant port that the interface document
+does not list.
+
+``make release`` from a clean clone at ``6077c75``, beside the locked limits,
+ended with SIGNOFF PASS in 38 minutes: 30 checks passed, the lock, the goals
+and the record among them, with every figure equal to R07's. ``make handoff``,
+``make check-handoff`` (with the SDC comparison) and ``make check-handoff-bad``
+passed on the same layout (``runs/release_1_1.rst``). ``signoff/pending`` is
+empty.
+
+What stayed open at release 1.1:
+
+- The first global route overflows by 28,785 tracks, against 17,928 for
+  R06. No arrangement of the plan came down to R06's figure in 17 attempts
+  (lowest 26,924, at 1.9 mW more power); the overflow lies in the register
+  file and where nets between bands A and B first cross the bank stacks. The
+  router clears it, and the layout routes with no overflow.
+- The workload's power (35.456 mW) is only 0.044 mW under release 1.0's
+  35.5 mW, and placements of the same floorplan differ by up to 0.5 mW.
+- The kit's extra DRC rules are not run. A release of a block over 10,000
+  cells leaves them out, and so does the sign-off configuration. On the R05
+  layout all of them but the latch-up rules LU.c and LU.c1 ended clean, and
+  those two had not ended when the sign-off command's 180-minute time-out
+  stopped them. Density rules were not run either.
+- The read multiplexers still have cells driving over 40 fF (578, against
+  710 on R06), and their longest nets reach 1,070 um across the 1,134 um
+  wide file.
+- The flow's extraction gives about 4% less wire capacitance than sign-off's
+  on long nets; the repair's aims cover it.
+- The sign-off command counts mutants on the top-level bench only (27 of 30);
+  the unit harnesses catch two of the survivors.
+- The testbench is locked, and its twelve runs take 52 to 57 s under load, over
+  the sign-off command's 40 s guidance, which slows the gate-level and mutant
+  runs.

@@ -63,3 +63,72 @@ integration notes::
 
 CI (``.ci/run``) from a clean clone at ``25784ca`` with an empty HOME passed
 in 14 minutes. Later commits change only documents.
+
+Summary at the release
+----------------------
+
+Release 1.2 is commit ``25784ca``: the code of R08 and its record in
+``runs/signoff.csv``. It lowers the workload's power from 35.456 to 26.069 mW
+with eleven clock gates on the register groups that hold their value, on the
+same function. ``make power-groups`` measured release 1.1's power by register
+group, with each flop's clock traced through the netlist to its gate, and
+priced each candidate gate from the share of workload cycles in which its
+enable is high (an RTL run of the workload that writes SAIF). The
+specification's power section gives the rule, the groups and why each
+activity gate is safe. ``runs/rtl_freeze.rst`` gives the reason for the RTL
+change and ``runs/r08_clock_gates.rst`` the attempts, the sign-off findings
+and the figures against R07.
+
+- Enable gates on the configuration and response registers (opened only by
+  ``clk`` registers), the input buffer, detect, the AHB hold and read data
+  registers, the weight memory's access registers and the sequencer's group
+  queue. Activity gates on each scale's bank address, write data and read
+  registers, the weight SRAM's read register and the resampler's pipeline.
+  Each opens in scan shift through ``scan_en``.
+- ``make equivalence-release`` proves the RTL equal to release 1.1's, with the
+  gates read as enables, ``scan_en`` and ``test_mode`` at 0, and the
+  activity-gated registers cut free on both sides (``tools/README.rst``). The
+  bench, the unit harnesses, coverage, the gate-level runs and mutants pass.
+- A bench run on a new case, ``oct2_above``, whose thresholds sit one above a
+  window's score, replaces the default case of the threshold run. It catches
+  a mutant of the detection threshold that every other run let through.
+- The floorplan holds the resampler at the central channel in band A for
+  global placement, the clock tree's skew bound is 0.25 ns, and the scan
+  port buffers are kept from removal.
+- ``make check-handoff`` also compares each port's hold slack at the fast
+  corner, and the integration notes state the 0.126 ns bound for inputs and
+  outputs alike.
+
+``make release`` from a clean clone at ``25784ca``, beside the locked limits,
+ended with SIGNOFF PASS in 40 minutes: 30 checks passed, the lock, the goals
+and the record among them, with every figure equal to R08's. ``make handoff``,
+``make check-handoff`` (with the setup and hold comparison of the stand-alone
+SDC) and ``make check-handoff-bad`` passed on the same layout
+(``runs/release_1_2.rst``). ``signoff/pending`` is empty.
+
+What stays open at release 1.2:
+
+- The bench's twelve runs take 11.8% and 13.5% more CPU time than release
+  1.1's (medians of two sets of three alternating passes, 55.8 s against
+  49.9 s and 56.8 s against 50.0 s). Single passes on this shared machine
+  ranged from 2% less to 61% more, so the figure is uncertain, but both
+  medians are over the 10% bar. Every gate adds a clock that the simulator
+  evaluates at every edge of either clock, about 1.5% of release 1.1's bench
+  time per gate. After the release, the five gates that saved least
+  (2.20 mW together) were taken out, and the bench then took 0.9% and 5.5%
+  more CPU time than release 1.1's (run R09a). The estimate of that RTL is
+  28.04 mW, and no layout of it has been run yet.
+- The first global route overflows by 37,828 tracks, against 28,785 for
+  R07. Nets between bands A and B rose from 171 to 238 with the gated
+  netlist, and four arrangements of the resampler (none, band B, and the
+  central channel before and after the last RTL change) gave 37,459 to
+  45,458. The router clears it, and the layout routes with no overflow.
+- The kit's extra DRC rules and density are not run, as in releases 1.0 and
+  1.1.
+- The read multiplexers still have cells driving over 40 fF, and their
+  longest nets reach across the file.
+- The flow's extraction gives about 4% less wire capacitance than sign-off's
+  on long nets; the repair's aims cover it.
+- Mutant survivor 5 (the AHB read data load with the acknowledge inverted)
+  changes no output, by the handshake, but the one-clock prover cannot show
+  it.

@@ -71,3 +71,29 @@ The AHB slave now clears ``req_q`` in every state while it sees the compute
 side in reset, as it already did while waiting for an answer. From reset
 ``req_q`` is never set outside the request state, so nothing reachable from
 reset changes.
+
+Change at the base of release 1.4: release 1.3's change in the RTL
+-------------------------------------------------------------------
+
+Reason: release 1.4 is built on a new base layout, so the change that
+release 1.3 made in metal becomes RTL. The patches of ``eco/`` are folded
+into ``rtl/`` and ``model/``. The testbench is release 1.3's signed-off bench,
+and its cases with ``CTRL.TEMPLATE_OFF`` set are committed in
+``tests/cases/template_off`` with the model as their generator. The taps that
+the metal-only change needed are ordinary nets again. The four ``keep``
+attributes are gone, and the spare-cell step no longer holds those nets from
+the repairs.
+
+The register file's write-order assertion gets ``!clear`` in its antecedent.
+The simulator reported it twice in the ``program`` run at seed 3 (at
+868,774 ns for both write ports, on the frozen RTL too), where the clear that
+ends a drain drops the staged writes as the interface document's drain rule
+asks. The assertion left that case out only through ``disable iff (clear)``,
+and IEEE 1800 evaluates the disable condition on current values, so a
+one-cycle clear that has fallen by the next edge does not disable the attempt
+(``runs/r10_patch.rst``). With the clear in the antecedent the run passes in
+the simulator and in Verilator.
+
+``make equivalence-release`` proves the new RTL equal to release 1.3's, which
+is the RTL of ``6e42784`` with that commit's ``eco/rtl.patch`` applied, with
+no register cut free.

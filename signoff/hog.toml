@@ -22,7 +22,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/hog_func.sdc"]
+sdc = ["constraints/clocks_120.sdc", "constraints/hog_func.sdc"]
 
 [[mode]]
 name = "shift"

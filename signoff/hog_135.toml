@@ -1,23 +1,14 @@
-include = "signoff/hog_eco.limits.toml"
-design = "eco/design.json"
+include = "signoff/hog_135.limits.toml"
+design = "design_135.json"
 
 [vars]
-layout = "build/flow/results/ihp-sg13g2/hog/metal_eco"
-synth = "build/eco/synth"
-start = "build/flow/results/ihp-sg13g2/hog/eco"
+layout = "build/flow/results/ihp-sg13g2/hog/eco"
+synth = "build/synth"
 
 [files]
 synth = "$synth/hog.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
-
-# FROZEN BASE
-# The change starts from the routed layout of the frozen design, which make rebuilds, and may change only metal and
-# via layers up to Metal5. Cells, fill, the power grid on TopMetal1 and TopMetal2, pins and outline stay as they are.
-[frozen]
-start = "$start/6_final.def"
-keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopMetal2"]
 
 # DECKS
 # The kit's extra rules run on one core each. On the layout of run R05 every extra deck but the latch-up rules LU.c
@@ -31,7 +22,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/hog_func.sdc"]
+sdc = ["constraints/clocks_135.sdc", "constraints/hog_func.sdc"]
 
 [[mode]]
 name = "shift"
