@@ -10,18 +10,18 @@ PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 define synthesize
 rm -rf $(1)
 mkdir -p $(1)
-$(SYNTH_EXE) tools/synth.tcl $(1) $(PLATFORM_DIR) $(SDC_FUNC) $(2) > $(1)/synth.log 2>&1 \
+$(SYNTH_EXE) tools/synth.tcl $(1) $(PLATFORM_DIR) $(SDC_FLOW) $(2) > $(1)/synth.log 2>&1 \
   || { tail -n 30 $(1)/synth.log; exit 1; }
 grep -h '^logic cells\|FLOW-040' $(1)/synth.log
 endef
 
-$(SYNTH_DIR)/hog.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl design.json
+$(SYNTH_DIR)/hog.v: $(RTL_FILES) $(SDC_FLOW) tools/synth.tcl design.json
 	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
 
 # LAYOUT
 # The flow's own synthesis step is skipped: the netlist and SDC are copied into its results beforehand.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(abspath $(FLOW_DIR)) HOG_BUILD=$(abspath $(BUILD)) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+  WORK_HOME=$(abspath $(FLOW_DIR)) HOG_BUILD=$(abspath $(BUILD)) HOG_SDC=$(abspath $(SDC_FLOW)) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 ORFS_KEEP = -o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc
 
 # database, output stem
@@ -47,22 +47,12 @@ endef
 # ROUTED REPAIR
 # routed database, repaired database
 define routed_repair
-ECO_ODB=$(1) ECO_OUT=$(2) ECO_SDC=$(SDC_FUNC) SLOW_LIBS="$(FLOW_SLOW_LIBS)" FAST_LIBS="$(FLOW_FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+ECO_ODB=$(1) ECO_OUT=$(2) ECO_SDC=$(SDC_FLOW) SLOW_LIBS="$(FLOW_SLOW_LIBS)" FAST_LIBS="$(FLOW_FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
   MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="$(FILL_CELLS)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLOW_RULES=$(CORNER_RULES)/slow.rules ECO_FAST_RULES=$(CORNER_RULES)/fast.rules \
   $(PNR_RUN) tools/routed_repair.tcl > $(2).log 2>&1 \
   || { tail -n 30 $(2).log; exit 1; }
 grep -h '^before\|^after\|RCX-09' $(2).log
-endef
-
-# METAL-ONLY CHANGE
-# routed start, changed database
-define metal_eco_route
-ECO_START=$(1) ECO_OUT=$(2) ECO_SDC=$(SDC_FUNC) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
-  PLATFORM_DIR=$(PLATFORM_DIR) HOG_ROOT=$(CURDIR) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-  ECO_SLOW_RULES=$(CORNER_RULES)/slow.rules ECO_FAST_RULES=$(CORNER_RULES)/fast.rules \
-  $(PNR_RUN) tools/metal_eco_route.tcl > $(2).log 2>&1 || { tail -n 30 $(2).log; exit 1; }
-grep -h '^spares used\|^nets touched\|^rerouted\|^cells:\|^slow \|^fast \|^changed path' $(2).log
 endef
 
 # EQUIVALENCE
@@ -93,6 +83,8 @@ define equivalence_release
 rm -rf $(2)
 mkdir -p $(2)/release $(2)/in
 git archive $(RELEASE) rtl design.json | tar -x -C $(2)/release
+$(if $(RELEASE_PATCH),git show $(RELEASE):$(RELEASE_PATCH) | patch -d $(2)/release -p1 --forward --fuzz=0 \
+  --no-backup-if-mismatch --reject-file=- > $(2)/release_patch.log || { cat $(2)/release_patch.log; exit 1; })
 cd $(2)/release && $(SYNTH_EXE) ref --top hog --lib $(word 1,$(SLOW_LIBS)) --lib $(word 2,$(SLOW_LIBS)) \
   -o ../golden.v --findings ../in/ref.findings \
   $$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") > ../ref.log 2>&1 \
@@ -105,7 +97,7 @@ cp $(2)/golden.v.boxes $(2)/in/ref.v.boxes
 cp -r $(2)/synth/stages $(2)/in/stages
 python3 tools/eqcheck_job.py --findings $(2)/in/ref.findings $(foreach lib,$(SLOW_LIBS),--lib $(realpath $(lib))) \
   --clock clk --clock hclk --constant scan_en=0 --constant test_mode=0 --clock-gates as_enables > $(2)/job.yaml
-echo "keys: golden release $(RELEASE), clock gates read as enables, scan_en=0, test_mode=0, free registers: $(or $(strip $(3)),none), renamed: $(or $(strip $(RELEASE_RENAME)),none)"
+echo "keys: golden release $(RELEASE)$(if $(RELEASE_PATCH), with its $(RELEASE_PATCH)), clock gates read as enables, scan_en=0, test_mode=0, free registers: $(or $(strip $(3)),none), renamed: $(or $(strip $(RELEASE_RENAME)),none)"
 cd "$$(realpath $(2))" && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -n 1 eqcheck.log; \
   case $$status in \
     0) echo "release equivalence: PASS against $(RELEASE)" ;; \
