@@ -5,11 +5,13 @@ source [file join [file dirname [info script]] read_port_aim.tcl]
 estimate_parasitics -placement
 
 # SRAM CLOCKS
-# The SRAM read path sets the clock period, so no SRAM may be clocked after its read registers. The tree builder
-# balances the macros with the registers, and an SRAM that comes out late, or less than 0.1 ns ahead, is moved up one
-# level, onto the input of its leaf buffer, if that net stays within the fanout limit of 8. The margin covers the
-# routed wires, which put bank 5 of the R07 floorplan 0.051 ns behind its registers after it had been ahead here.
-set sram_lead 0.1
+# The SRAM read path sets the clock period: at 135 MHz the macro's clock to output at the slow corner leaves about
+# 0.1 ns with the SRAM balanced a little ahead of its read registers. Each SRAM is therefore clocked at least
+# sram_lead ahead of the earliest of its read registers. The tree builder balances the macros with the registers, and
+# the SRAM's clock pin is then moved up the tree, one buffer at a time, until it leads by sram_lead or the net above
+# has no room under the fanout limit of 8. Each level gives 0.08 to 0.15 ns at the slow corner. The routed wires
+# took up to 0.1 ns of a lead in earlier layouts, which the margin over the 0.1 ns of R09 covers.
+set sram_lead 0.3
 source [file join [file dirname [info script]] sram_reads.tcl]
 set block [ord::get_db_block]
 set macros {}
@@ -27,37 +29,38 @@ foreach inst $macros {
   set earliest [tcl::mathfunc::min {*}[lmap register $registers {
     get_property [get_pins $register/CLK] arrival_max_rise
   }]]
-  set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
-  if {$arrival <= $earliest - $sram_lead} {
-    continue
-  }
-
   set clock_pin [$inst findITerm A_CLK]
-  set leaf_net [$clock_pin getNet]
-  set leaf NULL
-  foreach iterm [$leaf_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf [$iterm getInst]
+  set levels 0
+  while {1} {
+    set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+    if {$arrival <= $earliest - $sram_lead} {
+      break
     }
+    set leaf_net [$clock_pin getNet]
+    set leaf NULL
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf [$iterm getInst]
+      }
+    }
+    if {$leaf eq "NULL" || [$leaf findITerm A] eq "NULL"} {
+      break
+    }
+    set upper_net [[$leaf findITerm A] getNet]
+    if {[llength [$upper_net getITerms]] > 8} {
+      break
+    }
+    $clock_pin disconnect
+    $clock_pin connect $upper_net
+    if {[llength [$leaf_net getITerms]] == 1} {
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $leaf_net
+    }
+    estimate_parasitics -placement
+    incr levels
   }
-  if {$leaf eq "NULL" || [$leaf findITerm A] eq "NULL"} {
-    puts "SRAM $name is clocked [format %.3f [expr {$earliest - $arrival}]] ns ahead of its read registers"
-    continue
-  }
-  set upper_net [[$leaf findITerm A] getNet]
-  if {[llength [$upper_net getITerms]] > 8} {
-    puts "SRAM $name is clocked [format %.3f [expr {$earliest - $arrival}]] ns ahead of its read registers, and\
-      [$upper_net getName] has no room"
-    continue
-  }
-  $clock_pin disconnect
-  $clock_pin connect $upper_net
-  if {[llength [$leaf_net getITerms]] == 1} {
-    odb::dbInst_destroy $leaf
-    odb::dbNet_destroy $leaf_net
-  }
-  puts "SRAM $name moved onto [$upper_net getName]: it was clocked [format %.3f [expr {$earliest - $arrival}]] ns\
-    ahead of its read registers"
+  puts [format "SRAM %s moved up %d levels: clocked %.3f ns ahead of its read registers" $name $levels \
+    [expr {$earliest - $arrival}]]
 }
 estimate_parasitics -placement
 

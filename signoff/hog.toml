@@ -96,3 +96,24 @@ scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "in scan shift test_mode bypasses the reset synchronizer and both resets are held inactive by the tester"
+
+# TARGETS OF RELEASE 1.4
+# The project's targets at this grade, beyond the locked limits: setup after OCV and uncertainty, hold in both modes,
+# the workload's power at the typical corner and the cycles per window of release 1.3 (the specification's plan for
+# 135 MHz).
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.40
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "power_mw"
+max = 31.0
+
+[[goal]]
+figure = "bench_window_cycles"
+min = 440
+max = 445
