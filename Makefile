@@ -62,7 +62,7 @@ help:
 	@echo "check-floorplan-bad  the floorplan check on a broken layout, which must fail"
 	@echo "check-spares         spare cells of the routed layout against their places at legalization, and every"
 	@echo "                     register's distance to the nearest spare cluster"
-	@echo "check-spares-bad     the spare check on a copy of SPARE_DEF without the input's cluster, which must fail"
+	@echo "check-spares-bad     the spare check on a copy of SPARE_DEF with the weight memory's clusters alone, which must fail"
 	@echo "early                early sign-off of the placed DEF"
 	@echo "equivalence          equivalence of the placed netlist and the RTL"
 	@echo "equivalence-release  equivalence of RELEASE_RTL and the RTL of release RELEASE (with RELEASE_PATCH applied),"
@@ -206,11 +206,13 @@ check-floorplan-bad:
 
 # SPARE CELLS
 # The routed layout is checked against the spare list that the flow takes at legalization, and for reach. The
-# placement of the CI flow has no list yet and is checked for reach alone. The bad copy lacks the cluster SPARE_BAD_CLUSTER, whose registers then lie out of reach.
+# placement of the CI flow has no list yet and is checked for reach alone. The bad copy keeps only the weight
+# memory's clusters in band B, so that the input's registers in band A lie out of reach. Removing the input's cluster
+# alone left them 240 um from their neighbours' clusters on the layout of run R11, inside the reach.
 SPARE_DEF ?= $(FLOW_DIR)/hog_routed.def
 SPARE_LIST := $(RESULTS)/spare_cells.tsv
 SPARE_REACH := 250
-SPARE_BAD_CLUSTER := input
+SPARE_BAD_KEEP := weights
 SPARE_BAD := $(BUILD)/spares_bad
 
 .PHONY: check-spares check-spares-bad
@@ -221,7 +223,9 @@ check-spares:
 check-spares-bad:
 	rm -rf $(SPARE_BAD)
 	mkdir -p $(SPARE_BAD)
-	grep -v '^ *- spare_$(SPARE_BAD_CLUSTER)_[a-z]*[0-9]* ' $(SPARE_DEF) > $(SPARE_BAD)/layout.def
+	awk '!/^ *- spare_/ || /^ *- spare_$(SPARE_BAD_KEEP)_/' $(SPARE_DEF) > $(SPARE_BAD)/layout.def
+	grep -q '^ *- spare_$(SPARE_BAD_KEEP)_' $(SPARE_BAD)/layout.def
+	! grep -q '^ *- spare_input_' $(SPARE_BAD)/layout.def
 	! python3 scripts/check_spares.py --def $(SPARE_BAD)/layout.def --lef $(LEFS) --reach $(SPARE_REACH) \
 	  > $(SPARE_BAD)/check.log
 	grep -q '^FAIL register u_input/.* lies .* over $(SPARE_REACH) um' $(SPARE_BAD)/check.log
