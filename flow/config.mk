@@ -53,15 +53,17 @@ export POST_DETAIL_PLACE_TCL = $(HOG_ROOT)/flow/spare_lock.tcl
 
 # CLOCK TREES
 # The Liberty fanout limit of 8 binds the clock nets too, so no leaf cluster is larger. The skew bound keeps the
-# tree builder from spending skew on data paths, which without it spread the clk registers over 0.8 ns. A bound of
-# 0.15 ns balanced clk at 3.8 ns of insertion delay, and 0.3 ns at 1.9 ns. The gated branches of release 1.2 spread
-# 0.31 ns once routed under a 0.3 ns bound, over the clock tree report's limit. With the spare flops of release 1.3
-# the routed spread was 0.404 ns under 0.25, 0.355 under 0.18 and 0.328 under 0.2, and 0.292 ns under 0.15 at
-# 2.2 ns of insertion delay (run R09).
+# tree builder from spending skew on data paths, which without it spread the clk registers over 0.8 ns. With every
+# buffer of the library, the builder balanced branches with buf_1 and buf_2 cells, whose delay grows most with the
+# routed load: the routed spread followed no order (0.440 ns under 0.12 ns, 0.253 under 0.15, 0.229 under 0.18, runs
+# R11a to R11c). Built of buf_4, buf_8 and buf_16 alone, the tree spreads 0.214, 0.251 and 0.283 ns under the same
+# three bounds, each within the clock report's 0.3 ns, at 1.73 to 1.86 ns of insertion delay.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
+export HOG_CLOCK_SKEW ?= 0.15
+export HOG_CLOCK_BUFFERS ?= sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -max_skew 0.15
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -max_skew $(HOG_CLOCK_SKEW) -buf_list {$(HOG_CLOCK_BUFFERS)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOG_ROOT)/flow/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
