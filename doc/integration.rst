@@ -7,10 +7,33 @@ extracted capacitance and at each corner, and slack reports of every port and
 of the register file's read ports. These notes are for the team that places it
 in the SoC.
 
+Speed grades
+------------
+
+From release 1.4 the same layout is delivered at two grades, which differ only
+in the compute clock. Choose the grade by the SoC's ``clk``, and time the block
+with that grade's stand-alone SDC.
+
+========= ========= =========== ================================ ==============================
+Grade     ``clk``   Setup       Block's constraints              Hand-off folder
+                    uncertainty
+========= ========= =========== ================================ ==============================
+120 MHz   8.333 ns  0.250 ns    ``constraints/clocks_120.sdc``   ``build/handoff/grade_120``
+                                and ``constraints/hog_func.sdc``
+135 MHz   7.407 ns  0.222 ns    ``constraints/clocks_135.sdc``   ``build/handoff/grade_135``
+                                and ``constraints/hog_func.sdc``
+========= ========= =========== ================================ ==============================
+
+The GDS, LEF, netlist, DEF, SPEF and the Liberty models at both corners are
+one set for both grades, in ``build/handoff``. Each grade's folder adds its
+stand-alone SDC of each mode and its port and read port reports, beside links
+to that set. The Liberty models are written with the 135 MHz constraints, and
+their arcs do not depend on the period. Scan shift is the same at both grades.
+
 Clocks and resets
 -----------------
 
-- ``clk`` is the 120 MHz compute clock and ``hclk`` the 100 MHz fabric clock.
+- ``clk`` is the compute clock and ``hclk`` the 100 MHz fabric clock.
   They are asynchronous to each other; every path between them inside the
   block is a synchronizer or data held behind one, bounded by
   ``set_max_delay`` in the block's constraints. Do not time them together at
@@ -101,7 +124,8 @@ Spare cells and metal-only changes
 
 The layout holds spare cells for fixes made in metal and via layers alone.
 They stand in clusters beside the units' logic and the SRAM pin edges, so that
-every register has one within 250 um. Each kit holds inverters, buffers,
+every register has one within 250 um. The base layout of release 1.4 holds
+1,056 spare cells in 46 clusters (14,893 um2), and ``spares.txt`` lists them. Each kit holds inverters, buffers,
 NAND2, NOR2, AND-OR, OR-AND, XOR2 and MUX2 gates, two scan flops with reset
 and two antenna diodes. The spare flops are clocked by the ungated ``clk``,
 reset by the compute reset and stitched into the scan chains. The other
@@ -125,8 +149,9 @@ spares have their inputs tied low and their outputs open.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of one routed layout into ``build/handoff``
-and checks them. The layout is the flow's own result unless
+``make handoff`` writes the views of one routed layout into ``build/handoff``,
+and each grade's constraints and reports into ``build/handoff/grade_120`` and
+``build/handoff/grade_135``, and checks each grade's folder. The layout is the flow's own result unless
 ``HANDOFF_LAYOUT`` names the results folder of another run.
 
 ================= ==================================== ==========================================
@@ -147,14 +172,15 @@ File              Content                              Made by
                                                        slow corner
 ``hog_fast.spef`` parasitics, capacitance x 0.88       the extraction scaled as sign-off times the
                                                        fast corner
-``hog_func.sdc``  functional constraints, stand-alone  ``flow/handoff_sdc.tcl`` from
-                                                       ``constraints/hog_func.sdc`` and the clock
-                                                       arrivals of the routed layout
+``hog_func.sdc``  functional constraints, stand-alone  ``flow/handoff_sdc.tcl`` from the grade's
+                  (one for each grade)                 clock file, ``constraints/hog_func.sdc``
+                                                       and the clock arrivals of the routed layout
 ``hog_shift.sdc`` scan shift constraints, stand-alone  the same from ``constraints/hog_shift.sdc``
 ``ports.txt``     budget, setup and hold slack of      ``flow/report_ports.tcl`` in both modes at
-                  every port                           both corners, ``flow/port_table.py``
+                  every port (one for each grade)      both corners, ``flow/port_table.py``
 ``rf_ports.txt``  setup and hold slack of each read    ``flow/report_rf_ports.tcl`` at both
-                  port of the register file            corners
+                  port of the register file (one for   corners, against 1.0 ns of setup at
+                  each grade)                          120 MHz and 0.25 ns at 135 MHz
 ``spares.txt``    spare cells with kind, cluster and   ``scripts/check_spares.py`` from the
                   place                                routed DEF, which also checks their reach
 ================= ==================================== ==========================================

@@ -417,27 +417,29 @@ fixed kit, which holds the cells of a small control change: a two-bit register
 with load enables, its decode and a few terms into existing logic. Every kind
 is one that synthesis already uses.
 
-=================== ===== ========= ==========================================
-Cell                Kit   um2 each  Use
-=================== ===== ========= ==========================================
-``sg13g2_inv_1``    2     5.44      inversion, polarity fixes
-``sg13g2_buf_2``    2     9.07      buffering a new load
-``sg13g2_nand2_1``  2     7.26      decode
-``sg13g2_nor2_1``   2     7.26      decode, gating
-``sg13g2_a21o_1``   2     12.70     AND-OR, a term into existing logic
-``sg13g2_o21ai_1``  1     9.07      OR-AND
-``sg13g2_xor2_1``   1     14.52     compare, parity
-``sg13g2_mux2_1``   2     18.14     load enable, select
-``sg13g2_sdfrbpq_1`` 2    63.50     register bit with reset
-``sg13g2_antennanp`` 2    5.44      antenna diode
-``sg13g2_tielo``    4     7.26      ties the kit's inputs low
-=================== ===== ========= ==========================================
+==================== ===== ========= ==========================================
+Cell                 Kit   um2 each  Use
+==================== ===== ========= ==========================================
+``sg13g2_inv_1``     2     5.44      inversion, polarity fixes
+``sg13g2_buf_2``     2     9.07      buffering a new load
+``sg13g2_nand2_1``   2     7.26      decode
+``sg13g2_nor2_1``    2     7.26      decode, gating
+``sg13g2_a21o_1``    2     12.70     AND-OR, a term into existing logic
+``sg13g2_o21ai_1``   1     9.07      OR-AND
+``sg13g2_xor2_1``    1     14.52     compare, parity
+``sg13g2_mux2_1``    2     18.14     load enable, select
+``sg13g2_sdfrbpq_1`` 2     63.50     register bit with reset
+``sg13g2_antennanp`` 2     5.44      antenna diode
+``sg13g2_tielo``     4     7.26      ties the kit's inputs low
+==================== ===== ========= ==========================================
 
 A kit is 22 cells and 310 um2. The spares take about 2% of the standard-cell
 area. On the layout of run R09 there are 43 clusters, and those of the
 registers and of detect, where control changes land, hold two kits, so 45
 kits make 990 cells and 13,962 um2, 2.0% of the other standard cells'
-691,168 um2.
+691,168 um2. On the base layout of release 1.4 (run R11) the same plan gives
+46 clusters, 1,056 cells and 14,893 um2, 2.15% of the other standard cells'
+693,758 um2, with every register within 226 um of a cluster.
 
 The clusters follow the data flow. Each of these units gets one at the median
 of its cells, where its logic and so a late change lies: the configuration registers, the AHB slave, detect, the
@@ -533,6 +535,170 @@ bus into the columns and the weight broadcast have one register stage on each
 side of the file. The AHB slave's outputs are registered, so the 4.5 ns output
 budget and the 5.5 ns input budget leave at least 4.5 ns of the 10 ns
 ``hclk`` period inside the block.
+
+The 135 MHz grade
+~~~~~~~~~~~~~~~~~
+
+From release 1.4 one base layout is signed off twice: as ``hog`` against the
+120 MHz limits and as ``hog_135`` with ``clk`` at 7.407 ns and 0.222 ns of
+setup uncertainty. Every other limit is the same. A layout closed at 135 MHz
+also meets 120 MHz, so the flow closes to the 135 MHz constraints from its
+first step, and the reports of both grades read the same layout. The
+functional constraints are written once (``constraints/hog_func.sdc``), and
+each grade's clock file (``constraints/clocks_120.sdc``,
+``constraints/clocks_135.sdc``) sets the period and the setup uncertainty
+ahead of them.
+
+A register-to-register path on ``clk`` loses 0.898 ns at 135 MHz: 0.926 ns
+of period less 0.028 ns of uncertainty. The targets at 135 MHz are setup of at
+least +0.10 ns at the slow corner, hold of at least 0 at the fast corner in
+both modes, every read port at least +0.25 ns, every port budget, and at most
+34.9 mW on the workload (31.0 mW scaled by 135/120). On the same layout the
+120 MHz grade keeps the targets of release 1.3, with setup of at least
++0.40 ns and at most 31.0 mW.
+
+Starting figures
+^^^^^^^^^^^^^^^^
+
+The plan starts from run R11a: the RTL of release 1.3's change, synthesized
+and laid out with the 135 MHz constraints and the flow of release 1.3.
+``make report-groups`` gives the worst setup path of each endpoint group at
+the slow corner. Placement is read with ideal clocks and estimated wires, the
+clock tree stage after its repair with estimated wires, and the routed layout
+after the routed repair on the flow's corner extraction. The last column is
+sign-off at 135 MHz on that layout.
+
+================================ ======== ========= ======== =========
+Endpoint group                   placed   tree      routed   sign-off
+================================ ======== ========= ======== =========
+Normalizer product               +0.165   +0.420    +0.387   +0.482
+Normalizer write index           -0.163   +2.347    +2.402   +2.432
+Normalizer block sum             +0.215   +0.514    +0.578   +0.684
+Reciprocal square root           +0.460   +0.624    +0.660   +0.725
+Weight SRAM read register        -0.037   +0.095    +0.085   +0.100
+Weight word register             -0.254   +2.641    +2.554   +2.503
+Bank read registers (0 to 5)     +0.026   +0.053    +0.130   +0.098
+                                 to       to        to       to
+                                 +0.063   +0.144    +0.248   +0.227
+Column accumulators              +0.411   +0.515    +0.388   +0.492
+Detect records, ``hit`` path     +0.348   +0.597    +0.179   +0.153
+Read ports 0 to 3                -0.256   +1.047    +0.889   +0.844
+                                 to       to        to       to
+                                 +0.677   +1.170    +0.955   +0.930
+Every ``clk`` register           -0.256   +0.053    +0.085   +0.098
+================================ ======== ========= ======== =========
+
+The detect row is the path from the score and template selection through the
+threshold compare and ``CTRL.TEMPLATE_OFF`` to the record registers' load
+enable. The negative figures at placement are fanout nets before repair
+(``ctl_clear`` into the write index, ``issue_valid`` into the weight word
+register, one read port's select), which the repairs after the tree buffer.
+Every logic path then keeps at least +0.15 ns at sign-off. The paths that set
+the clock are the SRAM reads, at +0.098 to +0.227 ns, and the SRAMs were
+clocked only 0.166 to 0.311 ns ahead of their read registers.
+
+RTL
+^^^
+
+No path needs a change in the RTL. The logic paths keep +0.153 ns (detect)
+and +0.482 ns or more (normalizer, columns, reciprocal square root) at
+sign-off, and an extra stage would add latency and registers for no
+target. The SRAM reads cannot be shortened in the RTL, since each bank's read
+data is registered at the macro before bank select by the requirements. The
+cycles per window (443) and the frame (3,700,793 cycles) therefore stay as in
+release 1.3, and ``make equivalence-release`` proves the RTL equal to release
+1.3's.
+
+SRAM clock lead
+^^^^^^^^^^^^^^^
+
+The SRAM read path gets its time from the clock tree. After the tree is built,
+each SRAM's clock pin is moved up the tree, one buffer at a time, until the
+macro is clocked at least 0.3 ns ahead of the earliest of its read registers
+at the slow corner, or the net above has no room under the fanout limit of 8
+(``flow/cts_repair.tcl``). One level gives 0.08 to 0.15 ns, so the lead comes
+out at 0.31 to 0.58 ns at the slow corner and 0.14 to 0.21 ns at the fast
+corner on the routed layout of run R11. The 0.3 ns covers the 0.1 ns by which
+routed wires took a lead away in earlier layouts and leaves 0.2 ns of setup
+for the read path.
+
+The lead is taken from the SRAM's own inputs. Address, data, bit mask and
+write enable had +2.919 ns of setup at the slow corner at 135 MHz with the
+lead of R11a and keep +2.423 ns in R11 (the weight SRAM's bit mask the
+worst). Hold into the SRAM pins gains, since the macro samples earlier than
+its registers launch. The worst is +0.056 ns at the fast corner (bank 5's
+write data), above the target of 0. The read
+registers' own hold from the macro's data outputs keeps +2.00 ns at the fast
+corner, against a lead of 0.14 to 0.21 ns there. On R11 the SRAM reads keep
++0.233 ns (bank 4, whose lead is the smallest at 0.314 ns) to +0.485 ns at
+135 MHz.
+
+Clock tree
+^^^^^^^^^^
+
+The tree builder clusters at most 8 sinks within 60 um, balances the
+registers under a skew bound of 0.15 ns, and builds the tree of
+``sg13g2_buf_4``, ``buf_8`` and ``buf_16`` alone. The routed spread of the
+``clk`` registers at the slow corner is then the bound plus what routing
+adds to the estimate, about 0.1 ns: 0.214, 0.251 and 0.283 ns under bounds of
+0.12, 0.15 and 0.18 ns (run R11e), each within the clock report's 0.3 ns. The
+chosen bound keeps 0.05 ns of margin, and either bound next to it still
+passes. The insertion delay is 1.73 to 1.86 ns on average. The stronger cells
+cost clock power: 8.45 mW on the workload at 120 MHz against 7.10 mW for the
+tree with every buffer (runs R11 and R11f), which the power targets of both
+grades still cover.
+
+With the library's ``buf_1`` and ``buf_2`` cells in the list, the builder
+padded fast branches with them, and their delay grows most with the routed
+load. The spread then followed no order: 0.440, 0.253 and 0.229 ns under the
+same bounds (runs R11b and R11c), and R09's 0.292 ns met the limit only at
+0.15 ns. The gated registers sit one gate deeper than the free ones, and the
+builder balances the two groups against each other (0.199 and 0.220 ns of
+spread within each group under 0.15 ns). Moving an SRAM up the tree adds one
+pin's load to the net above, which moves its registers by a few ps.
+
+Clock gates
+^^^^^^^^^^^
+
+Every clock gate's enable is timed against the gate's own early clock. At
+135 MHz on R11 the worst enable from a register keeps +1.32 ns (the register
+block's access gate, from the released reset), and the input's beat gate,
+which ``hist_valid`` opens, keeps +0.68 ns inside the histogram input budget.
+At 120 MHz both gain 0.898 ns. Hold at the gates keeps +0.41 ns at the fast
+corner.
+
+Ports
+^^^^^
+
+The budgets are in ns and do not scale with the clock, so each port group
+changes by its own rule. The histogram and detection ports lose the 0.898 ns
+of a register path. The test ports and ``scan_out``, whose budget is half a
+period, lose 0.463 ns of budget less 0.028 ns of uncertainty, 0.435 ns. The
+compute reset, bounded at 8 ns with an input delay of half a period, gains
+0.463 ns. The ``hclk`` ports do not change. On the layout of run R11
+(``ports.txt`` of each grade's hand-off):
+
+============================ ========== ========== ==========
+Port group (setup, slow)     120 MHz    135 MHz    change
+============================ ========== ========== ==========
+``hist_data``                +3.455     +2.557     -0.898
+``hist_valid``               +1.608     +0.710     -0.898
+``det_data``                 +2.936     +2.038     -0.898
+``det_ready``                +1.624     +0.726     -0.898
+``scan_in``                  +2.668     +2.233     -0.435
+``rst_n``                    +1.200     +1.663     +0.463
+``ahb_haddr``                +2.406     +2.406     0
+``hresetn``                  +1.487     +1.487     0
+============================ ========== ========== ==========
+
+Synchronizers
+^^^^^^^^^^^^^
+
+The first stage of each ``clk`` synchronizer has the rest of the cycle to
+resolve. At the slow corner the path from the first stage to the second keeps
+5.88 ns (the reset synchronizer) to 6.50 ns at 135 MHz on R11, against
+6.77 to 7.39 ns at 120 MHz. The ``hclk`` synchronizers keep 8.66 to 9.02 ns at
+either grade.
 
 Power
 ~~~~~

@@ -36,11 +36,19 @@ R09c  clusters off the pin fronts      fbeef0a   GDS          +0.397  0.00   -- 
 R09d  setup margin 0.2 in the repairs  fbeef0a   GDS          +0.629  0.00   --        0        --    kept (14)
 R09e  SRAM view without A_DOUT limit   f6bbc5f   GDS          +0.588  0.00   --        0        --    electrical fails (14)
 R09f  SRAM view limit 0.064 pF         f6bbc5f   GDS          +0.695  0.00   +0.043    0        0 (2) 28.71 mW; gatesim fails
-R09g  AHB request fix, skew 0.25      58392e5   GDS (13)     +0.509  0.00   +0.065    0        --    clock spread 0.404 ns
+R09g  AHB request fix, skew 0.25       58392e5   GDS (13)     +0.509  0.00   +0.065    0        --    clock spread 0.404 ns
 R09   spare cells, base of release 1.3 58392e5   GDS          +0.727  0.00   +0.082    0        0 (2) 54.5% utilization, 29.23 mW
 R10   template-off change in metal     eco/      GDS          +0.727  0.00   +0.082    0        0 (2) 29.23 mW, 9 spares used
 1.3   release, spares and the change   58392e5   GDS          +0.727  0.00   +0.082    0        0 (2) same figures as R09, R10
-R10a  density rules on R10 (15)       eco/      DRC          --      --     --        --       86    fails without fill
+R10a  density rules on R10 (15)        eco/      DRC          --      --     --        --       86    fails without fill
+R11a  flow of 1.3 at 7.407 ns (16)     106cf97   GDS          +0.098  0.00   +0.059    0        --    first route 30,274; SRAM reads
+R11b  SRAMs 0.3 ns ahead (16)          106cf97   GDS          +0.290  0.00   +0.060    0        --    first route 31,227; kept
+R11c  skew bounds 0.12, 0.18 (17)      106cf97   GDS          --      --     --        0        --    spread 0.440, 0.229 ns
+R11d  tree evened to the bound (17)    106cf97   GDS          --      --     --        0        --    spread 0.452, 0.356; dropped
+R11e  tree of buf_4 to buf_16 (17)     106cf97   GDS          +0.254  0.00   +0.071    0        --    spread 0.214 to 0.283; kept
+R11f  full sign-off, every buffer      106cf97   GDS          +0.290  0.00   +0.060    0        0 (2) both grades pass, 32.30 mW
+R11   base of release 1.4 (18)         106cf97   GDS          +0.233  0.00   +0.056    0        0 (2) 54.6%, 33.82 and 30.16 mW
+1.4   release, two grades (18)         106cf97   GDS          +0.233  0.00   +0.056    0        0 (2) same figures as R11
 ===== ================================ ========= ============ ======= ====== ========= ======== ===== =========================
 
 (1) Before the clock tree, with ideal clocks; left to hold repair after it.
@@ -58,6 +66,9 @@ R10a  density rules on R10 (15)       eco/      DRC          --      --     --  
 (13) Flow figures of the routed repair; the layout was not signed off.
 (14) Sign-off timing only (``--only timing``); the full sign-off of R09f found the rest.
 (15) The kit's density rules alone, by ``make density`` on the layout of the release run; only density rules fail (``r10a_density.rst``).
+(16) Sign-off timing checks only (``--only``), at 135 MHz; 120 MHz in ``r11_base_135.rst``. Six flow threads.
+(17) Flow figures of the routed repair at 135 MHz under a bound of 0.15 ns, and the routed clock spread at each bound; four flow threads.
+(18) Slack at 135 MHz; at 120 MHz setup is +1.131 ns. Records in ``r11_base_135.rst`` and ``release_1_4.rst``.
 
 From R06 on, the RTL column gives the RTL's last change; its assertions changed at ``7582165`` with the synthesized
 netlist unchanged from ``8c986b2``.

@@ -5,40 +5,42 @@ It takes 8x8-pixel cell histograms of a VGA image pyramid at octave levels,
 builds two intermediate scales per octave, normalizes 2x2-cell blocks and
 scores every 48x96-pixel window against two linear templates, at 30 frames a
 second. This repository holds the block `hog`, hardened flat in IHP SG13G2 with
-seven 512x64 SRAMs, from RTL to layout. Release 1.3 is signed off at 120 MHz.
-Release 1.4 will sign off one new base layout twice: as `hog` at 120 MHz and as
-`hog_135` at 135 MHz.
+seven 512x64 SRAMs, from RTL to layout. One layout is signed off at two speed
+grades: as `hog` with the compute clock at 120 MHz and as `hog_135` at 135 MHz.
 
 ![routed layout](runs/img/hog_routed.png)
 
 ## Targets and results
 
-Figures are from release 1.3 (commit `6e42784`, runs R09 and R10, records in `runs/`), signed off at 120 MHz
-with SIGNOFF PASS for `hog` and `hog_eco`. Main has since moved to the base of release 1.4 (see State), and no
-layout of it is signed off yet.
+Release 1.4 (commit `c6cd372`, run R11, records in `runs/`) is **signed off** at both grades: `make signoff
+SIGNOFF_ARGS=--record` from a clean clone beside the locked limits gave SIGNOFF PASS for `hog` and `hog_135`, 29
+checks each (`runs/signoff.csv`). Figures of the sign-off command unless a make target is named.
 
-| Target | Limit | Release 1.3 (R09) |
-|---|---|---|
-| Frame of the VGA pyramid (octaves 0 to 2) | at most 4,000,000 cycles | 3,700,793 cycles |
-| Cycles per window, steady state | 440 to 445 at four columns | 443 |
-| Setup of `clk`, slow corner with 5% OCV | at least +0.40 ns | +0.727 ns |
-| Hold, fast corner, both modes | 0 ns | +0.082 ns |
-| Register file read ports, one cycle, both corners | at least +1.0 ns setup | +1.224 to +1.328 ns setup, +0.423 to +0.507 ns hold |
-| Power on the workload, typical corner | at most 31.0 mW | 29.227 mW |
-| I/O budgets (3.3, 4.2, 5.5 and 4.5 ns) | met at both corners | every port met (`ports.txt` of the hand-off) |
-| Register file clock-gate share | at least 95% | 99.8% |
-| Cells | about 30,000 | 29,838 logic cells, 40,940 placed with 990 spares |
-| Outline | rectangle 1.25:1, 52% starting utilization | 2,030.88 x 1,625.40 um, 54.5% routed |
-| Keep-out, pin edges, signal layers Metal1 to Metal5 | as the specification | held |
-| Scan chains | four, balanced | 1,522 to 1,527 flops, shift simulation passes |
-| Static IR drop | at most 3% per rail | 0.17% |
-| Mutants, coverage | 26 of 30 and 14 of 20 caught; 90% lines and branches | 27 of 30, 19 of 20; 99.7% and 99.2% |
-| DRC (kit deck, no waiver), LVS | clean | clean; extra rules and density not run (open) |
+| Target | Limit | 120 MHz (`hog`) | 135 MHz (`hog_135`) |
+|---|---|---|---|
+| Setup of `clk`, slow corner with 5% OCV and uncertainty | +0.40 ns at 120 MHz, +0.10 ns at 135 MHz | +1.131 ns | +0.233 ns |
+| Hold, fast corner, both modes | 0 ns | +0.056 ns | +0.056 ns |
+| Register file read ports, one cycle, per port at both corners | +1.0 ns at 120 MHz, +0.25 ns at 135 MHz | +2.141 to +2.235 ns setup, +0.336 ns hold (`make rf-ports`) | +1.243 to +1.337 ns setup, +0.336 ns hold |
+| Power on the workload, typical corner | 31.0 mW at 120 MHz, 34.9 mW at 135 MHz | 30.158 mW | 33.823 mW |
+| I/O budgets (3.3, 4.2, 5.5 and 4.5 ns) | met at both corners | every port (`ports.txt` of the grade's hand-off) | every port |
+| Frame of the VGA pyramid (octaves 0 to 2) | at most 4,000,000 cycles | 3,700,793 cycles | the same |
+| Cycles per window, steady state | 440 to 445 at four columns | 443 | 443 |
+| Clock spread of the `clk` registers, slow corner | 0.3 ns (`make report-cts`) | 0.251 ns, 1.733 ns insertion | the same tree |
+| SRAM clock lead over its read registers, slow corner | at least 0.3 ns by the flow | 0.314 to 0.575 ns | the same |
+| Register file clock-gate share | at least 95% | 99.8% (`make gate-share`) | the same |
+| Cells | about 30,000 | 30,041 logic cells, 40,646 placed with 1,056 spares | the same |
+| Outline | rectangle 1.25:1, 52% starting utilization | 2,030.88 x 1,625.40 um, 54.6% routed | the same |
+| Keep-out, pin edges, signal layers Metal1 to Metal5 | as the specification | held (`make check-floorplan`, `make check-handoff`) | the same |
+| Scan chains | four, balanced | 1,524 to 1,529 flops, shift simulation passes | the same |
+| Static IR drop | at most 3% per rail | 0.17% | 0.20% |
+| Mutants, coverage | 26 of 30 and 14 of 20 caught; 90% lines and branches | 27 of 30, 19 of 20; 99.7% and 99.2% | 26 of 30, 18 of 20 |
+| DRC (kit deck, no waiver), LVS | clean | clean; extra rules and density not run (open) | the same layout |
 
 ## Releases
 
 | Release | Commit | What it changed | Record |
 |---|---|---|---|
+| 1.4 | `c6cd372` | new base layout with `CTRL.TEMPLATE_OFF` in the RTL, signed off at 120 and 135 MHz | `runs/release_1_4.rst` |
 | 1.3 | `6e42784` | spare cells, and `CTRL.TEMPLATE_OFF` made in metal on them | `runs/release_1_3.rst` |
 | 1.2 | `25784ca` | clock gates on the register groups, 35.5 to 26.1 mW | `runs/release_1_2.rst` |
 | 1.1 | `6077c75` | band B placed by the data flow, register file between the columns | `runs/release_1_1.rst` |
@@ -60,39 +62,27 @@ the lock folder that the command reads for a checkout named `hog` there:
     signoff lock      # LOCK PASS: 35 files
     make release
 
-This was done once in a folder of its own; the verdict is in `runs/release_1_3_rebuild.rst`.
+This was done once in a folder of its own, and it ended with SIGNOFF PASS for `hog` and `hog_eco`
+(`runs/release_1_3_rebuild.rst`).
 
 ## State
 
-Closed: the specification and interface document, the review table
-(`doc/design_review.rst`), the bit-exact reference model and its vector cases,
-the full-size RTL at four columns, the self-checking testbench, mutants and
-coverage, the four-state check, constraints by mode, and the flow from
-synthesis to GDS with scan chains, spare cells, clock trees, routing and a
-repair on the routed layout's corner timing. `make signoff` rebuilds the block
-from a clean checkout, runs the project's own checks and the sign-off command.
+Closed: the specification with the plan of each grade, the interface document, the review table
+(`doc/design_review.rst`), the reference model and its cases, the RTL at four columns, the testbench, mutants and
+coverage, the four-state check, constraints by mode for each grade, and the flow from synthesis to GDS with scan
+chains, spare cells, clock trees, routing and a repair on the routed layout's corner timing. `make signoff` builds
+the layout once from a clean checkout, runs the project's checks at both grades and the sign-off command on `hog`
+and `hog_135`. `make handoff` writes one set of views and each grade's SDC and port reports.
 
-Release 1.4, the 135 MHz grade on a new base layout, is under way:
+Open, with figures in the run records:
 
-- Done: release 1.3's change is in the RTL, model and bench, `eco/` and its
-  configuration have left, the register file's write-order assertion is fixed,
-  and `make equivalence-release` proves the RTL equal to release 1.3's
-  (`runs/rtl_freeze.rst`). The functional constraints are written once, with a
-  clock file for each grade (`constraints/`), and the flow closes to 135 MHz.
-  `signoff/hog_135.toml` judges the 135 MHz grade.
-- Open: the 135 MHz plan in the specification, any RTL change it needs, the
-  base layout R11 signed off at both grades, hand-off views for both grades,
-  and the release.
-
-Open from release 1.3, with figures in `runs/release_1_3.rst`:
-
-- The first global route overflows by 46,765 tracks (R07: 28,785). The router
-  clears it, and the layout routes with no overflow.
-- The clock tree's spread (0.292 ns at the slow corner) meets the clock
-  report's 0.3 ns only under a skew bound of 0.15 ns.
-- The kit's extra DRC rules are not run. The density rules fail without fill
-  (`make density`, run R10a), and the block is delivered unfilled.
+- The kit's extra DRC rules are not run, as in every release, and the density rules fail without fill (`make
+  density`, run R10a on release 1.3's layout). The block is delivered unfilled.
 - The read multiplexers still have cells driving over 40 fF.
+- At 135 MHz the locked bench leaves two more mutants than at 120 MHz (26 of 30 and 18 of 20, above the bars):
+  the resampler's fetch group without reset, and the drain's clear of its channel count (`tb/README.rst`).
+- The first global route overflows by 30,717 tracks, down from release 1.3's 46,765 but above release 1.1's 28,785.
+  The router clears it.
 
 The block is flat, so the check of flat timing across a hierarchy does not apply.
 
@@ -104,6 +94,8 @@ The block is flat, so the check of flat timing across a hierarchy does not apply
     make release     # make signoff under the release bars, its figures compared with runs/signoff.csv
     make handoff     # GDS, LEF, Liberty, netlist, DEF, SPEF, stand-alone SDC and port reports of the final layout
     make equivalence-release # the RTL proved equal to release 1.3's
+    make report-groups GROUPS_ODB=... # worst setup path of each endpoint group (GRADE=120 or 135)
+    make rf-ports GRADE=120  # read ports against a grade's targets (135 by default)
     make template-cases      # the cases with CTRL.TEMPLATE_OFF set, derived by the model
     make help        # every target
 
