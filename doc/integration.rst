@@ -330,8 +330,8 @@ and on the R05 layout all extra decks but the latch-up rules LU.c and LU.c1
 ended clean, while those two had not ended after three hours on one core.
 The latch-up rules and the density rules must therefore be run on the chip.
 
-The block has no metal or Activ fill. On the layout of release 1.3 the PDK's
-density rules read these global densities (run R10a), and every layer stays
+The block has no metal or Activ fill. On the layout of release 1.4 the PDK's
+density rules read these global densities (run R11g), and every layer stays
 under its maximum:
 
 ========== ======== ============
@@ -339,11 +339,11 @@ Layer      Density  PDK's range
 ========== ======== ============
 Activ      27.3%    35% to 55%
 GatPoly    17.3%    at least 15%
-Metal1     24.9%    35% to 60%
-Metal2     16.1%    35% to 60%
-Metal3     19.6%    35% to 60%
+Metal1     25.0%    35% to 60%
+Metal2     16.2%    35% to 60%
+Metal3     19.5%    35% to 60%
 Metal4     19.0%    35% to 60%
-Metal5     14.0%    35% to 60%
+Metal5     12.9%    35% to 60%
 TopMetal1  29.0%    25% to 70%
 TopMetal2  29.3%    25% to 70%
 ========== ======== ============

@@ -49,6 +49,7 @@ R11e  tree of buf_4 to buf_16 (17)     106cf97   GDS          +0.254  0.00   +0.
 R11f  full sign-off, every buffer      106cf97   GDS          +0.290  0.00   +0.060    0        0 (2) both grades pass, 32.30 mW
 R11   base of release 1.4 (18)         106cf97   GDS          +0.233  0.00   +0.056    0        0 (2) 54.6%, 33.82 and 30.16 mW
 1.4   release, two grades (18)         106cf97   GDS          +0.233  0.00   +0.056    0        0 (2) same figures as R11
+R11g  density rules on R11 (15)        106cf97   DRC          --      --     --        --       88    fails without fill
 ===== ================================ ========= ============ ======= ====== ========= ======== ===== =========================
 
 (1) Before the clock tree, with ideal clocks; left to hold repair after it.

@@ -143,3 +143,22 @@ Not checked in these runs: the kit's extra DRC rules and density, which the
 sign-off configuration leaves out (``make density`` fails without fill, run
 R10a). At 135 MHz the bench's draw of mutants leaves two more survivors than
 at 120 MHz (26 of 30 and 18 of 20, see ``tb/README.rst``).
+
+R11g: density rules on R11
+--------------------------
+
+``make density`` (the sign-off command's drc check with ``density = true`` on
+a copy of ``signoff/hog.toml``) on the layout of R11, after the record run,
+took 50 minutes on four cores. As on release 1.3's layout (run R10a), only
+the density rules fail, 88 markers over 12 rules, because the block has no
+fill::
+
+  FAIL  drc          3 of 15 items passed, 3011 s
+  Activ      Density % = 27.34%  [Min = 35.00%,  Max = 55.00%]
+  Metal1     Density % = 24.96%  [Min = 35.00%,  Max = 60.00%]
+  Metal5     Density % = 12.94%  [Min = 35.00%,  Max = 60.00%]
+  TopMetal1  Density % = 28.97%  [Min = 25.00%,  Max = 70.00%]
+
+GatPoly (17.34%), TopMetal1 and TopMetal2 (29.25%) pass. Metal5 is 1.1
+points lower than on R10. The integration notes give the chip's fill these
+figures.

@@ -86,6 +86,21 @@ The goals of each configuration hold the targets of its grade::
 
 The figures went into ``runs/signoff.csv`` with commit ``c6cd372``.
 
+``make release`` (``make signoff SIGNOFF_ARGS=--release``) from a clean clone
+at ``c6cd372``, beside the locked limits, rebuilt R11 and ended in 69 minutes
+with both configurations signed off under the release bars, the record among
+the checks::
+
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS hog: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS hog_135: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``signoff/pending`` is empty. The kit's density rules were run afterwards on
+R11's layout (run R11g) and fail without fill, as on release 1.3's.
+
 Hand-off
 --------
 

@@ -12,9 +12,10 @@ grades: as `hog` with the compute clock at 120 MHz and as `hog_135` at 135 MHz.
 
 ## Targets and results
 
-Release 1.4 (commit `c6cd372`, run R11, records in `runs/`) is **signed off** at both grades: `make signoff
-SIGNOFF_ARGS=--record` from a clean clone beside the locked limits gave SIGNOFF PASS for `hog` and `hog_135`, 29
-checks each (`runs/signoff.csv`). Figures of the sign-off command unless a make target is named.
+Release 1.4 (commit `c6cd372`, run R11, records in `runs/`) is **signed off** at both grades: `make release` from a
+clean clone at that commit, beside the locked limits, gave SIGNOFF PASS for `hog` and `hog_135` under the release
+bars, 30 checks each with the record among them, in 69 minutes (`runs/release_1_4.rst`). Figures of the sign-off
+command unless a make target is named.
 
 | Target | Limit | 120 MHz (`hog`) | 135 MHz (`hog_135`) |
 |---|---|---|---|
@@ -77,7 +78,8 @@ and `hog_135`. `make handoff` writes one set of views and each grade's SDC and p
 Open, with figures in the run records:
 
 - The kit's extra DRC rules are not run, as in every release, and the density rules fail without fill (`make
-  density`, run R10a on release 1.3's layout). The block is delivered unfilled.
+  density`, run R11g: Activ 27.3% and Metal1 to Metal5 12.9% to 25.0% against 35%). The block is delivered unfilled,
+  and the integration notes give the chip's fill these figures.
 - The read multiplexers still have cells driving over 40 fF.
 - At 135 MHz the locked bench leaves two more mutants than at 120 MHz (26 of 30 and 18 of 20, above the bars):
   the resampler's fetch group without reset, and the drain's clear of its channel count (`tb/README.rst`).
