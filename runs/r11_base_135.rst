@@ -84,8 +84,8 @@ made for the clock gates, and one a ``sg13g2_buf_2`` that drives a
 cells, which the builder uses to pad fast branches, and whose delay grows most
 when the routed load exceeds the estimate.
 
-R11d evened the built tree out with ``repair_clock_tree -max_skew`` at the same
-bound before the SRAMs were moved. It made the spread worse (0.452 ns under
+R11d evened the built tree out with the layout tool's own tree repair at the
+same bound before the SRAMs were moved. It made the spread worse (0.452 ns under
 0.12 ns and 0.356 ns under 0.18 ns) and was dropped.
 
 R11e built the tree of ``buf_4``, ``buf_8`` and ``buf_16`` alone. The spread
