@@ -4,7 +4,15 @@ SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef
-THREADS := 8
+
+# LAYOUTS
+# One netlist has two layouts: the main one (base), signed off as hog and hog_135, and the compact derivative
+# (compact), signed off as hog_compact. Each has its own flow folder, and LAYOUT picks the one that a target works on.
+# Each layout's runs repeat exactly only at its own thread count, and make signoff builds both side by side.
+LAYOUTS := base compact
+LAYOUT ?= base
+LAYOUT_NAME := $(if $(filter base,$(LAYOUT)),hog,hog_$(LAYOUT))
+THREADS := $(if $(filter base,$(LAYOUT)),8,6)
 .DEFAULT_GOAL := help
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -16,7 +24,8 @@ BUILD := build
 # 135 MHz grade, and GRADE picks the grade of a report.
 GRADES := 120 135
 FLOW_GRADE := 135
-GRADE ?= $(FLOW_GRADE)
+GRADE ?= $(if $(filter base,$(LAYOUT)),$(FLOW_GRADE),120)
+LAYOUT_GRADES := $(if $(filter base,$(LAYOUT)),$(GRADES),120)
 CONSTRAINTS_DIR := $(BUILD)/constraints
 SDC_FUNC := $(CONSTRAINTS_DIR)/$(GRADE)/hog_func.sdc
 SDC_SHIFT := $(CONSTRAINTS_DIR)/$(GRADE)/hog_shift.sdc
@@ -24,13 +33,13 @@ SDC_FLOW := $(CONSTRAINTS_DIR)/$(FLOW_GRADE)/hog_func.sdc
 SDC_ALL := $(foreach grade,$(GRADES),$(CONSTRAINTS_DIR)/$(grade)/hog_func.sdc $(CONSTRAINTS_DIR)/$(grade)/hog_shift.sdc)
 
 SYNTH_DIR := $(BUILD)/synth
-FLOW_DIR := $(BUILD)/flow
+FLOW_DIR := $(BUILD)/$(if $(filter base,$(LAYOUT)),flow,flow_$(LAYOUT))
 FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
 RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/hog/base
-EQ_DIR := $(BUILD)/equivalence
+EQ_DIR := $(BUILD)/equivalence$(if $(filter base,$(LAYOUT)),,_$(LAYOUT))
 GLOBAL_PLACED := $(FLOW_DIR)/hog_global_placed
 PLACED := $(FLOW_DIR)/hog_placed
-IMAGE := runs/img/hog_placed.png
+IMAGE := runs/img/$(LAYOUT_NAME)_placed.png
 
 include tools/tools.mk
 
@@ -83,6 +92,7 @@ help:
 	@echo "rf-measure           wire and load of the read multiplexers, added cells and first-route congestion of MEASURE_ODB"
 	@echo "resampler-measure    cells, wire to the bank registers and first-route overflow share of the resampler in RESAMPLER_ODB"
 	@echo "resampler-measure-bad the resampler measurement on a copy without bank 1's read registers, which must fail"
+	@echo "congestion-regions   first-route overflow, wire and crossing nets of CONGESTION_ODB by region of the floorplan"
 	@echo "correlation          worst endpoints of the flow's timing against the sign-off run in SIGNOFF_OUT"
 	@echo "power-units          power of the sign-off run in SIGNOFF_OUT by unit, beside POWER_REFERENCE if given"
 	@echo "power-groups         power of the sign-off run in SIGNOFF_OUT by register group and clock gate, with the"
@@ -95,11 +105,14 @@ help:
 	@echo "check-handoff        pins, directions, corners and stand-alone SDC of the hand-off views"
 	@echo "check-handoff-bad    the hand-off check on broken copies of the views, which must fail"
 	@echo "ci-flow              synthesis through global placement, then the checks and equivalence"
+	@echo "ci-flow-compact      the same for the compact layout, without the checks on broken inputs"
 	@echo "units                unit harnesses of the front end, the control path and the scoring engine"
 	@echo "units-bad            the unit harnesses on an RTL copy with two ring checks broken, which must fail"
 	@echo "activity-bad         the unit harnesses on five RTL copies, each with one activity gate shut a cycle early,"
 	@echo "                     which must each report a stale read behind that gate"
-	@echo "signoff              the block to GDS, the project's own checks, then the sign-off command"
+	@echo "signoff              both layouts to GDS side by side, the project's own checks, then the sign-off command"
+	@echo "layouts              both layouts to GDS side by side (make eco LAYOUT=base and LAYOUT=compact)"
+	@echo "layout-checks        the project's checks and hand-off views of one routed layout (LAYOUT)"
 	@echo "                     (SIGNOFF_ARGS=--record writes runs/signoff.csv)"
 	@echo "density              the kit's density rules on the routed layout, after make signoff"
 	@echo "release              make signoff under the release bars, comparing the figures with runs/signoff.csv"
@@ -113,7 +126,8 @@ synth: $(SYNTH_DIR)/hog.v
 FLOORPLAN_ARGS ?=
 
 $(FLOORPLAN_DIR)/floorplan.mk: $(SYNTH_DIR)/hog.v flow/floorplan.py
-	python3 flow/floorplan.py --netlist $< --platform $(PLATFORM_DIR) --out $(FLOORPLAN_DIR) $(FLOORPLAN_ARGS)
+	python3 flow/floorplan.py --netlist $< --platform $(PLATFORM_DIR) --out $(FLOORPLAN_DIR) --layout $(LAYOUT) \
+	  $(FLOORPLAN_ARGS)
 	rm -f $(RESULTS)/2_1_floorplan.odb
 
 $(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/hog.v
@@ -185,7 +199,7 @@ check-design-bad:
 FLOORPLAN_DEF ?= $(PLACED).def
 
 check-floorplan:
-	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --config flow/config.mk \
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --config flow/config.mk --layout $(LAYOUT) \
 	  --floorplan $(FLOORPLAN_DIR)/floorplan.json --lef $(LEFS)
 
 check-floorplan-bad:
@@ -232,7 +246,7 @@ check-spares-bad:
 	grep -c '^FAIL register' $(SPARE_BAD)/check.log
 
 early:
-	signoff run signoff/hog.toml --early $(PLACED).def
+	signoff run signoff/$(LAYOUT_NAME).toml --early $(PLACED).def
 
 equivalence:
 	$(call equivalence,$(PLACED).v)
@@ -270,16 +284,20 @@ equivalence-release-bad:
 	grep '^FAIL' $(RELEASE_COPIES)/unmatched.log
 	grep -q '^FAIL free register pattern u_regs/no_such_register\* names no register' $(RELEASE_COPIES)/unmatched.log
 
+# The checks on broken inputs run once, with the main layout, and the compact layout repeats the checks of its own
+# placement.
+CI_BAD_CHECKS := $(filter base,$(LAYOUT))
+
 ci-flow: constraints synth global-place
 	$(call check_layout,$(RESULTS)/3_3_place_gp.odb,$(SDC_FUNC),0)
 	$(call check_layout,$(RESULTS)/3_3_place_gp.odb,$(SDC_SHIFT),0)
-	python3 scripts/check_floorplan.py --def $(GLOBAL_PLACED).def --config flow/config.mk \
+	python3 scripts/check_floorplan.py --def $(GLOBAL_PLACED).def --config flow/config.mk --layout $(LAYOUT) \
 	  --floorplan $(FLOORPLAN_DIR)/floorplan.json --lef $(LEFS)
-	$(MAKE) --no-print-directory check-floorplan-bad
-	$(MAKE) --no-print-directory check-design-bad
+	$(if $(CI_BAD_CHECKS),$(MAKE) --no-print-directory check-floorplan-bad)
+	$(if $(CI_BAD_CHECKS),$(MAKE) --no-print-directory check-design-bad)
 	python3 scripts/check_spares.py --def $(GLOBAL_PLACED).def --lef $(LEFS) --reach $(SPARE_REACH)
-	$(MAKE) --no-print-directory check-spares-bad SPARE_DEF=$(GLOBAL_PLACED).def
-	signoff run signoff/hog.toml --early $(GLOBAL_PLACED).def
+	$(if $(CI_BAD_CHECKS),$(MAKE) --no-print-directory check-spares-bad SPARE_DEF=$(GLOBAL_PLACED).def)
+	signoff run signoff/$(LAYOUT_NAME).toml --early $(GLOBAL_PLACED).def
 	$(call equivalence,$(GLOBAL_PLACED).v)
 
 .PHONY: model-check bench test
@@ -297,7 +315,12 @@ model-check:
 bench:
 	signoff run signoff/hog.toml --only lock,design,bench,coverage,mutants
 
-test: model-check bench template-bad units units-bad activity-bad xcheck ci-flow gate-share gate-share-bad
+test: model-check bench template-bad units units-bad activity-bad xcheck ci-flow ci-flow-compact gate-share gate-share-bad
+
+.PHONY: ci-flow-compact
+
+ci-flow-compact: synth
+	$(MAKE) --no-print-directory ci-flow LAYOUT=compact
 
 # UNIT HARNESSES
 UNITS_BAD := $(BUILD)/units_bad
@@ -394,7 +417,7 @@ gate-share-bad:
 
 # SCAN
 SCAN_NETLIST ?= $(PLACED).v
-SCAN_SIM_DIR := $(BUILD)/scan_sim
+SCAN_SIM_DIR := $(FLOW_DIR)/scan_sim
 PDK_ROOT ?= /opt/pdk
 IHP_PDK ?= $(PDK_ROOT)/ihp-sg13g2
 
@@ -461,7 +484,7 @@ xcheck:
 
 # FINAL LAYOUT
 ROUTED := $(FLOW_DIR)/hog_routed
-ROUTED_IMAGE := runs/img/hog_routed.png
+ROUTED_IMAGE := runs/img/$(LAYOUT_NAME)_routed.png
 
 .PHONY: finish image-routed report-route
 
@@ -512,7 +535,7 @@ image-routed:
 	  || { tail -n 20 $(FLOW_DIR)/image_routed.log; exit 1; }
 	ls -l $(ROUTED_IMAGE)
 
-UNITS_IMAGE := runs/img/hog_units.png
+UNITS_IMAGE := runs/img/$(LAYOUT_NAME)_units.png
 
 .PHONY: image-units
 
@@ -719,19 +742,73 @@ resampler-measure-bad:
 	cat $(BUILD)/resampler_bad.log
 	grep -q '^FAIL no registers match .*bank_rdata_q..1' $(BUILD)/resampler_bad.log
 
+.PHONY: congestion-regions congestion-regions-bad
+
+# the overflow that the first global route pass leaves, the global route wire and the nets that cross each region of
+# the floorplan (channels, east strip, pin strips, bands), by unit, on CONGESTION_ODB (a clock tree database)
+CONGESTION_ODB ?= $(RESULTS)/4_cts.odb
+CONGESTION_FLOORPLAN ?= $(FLOORPLAN_DIR)/floorplan.json
+CONGESTION_DIR ?= $(FLOW_DIR)/congestion_regions
+CONGESTION_TITLE ?= clock tree layout
+CONGESTION_FIGURES = python3 flow/congestion_regions.py --segments $(CONGESTION_DIR)/segments.txt \
+  --table $(CONGESTION_DIR)/route.tsv --route-log $(CONGESTION_DIR)/route.log --lef $(word 3,$(LEFS))
+
+congestion-regions:
+	rm -rf $(CONGESTION_DIR)
+	mkdir -p $(CONGESTION_DIR)
+	ROUTE_ODB=$(CONGESTION_ODB) ROUTE_REPORT=$(CONGESTION_DIR)/first_route.rpt ROUTE_SEGMENTS=$(CONGESTION_DIR)/segments.txt \
+	  ROUTE_TABLE=$(CONGESTION_DIR)/route.tsv PLATFORM_DIR=$(PLATFORM_DIR) HOG_ROOT=$(CURDIR) MIN_ROUTING_LAYER=Metal2 \
+	  MAX_ROUTING_LAYER=Metal5 $(PNR_RUN) flow/congestion_regions.tcl > $(CONGESTION_DIR)/route.log 2>&1 \
+	  || { tail -n 20 $(CONGESTION_DIR)/route.log; exit 1; }
+	$(CONGESTION_FIGURES) --congestion $(CONGESTION_DIR)/first_route.rpt --floorplan $(CONGESTION_FLOORPLAN) \
+	  --title "$(CONGESTION_TITLE)" --json $(CONGESTION_DIR)/regions.json --report $(CONGESTION_DIR)/regions.txt
+
+# a floorplan without bank 3 and a report with a line of no known form must each stop the figures
+congestion-regions-bad:
+	python3 -c 'import json, sys; plan = json.load(sys.stdin); del plan["macros"][sys.argv[1]]; json.dump(plan, sys.stdout)' \
+	  u_feature_plane/u_bank3/u_macro < $(CONGESTION_FLOORPLAN) > $(CONGESTION_DIR)/bad_floorplan.json
+	! $(CONGESTION_FIGURES) --congestion $(CONGESTION_DIR)/first_route.rpt --floorplan $(CONGESTION_DIR)/bad_floorplan.json \
+	  --title bad --json $(CONGESTION_DIR)/bad.json --report $(CONGESTION_DIR)/bad.txt > $(CONGESTION_DIR)/bad_floorplan.log 2>&1
+	cat $(CONGESTION_DIR)/bad_floorplan.log
+	grep -q '^FAIL the floorplan has no macro in slot bank3$$' $(CONGESTION_DIR)/bad_floorplan.log
+	sed '3a\  overflow: 1' $(CONGESTION_DIR)/first_route.rpt > $(CONGESTION_DIR)/bad_route.rpt
+	! cmp -s $(CONGESTION_DIR)/first_route.rpt $(CONGESTION_DIR)/bad_route.rpt
+	! $(CONGESTION_FIGURES) --congestion $(CONGESTION_DIR)/bad_route.rpt --floorplan $(CONGESTION_FLOORPLAN) \
+	  --title bad --json $(CONGESTION_DIR)/bad.json --report $(CONGESTION_DIR)/bad.txt > $(CONGESTION_DIR)/bad_route.log 2>&1
+	cat $(CONGESTION_DIR)/bad_route.log
+	grep -q '^FAIL unparsed line in .*bad_route.rpt:   overflow: 1$$' $(CONGESTION_DIR)/bad_route.log
+
 .PHONY: signoff release
 
-# the whole block from the RTL to GDS, the project's own checks on it at both grades, then the sign-off command on the
-# 120 MHz grade (hog) and on the 135 MHz grade (hog_135) of the same layout
-signoff: eco
-	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(ROUTED).def
-	$(MAKE) --no-print-directory check-floorplan-bad gate-share gate-share-bad xcheck check-spares check-spares-bad
-	$(MAKE) --no-print-directory rf-ports rf-ports-bad report-cts report-cts-bad scan-sim scan-sim-bad SCAN_NETLIST=$(ROUTED).v
-	$(MAKE) --no-print-directory rf-ports GRADE=120
-	$(MAKE) --no-print-directory handoff
-	for grade in $(GRADES); do $(MAKE) --no-print-directory check-handoff-bad GRADE=$$grade || exit 1; done
+# the whole block from the RTL to GDS in both layouts, the project's own checks on each layout at its grades, then
+# the sign-off command on the main layout at 120 MHz (hog) and 135 MHz (hog_135) and on the compact layout (hog_compact)
+signoff: layouts
+	$(MAKE) --no-print-directory check-floorplan-bad gate-share gate-share-bad xcheck
+	for layout in $(LAYOUTS); do $(MAKE) --no-print-directory layout-checks LAYOUT=$$layout || exit 1; done
 	signoff run signoff/hog.toml $(SIGNOFF_ARGS)
 	signoff run signoff/hog_135.toml $(SIGNOFF_ARGS)
+	signoff run signoff/hog_compact.toml $(SIGNOFF_ARGS)
+
+# LAYOUTS SIDE BY SIDE
+# One synthesis serves both layouts, which are then built at once, each at its own thread count.
+LAYOUT_TARGETS := $(addprefix layout-,$(LAYOUTS))
+
+.PHONY: layouts layout-checks $(LAYOUT_TARGETS)
+
+layouts: constraints synth $(FLOW_SRAM_LIBS) $(CORNER_RULES)/slow.rules $(CORNER_RULES)/fast.rules
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse $(LAYOUT_TARGETS)
+
+$(LAYOUT_TARGETS): layout-%:
+	$(MAKE) --no-print-directory eco LAYOUT=$*
+
+# the project's checks on one layout's routed result, with its hand-off views, at each grade of the layout
+layout-checks:
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(ROUTED).def
+	$(MAKE) --no-print-directory check-spares check-spares-bad rf-ports-bad report-cts report-cts-bad
+	$(MAKE) --no-print-directory scan-sim scan-sim-bad SCAN_NETLIST=$(ROUTED).v
+	for grade in $(LAYOUT_GRADES); do $(MAKE) --no-print-directory rf-ports GRADE=$$grade || exit 1; done
+	$(MAKE) --no-print-directory handoff
+	for grade in $(LAYOUT_GRADES); do $(MAKE) --no-print-directory check-handoff-bad GRADE=$$grade || exit 1; done
 
 # the release: make signoff under the release bars, which compare the figures with those of runs/signoff.csv
 release:
@@ -741,9 +818,9 @@ release:
 # The layout's views serve both grades and stand in HANDOFF_VIEWS. Each grade's folder holds its stand-alone SDC and
 # port reports beside links to those views, and the checks read that folder.
 HANDOFF_LAYOUT ?= $(FINAL)
-HANDOFF_VIEWS := $(BUILD)/handoff
+HANDOFF_VIEWS := $(BUILD)/$(if $(filter base,$(LAYOUT)),handoff,handoff_$(LAYOUT))
 HANDOFF_DIR := $(HANDOFF_VIEWS)/grade_$(GRADE)
-HANDOFF_RUN := $(BUILD)/handoff_run
+HANDOFF_RUN := $(BUILD)/$(if $(filter base,$(LAYOUT)),handoff_run,handoff_run_$(LAYOUT))
 HANDOFF_GRADE_RUN := $(HANDOFF_RUN)/grade_$(GRADE)
 HANDOFF_BAD := $(BUILD)/handoff_bad
 HANDOFF_BAD_SDC := $(BUILD)/handoff_bad_sdc
@@ -751,7 +828,7 @@ HANDOFF_BAD_HOLD := $(BUILD)/handoff_bad_hold
 HANDOFF_CHECK = python3 scripts/check_handoff.py --libs $(SLOW_LIBS) --constraints $(dir $(SDC_FUNC))
 HANDOFF_COMPARE = python3 scripts/compare_sdc.py --odb $(HANDOFF_LAYOUT)/6_final.odb --slow-libs $(SLOW_LIBS) \
   --fast-libs $(FAST_LIBS) --constraints $(dir $(SDC_FUNC)) --notes doc/integration.rst --runner "$(PNR_RUN)"
-LIMITS = $(if $(filter 120,$(GRADE)),signoff/hog.limits.toml,signoff/hog_$(GRADE).limits.toml)
+LIMITS = $(if $(filter base,$(LAYOUT)),$(if $(filter 120,$(GRADE)),signoff/hog.limits.toml,signoff/hog_$(GRADE).limits.toml),signoff/$(LAYOUT_NAME).limits.toml)
 
 .PHONY: handoff handoff-grade check-handoff check-handoff-bad
 
@@ -780,7 +857,7 @@ handoff: constraints
 	    || { tail -n 20 $(HANDOFF_RUN)/views_$$corner.log; exit 1; }; \
 	done
 	grep -h '^keep-out' $(HANDOFF_RUN)/views_slow.log
-	for grade in $(GRADES); do $(MAKE) --no-print-directory handoff-grade GRADE=$$grade || exit 1; done
+	for grade in $(LAYOUT_GRADES); do $(MAKE) --no-print-directory handoff-grade GRADE=$$grade || exit 1; done
 
 # a grade's stand-alone SDC, port reports and checks, beside links to the views
 handoff-grade: constraints
@@ -1000,6 +1077,8 @@ DENSITY_DIR := $(BUILD)/density
 density:
 	rm -rf $(DENSITY_DIR)
 	mkdir -p $(DENSITY_DIR)
-	sed 's/^extra_rules = false$$/&\ndensity = true/' signoff/hog.toml > $(DENSITY_DIR)/hog.toml
-	grep -q '^density = true$$' $(DENSITY_DIR)/hog.toml
-	signoff run $(DENSITY_DIR)/hog.toml --only drc -j 4 --out $(DENSITY_DIR)/signoff
+	sed 's/^extra_rules = false$$/&\ndensity = true/' signoff/hog_block.toml > $(DENSITY_DIR)/hog_block.toml
+	grep -q '^density = true$$' $(DENSITY_DIR)/hog_block.toml
+	sed 's|"signoff/hog_block.toml"|"$(DENSITY_DIR)/hog_block.toml"|' signoff/$(LAYOUT_NAME).toml > $(DENSITY_DIR)/$(LAYOUT_NAME).toml
+	grep -q '"$(DENSITY_DIR)/hog_block.toml"' $(DENSITY_DIR)/$(LAYOUT_NAME).toml
+	signoff run $(DENSITY_DIR)/$(LAYOUT_NAME).toml --only drc -j 4 --out $(DENSITY_DIR)/signoff

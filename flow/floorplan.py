@@ -6,7 +6,6 @@ import re
 from pathlib import Path
 
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-TARGET_UTILIZATION = 0.52
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 MARGIN_X = 21 * SITE_WIDTH
@@ -144,10 +143,18 @@ def lef_sizes(paths):
     return sizes
 
 
-# OUTLINE
-# Frozen with the RTL. The specification derives it from the four-column netlist at 52% starting utilization.
-DIE_WIDTH = 2030.88
-DIE_HEIGHT = 1625.40
+# OUTLINES
+# The main layout's outline was frozen with the RTL. The specification derives it from the four-column netlist at
+# 52% starting utilization, and the compact derivative's from the same netlist at 60%. The main layout gives band A
+# its units' share of the free height. The derivative sizes band B first from its regions, which would not fit
+# beside each other in the narrower core at band A's share, and its top macro row stands flush with the core's west
+# edge to clear the keep-out.
+LAYOUTS = {
+    "base": {"die": (2030.88, 1625.40), "utilization": 0.52, "band_rule": "share", "top_row_west": False,
+             "pin_halo": 40.0, "keep_out_rows": False},
+    "compact": {"die": (1892.16, 1515.78), "utilization": 0.60, "band_rule": "regions", "top_row_west": True,
+                "pin_halo": 20.0, "keep_out_rows": True},
+}
 
 
 # A read port's data register goes with its column, so that it sits on the file's side that faces the column.
@@ -160,6 +167,21 @@ def region_group(path):
     if re.match(RESAMPLER_PATTERN, path):
         return "resampler"
     return None
+
+
+# Rows of the register file's region, fewest first, at which the file and a column on each side fit across the core
+# at their densities. Band B is then sized from them.
+def band_b_rows(group_area, columns, core_width):
+    half = len(columns) // 2
+    for rows in range(40, 120):
+        height = rows * ROW_HEIGHT
+        column_height = snap_down((height - REGION_GAP) / 2, ROW_HEIGHT)
+        widths = [group_area[f"column_{column}"] / (column_height * COLUMN_DENSITY) for column in columns]
+        rf_width = group_area["operand_rf"] / (height * RF_DENSITY)
+        side = max(max(widths[:half]), max(widths[half:]))
+        if rf_width / 2 + REGION_GAP + side + 2 * SITE_WIDTH <= core_width / 2:
+            return rows
+    raise SystemExit("no height of band B fits the register file and the columns across the core")
 
 
 def spread(first, last, count, pitch):
@@ -176,6 +198,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--layout", choices=sorted(LAYOUTS), default="base")
     parser.add_argument("--resampler-region", choices=("channel", "band-b", "west"), default="channel",
                         help="hold the resampler during global placement in band A at the central channel, in "
                              "band B west of the weight SRAM, or at band A's west end")
@@ -227,7 +250,9 @@ def main():
         raise SystemExit(f"no macro for slots {missing}")
 
     # DIE AND CORE
-    die_width, die_height = DIE_WIDTH, DIE_HEIGHT
+    layout = LAYOUTS[args.layout]
+    die_width, die_height = layout["die"]
+    pin_halo = layout["pin_halo"]
     core = (MARGIN_X, MARGIN_Y, die_width - MARGIN_X, die_height - MARGIN_Y)
     core_left, core_bottom, core_right, core_top = core
     core_width = core_right - core_left
@@ -239,29 +264,43 @@ def main():
     left_x = core_left + WEST_CHANNEL
     right_x = snap_up(left_x + macro_width + CHANNEL, SITE_WIDTH, core_left)
     channel = (left_x + macro_width, right_x)
-    if right_x + macro_width > die_width - KEEP_OUT:
+    top_left_x, top_right_x = left_x, right_x
+    if layout["top_row_west"]:
+        top_left_x = core_left
+        top_right_x = snap_up(top_left_x + macro_width + CHANNEL, SITE_WIDTH, core_left)
+    top_channel = (top_left_x + macro_width, top_right_x)
+    if top_right_x + macro_width > die_width - KEEP_OUT:
         raise SystemExit("the top macro row runs into the keep-out")
     weight_x = snap_down(core_left + (core_width - macro_width) / 2, SITE_WIDTH, core_left)
 
     # BANDS
     # Band A gets its units' share of the free height. Band B also has the room beside the weight SRAM.
     free_height = (core_top - core_bottom) - 4 * macro_height - STACK_GAP
-    beside_weights = (core_width - macro_width) * macro_height / core_width
-    band_a = band_a_area / cell_area * (free_height + beside_weights)
-    least_band = 2 * HALO + 40.0
-    band_a = min(max(band_a, least_band), free_height - least_band)
     top_row_y = snap_down(core_top - macro_height, ROW_HEIGHT, core_bottom)
-    band_a_bottom = snap_down(top_row_y - band_a, ROW_HEIGHT, core_bottom)
+    weight_y = core_bottom
+    rf_bottom = snap_up(weight_y + macro_height + pin_halo + PIN_STRIP, ROW_HEIGHT, core_bottom)
+    columns = sorted(int(group.split("_")[1]) for group in group_area if group.startswith("column_"))
+    if layout["band_rule"] == "share":
+        beside_weights = (core_width - macro_width) * macro_height / core_width
+        band_a = band_a_area / cell_area * (free_height + beside_weights)
+        least_band = 2 * pin_halo + 40.0
+        band_a = min(max(band_a, least_band), free_height - least_band)
+        band_a_bottom = snap_down(top_row_y - band_a, ROW_HEIGHT, core_bottom)
+    else:
+        rf_rows = band_b_rows(group_area, columns, core_width)
+        scale2_least = rf_bottom + rf_rows * ROW_HEIGHT + MOUTH_DEPTH + pin_halo
+        band_a_bottom = snap_up(scale2_least + 2 * macro_height + STACK_GAP, ROW_HEIGHT, core_bottom)
     scale1_y = band_a_bottom - macro_height
     # The scale 1 and scale 2 rows stand a row apart. Abutted, the SRAMs' Metal2 shapes on their shared edge lie
     # 0.05 um apart, which breaks M2.b.
     scale2_y = scale1_y - macro_height - STACK_GAP
-    weight_y = core_bottom
     band_b = (weight_y + macro_height, scale2_y)
+    if band_a_bottom + pin_halo + PIN_STRIP > top_row_y - pin_halo - PIN_STRIP:
+        raise SystemExit(f"band A of {top_row_y - band_a_bottom:.1f} um leaves no rows between its pin strips")
 
     place = {
-        "bank0": (left_x, top_row_y),
-        "bank1": (right_x, top_row_y),
+        "bank0": (top_left_x, top_row_y),
+        "bank1": (top_right_x, top_row_y),
         "bank2": (left_x, scale1_y),
         "bank3": (right_x, scale1_y),
         "bank4": (left_x, scale2_y),
@@ -270,31 +309,35 @@ def main():
     }
     orient = {slot: orientation for slot, _, orientation in MACRO_SLOTS}
     keep_out = (die_width - KEEP_OUT, die_height - KEEP_OUT, die_width, die_height)
+    # In the derivative's row grid the row under the keep-out's edge has its VDD rail next to the keep-out, where no
+    # via stack to TopMetal1 fits, so the placement blockage takes that row as well and the row is cut.
+    placement_keep_out = keep_out
+    if layout["keep_out_rows"]:
+        row_below = snap_down(keep_out[1], ROW_HEIGHT, core_bottom) - ROW_HEIGHT
+        placement_keep_out = (keep_out[0], row_below, *keep_out[2:])
 
     # Wires leave the column channel into band A at both ends of the band and into band B at its top.
     mouths = [
-        (channel[0] - HALO, top_row_y - HALO - MOUTH_DEPTH, channel[1] + HALO, top_row_y - HALO),
-        (channel[0] - HALO, band_a_bottom + HALO, channel[1] + HALO, band_a_bottom + HALO + MOUTH_DEPTH),
-        (channel[0] - HALO, scale2_y - HALO - MOUTH_DEPTH, channel[1] + HALO, scale2_y - HALO),
+        (top_channel[0] - HALO, top_row_y - pin_halo - MOUTH_DEPTH, top_channel[1] + HALO, top_row_y - pin_halo),
+        (channel[0] - HALO, band_a_bottom + pin_halo, channel[1] + HALO, band_a_bottom + pin_halo + MOUTH_DEPTH),
+        (channel[0] - HALO, scale2_y - pin_halo - MOUTH_DEPTH, channel[1] + HALO, scale2_y - pin_halo),
     ]
     # Scale 2's data and the normalizer's lanes turn from the east strip into band A at its bottom edge, where
     # cells left global routing a few tracks short.
     east_x = right_x + macro_width + HALO
-    mouths.append((east_x, band_a_bottom - MOUTH_DEPTH, core_right, band_a_bottom + HALO + MOUTH_DEPTH))
+    mouths.append((east_x, band_a_bottom - MOUTH_DEPTH, core_right, band_a_bottom + pin_halo + MOUTH_DEPTH))
 
     # BAND B REGIONS
     # The register file sits above the weight SRAM, clear of the SRAMs' pin edges, which keep their halo and a strip
     # of rows for their read, address and data registers, and below the central channel's mouth. The columns stand
     # beside it, two on each side, a gap away so that wires can pass between the regions.
-    rf_bottom = snap_up(weight_y + macro_height + HALO + PIN_STRIP, ROW_HEIGHT, core_bottom)
-    rf_top = snap_down(scale2_y - HALO - MOUTH_DEPTH, ROW_HEIGHT, core_bottom)
+    rf_top = snap_down(scale2_y - pin_halo - MOUTH_DEPTH, ROW_HEIGHT, core_bottom)
     rf_height = rf_top - rf_bottom
     rf_width = snap_up(group_area["operand_rf"] / (rf_height * RF_DENSITY), SITE_WIDTH)
     rf_left = snap_down(weight_x + macro_width / 2 - rf_width / 2, SITE_WIDTH, core_left)
     rf_right = rf_left + rf_width
     rf_boxes = [(rf_left, rf_bottom, rf_right, rf_top)]
     regions = {"operand_rf": {"unit": "u_operand_rf/", "boxes": rf_boxes}}
-    columns = sorted(int(group.split("_")[1]) for group in group_area if group.startswith("column_"))
     column_height = snap_down((rf_height - REGION_GAP) / 2, ROW_HEIGHT)
     for index, column in enumerate(columns):
         west = index < len(columns) // 2
@@ -312,11 +355,11 @@ def main():
     # mouth. At the west end it spans band A between the pin strips, so that the writes to scale 2 can run down the
     # west channel.
     if args.resampler_region == "channel":
-        top = snap_down(top_row_y - HALO - MOUTH_DEPTH, ROW_HEIGHT, core_bottom)
+        top = snap_down(top_row_y - pin_halo - MOUTH_DEPTH, ROW_HEIGHT, core_bottom)
         bottom = top - RESAMPLER_HEIGHT
         width = snap_up(group_area["resampler"] / (RESAMPLER_HEIGHT * RESAMPLER_DENSITY), SITE_WIDTH)
-        left = snap_down((channel[0] + channel[1]) / 2 - width / 2, SITE_WIDTH, core_left)
-        if bottom < band_a_bottom + HALO + PIN_STRIP:
+        left = snap_down((top_channel[0] + top_channel[1]) / 2 - width / 2, SITE_WIDTH, core_left)
+        if bottom < band_a_bottom + pin_halo + PIN_STRIP:
             raise SystemExit("the resampler region does not fit in band A")
         regions["resampler"] = {"unit": "u_resampler/", "boxes": [(left, bottom, left + width, top)]}
     elif args.resampler_region == "band-b":
@@ -326,8 +369,8 @@ def main():
             raise SystemExit("the resampler region does not fit beside the weight SRAM")
         regions["resampler"] = {"unit": "u_resampler/", "boxes": [(core_left, core_bottom, right, core_bottom + height)]}
     elif args.resampler_region == "west":
-        top = snap_down(top_row_y - HALO - PIN_STRIP, ROW_HEIGHT, core_bottom)
-        bottom = snap_up(band_a_bottom + HALO + PIN_STRIP, ROW_HEIGHT, core_bottom)
+        top = snap_down(top_row_y - pin_halo - PIN_STRIP, ROW_HEIGHT, core_bottom)
+        bottom = snap_up(band_a_bottom + pin_halo + PIN_STRIP, ROW_HEIGHT, core_bottom)
         width = snap_up(group_area["resampler"] / ((top - bottom) * RESAMPLER_DENSITY), SITE_WIDTH)
         regions["resampler"] = {"unit": "u_resampler/", "boxes": [(core_left, bottom, core_left + width, top)]}
 
@@ -372,7 +415,8 @@ def main():
     (out / "floorplan.mk").write_text(
         "# Written by flow/floorplan.py from the synthesized netlist; do not edit.\n"
         f"export DIE_AREA = 0 0 {die_width:.2f} {die_height:.2f}\n"
-        f"export CORE_AREA = {core_left:.2f} {core_bottom:.2f} {core_right:.2f} {core_top:.2f}\n")
+        f"export CORE_AREA = {core_left:.2f} {core_bottom:.2f} {core_right:.2f} {core_top:.2f}\n"
+        f"export HOG_MACRO_HALO = {HALO:.2f} {pin_halo:.2f}\n")
 
     lines = ["# Written by flow/floorplan.py from the synthesized netlist; do not edit.",
              "set block [ord::get_db_block]",
@@ -389,7 +433,8 @@ def main():
     lines += ["", "# KEEP-OUT",
               f"set keep_out [dbu_box $dbu {{{keep_out[0]:.2f} {keep_out[1]:.2f} "
               f"{keep_out[2]:.2f} {keep_out[3]:.2f}}}]",
-              "odb::dbBlockage_create $block {*}$keep_out",
+              f"odb::dbBlockage_create $block {{*}}[dbu_box $dbu {{{placement_keep_out[0]:.2f} "
+              f"{placement_keep_out[1]:.2f} {placement_keep_out[2]:.2f} {placement_keep_out[3]:.2f}}}]",
               "foreach layer [$tech getLayers] {",
               "  if {[$layer getType] eq \"ROUTING\" && [$layer getName] ne \"TopMetal2\"} {",
               "    odb::dbObstruction_create $block $layer {*}$keep_out",
@@ -431,13 +476,15 @@ def main():
     (out / "pins.tcl").write_text("\n".join(lines) + "\n")
 
     summary = {
-        "target_utilization": TARGET_UTILIZATION,
+        "layout": args.layout,
+        "target_utilization": layout["utilization"],
         "cell_area_um2": round(cell_area, 1),
         "macro_area_um2": round(macro_area, 1),
         "flops": flops,
         "die": [0.0, 0.0, round(die_width, 2), round(die_height, 2)],
         "core": [round(value, 2) for value in core],
         "keep_out": [round(value, 2) for value in keep_out],
+        "pin_halo": pin_halo,
         "band_a": [round(band_a_bottom, 2), round(top_row_y, 2)],
         "band_b": [round(value, 2) for value in band_b],
         "macros": {slots[slot]: {"slot": slot, "orient": DEF_ORIENT[orient[slot]],

@@ -1,5 +1,6 @@
 # ROWS AROUND MACROS
-cut_rows -halo_width_x 40 -halo_width_y 40
+lassign $::env(HOG_MACRO_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
 # ROWS UNDER HARD BLOCKAGES
 # cut_rows leaves rows under placement blockages, and power rails would follow them into the keep-out.

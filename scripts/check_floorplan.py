@@ -5,12 +5,16 @@ import re
 import sys
 from pathlib import Path
 
-DIE = (2030.88, 1625.40)
+# Outline and placed utilization of each layout: the main layout's outline frozen at 52% starting utilization, and
+# the compact derivative's at 60%.
+OUTLINES = {
+    "base": {"die": (2030.88, 1625.40), "utilization": (0.50, 0.65)},
+    "compact": {"die": (1892.16, 1515.78), "utilization": (0.58, 0.73)},
+}
 KEEP_OUT = 200.0
 KEEP_OUT_LAYER = "TopMetal2"
 TOP_SIGNAL_LAYER = "Metal5"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
-UTILIZATION = (0.50, 0.65)
 PIN_SIDES = {"hist_": "west", "det_": "south", "ahb_": "south"}
 PIN_EDGE_ORIENT = {"N": "south", "FS": "north", "S": "north", "FN": "south"}
 CHAINS = 4
@@ -136,16 +140,18 @@ def covers(outer, inner, slack=0.001):
 
 
 # CHECKS
-def check(layout, settings, floorplan, sizes):
+def check(layout, settings, floorplan, sizes, outline):
     failures = []
+    frozen = outline["die"]
+    bounds = outline["utilization"]
     die = layout["die"]
     core = floorplan["core"]
     keep_out = [round(die[2] - KEEP_OUT, 3), round(die[3] - KEEP_OUT, 3), die[2], die[3]]
 
     # outline
-    if [round(value, 3) for value in die] != [0.0, 0.0, *DIE]:
+    if [round(value, 3) for value in die] != [0.0, 0.0, *frozen]:
         failures.append(f"outline ({die[0]:.2f}, {die[1]:.2f}) to ({die[2]:.2f}, {die[3]:.2f}) is not the frozen "
-                        f"{DIE[0]:.2f} x {DIE[1]:.2f} um")
+                        f"{frozen[0]:.2f} x {frozen[1]:.2f} um")
 
     # utilization
     area = 0.0
@@ -159,8 +165,8 @@ def check(layout, settings, floorplan, sizes):
         width, height = sizes[component["master"]]
         area += width * height
     utilization = area / ((core[2] - core[0]) * (core[3] - core[1]))
-    if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
-        failures.append(f"utilization {utilization:.3f} is outside {UTILIZATION[0]:.2f} to {UTILIZATION[1]:.2f}")
+    if not bounds[0] <= utilization <= bounds[1]:
+        failures.append(f"utilization {utilization:.3f} is outside {bounds[0]:.2f} to {bounds[1]:.2f}")
 
     # keep-out
     for component in layout["components"]:
@@ -375,13 +381,14 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--layout", choices=sorted(OUTLINES), default="base")
     args = parser.parse_args()
 
     layout = read_def(args.def_file)
     settings = read_config(args.config)
     floorplan = json.loads(Path(args.floorplan).read_text())
     sizes = read_lef_sizes(args.lef)
-    failures, utilization = check(layout, settings, floorplan, sizes)
+    failures, utilization = check(layout, settings, floorplan, sizes, OUTLINES[args.layout])
 
     for failure in failures[:50]:
         print(f"FAIL {failure}")
