@@ -110,6 +110,7 @@ help:
 	@echo "units-bad            the unit harnesses on an RTL copy with two ring checks broken, which must fail"
 	@echo "activity-bad         the unit harnesses on five RTL copies, each with one activity gate shut a cycle early,"
 	@echo "                     which must each report a stale read behind that gate"
+	@echo "resampler-bad        the cuts inside a resampler cell on two RTL copies that keep cell state, which must fail"
 	@echo "signoff              both layouts to GDS side by side, the project's own checks, then the sign-off command"
 	@echo "layouts              both layouts to GDS side by side (make eco LAYOUT=base and LAYOUT=compact)"
 	@echo "layout-checks        the project's checks and hand-off views of one routed layout (LAYOUT)"
@@ -315,7 +316,7 @@ model-check:
 bench:
 	signoff run signoff/hog.toml --only lock,design,bench,coverage,mutants
 
-test: model-check bench template-bad units units-bad activity-bad xcheck ci-flow ci-flow-compact gate-share gate-share-bad
+test: model-check bench template-bad units units-bad activity-bad resampler-bad xcheck ci-flow ci-flow-compact gate-share gate-share-bad
 
 .PHONY: ci-flow-compact
 
@@ -353,6 +354,47 @@ units-bad:
 	[ "$$(grep -c ': FAIL' $(UNITS_BAD)/engine.log)" -eq 1 ]
 	grep -q '^n4_slow_scales_oct2_oct1: FAIL' $(UNITS_BAD)/engine.log
 	grep -q 'read of scale 2 slot .* which holds no row' $(UNITS_BAD)/engine/run_n4_slow_scales_oct2_oct1.log
+
+# RESAMPLER CUTS
+# Each copy of the RTL keeps one register of the resampler's open cell over a cut, which the cut
+# runs of the front harness must report at the first write after a cut inside a cell.
+RESAMPLER_BAD := $(BUILD)/resampler_bad
+RESAMPLER_FAULTS := group channel
+RESAMPLER_TARGETS := $(addprefix resampler-bad-,$(RESAMPLER_FAULTS))
+
+# The reset branch of fetch_group_q is dropped, and rst_n leaves the fetch group as it was.
+RESAMPLER_EDIT_group := $$reset = 1 if /if \(!rst_n\) begin/; $$reset = 0 if /end else/; \
+  $$_ = "" if $$reset && /fetch_group_q <= /
+RESAMPLER_CHECK_group := [ "$$(grep -c "fetch_group_q <= 2'd0;" $(RESAMPLER_BAD)/group/rtl/hog_resampler.sv)" -eq 1 ]
+RESAMPLER_CUT_group := reset
+
+# The clear branch of the wheel control never fires, and a clear leaves the channel count as it was.
+RESAMPLER_EDIT_channel := $$n++ if /end else if \(ctl_clear\) begin/; \
+  s/else if \(ctl_clear\)/else if (1\x27b0)/ if $$n == 2 && /end else if \(ctl_clear\) begin/
+RESAMPLER_CHECK_channel := grep -A 3 "end else if (1'b0) begin" $(RESAMPLER_BAD)/channel/rtl/hog_resampler.sv \
+  | grep -q "channel_q <= 3'd0;"
+RESAMPLER_CUT_channel := clear
+
+.PHONY: resampler-bad $(RESAMPLER_TARGETS)
+
+resampler-bad: $(RESAMPLER_TARGETS)
+
+$(RESAMPLER_TARGETS): resampler-bad-%:
+	rm -rf $(RESAMPLER_BAD)/$*
+	mkdir -p $(RESAMPLER_BAD)/$*
+	cp -r rtl $(RESAMPLER_BAD)/$*/rtl
+	perl -pi -e '$(RESAMPLER_EDIT_$*)' $(RESAMPLER_BAD)/$*/rtl/hog_resampler.sv
+	! cmp -s rtl/hog_resampler.sv $(RESAMPLER_BAD)/$*/rtl/hog_resampler.sv
+	[ "$$(diff rtl/hog_resampler.sv $(RESAMPLER_BAD)/$*/rtl/hog_resampler.sv | grep -c '^[<>]')" -le 2 ]
+	$(RESAMPLER_CHECK_$*)
+	! UNIT_RTL=$(abspath $(RESAMPLER_BAD))/$*/rtl FRONT_BUILD=$(abspath $(RESAMPLER_BAD))/$*/front \
+	  FRONT_RUNS="tb_front.cell_$(RESAMPLER_CUT_$*).1 tb_front.cell_$(RESAMPLER_CUT_$*).2" tests/units/front/run.sh \
+	  > $(RESAMPLER_BAD)/$*/run.log 2>&1
+	[ "$$(grep -c '^FAIL tb_front cell_$(RESAMPLER_CUT_$*)\.[12] ' $(RESAMPLER_BAD)/$*/run.log)" -eq 2 ]
+	for seed in 1 2; do \
+	  grep -m 1 '^ERROR resampler write 1 after the $(RESAMPLER_CUT_$*) 1 (fetch group 1, channel [1-7]) at' \
+	    $(RESAMPLER_BAD)/$*/front/tb_front.cell_$(RESAMPLER_CUT_$*).$$seed.log || exit 1; \
+	done
 
 # ACTIVITY GATE FAULTS
 # Each copy of the RTL shuts one activity gate a cycle early, so that it misses the last load of its

@@ -66,6 +66,11 @@ if wanted tb_front && build_bench tb_front $front_files; then
   for seed in 1 2; do
     run_bench tb_front "clear.$seed" +test=clear +seed=$seed
   done
+  for test in cell_clear cell_reset; do
+    for seed in 1 2; do
+      run_bench tb_front "$test.$seed" +test=$test +seed=$seed
+    done
+  done
   for seed in 1 2; do
     wanted "tb_front.model.$seed" || continue
     vectors="$build/vectors.$seed"

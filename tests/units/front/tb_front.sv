@@ -342,7 +342,7 @@ module tb_front;
   longint pace_cells = 0;
 
   always @(posedge clk) begin
-    if (ctl_clear) begin
+    if (ctl_clear || !rst_n) begin
       row_first[1] = 1'b1;
       row_first[2] = 1'b1;
     end else if (rs_req_valid && rs_req_ready && rs_req_write) begin
@@ -362,7 +362,7 @@ module tb_front;
   int released [3];
 
   always @(posedge clk) begin
-    if (ctl_clear) begin
+    if (ctl_clear || !rst_n) begin
       for (int scale = 0; scale < 3; scale++) begin
         written[scale] = 0;
         released[scale] = 0;
@@ -662,6 +662,186 @@ module tb_front;
     abort_sequencer = 0;
   endtask
 
+  // RESAMPLER WRITES
+  // Each write of the resampler must carry the next cell of its scale, at the word and bank of the
+  // ring slot that follows the cells written since the last clear or reset.
+  localparam int WRITE_REPORTS = 5;
+
+  bit     check_writes = 0;
+  int     write_octave [1:2];
+  int     write_row [1:2];
+  int     write_x [1:2];
+  int     write_rows [1:2];
+  longint writes_since_cut = 0;
+  longint writes_checked = 0;
+  int     write_errors = 0;
+  string  cut_name = "start";
+
+  always @(posedge clk) begin
+    if (ctl_clear || !rst_n) begin
+      for (int scale = 1; scale <= 2; scale++) begin
+        write_octave[scale] = 0;
+        write_row[scale] = 0;
+        write_x[scale] = 0;
+        write_rows[scale] = 0;
+      end
+      writes_since_cut = 0;
+    end else if (check_writes && rs_req_valid && rs_req_ready && rs_req_write) begin
+      int scale;
+      int octave;
+      int slot;
+      int bank;
+      int address;
+      logic [63:0] data;
+
+      scale = rs_req_bank[2] ? 2 : 1;
+      writes_since_cut++;
+      writes_checked++;
+      while (write_octave[scale] < expected_octaves.size()
+             && rows_of(expected_octaves[write_octave[scale]].octave, scale) == 0) begin
+        write_octave[scale]++;
+      end
+
+      if (write_octave[scale] >= expected_octaves.size()) begin
+        $display("ERROR resampler write %0d after the %s at cycle %0d: scale %0d holds no row to write",
+                 writes_since_cut, cut_name, cycle, scale);
+        errors++;
+      end else begin
+        octave = expected_octaves[write_octave[scale]].octave;
+        slot = write_rows[scale] % 12;
+        bank = 2 * scale + slot % 2;
+        address = (slot / 2) * 80 + write_x[scale];
+        data = expected_cell(write_octave[scale] % MAX_OCTAVES, octave, scale, write_x[scale], write_row[scale]);
+        if (int'(rs_req_bank) != bank || int'(rs_req_addr) != address || rs_req_wdata !== data) begin
+          string detail;
+          detail = $sformatf("scale %0d cell (%0d, %0d) went to bank %0d word %0d as %h,", scale, write_x[scale],
+                             write_row[scale], rs_req_bank, rs_req_addr, rs_req_wdata);
+          detail = $sformatf("%s expected bank %0d word %0d as %h", detail, bank, address, data);
+          errors++;
+          write_errors++;
+          if (write_errors <= WRITE_REPORTS) begin
+            $display("ERROR resampler write %0d after the %s at cycle %0d: %s", writes_since_cut, cut_name, cycle,
+                     detail);
+          end
+        end
+        if (rs_row_done[scale] !== (write_x[scale] == width_of(octave, scale) - 1)) begin
+          errors++;
+          write_errors++;
+          if (write_errors <= WRITE_REPORTS) begin
+            $display("ERROR resampler write %0d after the %s at cycle %0d: rs_row_done[%0d] is %b at column %0d",
+                     writes_since_cut, cut_name, cycle, scale, rs_row_done[scale], write_x[scale]);
+          end
+        end
+
+        write_x[scale]++;
+        if (write_x[scale] == width_of(octave, scale)) begin
+          write_x[scale] = 0;
+          write_row[scale]++;
+          write_rows[scale]++;
+          if (write_row[scale] == rows_of(octave, scale)) begin
+            write_row[scale] = 0;
+            write_octave[scale]++;
+          end
+        end
+      end
+    end
+  end
+
+  // The resampler must stay off the banks after a clear or a reset until it starts a row.
+  bit after_cut = 0;
+
+  always @(posedge clk) begin
+    if (ctl_clear || !rst_n) begin
+      after_cut = check_writes;
+    end else if (after_cut) begin
+      if (rs_row_start != 2'b00) begin
+        after_cut = 0;
+      end else if (rs_req_valid || rs_row_done != 2'b00) begin
+        $display("ERROR resampler active after the %s at cycle %0d before a row started: request %b, row done %b",
+                 cut_name, cycle, rs_req_valid, rs_row_done);
+        errors++;
+        after_cut = 0;
+      end
+    end
+  end
+
+  // CUTS INSIDE A CELL
+  // The traffic stops as for a drain, and the cut waits until the open cell has taken the given
+  // number of source groups and started a later channel. It reads the resampler's registers for
+  // that, because the ports show neither.
+  int cuts = 0;
+
+  task automatic cut_cell(input bit reset, input int group);
+    longint start;
+    int channel;
+
+    ctl_run <= 1'b0;
+    abort_sequencer = 1;
+    repeat (6) step();
+    nrm_rd_valid <= 1'b0;
+    seq_release <= 3'd0;
+    seq_oct_pop <= 1'b0;
+    repeat (8) step();
+    outstanding.delete();
+
+    start = cycle;
+    while (u_resampler.fetch_group_q != 2'(group) || u_resampler.channel_q == 3'd0
+           || $urandom_range(2) != 0) begin
+      if (cycle - start > 4000) begin
+        $display("ERROR cut %0d found no cell at fetch group %0d within 4000 cycles", cuts + 1, group);
+        errors++;
+        break;
+      end
+      step();
+    end
+    cuts++;
+    channel = int'(u_resampler.channel_q);
+    cut_name = $sformatf("%s %0d (fetch group %0d, channel %0d)", reset ? "reset" : "clear", cuts, group,
+                         channel);
+    $display("- %s at cycle %0d", cut_name, cycle);
+
+    if (reset) begin
+      rst_n <= 1'b0;
+      repeat (12) step();
+      rst_n <= 1'b1;
+    end else begin
+      ctl_clear <= 1'b1;
+      step();
+      ctl_clear <= 1'b0;
+    end
+    step();
+
+    if (fp_oct_valid || fp_ring_full != 3'd0 || ring_free != 3'b111 || rs_req_valid) begin
+      $display("ERROR state left after the %s", cut_name);
+      errors++;
+    end
+    beats.delete();
+    expected_octaves.delete();
+    model_synced = 0;
+    model_frame_count = int'(st_frame);
+    octaves_done = 0;
+    for (int n = 0; n < 5; n++) begin
+      expected_events[n] = 0;
+      seen_events[n] = 0;
+    end
+    abort_sequencer = 0;
+  endtask
+
+  task automatic wait_writes(input int count);
+    longint start;
+    longint target;
+    start = cycle;
+    target = writes_since_cut + count;
+    while (writes_since_cut < target) begin
+      step();
+      if (cycle - start > 20000) begin
+        $display("ERROR %0d resampler writes after the %s, waited for %0d", writes_since_cut, cut_name, count);
+        errors++;
+        return;
+      end
+    end
+  endtask
+
   // ACTIVITY GATE CHECKS
   // Whenever a reader takes a register behind an activity gate, the register must equal its
   // ungated copy. The control registers of both copies are equal, so the gated copy's decode gives
@@ -955,6 +1135,12 @@ module tb_front;
       cfg_gain2 <= 16'h2000;
       add_octave(1, 1, 0);
       add_octave(0, 0, 0);
+    end else if (test == "cell_clear" || test == "cell_reset") begin
+      // clears or resets inside a cell, each followed by a whole frame
+      cfg_gain1 <= 16'($urandom_range(16'h6000, 16'h2000));
+      cfg_gain2 <= 16'($urandom_range(16'h6000, 16'h2000));
+      check_writes = 1;
+      add_octave(1, 1, 0);
     end else begin
       $error("unknown test %s", test);
       errors++;
@@ -985,6 +1171,26 @@ module tb_front;
       fork
         run_sequencer();
       join_none
+    end
+
+    if (test == "cell_clear" || test == "cell_reset") begin
+      for (int group = 1; group <= 3; group++) begin
+        wait_writes($urandom_range(40, 2));
+        cut_cell(test == "cell_reset", group);
+        add_garbage($urandom_range(20));
+        add_octave(1, 1, 0);
+        ctl_run <= 1'b1;
+        fork
+          run_sequencer();
+        join_none
+
+        // the whole frame, then the frame of the next cut
+        if (group < 3) begin
+          while (beats.size() > 0) step();
+          wait_drained(expected_octaves.size(), 200000);
+          add_octave(1, 1, 0);
+        end
+      end
     end
 
     while (beats.size() > 0) step();
@@ -1037,6 +1243,14 @@ module tb_front;
       end else if (pace_cycles > longint'(PACE_LIMIT) * pace_cells) begin
         $error("resampler takes %0.1f cycles a cell, limit %0d", real'(pace_cycles) / pace_cells,
                PACE_LIMIT);
+        errors++;
+      end
+    end
+
+    if (check_writes) begin
+      $display("- %0d resampler writes checked, %0d wrong", writes_checked, write_errors);
+      if (writes_checked == 0) begin
+        $display("ERROR no resampler write checked");
         errors++;
       end
     end
