@@ -793,7 +793,7 @@ CONGESTION_FLOORPLAN ?= $(FLOORPLAN_DIR)/floorplan.json
 CONGESTION_DIR ?= $(FLOW_DIR)/congestion_regions
 CONGESTION_TITLE ?= clock tree layout
 CONGESTION_FIGURES = python3 flow/congestion_regions.py --segments $(CONGESTION_DIR)/segments.txt \
-  --table $(CONGESTION_DIR)/route.tsv --route-log $(CONGESTION_DIR)/route.log --lef $(word 3,$(LEFS))
+  --table $(CONGESTION_DIR)/route.tsv --route-log $(CONGESTION_DIR)/route.log --lef $(word 2,$(LEFS)) $(word 3,$(LEFS))
 
 congestion-regions:
 	rm -rf $(CONGESTION_DIR)

@@ -162,7 +162,7 @@ def define_regions(floorplan, macro_size):
             last[1] = row[1]
         else:
             merged.append(row)
-    stack = [row for row in rows if row[1] <= floorplan["band_a"][0]]
+    stack = [row for row in rows if row[1] <= floorplan["band_a"][0] + 0.01]
     if not stack:
         raise SystemExit("FAIL no macro row below band A")
 
@@ -303,7 +303,7 @@ def pin_places(net, cells, ports):
 
 
 # FIGURES
-def measure(edges, routes, table, totals, first, regions, srams, floorplan):
+def measure(edges, routes, table, totals, first, regions, srams, floorplan, sizes):
     _, cells, ports, nets, over = table
     layout = RegionMap(regions, floorplan["die"])
     drivers, loads = net_units(nets, cells)
@@ -347,10 +347,17 @@ def measure(edges, routes, table, totals, first, regions, srams, floorplan):
     region = {name: {"boxes": [[round(value, 2) for value in box] for box in boxes],
                      "area_mm2": layout.area[name] / 1e6, "edges": 0, "overflow": 0, "by_direction": Counter(),
                      "by_layer": Counter(), "overflow_by_unit": Counter(), "wire_um": 0.0,
-                     "wire_by_layer": Counter(), "wire_by_unit": Counter(), "cells_by_unit": Counter(), "nets": set()}
+                     "wire_by_layer": Counter(), "wire_by_unit": Counter(), "cells_by_unit": Counter(), "nets": set(),
+                     "cell_area_um2": 0.0}
               for name, boxes in regions}
     for name, cell in cells.items():
-        region[layout.at(cell["x"], cell["y"])]["cells_by_unit"][unit_of(name)] += 1
+        if cell["master"] not in sizes:
+            raise SystemExit(f"FAIL no LEF size for {cell['master']} ({name})")
+        figure = region[layout.at(cell["x"], cell["y"])]
+        figure["cells_by_unit"][unit_of(name)] += 1
+        if cell["master"] != SRAM:
+            width, height = sizes[cell["master"]]
+            figure["cell_area_um2"] += width * height
 
     # OVERFLOW
     # An edge's tracks over are shared evenly among the nets the report lists on it.
@@ -407,6 +414,7 @@ def measure(edges, routes, table, totals, first, regions, srams, floorplan):
                               "through_by_driver": Counter(drivers[net] for net in through)}
         figure["share"] = figure["overflow"] / overflow_total if overflow_total else 0.0
         figure["wire_share"] = figure["wire_um"] / wire_total if wire_total else 0.0
+        figure["density"] = figure["cell_area_um2"] / (figure["area_mm2"] * 1e6) if figure["area_mm2"] else 0.0
         figures["regions"][name] = figure
     figures["wire_um"] = wire_total
     return figures, layer_names
@@ -444,7 +452,7 @@ def report(title, figures, layer_names):
     # TABLE
     header = f"{'region':<20}{'area mm2':>9}{'edges':>7}{'over':>7}{'share':>7}{'H':>6}{'V':>6}"
     header += "".join(f"{layer:>8}" for layer in layer_names)
-    header += f"{'wire mm':>9}{'share':>7}{'nets':>7}{'through':>9}"
+    header += f"{'wire mm':>9}{'share':>7}{'nets':>7}{'through':>9}{'cells um2':>11}{'density':>9}"
     lines += [header, "-" * len(header)]
     total = Counter()
     for name, figure in figures["regions"].items():
@@ -453,9 +461,9 @@ def report(title, figures, layer_names):
                f"{figure['by_direction']['VERTICAL']:>6}"
         line += "".join(f"{figure['by_layer'][layer]:>8g}" for layer in layer_names)
         line += f"{figure['wire_um'] / 1000:>9.1f}{figure['wire_share']:>7.1%}{figure['crossing']['nets']:>7}" \
-                f"{figure['crossing']['through']:>9}"
+                f"{figure['crossing']['through']:>9}{figure['cell_area_um2']:>11.0f}{figure['density']:>9.2f}"
         lines.append(line)
-        for key in ("area_mm2", "edges", "overflow", "wire_um"):
+        for key in ("area_mm2", "edges", "overflow", "wire_um", "cell_area_um2"):
             total[key] += figure[key]
         for direction in ("HORIZONTAL", "VERTICAL"):
             total[direction] += figure["by_direction"][direction]
@@ -464,11 +472,12 @@ def report(title, figures, layer_names):
     line = f"{'total':<20}{total['area_mm2']:>9.3f}{total['edges']:>7}{total['overflow']:>7}{1:>7.1%}" \
            f"{total['HORIZONTAL']:>6}{total['VERTICAL']:>6}"
     line += "".join(f"{total[layer]:>8g}" for layer in layer_names)
-    line += f"{total['wire_um'] / 1000:>9.1f}{1:>7.1%}"
+    line += f"{total['wire_um'] / 1000:>9.1f}{1:>7.1%}{'':>16}{total['cell_area_um2']:>11.0f}"
     lines += ["-" * len(header), line, "",
               "edges, over: gcell edges still over capacity after the first pass and their tracks over, by the gcell's "
               "centre; H, V by direction; layers from the gcell grid; nets: nets with global route wire in the region, "
-              "through: of them with no pin in it", ""]
+              "through: of them with no pin in it; cells um2: standard cells by their centre, density: their area over "
+              "the region's", ""]
 
     # UNITS
     lines.append("UNITS BY REGION (overflow and wire by the unit of the net's driver, through top-level repeaters; "
@@ -520,25 +529,25 @@ def main():
     parser.add_argument("--table", required=True)
     parser.add_argument("--route-log", required=True)
     parser.add_argument("--floorplan", required=True)
-    parser.add_argument("--lef", required=True)
+    parser.add_argument("--lef", required=True, nargs="+")
     parser.add_argument("--title", required=True)
     parser.add_argument("--json", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    for path in (args.congestion, args.segments, args.table, args.route_log, args.floorplan, args.lef):
+    for path in (args.congestion, args.segments, args.table, args.route_log, args.floorplan, *args.lef):
         if not Path(path).is_file():
             raise SystemExit(f"FAIL no file {path}")
     floorplan = json.loads(Path(args.floorplan).read_text())
-    sizes = lef_sizes([args.lef])
+    sizes = lef_sizes(args.lef)
     if SRAM not in sizes:
-        raise SystemExit(f"FAIL no size of {SRAM} in {args.lef}")
+        raise SystemExit(f"FAIL no size of {SRAM} in {' '.join(args.lef)}")
     regions, srams = define_regions(floorplan, sizes[SRAM])
     table = read_table(args.table)
     edges = read_report(args.congestion)
     routes = read_segments(args.segments, table[0])
     figures, layer_names = measure(edges, routes, table, layer_totals(args.route_log), first_overflow(args.route_log),
-                                   regions, srams, floorplan)
+                                   regions, srams, floorplan, sizes)
     Path(args.json).write_text(json.dumps(figures, indent=2) + "\n")
     text = report(args.title, figures, layer_names)
     Path(args.report).write_text(text)
