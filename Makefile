@@ -535,9 +535,11 @@ finish: floorplan
 
 # ROUTED REPAIR
 # Hold into the SRAM data pins erodes in detailed routing, so it is repaired once more on the extracted wires of the
-# routed layout, with the changes routed and filled again. The result is the flow's variant eco.
+# routed layout, with the changes routed and filled again. The result is the flow's variant eco. The compact layout
+# keeps 0.12 ns of hold in hand, since on its first layout (run R12b) sign-off read the hold into bank 5's data pins
+# 0.06 ns under the repair's figure, against 0.015 ns on the main layout.
 FINAL := $(FLOW_DIR)/results/ihp-sg13g2/hog/eco
-ECO_HOLD_MARGIN := 0.05
+ECO_HOLD_MARGIN := $(if $(filter base,$(LAYOUT)),0.05,0.12)
 ECO_SETUP_MARGIN := 0.5
 FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
 

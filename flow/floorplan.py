@@ -53,6 +53,13 @@ RESAMPLER_PATTERN = r"^u_resampler/"
 RESAMPLER_DENSITY = 0.5
 RESAMPLER_HEIGHT = 128.52
 
+# RESET SYNCHRONIZER REGION
+# For global placement only, in the rows next to the rst_n pin. The synchronizer drives the whole reset tree, so the
+# placer finds no pull on it and may leave it far from its pin, whose path to it is bounded from the port.
+RESET_PATTERN = r"^u_reset_sync/"
+RESET_WIDTH = 40.32
+RESET_HEIGHT = 5 * ROW_HEIGHT
+
 # slot, instance path pattern, orientation
 MACRO_SLOTS = [
     ("bank0", r"^u_feature_plane/u_bank0/", "R0"),
@@ -151,9 +158,9 @@ def lef_sizes(paths):
 # edge to clear the keep-out.
 LAYOUTS = {
     "base": {"die": (2030.88, 1625.40), "utilization": 0.52, "band_rule": "share", "top_row_west": False,
-             "pin_halo": 40.0, "keep_out_rows": False},
+             "pin_halo": 40.0, "keep_out_rows": False, "reset_region": False},
     "compact": {"die": (1892.16, 1515.78), "utilization": 0.60, "band_rule": "regions", "top_row_west": True,
-                "pin_halo": 20.0, "keep_out_rows": True},
+                "pin_halo": 20.0, "keep_out_rows": True, "reset_region": True},
 }
 
 
@@ -166,6 +173,8 @@ def region_group(path):
         return "operand_rf"
     if re.match(RESAMPLER_PATTERN, path):
         return "resampler"
+    if re.match(RESET_PATTERN, path):
+        return "reset_sync"
     return None
 
 
@@ -411,6 +420,13 @@ def main():
                                           len(south_left), SOUTH_PIN_PITCH)):
         pins.append((name, "south", SOUTH_PIN_LAYER, x, 0.0))
 
+    # RESET SYNCHRONIZER REGION
+    if layout["reset_region"]:
+        pin_x = {name: x for name, _, _, x, _ in pins}["rst_n"]
+        right = snap_down(min(pin_x, weight_x - HALO), SITE_WIDTH, core_left)
+        regions["reset_sync"] = {"unit": "u_reset_sync/",
+                                 "boxes": [(right - RESET_WIDTH, core_bottom, right, core_bottom + RESET_HEIGHT)]}
+
     # OUTPUTS
     (out / "floorplan.mk").write_text(
         "# Written by flow/floorplan.py from the synthesized netlist; do not edit.\n"
@@ -466,6 +482,10 @@ def main():
     if "resampler" in regions:
         lines[-1:-1] = [f"  if {{[regexp {{{RESAMPLER_PATTERN}}} $name]}} {{",
                         "    [$block findGroup resampler] addInst $inst",
+                        "  }"]
+    if "reset_sync" in regions:
+        lines[-1:-1] = [f"  if {{[regexp {{{RESET_PATTERN}}} $name]}} {{",
+                        "    [$block findGroup reset_sync] addInst $inst",
                         "  }"]
     (out / "macros.tcl").write_text("\n".join(lines) + "\n")
 
