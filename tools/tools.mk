@@ -22,7 +22,7 @@ $(SYNTH_DIR)/hog.v: $(RTL_FILES) $(SDC_FLOW) tools/synth.tcl design.json
 # The flow's own synthesis step is skipped: the netlist and SDC are copied into its results beforehand.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(abspath $(FLOW_DIR)) HOG_BUILD=$(abspath $(BUILD)) HOG_SDC=$(abspath $(SDC_FLOW)) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
-  HOG_LAYOUT=$(LAYOUT) HOG_FLOORPLAN=$(abspath $(FLOORPLAN_DIR))
+  HOG_FLOORPLAN=$(abspath $(FLOORPLAN_DIR))
 ORFS_KEEP = -o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc
 
 # database, output stem
