@@ -826,12 +826,24 @@ congestion-regions-bad:
 
 # the whole block from the RTL to GDS in both layouts, the project's own checks on each layout at its grades, then
 # the sign-off command on the main layout at 120 MHz (hog) and 135 MHz (hog_135) and on the compact layout (hog_compact)
+# The three runs of the sign-off command go side by side, on a share of the cores each. Recording writes
+# runs/signoff.csv, so recorded runs go one at a time.
+SIGNOFF_CONFIGS := hog hog_135 hog_compact
+SIGNOFF_JOBS := 5
+
 signoff: layouts
 	$(MAKE) --no-print-directory check-floorplan-bad gate-share gate-share-bad xcheck
 	for layout in $(LAYOUTS); do $(MAKE) --no-print-directory layout-checks LAYOUT=$$layout || exit 1; done
-	signoff run signoff/hog.toml $(SIGNOFF_ARGS)
-	signoff run signoff/hog_135.toml $(SIGNOFF_ARGS)
-	signoff run signoff/hog_compact.toml $(SIGNOFF_ARGS)
+ifneq ($(findstring --record,$(SIGNOFF_ARGS)),)
+	for config in $(SIGNOFF_CONFIGS); do signoff run signoff/$$config.toml $(SIGNOFF_ARGS) || exit 1; done
+else
+	status=0; runs=""; for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_$$config.log 2>&1 & \
+	  runs="$$runs $$!"; \
+	done; for run in $$runs; do wait $$run || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do grep -h '^PASS\|^FAIL\|^SIGNOFF\|^ERROR' $(BUILD)/signoff_$$config.log; done; \
+	exit $$status
+endif
 
 # LAYOUTS SIDE BY SIDE
 # One synthesis serves both layouts, which are then built at once, each at its own thread count.
