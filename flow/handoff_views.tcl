@@ -11,7 +11,7 @@ if {$::env(VIEW_PHYSICAL)} {
   write_abstract_lef -bloat_occupied_layers $abstract
 
   # KEEP-OUT
-  # The keep-out is the hard placement blockage under the routing obstructions. The SoC places its own cells there,
+  # The keep-out is the routing obstructions' box under a hard placement blockage. The SoC places its own cells there,
   # so the LEF blocks it only where the layout has shapes of its own, which is the TopMetal2 grid.
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -30,15 +30,23 @@ if {$::env(VIEW_PHYSICAL)} {
     set shape [$obstruction getBBox]
     dict lappend obstructed [box_of $shape] [[$shape getTechLayer] getName]
   }
+  # The compact layout's placement blockage also takes the row under the keep-out, so the keep-out is the
+  # obstructions' box inside a hard blockage.
   set keep_out {}
   foreach blockage [$block getBlockages] {
-    set box [box_of [$blockage getBBox]]
-    if {![$blockage isSoft] && [dict exists $obstructed $box]} {
-      lappend keep_out $box
+    if {[$blockage isSoft]} {
+      continue
+    }
+    lassign [box_of [$blockage getBBox]] x0 y0 x1 y1
+    foreach box [dict keys $obstructed] {
+      lassign $box u0 v0 u1 v1
+      if {$u0 >= $x0 && $v0 >= $y0 && $u1 <= $x1 && $v1 <= $y1} {
+        lappend keep_out $box
+      }
     }
   }
   if {[llength $keep_out] != 1} {
-    error "expected one hard placement blockage under routing obstructions as the keep-out, found [llength $keep_out]"
+    error "expected one box of routing obstructions under a hard placement blockage as the keep-out, found [llength $keep_out]"
   }
   set keep_out [lindex $keep_out 0]
 
