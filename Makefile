@@ -112,7 +112,7 @@ help:
 	@echo "                     which must each report a stale read behind that gate"
 	@echo "resampler-bad        the cuts inside a resampler cell on two RTL copies that keep cell state, which must fail"
 	@echo "signoff              both layouts to GDS side by side, the project's own checks, then the sign-off command"
-	@echo "layouts              both layouts to GDS side by side (make eco LAYOUT=base and LAYOUT=compact)"
+	@echo "layouts              both layouts to GDS side by side (make eco LAYOUT=base and LAYOUT=compact), logs in $(BUILD)/layout_*.log"
 	@echo "layout-checks        the project's checks and hand-off views of one routed layout (LAYOUT)"
 	@echo "                     (SIGNOFF_ARGS=--record writes runs/signoff.csv)"
 	@echo "density              the kit's density rules on the routed layout, after make signoff"
@@ -846,16 +846,15 @@ else
 endif
 
 # LAYOUTS SIDE BY SIDE
-# One synthesis serves both layouts, which are then built at once, each at its own thread count.
-LAYOUT_TARGETS := $(addprefix layout-,$(LAYOUTS))
-
-.PHONY: layouts layout-checks $(LAYOUT_TARGETS)
+# One synthesis serves both layouts, which are then built at once, each at its own thread count. Each build is a
+# make of its own without parallel jobs, because the layout flow's stages are not safe to run in parallel.
+.PHONY: layouts layout-checks
 
 layouts: constraints synth $(FLOW_SRAM_LIBS) $(CORNER_RULES)/slow.rules $(CORNER_RULES)/fast.rules
-	$(MAKE) --no-print-directory -j 2 --output-sync=recurse $(LAYOUT_TARGETS)
-
-$(LAYOUT_TARGETS): layout-%:
-	$(MAKE) --no-print-directory eco LAYOUT=$*
+	status=0; builds=""; for layout in $(LAYOUTS); do \
+	  $(MAKE) --no-print-directory eco LAYOUT=$$layout > $(BUILD)/layout_$$layout.log 2>&1 & builds="$$builds $$!"; \
+	done; for build in $$builds; do wait $$build || status=1; done; \
+	for layout in $(LAYOUTS); do echo "layout $$layout:"; tail -n 12 $(BUILD)/layout_$$layout.log; done; exit $$status
 
 # the project's checks on one layout's routed result, with its hand-off views, at each grade of the layout
 layout-checks:
