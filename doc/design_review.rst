@@ -7,8 +7,11 @@ requirements and working concrete cases through it. A second round of cases
 (J1) with release 1.1, which places band B by the data flow, and a fifth (J2)
 with release 1.2, which gates the clocks of the registers that hold, and a
 sixth (J3) with release 1.3, which adds spare cells to the base layout and
-makes a functional change on them in metal. Each row gives the failing case, its severity, the fix or the
-reason for none, and the test or run that covers it. Bench runs are the
+makes a functional change on them in metal, a seventh (J4) with release 1.4,
+which signs one base layout off at 120 and 135 MHz, and an eighth (J5) with
+release 1.5, which adds a compact layout of the same netlist. Each row gives
+the failing case, its severity, the fix or the reason for none, and the test
+or run that covers it. Bench runs are the
 ``+test=`` runs of the top-level testbench (tb/hog_tb.sv).
 
 .. list-table::
@@ -337,3 +340,33 @@ reason for none, and the test or run that covers it. Bench runs are the
      - medium
      - The plan gives each port group its own change.
      - The per-port slack report of each grade in the hand-off views.
+   * - J5-1
+     - The main layout's band rule in the derivative's core (1,872.00 x
+       1,493.10 um, 723.96 um for the bands) gives band B 352.08 um, the
+       file's region 207.90 um high and 1,443 um wide at 0.55 and the columns
+       381.6 x 90.72 um at 0.60, so file, columns and gaps need 2,247 um in
+       1,872 um and the floorplan script stops. At 0.55 to 0.60 the file needs
+       62 to 66 rows, band B 376 to 391 um, and band A's units then fill 55 to
+       57% of its rows.
+     - high
+     - Band B is sized first from its regions (66 rows for the file at 0.55,
+       1,203.8 x 249.5 um, columns at 0.60), band A takes the rest, and its
+       fill is checked against the derivative's placement density. A 20 um
+       halo at the pin edges gives each band 40 um, so band A keeps
+       366.7 um and 45.6% fill against a density of 0.55. The read ports are
+       held to +1.0 ns with the wider region.
+     - The starting table of run R12a and the runs R12b to R12d in the
+       specification; the read ports of ``hog_compact`` at both corners
+       (``make rf-ports LAYOUT=compact``) and its sign-off (run R12).
+   * - J5-2
+     - The requirements' outline is 1.25:1 at 52% starting utilization. The
+       derivative is at 59.9% by design, so a README row that holds it to
+       52% reads as a miss, and the locked limits give only its die area.
+     - medium
+     - The derivative's own outline target (60%, 1,892.16 x 1,515.78 um) is
+       stated in its section of the specification, the floorplan check holds
+       each layout to its own outline and placed utilization, and the README
+       gives ``hog_compact`` its own column. The main layout keeps 52%.
+     - ``make check-floorplan LAYOUT=compact`` in ``make signoff`` and on the
+       global placement in CI (``make ci-flow-compact``); the die area goal
+       of ``hog_compact``'s sign-off.

@@ -30,6 +30,36 @@ stand-alone SDC of each mode and its port and read port reports, beside links
 to that set. The Liberty models are written with the 135 MHz constraints, and
 their arcs do not depend on the period. Scan shift is the same at both grades.
 
+Compact derivative
+------------------
+
+From release 1.5 the same netlist is also delivered in a smaller outline,
+``hog_compact``, at the 120 MHz grade alone. Ports, function, registers,
+constraints and port budgets are those of the 120 MHz grade. Its views stand
+in ``build/handoff_compact``, with the grade's folder
+``build/handoff_compact/grade_120``, and carry the same file names. Use the
+derivative's own LEF, Liberty, SDC and SPEF: the pins and arcs are the same,
+but the places, the clock tree and the wires are its own.
+
+=============================== ============================== ==============================
+Item                            Main layout (``hog``)          Derivative (``hog_compact``)
+=============================== ============================== ==============================
+Die, um                         2,030.88 x 1,625.40            1,892.16 x 1,515.78
+Keep-out, 200 x 200 um, from    (1,830.88, 1,425.40)           (1,692.16, 1,315.78)
+``hist_*``, west edge, y        1,003.68 to 1,411.20           954.72 to 1,301.28
+``det_*``, ``ahb_*``, ``hclk``, 1,417.50 to 2,010.54           1,347.78 to 1,871.94
+``hresetn``, south edge, x
+``clk``, ``rst_n``, test pins,  19.74 to 612.78                19.74 to 543.06
+south edge, x
+Grades                          120 and 135 MHz                120 MHz
+Spare cells                     1,056 in 46 clusters           990 in 43 clusters
+=============================== ============================== ==============================
+
+The pins keep their order along each edge and their layers (Metal3 on the
+west edge, Metal2 on the south edge). The keep-out is held the same way in
+both: no cells, and no routing but the TopMetal2 grid, and the supply pins are
+on TopMetal2.
+
 Clocks and resets
 -----------------
 

@@ -870,3 +870,216 @@ overflowed by 44,171 tracks (180 without them). The supply pins are on
 TopMetal2, and only TopMetal2 crosses the keep-out. The limit is a static drop
 of 3% per rail; the sign-off command measured 0.17% on VDD and 0.16% on VSS
 (run R04).
+
+The compact derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.5 the netlist has a second layout, signed off as
+``hog_compact`` at 120 MHz against the limits of the 120 MHz grade with the
+die area at most 2,870,000 um2. It is the same RTL and function in an outline
+13% smaller, for a chip that has less room for the block. The main layout
+stays the product's layout and is signed off as ``hog`` and ``hog_135`` as
+before. Both layouts run the same flow with the same settings. What differs
+(outline, macro places, halos, band heights, regions and pins) is set in the
+floorplan script's table of layouts and chosen by ``make ... LAYOUT=compact``,
+which builds in ``build/flow_compact``.
+
+Outline
+^^^^^^^
+
+The derivation of the main outline, at a starting utilization of 60% in place
+of 52%, gives a 2.79 mm2 core for the 623,620 um2 of cells and 1,050,717 um2 of
+macros. At 1.25:1, with the main layout's margins and rounded to the site and
+row grid, the die is 1,892.16 x 1,515.78 um (3,942 sites by 401 rows),
+2,868,098 um2 against the main layout's 3,300,992 um2. The core is
+1,872.00 x 1,493.10 um, and the netlist's cells and macros fill 59.9% of it.
+This is the derivative's own outline target. The main layout keeps the
+specification's 52%, and the floorplan check holds each layout to its own
+outline and to a placed utilization of 0.50 to 0.65 (main) or 0.58 to 0.73
+(derivative).
+
+Four macro rows and the gap between the scale-1 and scale-2 rows leave
+1,493.10 - 4 x 191.34 - 3.78 = 723.96 um of height for the two bands, against
+833.58 um in the main layout.
+
+Macro arrangement
+^^^^^^^^^^^^^^^^^
+
+The main arrangement's top row (an 80 um west channel, bank 0, a 100 um
+central channel, bank 1) would end at 1,759.36 um, 67.20 um into the
+north-east keep-out, which starts at 1,692.16 um. The first global route of
+run R11 read by region shows what each channel carries:
+
+=================== ======= =============================================== ==============
+Region of R11       Nets    Drivers                                         First-pass
+                                                                            overflow
+=================== ======= =============================================== ==============
+West channel        955     normalizer 880 (its own cells in the channel)   55 tracks
+Central channel     339     feature plane 252, clock 30, resampler 27       4 tracks
+East strip          2,008   sequencer 1,429 (its own cells in the strip)    0
+Over the stacks     --      resampler writes to scale 2, normalizer nets    3,054 tracks
+=================== ======= =============================================== ==============
+
+Both channels serve the wires between band A and band B, beside the scale-1
+and scale-2 rows. Above band A there is nothing to connect, so the top row's
+channels carry only the clock and the wires from band A into the channel's
+mouth. The top row therefore stands flush with the core's west edge: bank 0
+at x = 10.08 um and bank 1 at 894.72 um, ending 12.96 um clear of the
+keep-out. The central channel keeps its 100 um in both rows, since the
+resampler's region is centred under the top row's channel and the scale-2
+write data still runs down the lower one. The scale-1 and scale-2 rows keep
+the 80 um west channel and the 100 um central channel, so the wires between
+the bands take the same routes as in the main layout. The east strip narrows
+from 221.44 to 82.72 um of rows, which costs nothing: it carried no overflow in
+R11, and the sequencer, whose cells filled it, moves to the corner west of the
+weight SRAM.
+
+Halos
+^^^^^
+
+An SRAM needs room outside its edges for three things. Pin access needs it
+only at the pin edge, where 348 signal pins on Metal2 line the 784 um edge,
+2.25 um apart on average, and their wires leave straight down before they
+turn. The supply grid needs none, since the macro grid's Metal5 straps lie
+over the macro and join its own Metal4 supply pins, and the core rails stop
+where the rows are cut. The kit's spacing rules need well under a site,
+because the macro's Metal1 obstruction covers its whole box and the cells'
+Metal1 needs 0.18 um from it.
+
+The side edges keep 40 um, because the side halos set the channels' widths,
+and the channels are kept for wires. The pin edges get 20 um, which hold 41
+Metal3 and 41 Metal5 tracks along the edge, with the 20 um strip of rows for
+the registers in front. The first route of run R12b left 1 to 66 tracks over
+in the seven pin strips, against 3 to 29 in R11's 60 um strips and 0 to 98 in
+R12a's. Each band gains 40 um of height
+(20 um at each of its pin edges).
+
+The row just under the keep-out has its VDD rail on the keep-out's side in
+this row grid, where no via stack to TopMetal1 fits, and the flow's final
+report found it cut off from the grid (run R12a). The keep-out's placement
+blockage takes that row as well in the derivative, and the row is cut.
+
+Band B first, then band A
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The main layout's band rule gives band A its units' share of the free height.
+In the derivative's core it leaves band B 352.08 um and the file's region
+207.90 um, and file, columns and gaps would need 2,247 um of the 1,872 um
+width. Band B is therefore sized first. The floorplan script takes the fewest
+rows at which the file at 0.55 and a column on each side at 0.60 fit across
+the core: 66 rows, 249.48 um. The file's region is 1,203.8 x 249.5 um (R11:
+1,151.5 x 260.8 um), and each column's 301.0 to 301.9 x 113.4 um (R11: 291.4
+to 292.3 x 117.2 um), 1,847.6 um together. Both densities lie inside the
+range that routed in R07 (0.36 to 0.60). With the pin halos, the 20 um
+register strip above the weight SRAM and the central channel's mouth, band B
+is 355.9 um high (R11: 405.0 um).
+
+Band A takes the rest, 366.7 um (R11: 427.1 um). Its units (input, feature
+plane, resampler and normalizer, 279,233 um2 at synthesis) fill 45.6% of its
+rows between the pin halos, below the placement density of 0.55, which the
+derivative keeps. A run at 0.60 (R12c) changed the first route's overflow by
+0.5% and left the placement's shape as it was, so the main layout's value
+stands. At
+placement, band A holds 0.46 and band B 0.52 of their area in cells (R11:
+0.42 and 0.45).
+
+The resampler's region follows the same rule, centred under the top row's
+channel (825.1 x 128.5 um at 0.50). The channel mouths follow the channels:
+the top row's at 794.56 to 894.72 um and the lower rows' at 874.56 to
+974.88 um.
+
+Starting figures
+^^^^^^^^^^^^^^^^
+
+Run R12a is the flow of R11 in the derivative's outline with the least change
+that lets the floorplan script place the macros and the regions: the top row
+flush west and band B sized first, with 40 um halos. It ran through global
+route. Densities are cell area over region area at placement, overflow is
+what the first pass of a global route on the clock tree database left, by
+region, and timing is at the slow corner at 120 MHz with ideal clocks
+(``make report-groups``).
+
+========================= ========= ========= ========= =========
+Figure                    R11       R12a      R12b      R12d
+========================= ========= ========= ========= =========
+Band A height, um         427.1     328.9     366.7     366.7
+Band B height, um         405.0     393.7     355.9     355.9
+Band A density            0.42      0.48      0.48      0.46
+Band B density            0.45      0.53      0.52      0.52
+First routes, tracks      30,717    38,046    35,215    33,238
+Left over the stacks      3,054     2,049     2,679     819
+Left in band B            1,027     878       1,482     1,145
+Left in the channels      59        619       170       286
+Global route wire, um     3,964,835 3,924,183 4,000,720 3,940,005
+Worst placed path, ns     +0.642    -0.377    -0.124    +0.502
+Read ports placed, ns     +0.642    +0.354    +0.233    +1.009
+                          to        to        to        to
+                          +1.575    +0.888    +1.095    +1.356
+SRAM reads placed, ns     +0.861    +0.552    +0.518    +0.502
+                          to        to        to        to
+                          +0.961    +0.946    +0.959    +0.872
+========================= ========= ========= ========= =========
+
+The channels are the west and central channels and the east strip. R12a's
+worst placed path is the normalizer's block sum (-0.377 ns), whose cells were
+split between band A and the corner west of the weight SRAM. The repairs
+after the tree took the block's worst path to +0.193 ns at 135 MHz at the
+flow's global route. Its channels took 619 tracks of the first pass's
+overflow, because the normalizer spilled into the west channel from a band A
+of 328.9 um. The 20 um pin halo of R12b gave band A 37.8 um more, and the
+channels' share fell to 170 tracks, while band B, 37.8 um lower, took more.
+R12d holds the reset synchronizer next to its pin (below), and R12 is R12d's
+flow.
+
+Reset synchronizer
+^^^^^^^^^^^^^^^^^^
+
+The reset synchronizer drives the reset tree of every flop, so the placer has
+no pull on its two flops, and in R12b it left them at the east end of the
+file, 1,100 um from the ``rst_n`` pin. The pin's path to them is bounded at
+8 ns from the port, 4.17 ns of it the input delay at 120 MHz, and seven buffers
+on the long wire left +0.432 ns at the slow corner (R11: +1.366 ns), the
+block's worst setup figure. In the derivative the synchronizer is held for
+global placement in a 40.3 x 18.9 um region in the rows next to the pin, and
+the path keeps +2.831 ns (R12d). The root of the reset tree then pulls on the
+rest of the placement from the south-west corner: the normalizer stays whole
+in band A, the sequencer takes the corner west of the weight SRAM as in R11,
+and the first pass left 819 tracks over the stacks in place of 2,679.
+
+Routing and read ports
+^^^^^^^^^^^^^^^^^^^^^^
+
+The same wires run in a core 6.9% narrower and 6.8% lower, and band B's wires
+meet in 12% less height, so the first route was expected above R11's and
+below R09's 46,765 tracks. R12's first route overflowed by 33,238 tracks
+(R11: 30,717), with 0.6% less global route wire, and routed without overflow.
+The file's region is 52 um wider and 11 um lower than R11's at the same
+density, so the select nets grow by about 5%, against the 1.1 ns by which
+R11's read ports beat the +1.0 ns target at 120 MHz. R12 keeps +1.778 to
++1.828 ns at the slow corner (R11: +2.141 to +2.235 ns).
+
+Hold at the SRAM inputs
+^^^^^^^^^^^^^^^^^^^^^^^
+
+On R12b sign-off read the hold into bank 5's data pins at +0.001 ns at the
+fast corner, 0.06 ns under the routed repair's figure, against 0.015 ns on
+the main layout. The repair times without the 5% derates, which take most
+from paths whose two clock branches part high in the tree, as an SRAM's and
+its registers' do once the SRAM's clock pin is moved up. The derivative's routed repair keeps 0.12 ns of hold
+in hand in place of 0.05 ns. In R12d the SRAM inputs keep +0.151 ns, and the
+worst hold is +0.047 ns, the removal check of ``rst_n`` at the synchronizer
+in scan shift, now that the synchronizer stands at its pin.
+
+Power grid, clock tree, spares and chains
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The grid is the main layout's, built by query, with the same strap pitches.
+The higher density puts more current under each strap, and R12 reads a
+static drop of 0.12% on VDD against the limit of 3% (R11: 0.17%). The clock
+tree is built the same way: each SRAM's clock pin is moved up the tree until
+it leads its read registers by at least 0.3 ns (0.357 to 0.582 ns in R12),
+and the tree of buf_4 to buf_16 under a bound of 0.15 ns spreads the ``clk``
+registers over 0.279 ns at 1.81 ns of mean insertion delay (R11: 0.251 ns at
+1.73 ns). The spare clusters are placed by the same rules, and every register
+lies within 250 um of one (``make check-spares``). The four chains hold 1,523
+to 1,527 flops, and the shift simulation passes.
