@@ -881,8 +881,9 @@ die area at most 2,870,000 um2. It is the same RTL and function in an outline
 stays the product's layout and is signed off as ``hog`` and ``hog_135`` as
 before. Both layouts run the same flow with the same settings. What differs
 (outline, macro places, halos, band heights, regions and pins) is set in the
-floorplan script's table of layouts and chosen by ``make ... LAYOUT=compact``,
-which builds in ``build/flow_compact``.
+floorplan script's table of layouts, and the routed repair's hold margin in
+the Makefile. ``make ... LAYOUT=compact`` chooses the derivative, which builds
+in ``build/flow_compact``.
 
 Outline
 ^^^^^^^
