@@ -1047,6 +1047,11 @@ rest of the placement from the south-west corner: the normalizer stays whole
 in band A, the sequencer takes the corner west of the weight SRAM as in R11,
 and the first pass left 819 tracks over the stacks in place of 2,679.
 
+.. figure:: ../runs/img/hog_compact_units.png
+   :width: 100%
+
+   Standard cells of the derivative's routed layout (run R12), coloured by unit.
+
 Routing and read ports
 ^^^^^^^^^^^^^^^^^^^^^^
 
