@@ -50,6 +50,12 @@ R11f  full sign-off, every buffer      106cf97   GDS          +0.290  0.00   +0.
 R11   base of release 1.4 (18)         106cf97   GDS          +0.233  0.00   +0.056    0        0 (2) 54.6%, 33.82 and 30.16 mW
 1.4   release, two grades (18)         106cf97   GDS          +0.233  0.00   +0.056    0        0 (2) same figures as R11
 R11g  density rules on R11 (15)        106cf97   DRC          --      --     --        --       88    fails without fill
+1.4r  release 1.4 rebuilt (19)         106cf97   GDS          +0.233  0.00   +0.056    0        0 (2) same figures as R11
+R12a  compact, least change (20)       106cf97   global route +0.193  0.00   --        12       --    first route 38,046; 60.0% start
+R12b  compact, 20 um pin halo (21)     106cf97   GDS          +0.432  0.00   +0.001    0        0 (2) 29.15 mW; reset and hold thin
+R12c  compact, density 0.60 (20)       106cf97   global route --      --     --        --       --    first route 35,043; rejected
+R12d  synchronizer at rst_n (21)       106cf97   GDS          +1.009  0.00   +0.047    0        0 (2) 64.1%, 29.73 mW; kept
+R12   compact derivative, recorded     106cf97   GDS          +1.009  0.00   +0.047    0        0 (2) 2,868,098 um2, 29.73 mW
 ===== ================================ ========= ============ ======= ====== ========= ======== ===== =========================
 
 (1) Before the clock tree, with ideal clocks; left to hold repair after it.
@@ -70,6 +76,9 @@ R11g  density rules on R11 (15)        106cf97   DRC          --      --     -- 
 (16) Sign-off timing checks only (``--only``), at 135 MHz; 120 MHz in ``r11_base_135.rst``. Six flow threads.
 (17) Flow figures of the routed repair at 135 MHz under a bound of 0.15 ns, and the routed clock spread at each bound; four flow threads.
 (18) Slack at 135 MHz; at 120 MHz setup is +1.131 ns. Records in ``r11_base_135.rst`` and ``release_1_4.rst``.
+(19) ``make release`` at ``c6cd372`` with that commit's locked files, in a folder of its own (``release_1_4_rebuild.rst``).
+(20) Flow figures at the global route at 135 MHz, where the flow closes; the compact layout at six flow threads (``r12_compact.rst``).
+(21) Sign-off figures of ``hog_compact`` at 120 MHz, all checks but the record, which had no row yet.
 
 From R06 on, the RTL column gives the RTL's last change; its assertions changed at ``7582165`` with the synthesized
 netlist unchanged from ``8c986b2``.

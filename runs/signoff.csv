@@ -31,3 +31,19 @@ hog_135,setup_slack_ns,0.232867
 hog_135,synth_cells,32295
 hog_135,timed_endpoints,35186
 hog_135,wire_length_um,3.16e+06
+hog_compact,bench_frame_cycles,3.70079e+06
+hog_compact,bench_idle_cycles,24153
+hog_compact,bench_window_cycles,443
+hog_compact,cell_area_um2,740921
+hog_compact,core_area_um2,2.79508e+06
+hog_compact,die_area_um2,2.8681e+06
+hog_compact,excepted_endpoints,1110
+hog_compact,exceptions,30
+hog_compact,hold_slack_ns,0.046813
+hog_compact,max_delays_ns,26
+hog_compact,period_ns,8.333
+hog_compact,power_mw,29.7256
+hog_compact,setup_slack_ns,1.00921
+hog_compact,synth_cells,32295
+hog_compact,timed_endpoints,35162
+hog_compact,wire_length_um,3.17088e+06
