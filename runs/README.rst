@@ -55,7 +55,8 @@ R12a  compact, least change (20)       106cf97   global route +0.193  0.00   -- 
 R12b  compact, 20 um pin halo (21)     106cf97   GDS          +0.432  0.00   +0.001    0        0 (2) 29.15 mW; reset and hold thin
 R12c  compact, density 0.60 (20)       106cf97   global route --      --     --        --       --    first route 35,043; rejected
 R12d  synchronizer at rst_n (21)       106cf97   GDS          +1.009  0.00   +0.047    0        0 (2) 64.1%, 29.73 mW; kept
-R12   compact derivative, recorded     106cf97   GDS          +1.009  0.00   +0.047    0        0 (2) 2,868,098 um2, 29.73 mW
+R12   compact derivative (21)          106cf97   GDS          +1.009  0.00   +0.047    0        0 (2) 2,868,098 um2, 29.73 mW
+1.5   release, three configs (22)      106cf97   GDS          +1.009  0.00   +0.047    0        0 (2) same figures as R11 and R12
 ===== ================================ ========= ============ ======= ====== ========= ======== ===== =========================
 
 (1) Before the clock tree, with ideal clocks; left to hold repair after it.
@@ -78,7 +79,8 @@ R12   compact derivative, recorded     106cf97   GDS          +1.009  0.00   +0.
 (18) Slack at 135 MHz; at 120 MHz setup is +1.131 ns. Records in ``r11_base_135.rst`` and ``release_1_4.rst``.
 (19) ``make release`` at ``c6cd372`` with that commit's locked files, in a folder of its own (``release_1_4_rebuild.rst``).
 (20) Flow figures at the global route at 135 MHz, where the flow closes; the compact layout at six flow threads (``r12_compact.rst``).
-(21) Sign-off figures of ``hog_compact`` at 120 MHz, all checks but the record, which had no row yet.
+(21) Sign-off figures of ``hog_compact`` at 120 MHz; R12b and R12d passed all checks but the record, which had no row yet.
+(22) ``hog_compact``'s figures; ``hog`` and ``hog_135`` as R11. Records in ``r12_compact.rst`` and ``release_1_5.rst``.
 
 From R06 on, the RTL column gives the RTL's last change; its assertions changed at ``7582165`` with the synthesized
 netlist unchanged from ``8c986b2``.

@@ -13,6 +13,26 @@ PASS for ``hog``, ``hog_135`` and ``hog_compact``, 29 checks each. The rows of
 ``hog`` and ``hog_135`` in ``runs/signoff.csv`` did not change, and
 ``hog_compact`` got its own (``r12_compact.rst``).
 
+``make release`` from a clean clone of the record commit ``89a4514``, beside
+the locked limits and with an empty build folder, built both layouts side by
+side, ran the project's checks on each and the sign-off command on the three
+configurations side by side under the release bars. It ended after 65 minutes
+with every configuration signed off, each figure within the record::
+
+  chains: 4 with [1524, 1526, 1524, 1529] scan flops
+  chains: 4 with [1523, 1524, 1523, 1527] scan flops
+  spare cells: PASS, every register within 250 um of a cluster
+  scan shift passed: 6103 flops in 4 chains
+  scan shift passed: 6097 flops in 4 chains
+  244 ports, 35 rows, 0 failures
+  func and shift: 0 failures
+  SIGNOFF PASS hog: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS hog_135: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS hog_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The chains and spare lines come first for the main layout, then for the
+derivative, and the port checks passed at each grade of each layout.
+
 Before and after
 ----------------
 

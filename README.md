@@ -14,11 +14,11 @@ speed grades, as `hog` with the compute clock at 120 MHz and as `hog_135` at
 
 ## Targets and results
 
-Release 1.5 is recorded: `make signoff SIGNOFF_ARGS=--record` from a clean clone at `3056174`, beside the locked
-limits, gave SIGNOFF PASS for `hog`, `hog_135` and `hog_compact`, 29 checks each, in 75 minutes (runs R11 and R12,
-`runs/release_1_5.rst`). The main layout's figures are release 1.4's to the last digit. Release 1.4 (`c6cd372`)
-stays the signed-off release until `make release` of the record commit passes. Figures of the sign-off command unless
-a make target is named.
+Release 1.5 (commit `89a4514`, runs R11 and R12, records in `runs/`) is **signed off** in all three
+configurations: `make release` from a clean clone at that commit, beside the locked limits, gave SIGNOFF PASS for
+`hog`, `hog_135` and `hog_compact` under the release bars, 30 checks each with the record among them, in 65 minutes
+(`runs/release_1_5.rst`). The main layout's figures are release 1.4's to the last digit. Figures of the sign-off
+command unless a make target is named.
 
 | Target | Limit | `hog` (120 MHz) | `hog_135` (135 MHz) | `hog_compact` (120 MHz) |
 |---|---|---|---|---|
@@ -45,6 +45,7 @@ a make target is named.
 
 | Release | Commit | What it changed | Record |
 |---|---|---|---|
+| 1.5 | `89a4514` | a compact layout of the same netlist, `hog_compact`, 13% smaller, beside the main layout | `runs/release_1_5.rst` |
 | 1.4 | `c6cd372` | new base layout with `CTRL.TEMPLATE_OFF` in the RTL, signed off at 120 and 135 MHz | `runs/release_1_4.rst` |
 | 1.3 | `6e42784` | spare cells, and `CTRL.TEMPLATE_OFF` made in metal on them | `runs/release_1_3.rst` |
 | 1.2 | `25784ca` | clock gates on the register groups, 35.5 to 26.1 mW | `runs/release_1_2.rst` |
