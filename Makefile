@@ -108,7 +108,7 @@ help:
 	@echo "ci-flow-compact      the same for the compact layout, without the checks on broken inputs"
 	@echo "units                unit harnesses of the front end, the control path and the scoring engine"
 	@echo "units-bad            the unit harnesses on an RTL copy with two ring checks broken, which must fail"
-	@echo "activity-bad         the unit harnesses on five RTL copies, each with one activity gate shut a cycle early,"
+	@echo "activity-bad         the unit harnesses on four RTL copies, each with one activity gate shut a cycle early,"
 	@echo "                     which must each report a stale read behind that gate"
 	@echo "resampler-bad        the cuts inside a resampler cell on two RTL copies that keep cell state, which must fail"
 	@echo "signoff              both layouts to GDS side by side, the project's own checks, then the sign-off command"
