@@ -57,6 +57,7 @@ R12c  compact, density 0.60 (20)       106cf97   global route --      --     -- 
 R12d  synchronizer at rst_n (21)       106cf97   GDS          +1.009  0.00   +0.047    0        0 (2) 64.1%, 29.73 mW; kept
 R12   compact derivative (21)          106cf97   GDS          +1.009  0.00   +0.047    0        0 (2) 2,868,098 um2, 29.73 mW
 1.5   release, three configs (22)      106cf97   GDS          +1.009  0.00   +0.047    0        0 (2) same figures as R11 and R12
+R12g  density rules on R12 (15)        106cf97   DRC          --      --     --        --       44    fails without fill
 ===== ================================ ========= ============ ======= ====== ========= ======== ===== =========================
 
 (1) Before the clock tree, with ideal clocks; left to hold repair after it.

@@ -153,3 +153,20 @@ before (R11 and R12d)::
 ``hog_compact`` records setup +1.009 ns, hold +0.047 ns, 29.726 mW, a die of
 2,868,098 um2 and 3,170,880 um of signal wire. The before-and-after table of
 R11 and R12 is in ``release_1_5.rst``.
+
+R12g: density rules on R12
+--------------------------
+
+``make density LAYOUT=compact`` on R12's layout, after the release run, took
+21 minutes on four cores. As on R11 (run R11g), only the density rules fail,
+44 markers over 10 rules, because the block has no fill; the front and back
+end rules and the GDS checks pass::
+
+  Activ      Density % = 29.45%  [Min = 35.00%,  Max = 55.00%]
+  Metal1     Density % = 27.84%  [Min = 35.00%,  Max = 60.00%]
+  Metal2     Density % = 18.44%  [Min = 35.00%,  Max = 60.00%]
+  Metal5     Density % = 15.19%  [Min = 35.00%,  Max = 60.00%]
+  TopMetal1  Density % = 28.85%  [Min = 25.00%,  Max = 70.00%]
+
+The smaller die raises every layer by 2 to 3 points, and none reaches its
+minimum. The integration notes give the chip's fill these figures.

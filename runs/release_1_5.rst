@@ -83,5 +83,8 @@ straps.
 Not run
 -------
 
-The kit's extra DRC rules and the density rules were not run on the
-derivative; the main layout's density figures are those of run R11g.
+The kit's extra DRC rules were not run on either layout. The density rules,
+run apart from the release by ``make density LAYOUT=compact`` (run R12g),
+fail on the derivative without fill as on the main layout (run R11g), 44
+markers over 10 rules, with Activ at 29.5% and Metal1 to Metal5 at 15.2% to
+27.8% against 35%.

@@ -90,7 +90,8 @@ Open, with figures in the run records:
 
 - The kit's extra DRC rules are not run, as in every release, and the density rules fail without fill (`make
   density`, run R11g: Activ 27.3% and Metal1 to Metal5 12.9% to 25.0% against 35%). The block is delivered unfilled,
-  and the integration notes give the chip's fill these figures. The derivative's density was not measured.
+  and the integration notes give the chip's fill these figures. The derivative reads 2 to 3 points more on each
+  layer (run R12g: Activ 29.5%, Metal1 to Metal5 15.2% to 27.8%).
 - The read multiplexers still have cells driving over 40 fF.
 - At 135 MHz the locked bench leaves two more mutants than at 120 MHz (26 of 30 and 18 of 20, above the bars):
   the resampler's fetch group without reset, and the drain's clear of its channel count. The front harness's runs
