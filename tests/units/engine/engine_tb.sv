@@ -21,6 +21,10 @@ module engine_tb;
   int          run_gap_period;
   int          clear_at;
   int          seed;
+  bit          group_bound;            // check the group rate within items
+  int          group_bound_min;
+  int          group_bound_max;
+  int          group_bound_count;      // groups that must be measured
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -485,6 +489,46 @@ module engine_tb;
     end
   end
 
+  // GROUP RATE WITHIN ITEMS
+  // Only a full group that follows another group of the same item is timed, because the
+  // first group of an item includes the item change and a partial group ends the row.
+  int        item_group_cycles_min;
+  int        item_group_cycles_max;
+  longint    item_group_cycles_sum;
+  int        item_group_count;
+  int        item_group_outside;
+  bit        previous_group_seen;
+  int        previous_group_cycle;
+  int        previous_group_x;
+  logic [17:0] previous_group_item;
+
+  always @(posedge clk) begin
+    if (rst_n && group_valid) begin
+      logic [17:0] item;
+      int cycles;
+      item = {group_frame, group_octave, group_scale, group_y};
+      cycles = cycle - previous_group_cycle;
+      if (previous_group_seen && (item == previous_group_item) && (int'(group_x) == previous_group_x + NUM_COLUMNS)
+          && (int'(group_columns) == NUM_COLUMNS)) begin
+        item_group_cycles_min = (item_group_count == 0 || cycles < item_group_cycles_min) ? cycles : item_group_cycles_min;
+        item_group_cycles_max = (cycles > item_group_cycles_max) ? cycles : item_group_cycles_max;
+        item_group_cycles_sum += longint'(cycles);
+        item_group_count++;
+        if (group_bound && ((cycles < group_bound_min) || (cycles > group_bound_max))) begin
+          if (item_group_outside < 5) begin
+            $display("ERROR group at octave %0d scale %0d row %0d x %0d took %0d cycles, allowed %0d to %0d",
+                     group_octave, group_scale, group_y, group_x, cycles, group_bound_min, group_bound_max);
+          end
+          item_group_outside++;
+        end
+      end
+      previous_group_seen = 1'b1;
+      previous_group_cycle = cycle;
+      previous_group_x = int'(group_x);
+      previous_group_item = item;
+    end
+  end
+
   // REGISTER ACCESS
   task automatic weight_access(input bit write, input int half, input logic [31:0] data, output logic [31:0] answer);
     int waited;
@@ -542,6 +586,13 @@ module engine_tb;
     if (!$value$plusargs("run_gap=%d", run_gap_period)) run_gap_period = 0;
     if (!$value$plusargs("clear_at=%d", clear_at)) clear_at = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    group_bound = 1'b0;
+    if ($value$plusargs("group_cycles_min=%d", group_bound_min)) group_bound = 1'b1;
+    else group_bound_min = 0;
+    if ($value$plusargs("group_cycles_max=%d", group_bound_max)) group_bound = 1'b1;
+    else group_bound_max = 32'h7fff_ffff;
+    if ($value$plusargs("groups_min=%d", group_bound_count)) group_bound = 1'b1;
+    else group_bound_count = 1;
     void'($urandom(seed));
 
     $readmemh({vectors, "/octaves.hex"}, octave_table);
@@ -654,6 +705,22 @@ module engine_tb;
     if (group_cycles_count > 0) begin
       $display("group cycles with rows present: min %0d, max %0d, mean %0.1f over %0d groups",
                group_cycles_min, group_cycles_max, real'(group_cycles_sum) / group_cycles_count, group_cycles_count);
+    end
+    if (item_group_count > 0) begin
+      $display("group cycles within items: min %0d, max %0d, mean %0.1f over %0d groups",
+               item_group_cycles_min, item_group_cycles_max, real'(item_group_cycles_sum) / item_group_count,
+               item_group_count);
+    end
+    if (group_bound) begin
+      if (item_group_outside > 0) begin
+        $display("ERROR %0d of %0d groups within items outside %0d to %0d cycles", item_group_outside,
+                 item_group_count, group_bound_min, group_bound_max);
+        errors++;
+      end
+      if (item_group_count < group_bound_count) begin
+        $display("ERROR %0d groups within items timed, at least %0d needed", item_group_count, group_bound_count);
+        errors++;
+      end
     end
     for (int k = 0; k < 64; k++) begin
       if (row_stalls[k] != 0) $display("row changes with %0d stall cycles: %0d", k, row_stalls[k]);

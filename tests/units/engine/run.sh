@@ -54,6 +54,12 @@ for columns in ${ENGINE_COLUMNS:-4 5 6}; do
     for case in ${ENGINE_CASES:-oct2_single oct2_pair oct2_oct1 rows_bad oct1_short}; do
       run "n${columns}_$case" "$binary" +vectors="$OUT/vectors/$case" +seed=1
     done
+    if [ -z "${ENGINE_CASES:-}" ]; then
+      # Every full group of an item takes 1,760 cycles and one or two stalls at each of its
+      # 11 block-row changes. The case gives 130 such groups at six columns in about a second.
+      run n${columns}_rate_oct1_short "$binary" +vectors="$OUT/vectors/oct1_short" +seed=1 \
+        +group_cycles_min=1760 +group_cycles_max=1782 +groups_min=4
+    fi
     if [ "$columns" -le 5 ] && [ -z "${ENGINE_CASES:-}" ]; then
       # held fetches and records, pauses of ctl_run, a drain and clear part way, fast rings
       run n${columns}_stall_oct2_oct1 "$binary" +vectors="$OUT/vectors/oct2_oct1" +seed=2 +fetch_hold=30 +det_hold=60
