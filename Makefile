@@ -111,6 +111,7 @@ help:
 	@echo "activity-bad         the unit harnesses on four RTL copies, each with one activity gate shut a cycle early,"
 	@echo "                     which must each report a stale read behind that gate"
 	@echo "resampler-bad        the cuts inside a resampler cell on two RTL copies that keep cell state, which must fail"
+	@echo "refill-bad           six columns with one spare register file slot, in the cycle model and two RTL copies, which must fail"
 	@echo "signoff              both layouts to GDS side by side, the project's own checks, then the sign-off command"
 	@echo "layouts              both layouts to GDS side by side (make eco LAYOUT=base and LAYOUT=compact), logs in $(BUILD)/layout_*.log"
 	@echo "layout-checks        the project's checks and hand-off views of one routed layout (LAYOUT)"
@@ -316,7 +317,7 @@ model-check:
 bench:
 	signoff run signoff/hog.toml --only lock,design,bench,coverage,mutants
 
-test: model-check bench template-bad units units-bad activity-bad resampler-bad xcheck ci-flow ci-flow-compact gate-share gate-share-bad
+test: model-check bench template-bad units units-bad activity-bad resampler-bad refill-bad xcheck ci-flow ci-flow-compact gate-share gate-share-bad
 
 .PHONY: ci-flow-compact
 
@@ -395,6 +396,37 @@ $(RESAMPLER_TARGETS): resampler-bad-%:
 	  grep -m 1 '^ERROR resampler write 1 after the $(RESAMPLER_CUT_$*) 1 (fetch group 1, channel [1-7]) at' \
 	    $(RESAMPLER_BAD)/$*/front/tb_front.cell_$(RESAMPLER_CUT_$*).$$seed.log || exit 1; \
 	done
+
+# REFILL WITH ONE SPARE SLOT
+# The cycle model and two RTL copies give six columns a single spare slot. The copy that also allows 33 refill stall
+# cycles must fail the six-column rate run alone, and the copy that keeps the 2-cycle bound must fail its assertion.
+REFILL_BAD := $(BUILD)/refill_bad
+REFILL_SLOTS_EDIT := s/\(columns >= 6\) \? columns \+ 2 : columns \+ 1/columns + 1/
+REFILL_LIMIT_EDIT := s/REFILL_STALL_LIMIT = 2;/REFILL_STALL_LIMIT = (NUM_COLUMNS <= 5) ? 2 : 33;/
+
+.PHONY: refill-bad
+
+refill-bad:
+	rm -rf $(REFILL_BAD)
+	mkdir -p $(REFILL_BAD)
+	! python3 model/refill_model.py --columns 6 --prep 21 --spare 1 > $(REFILL_BAD)/model.log
+	grep '^ 6  21 FAIL a group takes 2123 cycles' $(REFILL_BAD)/model.log
+	for copy in rate assertion; do \
+	  cp -r rtl $(REFILL_BAD)/$$copy || exit 1; \
+	  perl -pi -e '$(REFILL_SLOTS_EDIT)' $(REFILL_BAD)/$$copy/hog_pkg.sv || exit 1; \
+	  ! cmp -s rtl/hog_pkg.sv $(REFILL_BAD)/$$copy/hog_pkg.sv || exit 1; \
+	done
+	perl -pi -e '$(REFILL_LIMIT_EDIT)' $(REFILL_BAD)/rate/hog_sequencer.sv
+	! cmp -s rtl/hog_sequencer.sv $(REFILL_BAD)/rate/hog_sequencer.sv
+	! UNIT_RTL=$(abspath $(REFILL_BAD))/rate ENGINE_BUILD=$(abspath $(REFILL_BAD))/rate_engine ENGINE_COLUMNS=6 \
+	  tests/units/engine/run.sh > $(REFILL_BAD)/rate.log 2>&1
+	[ "$$(grep -c ': FAIL' $(REFILL_BAD)/rate.log)" -eq 1 ]
+	grep '^n6_rate_oct1_short: FAIL' $(REFILL_BAD)/rate.log
+	grep -m 1 'took 2123 cycles, allowed 1760 to 1782' $(REFILL_BAD)/rate_engine/run_n6_rate_oct1_short.log
+	! UNIT_RTL=$(abspath $(REFILL_BAD))/assertion ENGINE_BUILD=$(abspath $(REFILL_BAD))/assertion_engine \
+	  ENGINE_COLUMNS=6 ENGINE_CASES=oct2_pair tests/units/engine/run.sh > $(REFILL_BAD)/assertion.log 2>&1
+	grep '^n6_oct2_pair: FAIL' $(REFILL_BAD)/assertion.log
+	grep -m 1 'hog_sequencer.sv:[0-9]*: Assertion failed' $(REFILL_BAD)/assertion_engine/run_n6_oct2_pair.log
 
 # ACTIVITY GATE FAULTS
 # Each copy of the RTL shuts one activity gate a cycle early, so that it misses the last load of its

@@ -29,13 +29,16 @@ or run that covers it. Bench runs are the
        writing two features of one block a cycle overwrites entries before
        they are read.
      - high
-     - Blocks go to slot ``q mod (N + 1)``; each port writes one block in
-       entry order; a write starts once its slot's old block is in its last
-       read step, and a step starts once its blocks started writing. Two
-       normalizer lanes. One or two stall cycles per change.
+     - Blocks go to slot ``q mod (N + P)``, with ``P`` = 1 spare slot and 2
+       at six columns; each port writes one block in entry order; a write
+       starts once its slot's old block is in its last read step, and a step
+       starts once its blocks started writing. Two normalizer lanes. One or
+       two stall cycles per change.
      - Cycle model ``model/refill_model.py``; RTL assertions in the register
        file (write ports, entry order, stall bound) active in every bench run;
-       ``window_cycles`` in run ``workload``.
+       ``window_cycles`` in run ``workload``; engine harness runs
+       ``n4``, ``n5`` and ``n6_rate_oct1_short`` (1,771 cycles a group) and
+       ``make refill-bad``.
    * - DR-2
      - A goal of 360 cycles per window fails on ordinary frames, because rows
        of 58 and 26 windows leave part-filled groups.

@@ -192,7 +192,7 @@ Unit                    Function
 ``hog_normalizer``      two lanes, each normalizing one block and writing it into the
                         operand register file at one feature per cycle in entry order;
                         ``hog_rsqrt`` holds the seed table and the Newton step
-``hog_operand_rf``      (N + 1) slots of 32 entries of 8 bits, N read ports with
+``hog_operand_rf``      N + P slots of 32 entries of 8 bits, N read ports with
                         independent addresses, two write ports, one clock gate per
                         slot and a write enable per entry
 ``hog_column``          one window each, two templates, 28-bit accumulators
@@ -246,12 +246,14 @@ Blocks are fetched and normalized in the order in which they are first read.
 Within block row ``by`` of a group, block ``j`` (0 to N + 3) is the block at
 ``x0 + j``; blocks 0 to N - 1 are first read in step 0 and block ``j >= N`` in
 step ``j - N + 1``. Counting blocks ``q`` continuously over block rows, groups
-and items, block ``q`` is written into slot ``q mod (N + 1)``. The rules are:
+and items, block ``q`` is written into slot ``q mod (N + P)``, where ``P`` is
+the number of spare slots, 1 for four and five columns and 2 for six. The rules
+are:
 
 - A write port writes a block's 32 entries in entry order on consecutive
   cycles.
 - Block ``q`` may start its write once the step in which its slot's previous
-  block (``q - N - 1``) is last read has begun. A write of entry ``i`` at or
+  block (``q - N - P``) is last read has begun. A write of entry ``i`` at or
   after that step's read of entry ``i`` is then behind the read.
 - A step may begin only when every block that it reads started its write at
   least one cycle before, so each read of entry ``i`` follows its write.
@@ -262,7 +264,11 @@ Within a block row each step needs one new block, which one lane delivers in
 32 cycles. At a block-row change all N blocks change. The new row's blocks can
 only be written behind the last reads of the old row, so the two lanes deliver
 the new row's first N blocks over the last two steps of the old row and the
-first step of the new one, and each change costs one or two stall cycles.
+first step of the new one, and each change costs one or two stall cycles. With
+``P`` spare slots, ``N - P`` of these blocks replace blocks that the old row's
+last step reads and start their writes during that step, two at its start and
+two 32 cycles later. A fifth would stall the new row for another 32 cycles,
+so six columns have the second spare slot.
 Blocks beyond the scale's last block column (read only by idle columns) are
 written as zero without fetching.
 

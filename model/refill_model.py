@@ -8,8 +8,16 @@ ENTRIES = 32
 LANES = 2
 
 
+# 1,760 cycles and at most two stall cycles at each of a group's block row changes
+GROUP_CYCLES_MAX = 1760 + 2 * ROWS_PER_GROUP
+
+
 class ScheduleError(Exception):
     pass
+
+
+def spare_slots(columns):
+    return 2 if columns >= 6 else 1
 
 
 class Lane:
@@ -21,9 +29,9 @@ class Lane:
         self.last_block = -1
 
 
-def simulate(columns, prep, groups):
+def simulate(columns, prep, groups, spare):
     per_row = columns + STEPS_PER_ROW - 1
-    slots = columns + 1
+    slots = columns + spare
     rows = groups * ROWS_PER_GROUP
     blocks = rows * per_row
     steps = rows * STEPS_PER_ROW
@@ -134,8 +142,8 @@ def simulate(columns, prep, groups):
     return step_start, stalls
 
 
-def summarize(columns, prep, groups):
-    step_start, stalls = simulate(columns, prep, groups)
+def summarize(columns, prep, groups, spare):
+    step_start, stalls = simulate(columns, prep, groups, spare)
     steps_per_group = ROWS_PER_GROUP * STEPS_PER_ROW
 
     row_changes = []
@@ -164,7 +172,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--groups", type=int, default=6)
     parser.add_argument("--columns", type=int, nargs="+", default=[4, 5, 6])
-    parser.add_argument("--prep", type=int, nargs="+", default=[12, 20, 28, 36])
+    # The normalizer has a fetched block ready 21 cycles after taking its job.
+    parser.add_argument("--prep", type=int, nargs="+", default=[12, 21, 28])
+    parser.add_argument("--spare", type=int, help="spare slots instead of the design's count")
     args = parser.parse_args()
 
     print(f"{'N':>2} {'P':>3} {'start':>5} {'row change':>10} {'group change':>12} "
@@ -172,8 +182,9 @@ def main():
     failed = False
     for columns in args.columns:
         for prep in args.prep:
+            spare = args.spare if args.spare is not None else spare_slots(columns)
             try:
-                result = summarize(columns, prep, args.groups)
+                result = summarize(columns, prep, args.groups, spare)
             except ScheduleError as error:
                 print(f"{columns:2d} {prep:3d} FAIL {error}")
                 failed = True
@@ -185,6 +196,9 @@ def main():
             print(f"{columns:2d} {prep:3d} {result['first']:5d} {row:>10} {group:>12} "
                   f"{result['inside'] // args.groups:6d} {cycles - 1760:12.1f} {cycles:12.1f} "
                   f"{cycles / columns:13.1f}")
+            if max(steady) > GROUP_CYCLES_MAX:
+                print(f"{columns:2d} {prep:3d} FAIL a group takes {max(steady)} cycles, more than {GROUP_CYCLES_MAX}")
+                failed = True
     return 1 if failed else 0
 
 

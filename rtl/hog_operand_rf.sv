@@ -20,7 +20,9 @@ module hog_operand_rf #(
   output logic [NUM_COLUMNS-1:0][7:0]  rd_data
 );
 
-  localparam int SLOTS = NUM_COLUMNS + 1;
+  import hog_pkg::*;
+
+  localparam int SLOTS = rf_slots(NUM_COLUMNS);
 
   // WRITE STAGING
   logic [1:0]      stage_valid;

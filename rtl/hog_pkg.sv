@@ -50,6 +50,12 @@ package hog_pkg;
     return (height >= WIN_H) ? height : 0;
   endfunction
 
+  // Operand register file slots. Six columns need a second spare slot, because two lanes cannot
+  // refill five blocks of a new block row between the old row's last step and the new row's first.
+  function automatic int rf_slots(input int columns);
+    return (columns >= 6) ? columns + 2 : columns + 1;
+  endfunction
+
   // DETECTION RECORD
   localparam int REC_SCORE_LSB = 0;      // 28-bit signed score
   localparam int REC_TEMPLATE = 28;

@@ -59,14 +59,12 @@ module hog_sequencer
   output logic                         eng_idle
 );
 
-  localparam int SLOTS = NUM_COLUMNS + 1;
+  localparam int SLOTS = rf_slots(NUM_COLUMNS);
+  localparam int SPARE_SLOTS = SLOTS - NUM_COLUMNS;
   localparam int ROW_BLOCKS = NUM_COLUMNS + BLK_X - 1;
   localparam int LAST_BLOCK_ROW = BLK_Y - 1;
   localparam int LAST_STEP = BLK_X - 1;
-
-  // With six columns a new block row needs five blocks that may only start once the old row's
-  // last step has begun, and two lanes take 65 cycles for them, so that count stalls 33 cycles.
-  localparam int REFILL_STALL_LIMIT = (NUM_COLUMNS <= 5) ? 2 : 33;
+  localparam int REFILL_STALL_LIMIT = 2;
 
   logic clear;
   assign clear = ctl_clear;
@@ -562,8 +560,8 @@ module hog_sequencer
     end
   end
 
-  // Each column's slot moves up by one per step and back by one at a block row change,
-  // since a row holds ROW_BLOCKS = SLOTS + 3 blocks.
+  // Each column's slot moves up by one per step and back by the spare slots at a block row
+  // change, since a row holds four blocks more than there are columns.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
@@ -571,13 +569,13 @@ module hog_sequencer
       issue_first_step <= 1'b0;
       issue_last_step <= 1'b0;
       for (int c = 0; c < NUM_COLUMNS; c++) begin
-        issue_slot[c] <= 3'((c + 1) % SLOTS);
+        issue_slot[c] <= 3'((c + SPARE_SLOTS) % SLOTS);
       end
     end else if (clear) begin
       issue_valid <= 1'b0;
       issue_entry <= '0;
       for (int c = 0; c < NUM_COLUMNS; c++) begin
-        issue_slot[c] <= 3'((c + 1) % SLOTS);
+        issue_slot[c] <= 3'((c + SPARE_SLOTS) % SLOTS);
       end
     end else if (begin_delay[ISSUE_DELAY-1]) begin
       issue_valid <= 1'b1;
@@ -586,7 +584,8 @@ module hog_sequencer
       issue_last_step <= group_last_delay[ISSUE_DELAY-1];
       for (int c = 0; c < NUM_COLUMNS; c++) begin
         if (row_start_delay[ISSUE_DELAY-1]) begin
-          issue_slot[c] <= (issue_slot[c] == 3'd0) ? 3'(SLOTS - 1) : issue_slot[c] - 3'd1;
+          issue_slot[c] <= (issue_slot[c] < 3'(SPARE_SLOTS)) ? issue_slot[c] + 3'(NUM_COLUMNS)
+                                                              : issue_slot[c] - 3'(SPARE_SLOTS);
         end else begin
           issue_slot[c] <= (issue_slot[c] == 3'(SLOTS - 1)) ? 3'd0 : issue_slot[c] + 3'd1;
         end
