@@ -91,6 +91,10 @@ if wanted tb_control && build_bench tb_control --x-assign unique --x-initial uni
         +verilator+seed+$seed
     done
   done
+  for seed in 1 2 3; do
+    run_bench tb_control "reset_release.$seed" +test=reset_release +seed=$seed +verilator+rand+reset+2 \
+      +verilator+seed+$seed
+  done
 fi
 
 if [ $((passed + failed)) -eq 0 ]; then

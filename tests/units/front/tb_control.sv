@@ -12,12 +12,23 @@ module tb_control;
   logic hresetn = 1'b1;
   logic core_rst_n;
   int   errors = 0;
+  int   checks = 0;
 
-  always #4.1665 clk = ~clk;
+  // clk stops low while clk_hold is set and rises half a period after it clears
+  realtime clk_half = 4.1665;
+  bit      clk_hold = 1'b0;
+  realtime hclk_period = 10.0;
+
+  initial begin
+    forever begin
+      #clk_half clk = ~clk;
+      if (!clk) wait (!clk_hold);
+    end
+  end
 
   initial begin
     #1.3;
-    forever #5 hclk = ~hclk;
+    forever #(hclk_period / 2) hclk = ~hclk;
   end
 
   hog_reset_sync u_reset_sync (
@@ -123,6 +134,7 @@ module tb_control;
   logic previous_error_first = 1'b0;
   logic previous_blocked = 1'b0;
   int   ctl_clear_pulses = 0;
+  int   run_cycles = 0;
 
   always @(posedge hclk) begin
     if (hresetn) begin
@@ -155,6 +167,7 @@ module tb_control;
       errors++;
     end
     if (ctl_clear) ctl_clear_pulses++;
+    if (ctl_run) run_cycles++;
     if (ctl_clear && ctl_run) begin
       $error("ctl_clear while ctl_run");
       errors++;
@@ -276,7 +289,7 @@ module tb_control;
 
   function automatic logic [31:0] field_mask(int addr);
     case (addr)
-      'h004: return 32'h1;
+      'h004: return 32'h7;
       'h010, 'h014: return 32'hFFFF;
       'h020, 'h024, 'h028, 'h02C: return 32'h0FFF_FFFF;
       default: return 32'd0;
@@ -294,6 +307,7 @@ module tb_control;
     bit error;
     logic [31:0] rdata;
     access(1, 13'(addr), data, error, rdata);
+    checks++;
     if (error != expect_error) begin
       $error("write of %h to %h answered %s", data, addr, error ? "ERROR" : "OKAY");
       errors++;
@@ -317,6 +331,7 @@ module tb_control;
     logic [31:0] expected;
     access(0, 13'(addr), 32'd0, error, rdata);
     expected = expected_read(addr);
+    checks++;
     if (error != expect_error) begin
       $error("read of %h answered %s", addr, error ? "ERROR" : "OKAY");
       errors++;
@@ -403,6 +418,165 @@ module tb_control;
       #1;
       hresetn <= 1'b1;
     end
+  endtask
+
+  // RELEASE OF BOTH RESETS
+  // Each address phase is tagged with the number of hclk edges since rst_n rose, counting the
+  // sampling edge, and 0 while rst_n is low. ERROR is allowed up to edge 7, the end of the sixth
+  // cycle after the rise.
+  localparam int ERROR_EDGES = 7;
+
+  bit record_addresses = 0;
+  int core_edges = 0;
+  int address_edges [$];
+
+  always @(posedge hclk) begin
+    core_edges = rst_n ? core_edges + 1 : 0;
+    if (record_addresses && ahb_hsel && ahb_htrans[1] && ahb_hreadyout) address_edges.push_back(core_edges);
+  end
+
+  function automatic string register_name(int addr);
+    case (addr)
+      'h000: return "ID";
+      'h004: return "CTRL";
+      'h008: return "STATUS";
+      'h00C: return "FRAME";
+      'h010: return "GAIN1";
+      'h014: return "GAIN2";
+      'h020: return "BIAS0";
+      'h024: return "BIAS1";
+      'h028: return "THRESH0";
+      'h02C: return "THRESH1";
+      default: return $sformatf("%h", addr);
+    endcase
+  endfunction
+
+  int release_reads [10] = '{'h010, 'h000, 'h028, 'h004, 'h014, 'h020, 'h02C, 'h008, 'h00C, 'h024};
+  int release_write_errors = 0;
+  int release_read_errors = 0;
+
+  // Both resets go low together, clk restarts with the given period so that it rises phase ns
+  // after the hclk edge E0, hresetn rises 1 ns after E0 and rst_n rises offset ns from E0. The
+  // write has its address phase right after hresetn and is followed by back-to-back reads.
+  task automatic release_case(input realtime period, input realtime phase, input realtime offset,
+                              input int addr, input logic [31:0] data);
+    realtime     start;
+    string       setting;
+    bit          write_error;
+    bit          error;
+    bit          run_expected;
+    logic [31:0] rdata;
+    logic [31:0] expected;
+
+    setting = $sformatf("clk %.3f ns phase %.2f ns, rst_n at %.1f ns from E0", period, phase, offset);
+
+    // both resets, clk parked and restarted
+    @(posedge hclk);
+    #1;
+    rst_n <= 1'b0;
+    hresetn <= 1'b0;
+    clk_hold = 1'b1;
+    repeat (2) @(posedge hclk);
+    clk_half = period / 2;
+    start = 13 * hclk_period + phase;
+    start -= period * $floor(start / period);
+    if (start < clk_half) start += period;
+    fork
+      begin
+        #(start - clk_half);
+        clk_hold = 1'b0;
+      end
+    join_none
+    model_reset();
+    run_cycles = 0;
+    repeat (12) @(posedge hclk);
+
+    // release around E0 with the write in the first cycle
+    foreach (release_reads[n]) begin
+      requests.push_back('{write: 0, addr: 13'(release_reads[n]), wdata: 0, size: 3'd2, trans: 2'b10});
+    end
+    requests.push_front('{write: 1, addr: 13'(addr), wdata: data, size: 3'd2, trans: 2'b10});
+    address_edges.delete();
+    fork
+      begin
+        #(hclk_period + offset);
+        rst_n <= 1'b1;
+      end
+      begin
+        @(posedge hclk);
+        #1;
+        hresetn <= 1'b1;
+        record_addresses = 1;
+        run_bus(1);
+        record_addresses = 0;
+      end
+    join
+
+    checks++;
+    if (aborted || responses.size() != $size(release_reads) + 1
+        || address_edges.size() != $size(release_reads) + 1) begin
+      $error("%0d responses and %0d address phases to %0d transfers (%s)", responses.size(),
+             address_edges.size(), $size(release_reads) + 1, setting);
+      errors++;
+      responses.delete();
+      return;
+    end
+
+    // write outcome
+    write_error = responses[0].error;
+    if (write_error) release_write_errors++;
+    checks++;
+    if (write_error && address_edges[0] > ERROR_EDGES) begin
+      $error("write of %h to %s at hclk edge %0d after rst_n answered ERROR (%s)", data,
+             register_name(addr), address_edges[0], setting);
+      errors++;
+    end
+    if (!write_error) model[addr] = data & field_mask(addr);
+
+    // back-to-back reads
+    foreach (release_reads[n]) begin
+      int read_addr;
+      read_addr = release_reads[n];
+      error = responses[n + 1].error;
+      rdata = responses[n + 1].rdata;
+      expected = (read_addr == 'h008) ? {31'd0, model['h004][0]} : expected_read(read_addr);
+      if (error) release_read_errors++;
+      checks++;
+      if (error && address_edges[n + 1] > ERROR_EDGES) begin
+        $error("read of %s at hclk edge %0d after rst_n answered ERROR (%s)", register_name(read_addr),
+               address_edges[n + 1], setting);
+        errors++;
+      end else if (!error && rdata !== expected) begin
+        $error("read of %s gave %h, expected %h, after the write of %h to %s answered %s (%s)",
+               register_name(read_addr), rdata, expected, data, register_name(addr),
+               write_error ? "ERROR" : "OKAY", setting);
+        errors++;
+      end
+    end
+    responses.delete();
+
+    // outcome once the window is over
+    while (core_edges <= ERROR_EDGES + 1) @(posedge hclk);
+    access(0, 13'(addr), 0, error, rdata);
+    checks++;
+    if (error) begin
+      $error("read of %s after the window answered ERROR (%s)", register_name(addr), setting);
+      errors++;
+    end else if (rdata !== model[addr]) begin
+      $error("%s reads %h after its write of %h answered %s, expected %h (%s)", register_name(addr),
+             rdata, data, write_error ? "ERROR" : "OKAY", model[addr], setting);
+      errors++;
+    end
+
+    run_expected = model['h004][0];
+    checks++;
+    if (ctl_run !== run_expected || (!run_expected && run_cycles > 0)) begin
+      $error("ctl_run %s, %0d clk cycles high, after the write of %h to %s answered %s (%s)",
+             ctl_run ? "high" : "low", run_cycles, data, register_name(addr),
+             write_error ? "ERROR" : "OKAY", setting);
+      errors++;
+    end
+    check_all_registers();
   endtask
 
   // TESTS
@@ -672,15 +846,71 @@ module tb_control;
         check_all_registers();
       end
 
+    end else if (test == "reset_release") begin
+      // rst_n swept from 10 ns before to 15 ns after E0 in 0.5 ns steps, at several clk phases
+      realtime periods [$] = '{8.333, 7.4, 8.3};
+      real     period_arg;
+      int      phases = 4;
+      int      cases = 0;
+
+      if ($value$plusargs("clk_period=%f", period_arg)) periods = '{period_arg};
+      void'($value$plusargs("phases=%d", phases));
+      foreach (periods[q]) begin
+        for (int p = 0; p < phases; p++) begin
+          realtime phase;
+          phase = periods[q] * (p + $urandom_range(999) / 1000.0) / phases;
+          for (int step = 0; step <= 50; step++) begin
+            for (int kind = 0; kind < 6; kind++) begin
+              int          addr;
+              logic [31:0] data;
+              case (kind)
+                0: begin
+                  addr = 'h014;
+                  data = 32'h0000_124F;
+                end
+                1: begin
+                  addr = $urandom_range(1) ? 'h024 : 'h020;
+                  data = {4'd0, 28'($urandom_range(32'h0FFF_FFFF, 1))};
+                end
+                2: begin
+                  addr = $urandom_range(1) ? 'h02C : 'h028;
+                  data = {4'd0, 28'($urandom_range(32'h07FF_FFFE))};
+                end
+                3: begin
+                  addr = 'h004;
+                  data = 32'h3;
+                end
+                4: begin
+                  addr = 'h004;
+                  data = 32'h1;
+                end
+                default: begin
+                  addr = 'h004;
+                  data = 32'h4;
+                end
+              endcase
+              release_case(periods[q], phase, -10.0 + 0.5 * step, addr, data);
+              cases++;
+            end
+          end
+        end
+      end
+
+      $display("%0d releases, %0d writes and %0d reads answered ERROR", cases, release_write_errors,
+               release_read_errors);
+
     end else begin
       $error("unknown test %s", test);
       errors++;
     end
 
     repeat (10) @(posedge hclk);
-    $display("%s: %0d weight accesses, %0d clear pulses", test, weight_accesses, ctl_clear_pulses);
-    if (errors == 0) begin
+    $display("%s: %0d checks, %0d weight accesses, %0d clear pulses", test, checks, weight_accesses,
+             ctl_clear_pulses);
+    if (errors == 0 && checks > 0) begin
       $display("TEST PASS");
+    end else if (errors == 0) begin
+      $display("TEST FAIL (no checks ran)");
     end else begin
       $display("TEST FAIL (%0d errors)", errors);
     end
