@@ -111,6 +111,7 @@ help:
 	@echo "activity-bad         the unit harnesses on four RTL copies, each with one activity gate shut a cycle early,"
 	@echo "                     which must each report a stale read behind that gate"
 	@echo "resampler-bad        the cuts inside a resampler cell on two RTL copies that keep cell state, which must fail"
+	@echo "reset-release-bad    both resets released together on an RTL copy whose slave forwards before sampling, which must fail"
 	@echo "refill-bad           six columns with one spare register file slot, in the cycle model and two RTL copies, which must fail"
 	@echo "signoff              both layouts to GDS side by side, the project's own checks, then the sign-off command"
 	@echo "layouts              both layouts to GDS side by side (make eco LAYOUT=base and LAYOUT=compact), logs in $(BUILD)/layout_*.log"
@@ -317,7 +318,7 @@ model-check:
 bench:
 	signoff run signoff/hog.toml --only lock,design,bench,coverage,mutants
 
-test: model-check bench template-bad units units-bad activity-bad resampler-bad refill-bad xcheck ci-flow ci-flow-compact gate-share gate-share-bad
+test: model-check bench template-bad units units-bad activity-bad resampler-bad refill-bad reset-release-bad xcheck ci-flow ci-flow-compact gate-share gate-share-bad
 
 .PHONY: ci-flow-compact
 
@@ -396,6 +397,25 @@ $(RESAMPLER_TARGETS): resampler-bad-%:
 	  grep -m 1 '^ERROR resampler write 1 after the $(RESAMPLER_CUT_$*) 1 (fetch group 1, channel [1-7]) at' \
 	    $(RESAMPLER_BAD)/$*/front/tb_front.cell_$(RESAMPLER_CUT_$*).$$seed.log || exit 1; \
 	done
+
+# RESET RELEASE WITHOUT THE SAMPLED WAIT
+# The copy lets a transfer leave S_WAIT before the slave's synchronizers have sampled the compute side, and both resets
+# released together must then fail the control harness's reset_release run.
+RELEASE_BAD := $(BUILD)/reset_release_bad
+
+.PHONY: reset-release-bad
+
+reset-release-bad:
+	rm -rf $(RELEASE_BAD)
+	mkdir -p $(RELEASE_BAD)
+	cp -r rtl $(RELEASE_BAD)/rtl
+	perl -pi -e 's/if \(!sampled\) begin/if (1'"'"'b0) begin/; s/S_WAIT && sampled && /S_WAIT \&\& /' \
+	  $(RELEASE_BAD)/rtl/hog_ahb_slave.sv
+	[ "$$(diff rtl/hog_ahb_slave.sv $(RELEASE_BAD)/rtl/hog_ahb_slave.sv | grep -c '^>')" -eq 2 ]
+	! UNIT_RTL=$(abspath $(RELEASE_BAD))/rtl FRONT_BUILD=$(abspath $(RELEASE_BAD))/front \
+	  FRONT_RUNS="tb_control.reset_release.1" tests/units/front/run.sh > $(RELEASE_BAD)/run.log 2>&1
+	grep '^FAIL tb_control reset_release.1 ' $(RELEASE_BAD)/run.log
+	grep -m 1 'after the write of .* answered ERROR' $(RELEASE_BAD)/front/tb_control.reset_release.1.log
 
 # REFILL WITH ONE SPARE SLOT
 # The cycle model and two RTL copies give six columns a single spare slot. The copy that also allows 33 refill stall

@@ -66,9 +66,15 @@ or run that covers it. Bench runs are the
        after ``hresetn`` while its flops are still in reset.
      - high
      - ``hresetn`` drives the slave directly; the ERROR window after
-       ``rst_n`` is specified (6 ``hclk`` cycles).
-     - Run ``reset_fabric`` (access in the first cycle after release) and
-       ``reset_core`` (reads in each of the first six cycles).
+       ``rst_n`` is specified (6 ``hclk`` cycles). A transfer waits until
+       the slave's synchronizers have sampled the ``clk`` side after
+       ``hresetn``.
+     - Run ``reset_fabric`` (access in the first cycle after release),
+       ``reset_core`` (reads in each of the first six cycles) and the control
+       harness's ``reset_release`` (both resets released together, ``rst_n``
+       from 10 ns before to 15 ns after ``hresetn`` at three ``clk`` periods
+       and four phases, a write in the first cycle and reads back to back);
+       ``make reset-release-bad``.
    * - DR-6
      - The engine scores with half-loaded weights after reset, and a reset in
        mid-frame shifts positions until the next frame.

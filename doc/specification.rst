@@ -290,8 +290,13 @@ All programmed state is on ``clk``. The AHB slave on ``hclk`` forwards each
 access by a four-phase request and acknowledge handshake through
 ``hog_sync``; the address and data hold registers have no reset. Each reset is
 synchronized into the other domain on both edges and applied there as a
-synchronous reset of that domain's end of the handshake. The behaviour seen at
-the ports is in the interface document.
+synchronous reset of that domain's end of the handshake. The slave's two
+synchronizers hold their reset values for two ``hclk`` edges after
+``hresetn``, so a transfer waits until then before it is refused or forwarded.
+Otherwise a transfer right after both resets could raise its request on the
+reset value, be refused once the real state arrived, and still be served by
+the ``clk`` side, whose late acknowledge would then end the next transfer. The
+behaviour seen at the ports is in the interface document.
 
 Throughput
 ----------

@@ -48,6 +48,21 @@ module hog_ahb_slave (
     .q     (core_running)
   );
 
+  // Both synchronizers show their reset values until two hclk edges after hresetn, so a transfer
+  // waits until then before it is refused or forwarded on the compute side's state.
+  logic [1:0] sampled_q;
+  logic       sampled;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      sampled_q <= 2'b00;
+    end else begin
+      sampled_q <= {sampled_q[0], 1'b1};
+    end
+  end
+
+  assign sampled = sampled_q[1];
+
   // ADDRESS PHASE DECODE
   logic       transfer;
   logic       weight_space;
@@ -111,7 +126,9 @@ module hog_ahb_slave (
     end else begin
       case (state_q)
         S_WAIT: begin
-          if (!core_running) begin
+          if (!sampled) begin
+            state_q <= S_WAIT;
+          end else if (!core_running) begin
             state_q <= S_ERROR;
             ahb_hresp <= 1'b1;
           end else if (!ack_sync) begin
@@ -173,7 +190,7 @@ module hog_ahb_slave (
       hold_write_q <= ahb_hwrite;
       hold_addr_q <= ahb_haddr[12:2];
     end
-    if (state_q == S_WAIT && core_running && !ack_sync) begin
+    if (state_q == S_WAIT && sampled && core_running && !ack_sync) begin
       hold_wdata_q <= ahb_hwdata;
     end
   end
