@@ -5,7 +5,7 @@ HAKONE-HOG interface
 detection records on a second stream on ``clk``, and is programmed through an
 AHB-Lite slave on ``hclk``. The two clocks are asynchronous. Everything that
 verification needs at the ports and registers is given here; the function
-behind it is in the block specification (doc/specification.rst).
+behind it is in the block specification.
 
 Ports
 -----
@@ -48,7 +48,8 @@ Both streams follow the usual valid/ready rules: a source never waits for
 ready before raising valid, and holds valid and its data until the transfer.
 ``hog`` keeps ``det_valid`` and ``det_data`` stable until the record is taken.
 While ``det_valid`` is low, ``det_data`` keeps the last record offered (zero
-after ``rst_n``), also across a drain.
+after ``rst_n``), also across a drain. With no transfer of its own the AHB
+slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY.
 
 Unused and constant ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -108,8 +109,13 @@ nothing; the frame field tells frames apart.
 Register map
 ------------
 
-Registers are 32 bits wide and are accessed as words only. Every access waits
-until the ``clk`` side has answered, typically 6 to 10 ``hclk`` cycles.
+Registers are 32 bits wide and are accessed as words only. An access waits
+until the ``clk`` side has answered, typically 6 to 10 ``hclk`` cycles, and
+one cycle longer when its address phase falls in the first cycle after
+``hresetn`` rises. The slave answers ERROR without waiting for the ``clk``
+side when the address is not in the map or not word aligned, when
+``ahb_hsize`` is not 2, when the access writes ID or FRAME, and when the
+``hclk`` side sees the ``clk`` side in reset.
 
 ======= =========== ==== ========== ======================================================
 Offset  Name        Type Reset      Fields
@@ -160,11 +166,15 @@ Enable, drain and BUSY
 Setting ENABLE starts the engine. The input discards beats until one carries
 ``hist_frame_first`` (block specification, "Input rules").
 
-Clearing ENABLE starts a drain: ``hist_ready`` falls at once, the group of
-windows in progress, if any, is finished, and its records are offered on
-``det_*`` as usual. Once the last record has been taken, all rings, the octave
-queue and the input state are cleared, and the data of the frame in progress is
-discarded. ``STATUS.BUSY`` is 1 while ENABLE is 1 and during a drain, so
+Clearing ENABLE starts a drain: ``hist_ready`` falls at once, every group of
+windows that has begun is finished, and its records are offered on ``det_*``
+as usual. The next group of an item begins up to 9 ``clk`` cycles before the
+group ahead of it can offer its first record (its column 0, template 0), so a
+drain that reaches the ``clk`` side in those cycles finishes one more group.
+Once the last record has been taken, all rings, the octave queue and the input
+state are cleared, and the data of the frame in progress is discarded. Beats
+taken and not yet processed when the input is cleared are discarded, and
+their frame starts and flags do not count. ``STATUS.BUSY`` is 1 while ENABLE is 1 and during a drain, so
 software writes new parameters once it reads BUSY as 0. Setting ENABLE again
 during a drain takes effect when the drain ends.
 
@@ -192,11 +202,12 @@ template's threshold and that template's bit is 0. The records that are kept
 leave in the same order, so the stream is the stream of both templates
 without the records of the template that is turned off.
 
-The field is read when a record is formed. It applies from the first record
-formed after the write has reached the ``clk`` side, which is before the
-write's OKAY response. A record already offered on ``det_*`` is not affected:
-it stays offered, unchanged, until it is taken, even if its template is
-turned off while it waits with ``det_ready`` low.
+The field is read when a record is formed, which is in the ``clk`` cycle
+before the record is first offered on ``det_*``. It applies from the first
+record formed after the write has reached the ``clk`` side, which is before
+the write's OKAY response. A record already offered on ``det_*`` is not
+affected: it stays offered, unchanged, until it is taken, even if its template
+is turned off while it waits with ``det_ready`` low.
 
 Every CTRL write loads ENABLE and TEMPLATE_OFF together, so software writes
 the TEMPLATE_OFF it wants with each change of ENABLE. CTRL can be written
@@ -224,18 +235,21 @@ cycles and 10 ``hclk`` cycles), so that the other domain sees it.
 ============================ =====================================================================
 Case                         Outcome
 ============================ =====================================================================
-``rst_n`` alone              The ``clk`` side returns to its reset state. An AHB transfer waiting
-                             for the ``clk`` side ends with ERROR. Accesses whose address phase
-                             falls while ``rst_n`` is low, or in the first 6 ``hclk`` cycles after
-                             it rises, end with ERROR or are served normally; later ones are
-                             served normally. ``hist_ready`` and ``det_valid`` are low from the
-                             assertion on.
+``rst_n`` alone              The ``clk`` side returns to its reset state. Accesses whose address
+                             phase falls while ``rst_n`` is low end with ERROR. Those in the first
+                             6 ``hclk`` cycles after it rises end with ERROR or are served
+                             normally, and later ones are served normally. A transfer waiting when
+                             ``rst_n`` falls ends with ERROR, or OKAY with its answer if the
+                             ``clk`` side had already answered it. ``hist_ready`` and
+                             ``det_valid`` are low from the assertion on.
 ``hresetn`` alone            The AHB slave returns to idle with ``ahb_hreadyout`` high. Programmed
                              state, status and the engine are unchanged and keep running. A write
                              in flight either took effect completely or not at all. An access in
                              the first cycle after ``hresetn`` rises is served normally, possibly
                              after extra wait states.
-both                         Everything returns to its reset state.
+both                         Everything returns to its reset state. Accesses after ``hresetn``
+                             rises follow the row of ``rst_n`` alone, whichever reset rises
+                             first.
 ============================ =====================================================================
 
 No port accepts a transfer while the logic behind it is in reset:

@@ -92,9 +92,11 @@ feature ``i = cell * 8 + bin``. With ``f_i`` the 8-bit inputs:
 
 ``SEED[k] = floor(2^15 / sqrt((k + 0.5) / 64) + 0.5)`` for ``k`` = 16 to 63
 (a 48-entry table of 16-bit values, 64,535 down to 32,897). ``y1`` is one
-Newton step on the seed. The output is ``256 * f_i / sqrt(S)``, rounded half up
-and saturated to 8 bits. The constant 1 in ``S`` keeps an all-zero block
-defined.
+Newton step on the seed. The output approximates ``256 * f_i / sqrt(S)``, and
+the formula above is exact. It differs by one from that value rounded
+half up in 923,629 of the 527,125,376 legal pairs ``(f_i, S)``, with
+``S`` from ``1 + f_i^2`` to 2,080,801 (for example ``f_i = 1`` and ``S = 6``
+give 104, not 105). The constant 1 in ``S`` keeps an all-zero block defined.
 
 Scoring
 -------
@@ -166,9 +168,14 @@ carries ``hist_frame_first``.
   ``hist_row_last`` counts as incomplete. An octave that ends inside a row sets
   ``OCTAVE_SHORT`` only.
 
-Padding runs at one cell per cycle. The input holds at most two beats that it
-has taken and not yet processed, and ``hist_ready`` is high in a cycle exactly
-when at most one was held at the end of the previous cycle. Padding processes
+The input processes one beat or padding cell a cycle while the scale-0 ring
+has a free row and neither the normalizer nor the resampler, which come first
+on a bank, uses the bank that the cell goes to. While they do, the input
+waits, and its rate is then not specified beyond the frame time (section
+"Throughput"). The input holds at most two beats that it has taken and not
+yet processed. While the input is enabled (ENABLE set, no
+drain, out of reset), ``hist_ready`` is high in a cycle exactly when at most
+one was held at the end of the previous cycle; otherwise it is low. Padding processes
 no beat, so after the last beat of a short row at most two more beats are
 taken, and after a beat that ends an octave early at most one more, before
 ``hist_ready`` stays low for the rest of the padding. The held beats are then
