@@ -85,7 +85,7 @@ fi
 
 # Every flop starts random, so the first reset is taken from an arbitrary state.
 if wanted tb_control && build_bench tb_control --x-assign unique --x-initial unique $control_files; then
-  for test in registers errors drain hreset core_reset both_resets; do
+  for test in registers errors drain hreset hreset_queued core_reset both_resets; do
     for seed in 1 2; do
       run_bench tb_control "$test.$seed" +test=$test +seed=$seed +verilator+rand+reset+2 \
         +verilator+seed+$seed

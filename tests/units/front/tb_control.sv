@@ -579,6 +579,233 @@ module tb_control;
     check_all_registers();
   endtask
 
+  // HRESETN WITH THE NEXT TRANSFER QUEUED
+  // Offset -1 asserts hresetn in the cycle after the first address phase, and offset k from 0 on
+  // in the k-th cycle after the edge at which the request rose. The master keeps the queued
+  // address phase on the bus for hold_edges hclk edges into the reset.
+  int rw_addrs [7] = '{'h004, 'h010, 'h014, 'h020, 'h024, 'h028, 'h02C};
+  int readback_addrs [10] = '{'h004, 'h010, 'h014, 'h020, 'h024, 'h028, 'h02C, 'h000, 'h008, 'h00C};
+  int queued_cases = 0;
+  int queued_last_offset = -1;
+  int cut_writes = 0;
+  int cut_writes_done = 0;
+
+  // Bus data that differs from every programmed field and from the reset values of both targets
+  function automatic logic [31:0] fresh_data(input int first_target, input int second_target,
+                                             input bit keep_disabled);
+    logic [31:0] data;
+    bit          clash;
+    do begin
+      data = $urandom();
+      if (keep_disabled) data[0] = 1'b0;
+      clash = (data & field_mask(first_target)) == reset_value(first_target)
+              || (data & field_mask(second_target)) == reset_value(second_target);
+      foreach (rw_addrs[n]) begin
+        if ((data & field_mask(rw_addrs[n])) == model[rw_addrs[n]]) clash = 1;
+      end
+    end while (clash);
+    return data;
+  endfunction
+
+  // One hclk cycle of the wait as the master sees it, ended set if it sampled HREADY high
+  task automatic queued_edge(inout bit ended);
+    bit ready;
+    @(negedge hclk);
+    ready = ahb_hreadyout;
+    @(posedge hclk);
+    #0.1;
+    if (ready) ended = 1;
+  endtask
+
+  task automatic queued_case(input realtime phase, input realtime delay, input int offset,
+                             input bit first_write, output bit wait_over);
+    int          first_addr;
+    int          target;
+    int          hold_edges;
+    int          edges;
+    int          pulses;
+    bit          enable;
+    bit          ready;
+    bit          ended;
+    bit          error;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    string       setting;
+    string       access_name;
+    string       moment;
+
+    wait_over = 1;
+
+    // known state with BUSY low
+    if (model['h004][0]) begin
+      write_reg('h004, 32'd0, 0);
+      edges = 0;
+      do begin
+        access(0, 13'h008, 0, error, rdata);
+        edges++;
+      end while ((error || rdata[0]) && edges < 20);
+    end
+    foreach (parameter_addrs[n]) write_reg(parameter_addrs[n], $urandom(), 0);
+    enable = !first_write && $urandom_range(3) == 0;
+    write_reg('h004, {29'd0, 2'($urandom()), enable}, 0);
+    pulses = ctl_clear_pulses;
+    run_cycles = 0;
+
+    // first transfer and the queued write
+    if (first_write) begin
+      first_addr = rw_addrs[$urandom_range(6)];
+      do target = rw_addrs[$urandom_range(6)]; while (target == first_addr);
+    end else begin
+      first_addr = $urandom_range(1) ? 'h00C : 'h010;
+      target = enable ? 'h004 : rw_addrs[$urandom_range(6)];
+    end
+    if (first_write) data = fresh_data(first_addr, target, first_addr == 'h004);
+    else data = fresh_data(target, target, 0);
+    old_value = model[first_addr];
+    hold_edges = $urandom_range(11, 1);
+    if (first_write) access_name = "write";
+    else access_name = "read";
+    if (offset < 0) moment = "the first address phase";
+    else moment = $sformatf("request edge + %0d", offset);
+    setting = $sformatf("%s of %s waiting, write of %s queued with hwdata %h, ENABLE %0d",
+                        access_name, register_name(first_addr), register_name(target), data, enable);
+    setting = $sformatf("%s, clk phase %.2f ns, hresetn %.0f ns after %s, address held %0d edges",
+                        setting, phase, delay, moment, hold_edges);
+
+    // handshake idle, clk parked and restarted phase ns after the expected request edge
+    while (ack_q) @(posedge hclk);
+    repeat (3) @(posedge hclk);
+    clk_hold = 1'b1;
+    repeat (2) @(posedge hclk);
+    fork
+      begin
+        #(2 * hclk_period + phase - clk_half);
+        clk_hold = 1'b0;
+      end
+    join_none
+
+    // first address phase
+    #1;
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= 13'(first_addr);
+    ahb_hwrite <= first_write;
+    ahb_hsize <= 3'd2;
+    @(negedge hclk);
+    ready = ahb_hreadyout;
+    @(posedge hclk);
+    #1;
+    checks++;
+    if (!ready || ahb_hreadyout || ahb_hresp) begin
+      $error("first transfer not held in a wait state (%s)", setting);
+      errors++;
+      ahb_hsel <= 1'b0;
+      ahb_htrans <= 2'b00;
+      repeat (20) @(posedge hclk);
+      return;
+    end
+
+    // queued address phase, hwdata of the first data phase
+    ahb_haddr <= 13'(target);
+    ahb_hwrite <= 1'b1;
+    ahb_hwdata <= data;
+    ended = 0;
+    if (offset < 0) begin
+      #(delay - 1);
+    end else begin
+      edges = 0;
+      do begin
+        queued_edge(ended);
+        edges++;
+      end while (!req_q && !ended && edges < 20);
+      repeat (offset) queued_edge(ended);
+      #(delay - 0.1);
+    end
+    checks++;
+    if (ended) begin
+      $error("first transfer ended before hresetn (%s)", setting);
+      errors++;
+    end else if (offset >= 0 && !req_q && edges >= 20) begin
+      $error("first transfer raised no request before hresetn (%s)", setting);
+      errors++;
+    end
+
+    // hresetn over the queued address phase
+    wait_over = ahb_hreadyout;
+    hresetn <= 1'b0;
+    for (int edge_count = 1; edge_count <= 11; edge_count++) begin
+      @(posedge hclk);
+      #1;
+      if (edge_count == hold_edges) begin
+        ahb_hsel <= 1'b0;
+        ahb_htrans <= 2'b00;
+        ahb_haddr <= 13'h1FFF;
+        ahb_hwrite <= 1'b0;
+        ahb_hwdata <= 32'hX;
+      end
+    end
+    hresetn <= 1'b1;
+    queued_cases++;
+    if (offset > queued_last_offset) queued_last_offset = offset;
+    repeat (10) @(posedge hclk);
+
+    // every register
+    foreach (readback_addrs[n]) begin
+      int addr;
+      addr = readback_addrs[n];
+      access(0, 13'(addr), 0, error, rdata);
+      expected = (addr == 'h008) ? {19'd0, model_sticky, 7'd0, enable} : expected_read(addr);
+      checks++;
+      if (error) begin
+        $error("read of %s after hresetn answered ERROR (%s)", register_name(addr), setting);
+        errors++;
+        continue;
+      end
+      if (first_write && addr == first_addr) begin
+        cut_writes++;
+        if (rdata === (data & field_mask(addr))) begin
+          cut_writes_done++;
+        end else if (rdata !== old_value) begin
+          $error("write of %h to %s cut by hresetn left %h, old %h (%s)", data,
+                 register_name(addr), rdata, old_value, setting);
+          errors++;
+        end
+      end else if (rdata !== expected) begin
+        if (addr == target && rdata === (data & field_mask(addr))) begin
+          $error("%s reads %h after hresetn, programmed %h, so the queued write took effect (%s)",
+                 register_name(addr), rdata, expected, setting);
+        end else begin
+          $error("%s reads %h after hresetn, expected %h (%s)", register_name(addr), rdata,
+                 expected, setting);
+        end
+        errors++;
+      end
+      if (addr < 'h008 || addr >= 'h010) model[addr] = rdata;
+    end
+
+    checks++;
+    if (cfg_gain1 !== model['h010][15:0] || cfg_gain2 !== model['h014][15:0]
+        || cfg_bias0 !== model['h020][27:0] || cfg_bias1 !== model['h024][27:0]
+        || cfg_thresh0 !== model['h028][27:0] || cfg_thresh1 !== model['h02C][27:0]) begin
+      $error("programmed outputs differ from the registers (%s)", setting);
+      errors++;
+    end
+
+    // engine
+    checks++;
+    if (enable && (!ctl_run || ctl_clear_pulses != pulses)) begin
+      $error("engine stopped after hresetn, ctl_run %0d and %0d clear pulses (%s)", ctl_run,
+             ctl_clear_pulses - pulses, setting);
+      errors++;
+    end else if (!enable && run_cycles > 0) begin
+      $error("ctl_run high for %0d clk cycles after hresetn with ENABLE clear (%s)", run_cycles,
+             setting);
+      errors++;
+    end
+  endtask
+
   // TESTS
   int    seed = 1;
   string test = "registers";
@@ -898,6 +1125,28 @@ module tb_control;
 
       $display("%0d releases, %0d writes and %0d reads answered ERROR", cases, release_write_errors,
                release_read_errors);
+
+    end else if (test == "hreset_queued") begin
+      // clk phases 0 to 8 ns, hresetn 1 to 9 ns into a cycle, every cycle of the wait
+      for (int step = 0; step <= 8; step++) begin
+        realtime phase;
+        phase = step + $urandom_range(333) / 1000.0;
+        for (int delay = 1; delay <= 9; delay++) begin
+          for (int kind = 0; kind < 2; kind++) begin
+            bit wait_over;
+            for (int offset = -1; offset <= 20; offset++) begin
+              queued_case(phase, delay, offset, kind == 1, wait_over);
+              if (wait_over) break;
+            end
+            if (!wait_over) begin
+              $error("first transfer still waiting at offset 20, clk phase %.2f ns", phase);
+              errors++;
+            end
+          end
+        end
+      end
+      $display("%0d cases at offsets -1 to %0d, %0d of %0d cut writes took effect", queued_cases,
+               queued_last_offset, cut_writes_done, cut_writes);
 
     end else begin
       $error("unknown test %s", test);
