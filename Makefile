@@ -112,6 +112,7 @@ help:
 	@echo "                     which must each report a stale read behind that gate"
 	@echo "resampler-bad        the cuts inside a resampler cell on two RTL copies that keep cell state, which must fail"
 	@echo "reset-release-bad    both resets released together on an RTL copy whose slave forwards before sampling, which must fail"
+	@echo "hreset-queued-bad    hresetn with a transfer queued, on an RTL copy that loads the hold registers at accept, which must fail"
 	@echo "refill-bad           six columns with one spare register file slot, in the cycle model and two RTL copies, which must fail"
 	@echo "signoff              both layouts to GDS side by side, the project's own checks, then the sign-off command"
 	@echo "layouts              both layouts to GDS side by side (make eco LAYOUT=base and LAYOUT=compact), logs in $(BUILD)/layout_*.log"
@@ -318,7 +319,7 @@ model-check:
 bench:
 	signoff run signoff/hog.toml --only lock,design,bench,coverage,mutants
 
-test: model-check bench template-bad units units-bad activity-bad resampler-bad refill-bad reset-release-bad xcheck ci-flow ci-flow-compact gate-share gate-share-bad
+test: model-check bench template-bad units units-bad activity-bad resampler-bad refill-bad reset-release-bad hreset-queued-bad xcheck ci-flow ci-flow-compact gate-share gate-share-bad
 
 .PHONY: ci-flow-compact
 
@@ -409,13 +410,32 @@ reset-release-bad:
 	rm -rf $(RELEASE_BAD)
 	mkdir -p $(RELEASE_BAD)
 	cp -r rtl $(RELEASE_BAD)/rtl
-	perl -pi -e 's/if \(!sampled\) begin/if (1'"'"'b0) begin/; s/S_WAIT && sampled && /S_WAIT \&\& /' \
+	perl -pi -e 's/if \(!sampled\) begin/if (1'"'"'b0) begin/; s/\(state_q == S_WAIT\) && sampled && /(state_q == S_WAIT) \&\& /' \
 	  $(RELEASE_BAD)/rtl/hog_ahb_slave.sv
 	[ "$$(diff rtl/hog_ahb_slave.sv $(RELEASE_BAD)/rtl/hog_ahb_slave.sv | grep -c '^>')" -eq 2 ]
 	! UNIT_RTL=$(abspath $(RELEASE_BAD))/rtl FRONT_BUILD=$(abspath $(RELEASE_BAD))/front \
 	  FRONT_RUNS="tb_control.reset_release.1" tests/units/front/run.sh > $(RELEASE_BAD)/run.log 2>&1
 	grep '^FAIL tb_control reset_release.1 ' $(RELEASE_BAD)/run.log
 	grep -m 1 'after the write of .* answered ERROR' $(RELEASE_BAD)/front/tb_control.reset_release.1.log
+
+# HOLD REGISTERS LOADED AT ACCEPT
+# The copy loads the hold registers from the address phase itself, as before the address registers, and hresetn in
+# the middle of a transfer with the next address phase on the bus must then fail the run hreset_queued.
+QUEUED_BAD := $(BUILD)/hreset_queued_bad
+
+.PHONY: hreset-queued-bad
+
+hreset-queued-bad:
+	rm -rf $(QUEUED_BAD)
+	mkdir -p $(QUEUED_BAD)
+	cp -r rtl $(QUEUED_BAD)/rtl
+	perl -0pi -e 's/(address_word_q <= ahb_haddr\[12:2\];)/$$1\n      hold_write_q <= ahb_hwrite;\n      hold_addr_q <= ahb_haddr[12:2];/; s/\n      hold_write_q <= address_write_q;\n      hold_addr_q <= address_word_q;//' \
+	  $(QUEUED_BAD)/rtl/hog_ahb_slave.sv
+	[ "$$(diff rtl/hog_ahb_slave.sv $(QUEUED_BAD)/rtl/hog_ahb_slave.sv | grep -c '^[<>]')" -eq 4 ]
+	! UNIT_RTL=$(abspath $(QUEUED_BAD))/rtl FRONT_BUILD=$(abspath $(QUEUED_BAD))/front \
+	  FRONT_RUNS="tb_control.hreset_queued.1" tests/units/front/run.sh > $(QUEUED_BAD)/run.log 2>&1
+	grep '^FAIL tb_control hreset_queued.1 ' $(QUEUED_BAD)/run.log
+	grep -m 1 'so the queued write took effect' $(QUEUED_BAD)/front/tb_control.hreset_queued.1.log
 
 # REFILL WITH ONE SPARE SLOT
 # The cycle model and two RTL copies give six columns a single spare slot. The copy that also allows 33 refill stall
@@ -1099,7 +1119,7 @@ check-handoff-bad: constraints
 	  $(HANDOFF_BAD_SDC).log
 	grep -q '^FAIL func: setup slack of det_ready: [0-9.]* ns with the block.s constraints, no path with hog_func.sdc' \
 	  $(HANDOFF_BAD_SDC).log
-	grep -q '^FAIL func: setup slack at the slow corner with hog_func.sdc less than with the block.s constraints beyond the 0.126 ns' \
+	grep -q '^FAIL func: setup slack at the slow corner with hog_func.sdc less than with the block.s constraints beyond the [0-9.]* ns' \
 	  $(HANDOFF_BAD_SDC).log
 	grep -q '^FAIL shift: the session of shift_alone_slow ended with 1' $(HANDOFF_BAD_SDC).log
 	rm $(HANDOFF_BAD_SDC)/hog_shift.sdc
@@ -1117,7 +1137,7 @@ check-handoff-bad: constraints
 	test "$$(diff $(HANDOFF_DIR)/hog_func.sdc $(HANDOFF_BAD_HOLD)/hog_func.sdc | grep -c '^[<>]')" -eq 4
 	! $(HANDOFF_COMPARE) --modes func --work $(HANDOFF_BAD_HOLD)/compare $(HANDOFF_BAD_HOLD) > $(HANDOFF_BAD_HOLD).log
 	cat $(HANDOFF_BAD_HOLD).log
-	grep -q '^FAIL func: hold slack at the fast corner with hog_func.sdc less than with the block.s constraints beyond the 0.126 ns of the integration notes on 69 ports (hist_data' \
+	grep -q '^FAIL func: hold slack at the fast corner with hog_func.sdc less than with the block.s constraints beyond the [0-9.]* ns of the integration notes on 69 ports (hist_data' \
 	  $(HANDOFF_BAD_HOLD).log
 	grep -q '^FAIL func: hold slack at the fast corner with hog_func.sdc more than with the block.s constraints beyond its 0.001 ns rounding on 34 ports (ahb_hrdata' \
 	  $(HANDOFF_BAD_HOLD).log

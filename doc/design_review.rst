@@ -8,8 +8,10 @@ requirements and working concrete cases through it. A second round of cases
 with release 1.2, which gates the clocks of the registers that hold, and a
 sixth (J3) with release 1.3, which adds spare cells to the base layout and
 makes a functional change on them in metal, a seventh (J4) with release 1.4,
-which signs one base layout off at 120 and 135 MHz, and an eighth (J5) with
-release 1.5, which adds a compact layout of the same netlist. Each row gives
+which signs one base layout off at 120 and 135 MHz, an eighth (J5) with
+release 1.5, which adds a compact layout of the same netlist, and a ninth (J6)
+on the changes of release 1.6 to the AHB slave's reset release and to the
+register file at six columns. Each row gives
 the failing case, its severity, the fix or the reason for none, and the test
 or run that covers it. Bench runs are the
 ``+test=`` runs of the top-level testbench (tb/hog_tb.sv).
@@ -379,3 +381,30 @@ or run that covers it. Bench runs are the
      - ``make check-floorplan LAYOUT=compact`` in ``make signoff`` and on the
        global placement in CI (``make ci-flow-compact``); the die area goal
        of ``hog_compact``'s sign-off.
+   * - J6-1
+     - ``hresetn`` falls while a transfer waits for the ``clk`` side and the
+       master keeps the next transfer's address phase on the bus. In reset
+       ``ahb_hreadyout`` is high, so the slave samples that address phase
+       into the hold registers, and the ``clk`` side, which still sees the
+       cut request, serves it: a queued write of 0x7 to CTRL sets ENABLE
+       after ``hresetn`` alone (54 of 81 phase cases on release 1.5's RTL).
+     - high
+     - The address phase is held in registers of its own and copied into the
+       hold registers only in the cycle that raises a request, with the
+       write data.
+     - Control harness run ``hreset_queued``.
+   * - J6-2
+     - A weight write that ``rst_n`` cuts after the SRAM write ends with
+       ERROR, and the word keeps the new value.
+     - low
+     - None in the RTL: the weight memory's contents are undefined after
+       ``rst_n``, and the interface document says that such a write may have
+       reached its word.
+     - Review case only.
+   * - J6-3
+     - Nothing holds ``NUM_COLUMNS`` to 4 to 6, and seven columns overflow
+       the three-bit slot fields without a message.
+     - low
+     - The sequencer stops elaboration outside 4 to 6.
+     - Elaboration at seven columns stops, tried once (run R13).
+

@@ -110,9 +110,9 @@ Register map
 ------------
 
 Registers are 32 bits wide and are accessed as words only. An access waits
-until the ``clk`` side has answered, typically 6 to 10 ``hclk`` cycles, and
-one cycle longer when its address phase falls in the first cycle after
-``hresetn`` rises. The slave answers ERROR without waiting for the ``clk``
+until the ``clk`` side has answered, typically 6 to 10 ``hclk`` cycles for a
+register and 10 to 15 for a weight, and one cycle longer when its address
+phase falls in the first cycle after ``hresetn`` rises. The slave answers ERROR without waiting for the ``clk``
 side when the address is not in the map or not word aligned, when
 ``ahb_hsize`` is not 2, when the access writes ID or FRAME, and when the
 ``hclk`` side sees the ``clk`` side in reset.
@@ -155,7 +155,9 @@ An access ends with the two-cycle ERROR response, and has no effect, when:
   ``STATUS.BUSY`` is 1;
 - the ``clk`` side is in reset (see "Resets").
 
-All other accesses end OKAY. IDLE and BUSY transfers get a zero-wait OKAY.
+All other accesses end OKAY. The weight memory is not cleared by ``rst_n``, and
+its contents are undefined after it, so a weight write that ``rst_n`` cuts may
+end with ERROR and still have written its word. IDLE and BUSY transfers get a zero-wait OKAY.
 
 Enable, drain and BUSY
 ----------------------

@@ -272,10 +272,11 @@ Within a block row each step needs one new block, which one lane delivers in
 only be written behind the last reads of the old row, so the two lanes deliver
 the new row's first N blocks over the last two steps of the old row and the
 first step of the new one, and each change costs one or two stall cycles. With
-``P`` spare slots, ``N - P`` of these blocks replace blocks that the old row's
-last step reads and start their writes during that step, two at its start and
-two 32 cycles later. A fifth would stall the new row for another 32 cycles,
-so six columns have the second spare slot.
+``P`` spare slots, ``N - P`` of the new row's blocks replace blocks that the old
+row's last step reads, so they start only once that step has begun. The lanes
+start at most four blocks by the end of that step, two at its start and two 32
+cycles later. Six columns with one spare slot would need five, which stalls
+the new row by 33 cycles, so six columns have the second spare slot.
 Blocks beyond the scale's last block column (read only by idle columns) are
 written as zero without fetching.
 
@@ -295,7 +296,10 @@ Control and reset
 
 All programmed state is on ``clk``. The AHB slave on ``hclk`` forwards each
 access by a four-phase request and acknowledge handshake through
-``hog_sync``; the address and data hold registers have no reset. Each reset is
+``hog_sync``; the address and data hold registers have no reset, and they
+load only in the cycle that raises a request, so a transfer sampled while
+``hresetn`` cuts a request never changes what the ``clk`` side may still be
+serving. Each reset is
 synchronized into the other domain on both edges and applied there as a
 synchronous reset of that domain's end of the handshake. The slave's two
 synchronizers hold their reset values for two ``hclk`` edges after

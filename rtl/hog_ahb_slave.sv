@@ -184,13 +184,24 @@ module hog_ahb_slave (
   end
 
   // HOLD REGISTERS
-  // No reset, so that hresetn alone never changes what the compute side may be reading.
+  // No reset, so that hresetn alone never changes what the compute side may be reading. The
+  // address phase is kept apart and reaches the hold registers only when a request is raised,
+  // because accept can be high in reset while the compute side still serves the request that
+  // hresetn cut.
+  logic        address_write_q;
+  logic [10:0] address_word_q;
+  logic        raise;
+
+  assign raise = (state_q == S_WAIT) && sampled && core_running && !ack_sync;
+
   always_ff @(posedge hclk) begin
     if (accept) begin
-      hold_write_q <= ahb_hwrite;
-      hold_addr_q <= ahb_haddr[12:2];
+      address_write_q <= ahb_hwrite;
+      address_word_q <= ahb_haddr[12:2];
     end
-    if (state_q == S_WAIT && sampled && core_running && !ack_sync) begin
+    if (raise) begin
+      hold_write_q <= address_write_q;
+      hold_addr_q <= address_word_q;
       hold_wdata_q <= ahb_hwdata;
     end
   end

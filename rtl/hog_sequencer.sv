@@ -66,6 +66,11 @@ module hog_sequencer
   localparam int LAST_STEP = BLK_X - 1;
   localparam int REFILL_STALL_LIMIT = 2;
 
+  // Slot fields are three bits wide, and two write ports feed at most six columns.
+  if (NUM_COLUMNS < 4 || NUM_COLUMNS > 6) begin : g_columns_check
+    $fatal(1, "NUM_COLUMNS is %0d, but 4 to 6 are offered", NUM_COLUMNS);
+  end
+
   logic clear;
   assign clear = ctl_clear;
 
