@@ -60,7 +60,8 @@ export POST_DETAIL_PLACE_TCL = $(HOG_ROOT)/flow/spare_lock.tcl
 # three bounds, each within the clock report's 0.3 ns, at 1.73 to 1.86 ns of insertion delay.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export HOG_CLOCK_SKEW ?= 0.15
+# The skew bound comes with the layout's outline in floorplan.mk: 0.15 ns on the main layout, 0.12 ns on the compact
+# one.
 export HOG_CLOCK_BUFFERS ?= sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -max_skew $(HOG_CLOCK_SKEW) -buf_list {$(HOG_CLOCK_BUFFERS)}

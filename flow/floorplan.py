@@ -155,12 +155,13 @@ def lef_sizes(paths):
 # 52% starting utilization, and the compact derivative's from the same netlist at 60%. The main layout gives band A
 # its units' share of the free height. The derivative sizes band B first from its regions, which would not fit
 # beside each other in the narrower core at band A's share, and its top macro row stands flush with the core's west
-# edge to clear the keep-out.
+# edge to clear the keep-out. Its clock tree is bounded at 0.12 ns of skew, because routing its denser wiring added
+# 0.16 ns to the 0.15 ns bound and spread the clk registers over 0.310 ns (run R14a).
 LAYOUTS = {
     "base": {"die": (2030.88, 1625.40), "utilization": 0.52, "band_rule": "share", "top_row_west": False,
-             "pin_halo": 40.0, "keep_out_rows": False, "reset_region": False},
+             "pin_halo": 40.0, "keep_out_rows": False, "reset_region": False, "clock_skew": 0.15},
     "compact": {"die": (1892.16, 1515.78), "utilization": 0.60, "band_rule": "regions", "top_row_west": True,
-                "pin_halo": 20.0, "keep_out_rows": True, "reset_region": True},
+                "pin_halo": 20.0, "keep_out_rows": True, "reset_region": True, "clock_skew": 0.12},
 }
 
 
@@ -432,7 +433,8 @@ def main():
         "# Written by flow/floorplan.py from the synthesized netlist; do not edit.\n"
         f"export DIE_AREA = 0 0 {die_width:.2f} {die_height:.2f}\n"
         f"export CORE_AREA = {core_left:.2f} {core_bottom:.2f} {core_right:.2f} {core_top:.2f}\n"
-        f"export HOG_MACRO_HALO = {HALO:.2f} {pin_halo:.2f}\n")
+        f"export HOG_MACRO_HALO = {HALO:.2f} {pin_halo:.2f}\n"
+        f"export HOG_CLOCK_SKEW = {layout['clock_skew']:.2f}\n")
 
     lines = ["# Written by flow/floorplan.py from the synthesized netlist; do not edit.",
              "set block [ord::get_db_block]",
