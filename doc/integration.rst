@@ -124,19 +124,20 @@ The histogram inputs therefore get ``-max 5.184`` and ``-min 0.674``. Each SDC
 file names the reference registers of its own layout and states their
 arrivals in a comment above its port delays.
 
-Timed on the R05 layout with its extraction, the hand-off files left no port
-more slack than the block's own constraints at the binding corner, and outputs
-lost up to 0.126 ns of setup slack, because a number cannot carry the credit
-for the clock path that the reference register shares with the output's own
-register. The credit is the spread between the late and early arrival along
-that shared path, so it is smaller at the fast corner, where the trees are
-about 2.4 times faster. Ports, inputs as well as outputs, lose up to 0.126 ns
-of setup slack at the slow corner and of hold slack at the fast corner. On the
-R07 layout outputs lose up to 0.052 ns of setup slack and 0.027 ns of hold
-slack, and inputs no more than the 1 ps rounding of their delays. At the other
-corner (setup at fast, hold at slow) the delays are off by the change of the
-tree latency between the corners, up to 1.1 ns either way, so these two checks
-should not be read from the same file.
+Timed on the layouts of runs R13 and R14 with their extraction, the hand-off
+files leave no port more slack than the block's own constraints at the
+binding corner. Outputs lose up to 0.052 ns of setup slack at the slow corner
+on the main layout (``ahb_hrdata[0]``) and 0.064 ns on the compact one
+(``det_data[13]``), and 0.052 and 0.057 ns of hold slack at the fast corner,
+because a number cannot carry the credit for the clock path that the
+reference register shares with the output's own register. The credit is the
+spread between the late and early arrival along that shared path. Inputs lose
+no more than the 1 ps rounding of their delays. Ports, inputs as well as
+outputs, lose up to 0.064 ns of setup slack at the slow corner and of hold
+slack at the fast corner. At the other corner (setup at fast, hold at slow)
+the delays are off by the change of the tree latency between the corners, up
+to 1.1 ns either way, so these two checks should not be read from the same
+file.
 
 Physical
 --------
