@@ -361,20 +361,20 @@ and on the R05 layout all extra decks but the latch-up rules LU.c and LU.c1
 ended clean, while those two had not ended after three hours on one core.
 The latch-up rules and the density rules must therefore be run on the chip.
 
-The block has no metal or Activ fill. On the main layout of release 1.4 (run
-R11g) and on the compact layout of release 1.5 (run R12g) the PDK's density
-rules read these global densities, and every layer stays under its maximum:
+The block has no metal or Activ fill. On the main layout of release 1.6 (run
+R13g) and on its compact layout (run R14g) the PDK's density rules read these
+global densities, and every layer stays under its maximum:
 
 ========== ========= ============ ============
 Layer      Main      Derivative   PDK's range
 ========== ========= ============ ============
-Activ      27.3%     29.5%        35% to 55%
-GatPoly    17.3%     17.4%        at least 15%
-Metal1     25.0%     27.8%        35% to 60%
+Activ      27.3%     29.4%        35% to 55%
+GatPoly    17.3%     17.5%        at least 15%
+Metal1     25.0%     27.7%        35% to 60%
 Metal2     16.2%     18.4%        35% to 60%
-Metal3     19.5%     22.7%        35% to 60%
-Metal4     19.0%     21.4%        35% to 60%
-Metal5     12.9%     15.2%        35% to 60%
+Metal3     19.6%     22.8%        35% to 60%
+Metal4     19.5%     21.7%        35% to 60%
+Metal5     13.5%     16.1%        35% to 60%
 TopMetal1  29.0%     28.9%        25% to 70%
 TopMetal2  29.3%     29.4%        25% to 70%
 ========== ========= ============ ============

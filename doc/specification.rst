@@ -915,8 +915,8 @@ of 52%, gives a 2.79 mm2 core for the 623,620 um2 of cells and 1,050,717 um2 of
 macros. At 1.25:1, with the main layout's margins and rounded to the site and
 row grid, the die is 1,892.16 x 1,515.78 um (3,942 sites by 401 rows),
 2,868,098 um2 against the main layout's 3,300,992 um2. The core is
-1,872.00 x 1,493.10 um, and the netlist's cells and macros fill 59.9% of it.
-This is the derivative's own outline target. The main layout keeps the
+1,872.00 x 1,493.10 um, and the netlist's cells and macros fill 59.9% of it
+(60.0% with release 1.6's 626,803 um2 of cells). This is the derivative's own outline target. The main layout keeps the
 specification's 52%, and the floorplan check holds each layout to its own
 outline and to a placed utilization of 0.50 to 0.65 (main) or 0.58 to 0.73
 (derivative).
@@ -1072,7 +1072,7 @@ and the first pass left 819 tracks over the stacks in place of 2,679.
 .. figure:: ../runs/img/hog_compact_units.png
    :width: 100%
 
-   Standard cells of the derivative's routed layout (run R12), coloured by unit.
+   Standard cells of the derivative's routed layout (run R14), coloured by unit.
 
 Routing and read ports
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -1084,7 +1084,10 @@ below R09's 46,765 tracks. R12's first route overflowed by 33,238 tracks
 The file's region is 52 um wider and 11 um lower than R11's at the same
 density, so the select nets grow by about 5%, against the 1.1 ns by which
 R11's read ports beat the +1.0 ns target at 120 MHz. R12 keeps +1.778 to
-+1.828 ns at the slow corner (R11: +2.141 to +2.235 ns).
++1.828 ns at the slow corner (R11: +2.141 to +2.235 ns). On release 1.6's
+netlist the first route overflows by 48,781 tracks (R14, against R13's
+40,011) and routes without overflow, and the read ports keep +1.795 to
++1.824 ns (R13: +1.965 to +2.031 ns).
 
 Hold at the SRAM inputs
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -1096,18 +1099,21 @@ from paths whose two clock branches part high in the tree, as an SRAM's and
 its registers' do once the SRAM's clock pin is moved up. The derivative's routed repair keeps 0.12 ns of hold
 in hand in place of 0.05 ns. In R12d the SRAM inputs keep +0.151 ns, and the
 worst hold is +0.047 ns, the removal check of ``rst_n`` at the synchronizer
-in scan shift, now that the synchronizer stands at its pin.
+in scan shift, now that the synchronizer stands at its pin. R14 keeps
++0.038 ns on the same check.
 
 Power grid, clock tree, spares and chains
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The grid is the main layout's, built by query, with the same strap pitches.
-The higher density puts more current under each strap, and R12 reads a
-static drop of 0.12% on VDD against the limit of 3% (R11: 0.17%). The clock
-tree is built the same way: each SRAM's clock pin is moved up the tree until
-it leads its read registers by at least 0.3 ns (0.357 to 0.582 ns in R12),
-and the tree of buf_4 to buf_16 under a bound of 0.15 ns spreads the ``clk``
-registers over 0.279 ns at 1.81 ns of mean insertion delay (R11: 0.251 ns at
-1.73 ns). The spare clusters are placed by the same rules, and every register
-lies within 250 um of one (``make check-spares``). The four chains hold 1,523
-to 1,527 flops, and the shift simulation passes.
+R14 reads a static drop of 0.20% on VSS against the limit of 3% (R13:
+0.14%). The clock tree is built the same way: each SRAM's clock pin is moved
+up the tree until it leads its read registers by at least 0.3 ns (0.305 to
+0.551 ns in R14), and the tree is of buf_4 to buf_16. Its skew bound is
+0.12 ns, because the derivative's denser wiring adds more to the builder's
+estimate than the main layout's: under 0.15 ns R14a spread the ``clk``
+registers over 0.310 ns, and R14 spreads them over 0.256 ns at 2.02 ns of mean
+insertion delay (R13: 0.291 ns at 1.64 ns under 0.15 ns). The spare clusters
+are placed by the same rules, and every register lies within 250 um of one
+(``make check-spares``). The four chains hold 1,527 to 1,532 flops, and the
+shift simulation passes.

@@ -58,6 +58,11 @@ R12d  synchronizer at rst_n (21)       106cf97   GDS          +1.009  0.00   +0.
 R12   compact derivative (21)          106cf97   GDS          +1.009  0.00   +0.047    0        0 (2) 2,868,098 um2, 29.73 mW
 1.5   release, three configs (22)      106cf97   GDS          +1.009  0.00   +0.047    0        0 (2) same figures as R11 and R12
 R12g  density rules on R12 (15)        106cf97   DRC          --      --     --        --       44    fails without fill
+R13   main layout, 1.6 RTL (23)        db33808   GDS          +1.123  0.00   +0.064    0        0 (2) 54.7%, 30.36 and 34.05 mW
+R14a  compact, skew bound 0.15 (24)    db33808   GDS          --      --     --        0        --    spread 0.310 ns; rejected
+R14   compact, skew bound 0.12 (25)    db33808   GDS          +0.958  0.00   +0.038    0        0 (2) 63.8%, 30.62 mW
+R13g  density rules on R13 (15)        db33808   DRC          --      --     --        --       86    fails without fill
+R14g  density rules on R14 (15)        db33808   DRC          --      --     --        --       41    fails without fill
 ===== ================================ ========= ============ ======= ====== ========= ======== ===== =========================
 
 (1) Before the clock tree, with ideal clocks; left to hold repair after it.
@@ -82,6 +87,9 @@ R12g  density rules on R12 (15)        106cf97   DRC          --      --     -- 
 (20) Flow figures at the global route at 135 MHz, where the flow closes; the compact layout at six flow threads (``r12_compact.rst``).
 (21) Sign-off figures of ``hog_compact`` at 120 MHz; R12b and R12d passed all checks but the record, which had no row yet.
 (22) ``hog_compact``'s figures; ``hog`` and ``hog_135`` as R11. Records in ``r12_compact.rst`` and ``release_1_5.rst``.
+(23) Slack at 120 MHz; at 135 MHz setup is +0.280 ns. Record in ``r13_reset_release.rst``.
+(24) Clock spread of ``make report-cts`` at the slow corner over its 0.3 ns; the layout was not signed off.
+(25) Sign-off figures of ``hog_compact`` at 120 MHz. Record in ``r13_reset_release.rst``.
 
 From R06 on, the RTL column gives the RTL's last change; its assertions changed at ``7582165`` with the synthesized
 netlist unchanged from ``8c986b2``.

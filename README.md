@@ -14,32 +14,33 @@ speed grades, as `hog` with the compute clock at 120 MHz and as `hog_135` at
 
 ## Targets and results
 
-Release 1.5 (commit `89a4514`, runs R11 and R12, records in `runs/`) is **signed off** in all three
-configurations: `make release` from a clean clone at that commit, beside the locked limits, gave SIGNOFF PASS for
-`hog`, `hog_135` and `hog_compact` under the release bars, 30 checks each with the record among them, in 65 minutes
-(`runs/release_1_5.rst`). The main layout's figures are release 1.4's to the last digit. Figures of the sign-off
-command unless a make target is named.
+Release 1.6 (runs R13 and R14, records in `runs/`) mends the AHB slave's handling of the reset release and of
+`hresetn` with a transfer queued, and the register file at six columns, and lays both layouts out again. All three
+configurations are **signed off** by the record run: `make signoff SIGNOFF_ARGS=--record` from a clean clone at
+`175c448`, beside the locked limits, gave SIGNOFF PASS for `hog`, `hog_135` and `hog_compact`, 29 checks each
+(`runs/r13_reset_release.rst`). The figures below are that run's. Figures of the sign-off command unless a make
+target is named.
 
 | Target | Limit | `hog` (120 MHz) | `hog_135` (135 MHz) | `hog_compact` (120 MHz) |
 |---|---|---|---|---|
-| Setup of `clk`, slow corner with 5% OCV and uncertainty | +0.40 ns at 120 MHz, +0.10 ns at 135 MHz | +1.131 ns | +0.233 ns | +1.009 ns |
-| Hold, fast corner, both modes | 0 ns | +0.056 ns | +0.056 ns | +0.047 ns |
-| Register file read ports, one cycle, per port at both corners | +1.0 ns at 120 MHz, +0.25 ns at 135 MHz | +2.141 to +2.235 ns setup, +0.336 ns hold (`make rf-ports`) | +1.243 to +1.337 ns setup, +0.336 ns hold | +1.778 to +1.828 ns setup, +0.374 ns hold (`make rf-ports LAYOUT=compact`) |
-| Power on the workload, typical corner | 31.0 mW at 120 MHz, 34.9 mW at 135 MHz | 30.158 mW | 33.823 mW | 29.726 mW |
+| Setup of `clk`, slow corner with 5% OCV and uncertainty | +0.40 ns at 120 MHz, +0.10 ns at 135 MHz | +1.123 ns | +0.280 ns | +0.958 ns |
+| Hold, fast corner, both modes | 0 ns | +0.064 ns | +0.064 ns | +0.038 ns |
+| Register file read ports, one cycle, per port at both corners | +1.0 ns at 120 MHz, +0.25 ns at 135 MHz | +1.965 to +2.031 ns setup, +0.421 ns hold (`make rf-ports`) | +1.067 to +1.133 ns setup, +0.421 ns hold | +1.795 to +1.824 ns setup, +0.447 ns hold (`make rf-ports LAYOUT=compact`) |
+| Power on the workload, typical corner | 31.0 mW at 120 MHz, 34.9 mW at 135 MHz | 30.362 mW | 34.049 mW | 30.619 mW |
 | I/O budgets (3.3, 4.2, 5.5 and 4.5 ns) | met at both corners | every port (`ports.txt` of the grade's hand-off) | every port | every port |
 | Frame of the VGA pyramid (octaves 0 to 2) | at most 4,000,000 cycles | 3,700,793 cycles | the same | the same |
 | Cycles per window, steady state | 440 to 445 at four columns | 443 | 443 | 443 |
-| Clock spread of the `clk` registers, slow corner | 0.3 ns (`make report-cts`) | 0.251 ns, 1.733 ns insertion | the same tree | 0.279 ns, 1.810 ns insertion |
-| SRAM clock lead over its read registers, slow corner | at least 0.3 ns by the flow | 0.314 to 0.575 ns | the same | 0.357 to 0.582 ns |
+| Clock spread of the `clk` registers, slow corner | 0.3 ns (`make report-cts`) | 0.291 ns, 1.642 ns insertion | the same tree | 0.256 ns, 2.022 ns insertion |
+| SRAM clock lead over its read registers, slow corner | at least 0.3 ns by the flow | 0.398 to 0.501 ns | the same | 0.305 to 0.551 ns |
 | Register file clock-gate share | at least 95% | 99.8% (`make gate-share`) | the same | the same netlist |
-| Cells | about 30,000 | 30,041 logic cells, 40,646 placed with 1,056 spares | the same | the same netlist, 44,243 placed with 990 spares |
+| Cells | about 30,000 | 29,944 logic cells, 40,971 placed with 1,012 spares | the same | the same netlist, 43,120 placed with 1,012 spares |
 | Die area | at most 3,301,000 um2; 2,870,000 um2 for the derivative | 3,300,992 um2 | the same | 2,868,098 um2 |
-| Outline | 1.25:1; 52% starting utilization, the derivative's own 60% | 2,030.88 x 1,625.40 um, 54.6% routed | the same | 1,892.16 x 1,515.78 um, 59.9% starting, 64.1% routed |
+| Outline | 1.25:1; 52% starting utilization, the derivative's own 60% | 2,030.88 x 1,625.40 um, 54.7% routed | the same | 1,892.16 x 1,515.78 um, 60.0% starting, 63.8% routed |
 | Keep-out, pin edges, signal layers Metal1 to Metal5 | as the specification | held (`make check-floorplan`, `make check-handoff`) | the same | held |
-| Scan chains | four, balanced | 1,524 to 1,529 flops, shift simulation passes | the same | 1,523 to 1,527 flops, shift simulation passes |
-| Static IR drop | at most 3% per rail | 0.17% | 0.20% | 0.12% |
+| Scan chains | four, balanced | 1,527 to 1,532 flops, shift simulation passes | the same | 1,527 to 1,532 flops, shift simulation passes |
+| Static IR drop | at most 3% per rail | 0.14% | 0.16% | 0.20% |
 | Mutants, coverage | 26 of 30 and 14 of 20 caught; 90% lines and branches | 27 of 30, 19 of 20; 99.7% and 99.2% | 26 of 30, 18 of 20 | 27 of 30, 19 of 20; 99.7% and 99.2% |
-| DRC (kit deck, no waiver), LVS | clean | clean; extra rules and density not run (open) | the same layout | clean; extra rules and density not run (open) |
+| DRC (kit deck, no waiver), LVS | clean | clean; extra rules not run, density fails without fill (open) | the same layout | clean; extra rules not run, density fails without fill (open) |
 
 ## Releases
 
@@ -74,12 +75,20 @@ checkout named `hog` there:
 | 1.3 | `6e42784` | `tb/hog_tb.sv signoff/hog.limits.toml signoff/hog_eco.limits.toml` | SIGNOFF PASS for `hog` and `hog_eco` | `runs/release_1_3_rebuild.rst` |
 
 Each was tried once in a folder of its own, with a fresh clone and an empty
-build folder.
+build folder. Release 1.5 takes today's locked files, which have not changed
+since; its rebuild was not tried.
+
+Release 1.3's metal-only change is kept in `eco/release_1_3/`, with its routing
+script in `tools/release_1_3/`: the RTL, model and bench patches, the change
+script and its sign-off configuration. They run at `6e42784` only, outside the
+build and CI.
 
 ## State
 
 Closed: the specification with the plan of each grade and of the compact derivative, the interface document, the
-review table (`doc/design_review.rst`), the reference model and its cases, the RTL at four columns, the testbench,
+review table (`doc/design_review.rst`), the reference model and its cases, the RTL at four columns (five and six
+columns offered, each at 1,771 cycles a group in the engine harness), the reset release of both domains together and
+`hresetn` with a transfer queued (control harness runs `reset_release` and `hreset_queued`), the testbench,
 mutants and coverage, the four-state check, constraints by mode for each grade, and the flow from synthesis to GDS
 with scan chains, spare cells, clock trees, routing and a repair on the routed layout's corner timing, for both
 layouts. `make signoff` builds both layouts side by side from a clean checkout, runs the project's checks on each at
@@ -89,19 +98,24 @@ per layout (`LAYOUT=compact` for the derivative) and each grade's SDC and port r
 Open, with figures in the run records:
 
 - The kit's extra DRC rules are not run, as in every release, and the density rules fail without fill (`make
-  density`, run R11g: Activ 27.3% and Metal1 to Metal5 12.9% to 25.0% against 35%). The block is delivered unfilled,
-  and the integration notes give the chip's fill these figures. The derivative reads 2 to 3 points more on each
-  layer (run R12g: Activ 29.5%, Metal1 to Metal5 15.2% to 27.8%).
-- The read multiplexers still have cells driving over 40 fF.
+  density`, run R13g: Activ 27.3% and Metal1 to Metal5 13.5% to 25.0% against 35%). The block is delivered
+  unfilled, and the integration notes give the chip's fill these figures. The derivative reads 2 to 3 points more on
+  each layer (run R14g: Activ 29.4%, Metal1 to Metal5 16.1% to 27.7%).
+- The read multiplexers had cells driving over 40 fF on R11; this was not measured again.
 - At 135 MHz the locked bench leaves two more mutants than at 120 MHz (26 of 30 and 18 of 20, above the bars):
   the resampler's fetch group without reset, and the drain's clear of its channel count. The front harness's runs
   `cell_reset` and `cell_clear` catch both (`make resampler-bad`, `tb/README.rst`); the locked bench stays as it is,
   so sign-off's count at 135 MHz does not change.
-- The first global route overflows by 30,717 tracks in the main layout and 33,238 in the derivative, above release
-  1.1's 28,785. The router clears both.
+- The first global route overflows by 40,011 tracks in the main layout and 48,781 in the derivative, above release
+  1.5's 30,717 and 33,238 and release 1.1's 28,785, and the routed wire is 6% longer than in release 1.5. The
+  netlist changed by a few dozen cells, but both placements came out less tidy: band B and the bank stacks hold most
+  of the first pass's overflow (`runs/r13_reset_release.rst`). The router clears both, and every target holds, with
+  the derivative's power 0.38 mW under its bar.
 - The derivative's routed repair keeps 0.12 ns of hold in hand for bank 5's data pins, which its timing without
-  the 5% derates misjudges by 0.06 ns. That pads other short paths too: 3,142 hold cells against R12b's 708. A repair
-  that times hold with sign-off's derates would need fewer.
+  the 5% derates misjudges by 0.06 ns. That pads other short paths too: 2,218 hold cells against the main layout's
+  331. A repair that times hold with sign-off's derates would need fewer.
+- A weight write that `rst_n` cuts may end with ERROR and still have written its word (review case J6-2); the
+  interface document says so, and the weight memory is undefined after `rst_n`.
 
 The block is flat, so the check of flat timing across a hierarchy does not apply.
 
@@ -114,7 +128,7 @@ The block is flat, so the check of flat timing across a hierarchy does not apply
     make handoff     # GDS, LEF, Liberty, netlist, DEF, SPEF, stand-alone SDC and port reports of the final layout
     make eco LAYOUT=compact  # the compact layout alone, in build/flow_compact; LAYOUT=compact works for every layout target
     make congestion-regions CONGESTION_ODB=... # a first global route's overflow, wire and nets by floorplan region
-    make equivalence-release # the RTL proved equal to release 1.3's
+    make equivalence-release RELEASE=89a4514 RELEASE_PATCH= # the RTL proved equal to an earlier release's RTL
     make report-groups GROUPS_ODB=... # worst setup path of each endpoint group (GRADE=120 or 135)
     make rf-ports GRADE=120  # read ports against a grade's targets (135 by default, 120 with LAYOUT=compact)
     make template-cases      # the cases with CTRL.TEMPLATE_OFF set, derived by the model
@@ -139,3 +153,4 @@ in `tools/README.rst`, which also says which tool runs each step.
 | `signoff/` | sign-off configurations and the locked limits |
 | `tools/` | everything that names the synthesis, layout, equivalence and simulation tools |
 | `runs/` | table of runs, their records and pictures |
+| `eco/` | release 1.3's metal-only change, kept for its commit |
