@@ -104,7 +104,7 @@ help:
 	@echo "                     and each grade's stand-alone SDC and port reports in $(HANDOFF_VIEWS)/grade_*"
 	@echo "check-handoff        pins, directions, corners and stand-alone SDC of the hand-off views"
 	@echo "check-handoff-bad    the hand-off check on broken copies of the views, which must fail"
-	@echo "ci-flow              synthesis through global placement, then the checks and equivalence"
+	@echo "ci-flow              synthesis through detailed placement, then the checks and equivalence"
 	@echo "ci-flow-compact      the same for the compact layout, without the checks on broken inputs"
 	@echo "units                unit harnesses of the front end, the control path and the scoring engine"
 	@echo "units-bad            the unit harnesses on an RTL copy with two ring checks broken, which must fail"
@@ -223,10 +223,12 @@ check-floorplan-bad:
 	grep -q 'FAIL chains: 1 scan flops are in no chain' $(BUILD)/check_floorplan_bad.log
 
 # SPARE CELLS
-# The routed layout is checked against the spare list that the flow takes at legalization, and for reach. The
-# placement of the CI flow has no list yet and is checked for reach alone. The bad copy keeps only the weight
-# memory's clusters in band B, so that the input's registers in band A lie out of reach. Removing the input's cluster
-# alone left them 240 um from their neighbours' clusters on the layout of run R11, inside the reach.
+# The routed layout is checked against the spare list that the flow takes at legalization, and for reach. The CI flow
+# checks its detailed placement for reach alone: before legalization a register can still stand over a macro, where
+# the nearest cluster's cells cannot go (run R13's global placement had one 283 um from its cluster). The bad copy
+# keeps only the weight memory's clusters in band B, so that the input's registers in band A lie out of reach.
+# Removing the input's cluster alone left them 240 um from their neighbours' clusters on the layout of run R11,
+# inside the reach.
 SPARE_DEF ?= $(FLOW_DIR)/hog_routed.def
 SPARE_LIST := $(RESULTS)/spare_cells.tsv
 SPARE_REACH := 250
@@ -292,15 +294,15 @@ equivalence-release-bad:
 # placement.
 CI_BAD_CHECKS := $(filter base,$(LAYOUT))
 
-ci-flow: constraints synth global-place
+ci-flow: constraints synth global-place place
 	$(call check_layout,$(RESULTS)/3_3_place_gp.odb,$(SDC_FUNC),0)
 	$(call check_layout,$(RESULTS)/3_3_place_gp.odb,$(SDC_SHIFT),0)
 	python3 scripts/check_floorplan.py --def $(GLOBAL_PLACED).def --config flow/config.mk --layout $(LAYOUT) \
 	  --floorplan $(FLOORPLAN_DIR)/floorplan.json --lef $(LEFS)
 	$(if $(CI_BAD_CHECKS),$(MAKE) --no-print-directory check-floorplan-bad)
 	$(if $(CI_BAD_CHECKS),$(MAKE) --no-print-directory check-design-bad)
-	python3 scripts/check_spares.py --def $(GLOBAL_PLACED).def --lef $(LEFS) --reach $(SPARE_REACH)
-	$(if $(CI_BAD_CHECKS),$(MAKE) --no-print-directory check-spares-bad SPARE_DEF=$(GLOBAL_PLACED).def)
+	python3 scripts/check_spares.py --def $(PLACED).def --lef $(LEFS) --reach $(SPARE_REACH)
+	$(if $(CI_BAD_CHECKS),$(MAKE) --no-print-directory check-spares-bad SPARE_DEF=$(PLACED).def)
 	signoff run signoff/$(LAYOUT_NAME).toml --early $(GLOBAL_PLACED).def
 	$(call equivalence,$(GLOBAL_PLACED).v)
 

@@ -121,7 +121,7 @@ The block is flat, so the check of flat timing across a hierarchy does not apply
 
 ## Use
 
-    make test        # what CI runs (.ci/run): model, bench and mutants, unit harnesses, four-state check, flow to global placement
+    make test        # what CI runs (.ci/run): model, bench and mutants, unit harnesses, four-state check, flow to detailed placement
     make units       # the unit harnesses alone (make units-bad and make activity-bad run them on broken RTL copies)
     make signoff     # both layouts to GDS, their checks, hand-off views and the sign-off command on all three configurations
     make release     # make signoff under the release bars, its figures compared with runs/signoff.csv
