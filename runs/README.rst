@@ -61,6 +61,7 @@ R12g  density rules on R12 (15)        106cf97   DRC          --      --     -- 
 R13   main layout, 1.6 RTL (23)        db33808   GDS          +1.123  0.00   +0.064    0        0 (2) 54.7%, 30.36 and 34.05 mW
 R14a  compact, skew bound 0.15 (24)    db33808   GDS          --      --     --        0        --    spread 0.310 ns; rejected
 R14   compact, skew bound 0.12 (25)    db33808   GDS          +0.958  0.00   +0.038    0        0 (2) 63.8%, 30.62 mW
+1.6   release, three configs (26)      db33808   GDS          +1.123  0.00   +0.064    0        0 (2) same figures as R13 and R14
 R13g  density rules on R13 (15)        db33808   DRC          --      --     --        --       86    fails without fill
 R14g  density rules on R14 (15)        db33808   DRC          --      --     --        --       41    fails without fill
 ===== ================================ ========= ============ ======= ====== ========= ======== ===== =========================
@@ -90,6 +91,7 @@ R14g  density rules on R14 (15)        db33808   DRC          --      --     -- 
 (23) Slack at 120 MHz; at 135 MHz setup is +0.280 ns. Record in ``r13_reset_release.rst``.
 (24) Clock spread of ``make report-cts`` at the slow corner over its 0.3 ns; the layout was not signed off.
 (25) Sign-off figures of ``hog_compact`` at 120 MHz. Record in ``r13_reset_release.rst``.
+(26) ``hog``'s figures; ``hog_135`` and ``hog_compact`` as R13 and R14. Record in ``release_1_6.rst``.
 
 From R06 on, the RTL column gives the RTL's last change; its assertions changed at ``7582165`` with the synthesized
 netlist unchanged from ``8c986b2``.

@@ -14,12 +14,13 @@ speed grades, as `hog` with the compute clock at 120 MHz and as `hog_135` at
 
 ## Targets and results
 
-Release 1.6 (runs R13 and R14, records in `runs/`) mends the AHB slave's handling of the reset release and of
-`hresetn` with a transfer queued, and the register file at six columns, and lays both layouts out again. All three
-configurations are **signed off** by the record run: `make signoff SIGNOFF_ARGS=--record` from a clean clone at
-`175c448`, beside the locked limits, gave SIGNOFF PASS for `hog`, `hog_135` and `hog_compact`, 29 checks each
-(`runs/r13_reset_release.rst`). The figures below are that run's. Figures of the sign-off command unless a make
-target is named.
+Release 1.6 (commit `ff53a14`, runs R13 and R14, records in `runs/`) is **signed off** in all three configurations:
+`make release` from a clean clone at that commit, beside the locked limits, gave SIGNOFF PASS for `hog`, `hog_135`
+and `hog_compact` under the release bars, 30 checks each with the record among them, in 40 minutes
+(`runs/release_1_6.rst`). It mends the AHB slave's handling of both resets released together and of `hresetn` with
+a transfer queued, and the register file at six columns, and lays both layouts out again (`runs/r13_reset_release.rst`).
+The figures below are those of the record run at `175c448`, which the release repeated. Figures of the sign-off
+command unless a make target is named.
 
 | Target | Limit | `hog` (120 MHz) | `hog_135` (135 MHz) | `hog_compact` (120 MHz) |
 |---|---|---|---|---|
@@ -46,6 +47,7 @@ target is named.
 
 | Release | Commit | What it changed | Record |
 |---|---|---|---|
+| 1.6 | `ff53a14` | the reset release of both domains, `hresetn` with a transfer queued, six columns at the stated rate; both layouts laid out again | `runs/release_1_6.rst` |
 | 1.5 | `89a4514` | a compact layout of the same netlist, `hog_compact`, 13% smaller, beside the main layout | `runs/release_1_5.rst` |
 | 1.4 | `c6cd372` | new base layout with `CTRL.TEMPLATE_OFF` in the RTL, signed off at 120 and 135 MHz | `runs/release_1_4.rst` |
 | 1.3 | `6e42784` | spare cells, and `CTRL.TEMPLATE_OFF` made in metal on them | `runs/release_1_3.rst` |
